@@ -1,0 +1,27 @@
+# cresset-tsch build
+#
+# Every result under build/ is rebuilt from committed files. Each area has its
+# own make fragment, included below.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+
+include tools/tools.mk
+-include tb/bench.mk
+-include model/murphi/model.mk
+-include flow/tsch_port.mk
+-include flow/cresset_tsch.mk
+-include scripts/checks.mk
+
+.PHONY: help
+help:
+	@echo "make test        short tests run by CI"
+	@echo "make model       Murphi models of the buffer protocol and pipeline"
+	@echo "make place       both levels through placement"
+	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
