@@ -158,10 +158,18 @@ Address          Name     Reset  Fields
 0x080 + p        DROPS    0      15:0 admission drops of path p (read only)
 0x090 + p        SENT     0      15:0 packets of path p sent (read only)
 0x0A0            FREE     1024   10:0 free cells (read only)
+0x0A1            WRITES   0      31:0 cells written into the buffer (read only)
+0x0A2            READS    0      31:0 cells read from the buffer (read only)
 ===============  =======  =====  =============================================
 
-Counters count up and wrap at 16 bits. A write to a read-only register is
+Counters count up and wrap at their width. WRITES and READS let the host
+measure the buffer's throughput over a window. A write to a read-only register is
 ignored and acknowledged.
+
+A packet that reaches the top on a path whose PATH enable is clear is dropped
+at admission and counted in DROPS. A path whose enable is clear is not
+scheduled, and cells it already holds stay in the buffer until it is enabled
+again.
 
 Partition registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,10 +252,12 @@ crd_count          out  8     credits, 1 to 255
 
 The port side keeps each path's balance (credits granted by the link partner
 less cells sent) and the part of it not yet reported to the top. Reports cross
-to core_clk through a request and acknowledge handshake and leave on crd_ as a
-one-cycle pulse. After a core reset, the whole balance of every path is
-reported again. A port reset clears the port side's balances, because the link
-partner grants its credits afresh after a link reset.
+to core_clk through a request and acknowledge handshake and leave on
+``crd_`` as a one-cycle pulse. While ``egr_ready`` is low the partition holds
+its reports. The top counts a return only for a path whose egress port is the
+reporting partition's port. After a core reset, the whole balance of every
+path is reported again. A port reset clears the port side's balances, because
+the link partner grants its credits afresh after a link reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -287,9 +297,9 @@ port reset n    Partition n's FIFOs empty, the packet being received is dropped
                 is cut, and tx_valid is low. The top clears port n's egress lock,
                 holds its tx space at 0, drops complete packets of paths leaving
                 on port n as they reach the head, clears those paths' credits and
-                ignores their returns. When egr_ready rises, the space is set to
-                PORT_FIFO_DEPTH. The first word on rx after the reset is accepted
-                if it is a start.
+                ignores their returns until egr_ready rises. When egr_ready
+                rises, the space is set to PORT_FIFO_DEPTH. The first word on rx
+                after the reset is accepted if it is a start.
 core reset      The buffer, scheduler, registers and the partitions' core sides
                 are reset. The rx port sides drop packets until it ends (with no
                 abort, since the top is empty). The tx port sides cut the packet
@@ -297,6 +307,10 @@ core reset      The buffer, scheduler, registers and the partitions' core sides
 ring reset      Only the ring nodes are reset. Registers keep their values, and a
                 frame in flight is lost.
 ==============  ==============================================================
+
+A reset ends two edges of its own domain's clock after its pin rises, when
+the reset synchronizer releases it, and "after the reset" in the table above
+counts from then.
 
 No port accepts a transfer while the logic behind it is in reset: rx words are
 ignored while the rx side or the top is in reset, ing_take is low while the top

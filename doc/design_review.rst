@@ -1,0 +1,326 @@
+Design review
+=============
+
+The first plan of the design was reviewed against the requirements, by
+working concrete cases through it and recomputing its budgets. Every finding
+below comes with the case that fails, and each fix is now part of
+:doc:`specification`. The last columns name what covers the case: a
+testbench run (by the run's name), a property of one of the Murphi models
+(:doc:`models`), or a flow run. The models need nothing but themselves and
+the testbench runs need only the RTL, so both run before layout. Flow runs
+need a floorplan or a placed design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 10 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Bench run
+     - Model or flow run
+     - Before layout
+   * - 1
+     - Admission reserves nothing. Three 9-cell packets are admitted against
+       11 free cells, the locked port's packet finds no cell, and the buffer
+       deadlocks.
+     - serious
+     - The first cell carries the packet's cell count, and ``buf_mgr``
+       reserves it against the free cells and the path limit or drops the
+       packet whole.
+     - overload
+     - ``buffer_protocol.m``: no deadlock, cells owned exactly once
+     - yes
+   * - 2
+     - A packet cut by a port reset, or running past its length, leaves its
+       path open and its egress port locked.
+     - serious
+     - Packets are scheduled whole, and a cut packet ends with an abort that
+       frees its cells unsent.
+     - errors, port_reset
+     - ``buffer_protocol.m``: an abort frees every cell of its packet
+     - yes
+   * - 3
+     - A port reset on transmit leaves headless fragments and a tx space
+       count that shrinks with every reset.
+     - serious
+     - While the port is in reset its lock is cleared, its space held at 0
+       and its paths' complete packets dropped. ``egr_ready`` reloads the
+       space.
+     - port_reset
+     -
+     - yes
+   * - 4
+     - A core reset alone puts the two sides of each crossing out of step and
+       loses the link credits.
+     - serious
+     - Each asynchronous FIFO is reset as one unit, and the partitions report
+       their balances again after the reset.
+     - core_reset
+     -
+     - yes
+   * - 5
+     - Credits that run out mid-packet hold the egress lock, and an
+       isochronous path on the port loses its slots.
+     - serious
+     - A packet starts only when its credits cover it whole, and all are
+       taken at the first cell.
+     - credits
+     -
+     - yes
+   * - 6
+     - A backlogged bulk path holds the port across an isochronous path's
+       slots, which gets about 1% of its rate.
+     - serious
+     - A missed slot becomes a debt, which ranks above bulk. The cap is
+       revised in case S3.
+     - iso
+     -
+     - yes
+   * - 7
+     - A bank's gate is open only for the SRAM edge, so its output registers
+       miss the data and the next head comes from a stale link word.
+     - serious
+     - The enable also covers the output capture and queued link writes.
+       Address and write-data registers sit outside the gated tree.
+     - smoke
+     -
+     - yes
+   * - 8
+     - An idle partition's gate closes on its own enable flop and never opens
+       again.
+     - serious
+     - An always-enabled gate beside the regional gate clocks the enable,
+       synchronizers and boundary registers, and ``egr_wake`` comes a cycle
+       ahead of a cell.
+     - smoke, workload
+     -
+     - yes
+   * - 9
+     - The band's 1,531 horizontal tracks cannot carry the 1,680 bus wires at
+       the cut next to the centre.
+     - serious
+     - The ingress and bank selects step 2:1 along each half band (about
+       1,130 wires), and the band grows to 82 um (about 2,100 tracks).
+     -
+     - floorplan, global route
+     - no
+   * - 10
+     - Trees built separately below the gates leave 180 ps of skew inside a
+       partition.
+     - serious
+     - One tree run through all gates below each level-2 tap, with shallow
+       branches padded.
+     -
+     - clock tree (trunk report)
+     - no
+   * - 11
+     - The 60 ps minimum input delay fails hold at the top by about 170 ps at
+       SS, because the partition adds no hold delay.
+     - serious
+     - The partition counts port delays from the clock at its pin, so its own
+       hold repair pads the rx inputs. The top checks them at both corners.
+     -
+     - placement (partition), clock tree (top)
+     - no
+   * - 12
+     - The clock budget leaves 10 to 25 ps of margin, and the trunk was drawn
+       on a vertical layer.
+     - minor
+     - Double-width trunk on M6 and branches, the inferred gate budgeted,
+       75 ps of margin.
+     -
+     - clock tree (trunk report)
+     - no
+   * - 13
+     - Rows in a 14 um macro pin channel are 10 um long and get no taps.
+     - minor
+     - A channel holds no cells or is wide enough for taps. Link macros of
+       banks 1 and 2 face the centre.
+     -
+     - floorplan
+     - no
+   * - 14
+     - Five reads in a row from one bank while five writes link tails in it
+       fill a 4-entry link write queue.
+     - minor
+     - The depth is set from the pipeline model under legal traffic, 16
+       planned.
+     - workload
+     - ``pipeline.m``: the link write queue never overflows
+     - yes
+   * - 15
+     - With free cells only in the read's bank, the write has nowhere to put
+       its cell.
+     - minor
+     - A stated stall with a holding register and a registered stop. The
+       scheme is revised in case S2.
+     - overload
+     - ``pipeline.m``: no cell lost, duplicated or reordered
+     - yes
+   * - 16
+     - One path mapped on two ports interleaves two packets in one list.
+     - minor
+     - The partition of each open packet is kept, and a first cell from
+       another partition is dropped with its packet.
+     - shared_path
+     - ``buffer_protocol.m``: per-path order
+     - yes
+   * - 17
+     - Packets of 33 to 40 bytes need 1,000 M cells/s, and one port of
+       8-byte packets outruns one take in four cycles.
+     - minor
+     - The capacity and the carried sizes are stated, the workload uses
+       carried sizes, and the arbiter takes a partition every second cycle.
+     - ports, workload
+     -
+     - yes
+   * - 18
+     - Nothing grants link credits for the block's own ingress paths.
+     - minor
+     - None. The block has link credits only on transmit, so ingress overload
+       is handled by whole-packet drops at admission, counted per path.
+     - overload
+     -
+     - yes
+
+The kit's simulation models of the macros write the OR of the old and new
+data. Our simulations use models that write the whole word.
+
+Second review
+-------------
+
+A second review, of the rules written for the units, found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 10 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Bench run
+     - Model or flow run
+     - Before layout
+   * - S1
+     - A packet shorter than its header length leaks its unused reservation.
+     - serious
+     - The partition ends it with an abort, and ``buf_mgr`` returns all of a
+       packet's unused reservation at its abort or last cell.
+     - errors
+     - ``buffer_protocol.m``: no reservation outlives its packet
+     - yes
+   * - S2
+     - A second stall in a row finds the cells of write stages 1 and 2 with
+       no place to go.
+     - serious
+     - Stages 0 to 2 stall together with the holding stage, or every cell in
+       flight has a holding place.
+     - overload
+     - ``pipeline.m``: no cell lost, duplicated or reordered
+     - yes
+   * - S3
+     - A debt cap of two slots gives an isochronous path 8.6 Gb/s of its
+       13.6 Gb/s behind bulk packets.
+     - serious
+     - The cap covers every slot a path can miss while another packet holds
+       its port, and is set by the scheduler analysis.
+     - iso
+     -
+     - yes
+   * - S4
+     - A port reset leaves the scheduler's credit counts for that port's
+       paths wrong.
+     - serious
+     - The scheduler clears those credits and ignores returns until
+       ``egr_ready`` rises, and the partition clears its balances.
+     - port_reset, credits
+     -
+     - yes
+   * - S5
+     - The top's IR analysis sees only the 27.2 mW of the macros and none of
+       the partitions' current.
+     - serious
+     - The top's IR run takes each partition's full-load power from the
+       workload run and fails on a macro without a power figure.
+     - workload
+     - IR run of the top (after placement)
+     - no
+   * - S6
+     - An 8-cell isochronous packet with one slot holds its port for 448
+       cycles while it waits for slots.
+     - serious
+     - Once started, its remaining cells are granted as tx entries free,
+       ahead of bulk, and charged against later slots.
+     - iso
+     -
+     - yes
+
+S1, short packets
+~~~~~~~~~~~~~~~~~
+
+A packet's header says nine cells, so ``buf_mgr`` reserves nine at its first
+cell. The link then ends the packet after four cells. The partition sends an
+abort, but only the four written cells came back to the free list, and the
+five reserved cells stayed reserved. After about 205 such packets no cell is
+free and every later packet is dropped at admission. Now any unused
+reservation is returned at the packet's abort or last cell. The errors run
+sends more than 204 short packets over several paths and then checks that
+FREE reads 1,024.
+
+S2, two stalls in a row
+~~~~~~~~~~~~~~~~~~~~~~~
+
+When the only free cells are in the read's bank, write stage 3 keeps its cell
+in the holding register and sends a stop to the arbiter. The stop is
+registered, so stages 1 and 2 have already moved on and hold cells of their
+own. If the next cycle stalls too, the single holding register is full and
+the cell in stage 2 is overwritten. The rule now is that stages 0 to 2 stop
+in the same cycle as the holding stage, or that every cell that can be in
+flight has its own holding place. The pipeline model includes these stages,
+and the overload run keeps free cells in one bank only.
+
+S3, the debt cap
+~~~~~~~~~~~~~~~~
+
+An isochronous path has four slots in 64 and sends 1-cell packets, which is
+13.6 Gb/s. A bulk path on the same port sends 8-cell packets. With the tx
+FIFO full, each bulk packet holds the port for about 87 cycles, since the
+port frees one entry per 10.9 cycles, and the isochronous path misses five or
+six slots each time. A cap of two keeps only two of them, and the path gets
+8.6 Gb/s. The cap must cover every slot that a path can miss while one other
+packet holds its port, and the iso run checks each isochronous path's rate.
+
+S4, credits after a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a link reset the partner forgets its earlier grants and grants its
+credits again from zero. The scheduler kept its old counts for the port's
+paths and then added the new grants, so it could send cells that the partner
+had no room for. Now the scheduler clears those paths' credits and ignores
+returns until ``egr_ready`` rises, and the partition clears its balances.
+
+S5, partition power in the top's IR run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's IR run had power figures only for the 20 macros (27.2 mW), so it
+saw almost no current where the eight partitions draw from the top's grid,
+and it would have passed with a grid that is too weak. The run now takes each
+partition's full-load power, and the top's own, from the workload run, and
+it fails when a macro in the design has no power figure.
+
+S6, multi-cell isochronous packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An isochronous path with one slot in 64 starts an 8-cell packet. If each of
+the seven remaining cells waits for the path's next slot, the last one is
+granted 7 x 64 = 448 cycles after the first, and the port stays locked to the
+path all that time. Now
+the remaining cells of a started isochronous packet are granted as tx FIFO
+entries free, ahead of bulk cells, and each is charged against the path's
+later slots, so the path's long-term rate does not change.
