@@ -21,7 +21,7 @@ package tsch_pkg;
   localparam int MAX_PKT_CELLS = 9;
 
   // Port FIFO depth in cells, rx and tx alike
-  localparam int PORT_FIFO_DEPTH = 16;
+  localparam int PORT_FIFO_DEPTH = 13;
 
   localparam int PORT_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 4;

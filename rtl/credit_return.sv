@@ -1,0 +1,129 @@
+// Link credit balances on port_clk and their return to the top on crd_.
+// Per path the port side keeps the balance (credits granted less cells sent)
+// and the part not yet reported. Reports of up to 255 credits cross to
+// core_clk through a four-phase request and acknowledge, and leave on crd_ as
+// a one-cycle pulse. A core reset makes the whole balance unreported again,
+// and a port reset clears both, because the partner grants afresh after it.
+module credit_return (
+  input  logic       port_clk,
+  input  logic       port_reset,
+  input  logic       port_core_reset,
+  input  logic       grant_valid,
+  input  logic [3:0] grant_path,
+  input  logic [7:0] grant_count,
+  input  logic       cell_sent,
+  input  logic [3:0] cell_path,
+
+  input  logic       core_clk,
+  input  logic       core_side_reset,
+  input  logic       link_ready,
+  output logic       crd_valid,
+  output logic [3:0] crd_path,
+  output logic [7:0] crd_count
+);
+
+  localparam int PATHS = tsch_pkg::PATHS;
+  localparam int CREDIT_W = tsch_pkg::CREDIT_W;
+
+  logic [CREDIT_W-1:0] balance [PATHS];
+  logic [CREDIT_W-1:0] unreported [PATHS];
+
+  logic       request;
+  logic       acknowledge;
+  logic       acknowledge_port;
+  logic [3:0] report_path;
+  logic [7:0] report_count;
+
+  tsch_sync u_acknowledge_sync (
+    .clk  (port_clk),
+    .rst_n(!port_reset),
+    .d    (acknowledge),
+    .q    (acknowledge_port)
+  );
+
+  // Next path to report, round robin after the last one reported
+  logic       pick_valid;
+  logic [3:0] pick_path;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_path = '0;
+    for (int i = PATHS; i >= 1; i--) begin
+      if (unreported[4'(report_path + 4'(i))] != '0) begin
+        pick_valid = 1'b1;
+        pick_path = 4'(report_path + 4'(i));
+      end
+    end
+  end
+
+  logic start_report;
+  logic finish_report;
+
+  assign start_report = !request && !acknowledge_port && pick_valid;
+  assign finish_report = request && acknowledge_port;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset || port_core_reset) begin
+      request      <= 1'b0;
+      report_path  <= '0;
+      report_count <= '0;
+    end else if (finish_report) begin
+      request <= 1'b0;
+    end else if (start_report) begin
+      request      <= 1'b1;
+      report_path  <= pick_path;
+      report_count <= unreported[pick_path] > CREDIT_W'(255) ? 8'd255 : 8'(unreported[pick_path]);
+    end
+  end
+
+  // Balances
+  always_ff @(posedge port_clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      logic [CREDIT_W-1:0] granted;
+      logic [CREDIT_W-1:0] sent;
+      logic [CREDIT_W-1:0] reported;
+      granted = grant_valid && grant_path == 4'(p) ? CREDIT_W'(grant_count) : '0;
+      sent = cell_sent && cell_path == 4'(p) ? CREDIT_W'(1) : '0;
+      reported = finish_report && report_path == 4'(p) ? CREDIT_W'(report_count) : '0;
+      if (port_reset) begin
+        balance[p]    <= '0;
+        unreported[p] <= '0;
+      end else if (port_core_reset) begin
+        unreported[p] <= balance[p];
+      end else begin
+        balance[p]    <= balance[p] + granted - sent;
+        unreported[p] <= unreported[p] + granted - reported;
+      end
+    end
+  end
+
+  // Core side
+  logic request_core;
+
+  tsch_sync u_request_sync (
+    .clk  (core_clk),
+    .rst_n(!core_side_reset),
+    .d    (request),
+    .q    (request_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_side_reset) begin
+      acknowledge <= 1'b0;
+      crd_valid   <= 1'b0;
+      crd_path    <= '0;
+      crd_count   <= '0;
+    end else begin
+      crd_valid <= 1'b0;
+      if (request_core && !acknowledge && link_ready) begin
+        acknowledge <= 1'b1;
+        crd_valid   <= 1'b1;
+        crd_path    <= report_path;
+        crd_count   <= report_count;
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule

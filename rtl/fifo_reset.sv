@@ -1,0 +1,105 @@
+// Reset of the port FIFOs as one unit.
+// Each side raises its own flag while its domain reset is asserted and keeps
+// it until the other side has shown, through a synchronizer, that it has seen
+// the flag. Each side's FIFO reset covers its own flag and the other side's,
+// so both pointers are clear before either side runs again. link_ready rises
+// only after both sides have left reset.
+module fifo_reset (
+  input  logic port_clk,
+  input  logic port_reset,
+  input  logic core_clk,
+  input  logic core_reset,
+  output logic port_side_reset,
+  output logic port_core_reset,
+  output logic core_side_reset,
+  output logic link_ready
+);
+
+  logic port_flag;
+  logic port_ack;
+  logic port_held;
+  logic core_flag;
+  logic core_ack;
+  logic core_flag_port;
+  logic port_flag_core;
+  logic port_held_core;
+
+  // Port side
+  // Neither synchronizer here is reset by the port reset. The core flag must
+  // be seen while the port is in reset, and an acknowledge that is already
+  // high lets the port side run in the first cycle after its reset ends. The
+  // core side has seen the port flag by then, because a port reset lasts at
+  // least two port_clk edges and core_clk is the faster clock.
+  tsch_sync u_core_flag_sync (
+    .clk  (port_clk),
+    .rst_n(1'b1),
+    .d    (core_flag),
+    .q    (core_flag_port)
+  );
+
+  tsch_sync u_port_ack_sync (
+    .clk  (port_clk),
+    .rst_n(1'b1),
+    .d    (port_flag_core),
+    .q    (port_ack)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      port_flag <= 1'b1;
+    end else if (port_ack) begin
+      port_flag <= 1'b0;
+    end
+  end
+
+  assign port_side_reset = port_reset || (port_flag && !port_ack) || core_flag_port;
+  assign port_core_reset = core_flag_port;
+
+  always_ff @(posedge port_clk) begin
+    port_held <= port_side_reset;
+  end
+
+  // Core side
+  tsch_sync u_port_flag_sync (
+    .clk  (core_clk),
+    .rst_n(!core_reset),
+    .d    (port_flag),
+    .q    (port_flag_core)
+  );
+
+  tsch_sync u_core_ack_sync (
+    .clk  (core_clk),
+    .rst_n(!core_reset),
+    .d    (core_flag_port),
+    .q    (core_ack)
+  );
+
+  tsch_sync u_port_held_sync (
+    .clk  (core_clk),
+    .rst_n(!core_reset),
+    .d    (port_held),
+    .q    (port_held_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_flag <= 1'b1;
+    end else if (core_ack) begin
+      core_flag <= 1'b0;
+    end
+  end
+
+  // Ready after both sides run
+  // core_ack falls one port cycle before port_held_core, so link_ready
+  // cannot rise for a cycle between the two while the port side still holds.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_side_reset <= 1'b1;
+      link_ready      <= 1'b0;
+    end else begin
+      core_side_reset <= core_flag || port_flag_core;
+      link_ready      <= !core_side_reset && !core_flag && !port_flag_core && !core_ack && !port_held_core;
+    end
+  end
+
+endmodule

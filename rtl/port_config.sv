@@ -1,0 +1,43 @@
+// Port-side copy of the HopID map and rewrite table.
+// The register file toggles update after each write to them. The copy is
+// taken when the synchronized toggle changes, at least two port cycles after
+// the write, so every bit taken is stable.
+module port_config (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        update,
+  input  logic [tsch_pkg::PATHS-1:0] map_enable_core,
+  input  logic [10:0] map_hop_core [tsch_pkg::PATHS],
+  input  logic [10:0] tx_hop_core [tsch_pkg::PATHS],
+  output logic [tsch_pkg::PATHS-1:0] map_enable,
+  output logic [10:0] map_hop [tsch_pkg::PATHS],
+  output logic [10:0] tx_hop [tsch_pkg::PATHS]
+);
+
+  logic update_port;
+  logic update_seen;
+
+  tsch_sync u_update_sync (
+    .clk  (clk),
+    .rst_n(!reset),
+    .d    (update),
+    .q    (update_port)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_seen <= 1'b0;
+      map_enable  <= '0;
+      for (int p = 0; p < tsch_pkg::PATHS; p++) begin
+        map_hop[p] <= '0;
+        tx_hop[p]  <= '0;
+      end
+    end else if (update_port != update_seen) begin
+      update_seen <= update_port;
+      map_enable  <= map_enable_core;
+      map_hop     <= map_hop_core;
+      tx_hop      <= tx_hop_core;
+    end
+  end
+
+endmodule
