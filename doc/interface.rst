@@ -135,7 +135,7 @@ Byte    Contents
 ======  =============================================================
 
 The nodes sit in the order top, partitions 0 to 3, partitions 4 to 7. A node
-handles a frame whose node byte is 0 and whose done bit is clear, and
+handles a frame whose node byte is 0 and whose done and error bits are clear, and
 decrements a node byte that is not 0 as the frame passes. Handling a frame sets
 done; a read replaces the data bytes with the register's value. An address that
 names no register reads 0, ignores a write and sets error. A node whose core
@@ -155,14 +155,17 @@ Address          Name     Reset  Fields
 0x000 + p        PATH     0      0 enable, 1 isochronous, 6:4 egress port,
                                  19:8 bulk quantum in bytes, 30:20 cell limit
 0x040 + s        SLOT     0      4 valid, 3:0 path (calendar slot s, 0 to 63)
-0x080 + p        DROPS    0      15:0 admission drops of path p (read only)
+0x080 + p        DROPS    0      15:0 packets of path p dropped in the top (read only)
 0x090 + p        SENT     0      15:0 packets of path p sent (read only)
 0x0A0            FREE     1024   10:0 free cells (read only)
 0x0A1            WRITES   0      31:0 cells written into the buffer (read only)
 0x0A2            READS    0      31:0 cells read from the buffer (read only)
 ===============  =======  =====  =============================================
 
-Counters count up and wrap at their width. WRITES and READS let the host
+DROPS counts packets dropped at admission (no room, path limit, disabled
+path, open packet from another partition), packets ended by an abort, and
+packets dropped at the head while their egress port is in reset. Counters
+count up and wrap at their width. WRITES and READS let the host
 measure the buffer's throughput over a window. A write to a read-only register is
 ignored and acknowledged.
 
