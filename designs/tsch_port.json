@@ -80,7 +80,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=random",
+      "+test=iso",
+      "+test=credits",
+      "+test=errors",
+      "+test=truncated",
+      "+test=overload",
+      "+test=nearfull",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"
