@@ -1,0 +1,21 @@
+# Picture of the placed partition
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells and signal pins. The rails and straps, taken off this copy, would
+# hide the placement.
+foreach net {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+        odb::dbSWire_destroy $wire
+    }
+}
+save_image -resolution 0.2 \
+    -display_option {{Layers/*} false} \
+    -display_option {{Layers/M4} true} \
+    -display_option {{Layers/M5} true} \
+    -display_option {{Misc/Instances/*} false} \
+    $::env(IMAGE)

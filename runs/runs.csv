@@ -1,0 +1,15 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+port-synth-1,tsch_port,synthesis,1,0,,,,5260.2,tsch_port_synth.rst
+port-synth-2,tsch_port,synthesis,3,0,,,,5148.6,tsch_port_synth.rst
+port-place-1,tsch_port,placement,111.2,0,18.3,0.098,,6231.4,tsch_port_place.rst
+port-synth-3,tsch_port,synthesis,4,0,,,,4461.4,tsch_port_synth.rst
+port-place-2,tsch_port,placement,151.4,0,20.2,0.0996,,5391.5,tsch_port_place.rst
+top-floorplan-1,cresset_tsch,floorplan,,,,,,,cresset_tsch_floorplan.rst
+top-floorplan-2,cresset_tsch,floorplan,,,,,,,cresset_tsch_floorplan.rst
+top-floorplan-3,cresset_tsch,floorplan,,,,,,,cresset_tsch_floorplan.rst
+top-place-1,cresset_tsch,placement,,,,,,,cresset_tsch_place.rst
+top-place-2,cresset_tsch,placement,-99.8,,,,,12487.0,cresset_tsch_place.rst
+top-place-3,cresset_tsch,placement,83.1,0,40.6,,,11914.0,cresset_tsch_place.rst
+top-place-4,cresset_tsch,placement,105.0,0,46.1,,,11426.1,cresset_tsch_place.rst
+top-place-5,cresset_tsch,placement,58.9,0,45.3,0.0983,,12335.2,cresset_tsch_place.rst
+top-place-6,cresset_tsch,placement,78.1,0,50.2,0.0942,,11492.9,cresset_tsch_place.rst
