@@ -1,11 +1,11 @@
 // Buffer manager: free list, admission, per-path cell lists and link writes.
 // Each path is a linked list of cells. Head, tail and counts are kept in flops,
-// and the link words are kept in the link macros. Write stage 3 admits or drops
-// a packet at its first cell, takes a free cell in a bank that the read leaves
-// alone and queues the link word of the old tail. A grant looks up the head in
-// read stage 1, and the head moves on when the link word returns in read stage 3.
-// An aborted packet's cells are kept per partition, so they can be freed
-// without walking the list.
+// and the link words in the link macros. Write stage 3 admits or drops a packet
+// at its first cell, takes a free cell in a bank that the read leaves alone and
+// queues the link word of the old tail, and the path registers take the cell in
+// write stage 4. A grant looks up the head in read stage 1, and the head moves on
+// when the link word returns in read stage 3. An aborted packet's cells are kept
+// per partition, so they can be freed without walking the list.
 module buf_mgr
   import tsch_pkg::*;
 #(
@@ -105,7 +105,16 @@ module buf_mgr
   logic [PORTS-1:0][SLOT_W-1:0]                  part_count;
   logic [PORTS-1:0][ADDR_W-1:0]                  part_saved_tail;
   logic [PORTS-1:0][BYTES_W-1:0]                 part_saved_bytes;
+  logic [PORTS-1:0][COUNT_W-1:0]                 part_ahead;
   logic [PORTS-1:0][MAX_PKT_CELLS-1:0][ADDR_W-1:0] record;
+
+  // Path limits, registered here because they come from the far end of the
+  // block. A new limit is seen one cycle later.
+  logic [PATHS-1:0][ADDR_W:0] limit;
+
+  always_ff @(posedge clk) begin
+    limit <= cfg_path_limit;
+  end
 
   // Buffer counters
   logic [COUNT_W-1:0] free_count;
@@ -147,28 +156,69 @@ module buf_mgr
   logic [PATH_W-1:0]  w4_path;
   logic [PKT_CELLS_W-1:0] w4_cells;
   logic [PKT_CELLS_W-1:0] w4_release;
+  logic               w4_empty;
+  logic               w4_first;
+  logic               w4_last;
+  logic [BYTES_W-1:0] w4_bytes;
+  logic [PKT_BYTES_W-1:0] w4_pkt_bytes;
+  logic [PATHS-1:0]   w4_hit;
+
+  // ---------------------------------------------------------------------------
+  // Per-path flags from the registers, ready before the grant and the cell
+
+  logic [PATHS-1:0]             path_zero;
+  logic [PATHS-1:0]             path_one;
+  logic [PATHS-1:0]             path_reserved_zero;
+  logic [PATHS-1:0][BANKS-1:0]  path_head_bank;
+  logic [PATHS-1:0]             path_tail_full;
+
+  // The list registers take a written cell one cycle late, in write stage 4,
+  // so that the write decision drives few loads. Until then the cell is
+  // added here.
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      w4_hit[p] = w4_write & (w4_path == PATH_W'(p));
+      path_zero[p] = (count[p] == '0) & ~w4_hit[p];
+      path_one[p] = w4_hit[p] ? (count[p] == '0) : (count[p] == COUNT_W'(1));
+      path_reserved_zero[p] = reserved[p] == '0;
+      path_tail_full[p] = fifo_full[w4_hit[p] ? w4_addr[ADDR_W-1 -: 2] : tail[p][ADDR_W-1 -: 2]];
+      for (int b = 0; b < BANKS; b++) begin
+        path_head_bank[p][b] = head[p][ADDR_W-1 -: 2] == 2'(b);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read stage 1: head lookup
 
+  logic [PATHS-1:0]   grant_oh;
+  logic [PATHS-1:0]   read_oh;
   logic [ADDR_W-1:0]  r1_head;
-  logic [COUNT_W-1:0] r1_count;
   logic               r1_read;
   logic               r1_single;
-  logic [1:0]         r1_bank;
   logic [BANKS-1:0]   read_bank_oh;
 
-  assign r1_head = head[grant_path];
-  assign r1_count = count[grant_path];
-  assign r1_read = grant_valid & (r1_count != '0);
-  assign r1_single = r1_count == COUNT_W'(1);
-  assign r1_bank = r1_head[ADDR_W-1 -: 2];
-
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      read_bank_oh[b] = r1_read & (r1_bank == 2'(b));
+    for (int p = 0; p < PATHS; p++) begin
+      grant_oh[p] = grant_valid & (grant_path == PATH_W'(p));
+      read_oh[p] = grant_oh[p] & ~path_zero[p];
     end
   end
+
+  // The grant selects with AND-OR over the one-hot path, so the read bank
+  // comes from the precomputed head banks in a few levels.
+  always_comb begin
+    r1_head = '0;
+    r1_single = 1'b0;
+    read_bank_oh = '0;
+    for (int p = 0; p < PATHS; p++) begin
+      r1_head = r1_head | (head[p] & {ADDR_W{grant_oh[p]}});
+      r1_single = r1_single | (grant_oh[p] & path_one[p]);
+      read_bank_oh = read_bank_oh | (path_head_bank[p] & {BANKS{read_oh[p]}});
+    end
+  end
+
+  assign r1_read = read_oh != '0;
 
   // Read stage 2 registers
   logic                 r2_valid;
@@ -180,7 +230,6 @@ module buf_mgr
   logic                 r2_tail_read;
   logic [BYTES_W-1:0]   r2_tail_bytes;
   logic                 r2_tail_last;
-  logic [DEPTH-1:0]     r2_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,13 +247,15 @@ module buf_mgr
       r2_first <= grant_first;
       r2_addr <= r1_head;
       r2_tail_read <= r1_single;
-      r2_tail_bytes <= tail_bytes[grant_path];
-      r2_tail_last <= tail_last[grant_path];
-      r2_match <= fifo_match[r1_bank];
+      r2_tail_bytes <= w4_hit[grant_path] ? w4_bytes : tail_bytes[grant_path];
+      r2_tail_last <= w4_hit[grant_path] ? w4_last : tail_last[grant_path];
     end
   end
 
-  // Read stage 3 registers, with the queued link word if there was one
+  // Read stage 3 registers, with the queued link word if there was one. The
+  // queue is searched in read stage 2, off the registered address. Its read
+  // bank pops nothing during read stage 1, and a word pushed then is never
+  // the head's, so the search finds what it would have found a cycle earlier.
   logic                 r3_valid;
   logic                 r3_send;
   logic [PORT_W-1:0]    r3_port;
@@ -235,7 +286,7 @@ module buf_mgr
       r3_tail_read <= r2_tail_read;
       r3_tail_bytes <= r2_tail_bytes;
       r3_tail_last <= r2_tail_last;
-      r3_hit <= r2_match != '0;
+      r3_hit <= fifo_match[r2_addr[ADDR_W-1 -: 2]] != '0;
       r3_word <= fifo_select_word[r2_addr[ADDR_W-1 -: 2]];
     end
   end
@@ -285,12 +336,17 @@ module buf_mgr
   logic c_dropping;
   logic [PATH_W-1:0]      abort_path;
   logic [SLOT_W-1:0]      c_part_count;
-  logic [COUNT_W-1:0]     c_count;
+  logic [PATHS-1:0]       cell_oh;
+  logic [PATHS-1:0]       abort_oh;
+  logic                   c_zero;
+  logic                   c_one;
   logic                   c_empty;
   logic [ADDR_W-1:0]      c_tail;
   logic [BYTES_W-1:0]     c_tail_bytes;
   logic                   c_tail_last;
+  logic                   c_tail_full;
   logic [PKT_CELLS_W-1:0] c_reserved;
+  logic                   c_reserved_zero;
 
   assign kind_abort = cell_valid & cell_abort;
   assign kind_first = cell_valid & ~cell_abort & cell_first;
@@ -301,20 +357,32 @@ module buf_mgr
   assign abort_path = part_path[cell_port];
   assign c_part_count = part_count[cell_port];
 
-  assign c_count = count[cell_path];
-  assign c_tail = tail[cell_path];
-  assign c_tail_bytes = tail_bytes[cell_path];
-  assign c_tail_last = tail_last[cell_path];
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      cell_oh[p] = cell_path == PATH_W'(p);
+      abort_oh[p] = abort_path == PATH_W'(p);
+    end
+  end
+
+  assign c_zero = path_zero[cell_path];
+  assign c_one = path_one[cell_path];
+  assign c_tail = w4_hit[cell_path] ? w4_addr : tail[cell_path];
+  assign c_tail_bytes = w4_hit[cell_path] ? w4_bytes : tail_bytes[cell_path];
+  assign c_tail_last = w4_hit[cell_path] ? w4_last : tail_last[cell_path];
+  assign c_tail_full = path_tail_full[cell_path];
   assign c_reserved = reserved[cell_path];
+  assign c_reserved_zero = path_reserved_zero[cell_path];
 
   // A tail read in this cycle empties the list for the write.
-  assign c_empty = (c_count == '0) | ((c_count == COUNT_W'(1)) & r1_read & (grant_path == cell_path));
+  assign c_empty = c_zero | (c_one & ((read_oh & cell_oh) != '0));
 
   // Admission
   logic                   cells_ok;
   logic                   conflict;
-  logic [PKT_CELLS_W:0]   avail_need;
-  logic [PKT_CELLS_W:0]   room_need;
+  logic [COUNT_W:0]       avail_base;
+  logic [COUNT_W-1:0]     c_room;
+  logic [COUNT_W:0]       room_base;
+  logic                   room_chain;
   logic                   avail_ok;
   logic                   room_ok;
   logic                   admit;
@@ -323,11 +391,19 @@ module buf_mgr
   assign conflict = path_open[cell_path] & (path_owner[cell_path] != cell_port);
 
   // The previous cycle's admission reaches the counters only at the end of
-  // this cycle, so it is added to the need here.
-  assign avail_need = {1'b0, cell_cells} + (w4_admit ? {1'b0, w4_cells} : '0);
-  assign room_need = {1'b0, cell_cells} + ((w4_admit && w4_path == cell_path) ? {1'b0, w4_cells} : '0);
-  assign avail_ok = avail >= COUNT_W'(avail_need);
-  assign room_ok = room[cell_path] >= COUNT_W'(room_need);
+  // this cycle, so its cells come off here, from registers alone. The
+  // compares against the new cell's count then split at bit 4.
+  assign avail_base = {1'b0, avail} - (w4_admit ? (COUNT_W + 1)'(w4_cells) : '0);
+  assign room_base = {1'b0, room[w4_path]} - (COUNT_W + 1)'(w4_cells);
+  assign room_chain = w4_admit & (w4_path == cell_path);
+  assign c_room = room[cell_path];
+
+  function automatic logic covers(input logic [COUNT_W:0] have, input logic [PKT_CELLS_W-1:0] need);
+    covers = ~have[COUNT_W] & ((have[COUNT_W-1:PKT_CELLS_W] != '0) | (have[PKT_CELLS_W-1:0] >= need));
+  endfunction
+
+  assign avail_ok = covers(avail_base, cell_cells);
+  assign room_ok = room_chain ? covers(room_base, cell_cells) : covers({1'b0, c_room}, cell_cells);
 
   assign admit = kind_first & ~c_open & cfg_path_enable[cell_path] & ~conflict & cells_ok & avail_ok & room_ok;
 
@@ -348,8 +424,8 @@ module buf_mgr
   // A first cell from a partition whose packet is still open ends that packet
   // as if aborted, and is taken again in the next cycle.
   assign implicit_abort = kind_first & c_open;
-  assign overrun = kind_cont & c_open & (c_reserved == '0);
-  assign cont_write = kind_cont & c_open & (c_reserved != '0);
+  assign overrun = kind_cont & c_open & c_reserved_zero;
+  assign cont_write = kind_cont & c_open & ~c_reserved_zero;
   assign need_abort = (kind_abort & c_open) | implicit_abort | overrun;
 
   // The stall does not wait for admission: a first cell is taken as written.
@@ -362,13 +438,17 @@ module buf_mgr
   assign stall = implicit_abort
                | engine_block
                | (write_guess & ~alloc_any & free_nonzero)
-               | (push_guess & fifo_full[c_tail[ADDR_W-1 -: 2]]);
+               | (push_guess & c_tail_full);
 
   assign go = cell_valid & ~stall;
   assign act_abort = need_abort & ~engine_busy & (implicit_abort | ~stall);
   assign do_write = go & (admit | cont_write);
   assign do_drop_first = go & kind_first & ~admit;
-  assign write_load = do_write;
+
+  // The write data register loads for every cell that may be written, so its
+  // wide enable does not wait for the decision. The banks write only on
+  // do_write, and a held cell loads the same data again.
+  assign write_load = write_guess;
 
   // ---------------------------------------------------------------------------
   // Allocation in a bank other than the read's
@@ -395,18 +475,54 @@ module buf_mgr
     end
   end
 
-  assign bank_ok = bank_any & ~read_bank_oh;
-  assign alloc_any = bank_ok != '0;
-
-  // Round robin from the bank after the last one written
-  always_comb begin
-    alloc_oh = '0;
-    alloc_bank = alloc_pointer;
+  // Round robin from the bank after the last one written. The pick is made
+  // ahead for each bank the read may take and for no read, and every path
+  // carries the pick for its own head bank, so the grant only selects it.
+  function automatic logic [BANKS-1:0] pick_bank(input logic [BANKS-1:0] ok, input logic [1:0] pointer);
+    pick_bank = '0;
     for (int step = BANKS; step >= 1; step--) begin
-      if (bank_ok[2'(alloc_pointer + 2'(step))]) begin
-        alloc_oh = '0;
-        alloc_oh[2'(alloc_pointer + 2'(step))] = 1'b1;
-        alloc_bank = 2'(alloc_pointer + 2'(step));
+      if (ok[2'(pointer + 2'(step))]) begin
+        pick_bank = '0;
+        pick_bank[2'(pointer + 2'(step))] = 1'b1;
+      end
+    end
+  endfunction
+
+  logic [BANKS-1:0][BANKS-1:0] beside_oh;
+  logic [BANKS-1:0]            beside_any;
+  logic [BANKS-1:0]            alone_oh;
+  logic [PATHS-1:0][BANKS-1:0] path_alloc_oh;
+  logic [PATHS-1:0]            path_alloc_any;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ok = bank_any;
+      bank_ok[b] = 1'b0;
+      beside_oh[b] = pick_bank(bank_ok, alloc_pointer);
+      beside_any[b] = bank_ok != '0;
+    end
+    alone_oh = pick_bank(bank_any, alloc_pointer);
+    for (int p = 0; p < PATHS; p++) begin
+      path_alloc_oh[p] = '0;
+      path_alloc_any[p] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        path_alloc_oh[p] = path_alloc_oh[p] | (beside_oh[b] & {BANKS{path_head_bank[p][b]}});
+        path_alloc_any[p] = path_alloc_any[p] | (beside_any[b] & path_head_bank[p][b]);
+      end
+    end
+  end
+
+  always_comb begin
+    alloc_oh = r1_read ? '0 : alone_oh;
+    alloc_any = ~r1_read & (bank_any != '0);
+    for (int p = 0; p < PATHS; p++) begin
+      alloc_oh = alloc_oh | (path_alloc_oh[p] & {BANKS{read_oh[p]}});
+      alloc_any = alloc_any | (path_alloc_any[p] & read_oh[p]);
+    end
+    alloc_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (alloc_oh[b]) begin
+        alloc_bank = 2'(b);
       end
     end
   end
@@ -427,22 +543,27 @@ module buf_mgr
     end
   end
 
-  // Free map quarters
+  // Free map quarters, with the released cells decoded once for all of them
+  logic [1:0][QUARTERS-1:0] release_quarter;
+  logic [1:0][63:0]         release_cell;
+
+  always_comb begin
+    release_cell = '0;
+    release_cell[0][r3_addr[5:0]] = 1'b1;
+    release_cell[1][engine_free_addr[5:0]] = 1'b1;
+    for (int q = 0; q < QUARTERS; q++) begin
+      release_quarter[0][q] = r3_valid & (r3_addr[ADDR_W-1:6] == 4'(q));
+      release_quarter[1][q] = engine_free_valid & (engine_free_addr[ADDR_W-1:6] == 4'(q));
+    end
+  end
+
   for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
-    logic [1:0]      release_valid;
-    logic [1:0][5:0] release_index;
-
-    assign release_valid[0] = r3_valid & (r3_addr[ADDR_W-1:6] == 4'(q));
-    assign release_index[0] = r3_addr[5:0];
-    assign release_valid[1] = engine_free_valid & (engine_free_addr[ADDR_W-1:6] == 4'(q));
-    assign release_index[1] = engine_free_addr[5:0];
-
     buf_mgr_free_quarter u_quarter (
       .clk          (clk),
       .rst_n        (rst_n),
       .take         (take[q]),
-      .release_valid(release_valid),
-      .release_index(release_index),
+      .release_here ({release_quarter[1][q], release_quarter[0][q]}),
+      .release_cell (release_cell),
       .cand_valid   (cand_valid[q]),
       .cand_index   (cand_index[q])
     );
@@ -472,9 +593,9 @@ module buf_mgr
       .head_index  (fifo_head_index[b]),
       .head_word   (fifo_head_word[b]),
       .full        (fifo_full[b]),
-      .lookup_index(r1_head[INDEX_W-1:0]),
+      .lookup_index(r2_addr[INDEX_W-1:0]),
       .lookup_match(fifo_match[b]),
-      .select      (r2_match),
+      .select      (fifo_match[b]),
       .select_word (fifo_select_word[b])
     );
   end
@@ -501,23 +622,77 @@ module buf_mgr
 
   assign reserved_after = cell_first ? cell_cells - 1'b1 : c_reserved - 1'b1;
 
+  // The new counts are formed from the registers alone, so the late write
+  // decision only picks one of them. A write and an abort never meet.
+  logic               abort_read;
+  logic [COUNT_W-1:0] abort_count;
+  logic               abort_zero;
+
+  logic [PORTS-1:0]              part_read;
+  logic [PORTS-1:0][COUNT_W-1:0] part_ahead_less;
+  logic [PORTS-1:0]              part_ahead_zero;
+  logic [PORTS-1:0]              part_ahead_one;
+  logic [COUNT_W-1:0]            first_ahead;
+  logic [PATHS-1:0][COUNT_W-1:0] count_move;
+
+  // An abort leaves the path with the cells ahead of the open packet, which
+  // each partition keeps. Reads never reach an open packet, so they are the
+  // only change to that figure once the packet has started.
+  always_comb begin
+    for (int n = 0; n < PORTS; n++) begin
+      part_read[n] = read_oh[part_path[n]];
+      part_ahead_less[n] = part_ahead[n] - 1'b1;
+      part_ahead_zero[n] = part_ahead[n] == '0;
+      part_ahead_one[n] = part_ahead[n] == COUNT_W'(1);
+    end
+  end
+
+  assign first_ahead = count_move[cell_path];
+  assign abort_read = (read_oh & abort_oh) != '0;
+  assign abort_count = abort_read ? part_ahead_less[cell_port] : part_ahead[cell_port];
+  assign abort_zero = abort_read ? part_ahead_one[cell_port] : part_ahead_zero[cell_port];
+
   for (genvar p = 0; p < PATHS; p++) begin : g_path
     logic               write_hit;
     logic               read_hit;
     logic               abort_hit;
     logic               return_hit;
-    logic [COUNT_W-1:0] count_next;
+    logic               write_end;
+    logic               return_end;
+    logic [COUNT_W-1:0] count_up;
+    logic [COUNT_W-1:0] count_down;
+    logic               count_pick_up;
+    logic               count_pick_down;
+    logic               count_pick_hold;
+    logic [COUNT_W-1:0] complete_up;
+    logic [COUNT_W-1:0] complete_down;
     logic [COUNT_W:0]   used;
+    logic [COUNT_W:0]   room_diff;
 
-    assign write_hit = do_write & (cell_path == PATH_W'(p));
-    assign read_hit = r1_read & (grant_path == PATH_W'(p));
-    assign abort_hit = act_abort & (abort_path == PATH_W'(p));
+    assign write_hit = do_write & cell_oh[p];
+    assign read_hit = read_oh[p];
+    assign abort_hit = act_abort & abort_oh[p];
     assign return_hit = r3_valid & (r3_path == PATH_W'(p));
-    assign count_next = count[p]
-                      + COUNT_W'(write_hit)
-                      - COUNT_W'(read_hit)
-                      - (abort_hit ? COUNT_W'(c_part_count) : '0);
-    assign used = {1'b0, count[p]} + (COUNT_W + 1)'(reserved[p]);
+    assign write_end = w4_hit[p] & w4_last;
+    assign return_end = return_hit & r3_last;
+    assign count_up = count[p] + 1'b1;
+    assign count_down = count[p] - 1'b1;
+
+    // One-hot pick, so that the read only steers the last gates
+    always_comb begin
+      count_pick_up = w4_hit[p] & ~read_hit;
+      count_pick_down = read_hit & ~w4_hit[p];
+      count_pick_hold = ~count_pick_up & ~count_pick_down;
+      count_move[p] = (count_up & {COUNT_W{count_pick_up}})
+                    | (count_down & {COUNT_W{count_pick_down}})
+                    | (count[p] & {COUNT_W{count_pick_hold}});
+    end
+    assign complete_up = complete[p] + 1'b1;
+    assign complete_down = complete[p] - 1'b1;
+    assign used = {1'b0, count[p]} + (COUNT_W + 1)'(reserved[p]) + (COUNT_W + 1)'(w4_hit[p]);
+
+    // The sign of one subtraction stands for the compare with the limit.
+    assign room_diff = {1'b0, limit[p]} - used;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -529,12 +704,15 @@ module buf_mgr
         path_open[p] <= 1'b0;
         room[p] <= '0;
       end else begin
-        count[p] <= count_next;
-        complete[p] <= complete[p]
-                     + COUNT_W'(write_hit & cell_last)
-                     - COUNT_W'(return_hit & r3_last);
+        count[p] <= abort_hit ? abort_count : count_move[p];
 
-        if (abort_hit && count_next == '0) begin
+        if (write_end && !return_end) begin
+          complete[p] <= complete_up;
+        end else if (return_end && !write_end) begin
+          complete[p] <= complete_down;
+        end
+
+        if (abort_hit && abort_zero) begin
           head_wait[p] <= 1'b0;
         end else if (read_hit && !r1_single) begin
           head_wait[p] <= 1'b1;
@@ -542,11 +720,11 @@ module buf_mgr
           head_wait[p] <= 1'b0;
         end
 
+        if (w4_hit[p] && w4_empty) begin
+          head_first[p] <= w4_first;
+        end
         if (return_hit && head_wait[p]) begin
           head_first[p] <= r3_last;
-        end
-        if (write_hit && c_empty) begin
-          head_first[p] <= cell_first;
         end
 
         if (write_hit) begin
@@ -561,15 +739,17 @@ module buf_mgr
           path_open[p] <= 1'b0;
         end
 
-        if ({1'b0, cfg_path_limit[p]} > used) begin
-          room[p] <= COUNT_W'({1'b0, cfg_path_limit[p]} - used);
-        end else begin
-          room[p] <= '0;
-        end
+        room[p] <= room_diff[COUNT_W] ? '0 : room_diff[COUNT_W-1:0];
       end
     end
 
+    // A return after the write stage 4 update is the later event, so it wins.
     always_ff @(posedge clk) begin
+      if (w4_hit[p] && w4_empty) begin
+        head[p] <= w4_addr;
+        head_cells[p] <= w4_cells;
+        head_bytes[p] <= w4_pkt_bytes;
+      end
       if (return_hit && head_wait[p]) begin
         head[p] <= r3_next;
         if (r3_last) begin
@@ -577,23 +757,19 @@ module buf_mgr
           head_bytes[p] <= r3_next_bytes;
         end
       end
-      if (write_hit && c_empty) begin
-        head[p] <= alloc_addr;
-        head_cells[p] <= cell_cells;
-        head_bytes[p] <= cell_pkt_bytes;
-      end
 
-      if (write_hit) begin
-        tail[p] <= alloc_addr;
-        tail_bytes[p] <= cell_bytes;
-        tail_last[p] <= cell_last;
-        if (cell_first) begin
-          path_owner[p] <= cell_port;
-        end
-      end else if (abort_hit) begin
+      if (abort_hit) begin
         tail[p] <= part_saved_tail[cell_port];
         tail_bytes[p] <= part_saved_bytes[cell_port];
         tail_last[p] <= 1'b1;
+      end else if (w4_hit[p]) begin
+        tail[p] <= w4_addr;
+        tail_bytes[p] <= w4_bytes;
+        tail_last[p] <= w4_last;
+      end
+
+      if (write_hit && cell_first) begin
+        path_owner[p] <= cell_port;
       end
     end
   end
@@ -604,12 +780,16 @@ module buf_mgr
       path_pkt_ready <= '0;
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        path_pkt_ready[p] <= head_first[p] & (complete[p] != '0) & (count[p] != '0);
+        path_pkt_ready[p] <= ((w4_hit[p] & w4_empty) ? w4_first : head_first[p])
+                           & ((complete[p] != '0) | (w4_hit[p] & w4_last))
+                           & ~path_zero[p];
       end
     end
   end
 
   // Head packet sizes are flops already, so they drive the scheduler directly.
+  // After a write into an empty path they change in write stage 4, in the
+  // earliest cycle in which path_pkt_ready can rise.
   assign path_head_cells = head_cells;
   assign path_head_bytes = head_bytes;
 
@@ -655,6 +835,14 @@ module buf_mgr
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (here && do_write && cell_first) begin
+        part_ahead[n] <= first_ahead;
+      end else if (part_open[n] && part_read[n]) begin
+        part_ahead[n] <= part_ahead_less[n];
+      end
+    end
+
     // Cell record, written a cycle after the cell
     always_ff @(posedge clk) begin
       for (int s = 0; s < MAX_PKT_CELLS; s++) begin
@@ -687,13 +875,16 @@ module buf_mgr
   end
 
   always_ff @(posedge clk) begin
-    if (do_write) begin
-      w4_part <= cell_port;
-      w4_slot <= cell_first ? '0 : c_part_count;
-      w4_addr <= alloc_addr;
-    end
+    w4_part <= cell_port;
+    w4_slot <= cell_first ? '0 : c_part_count;
+    w4_addr <= alloc_addr;
     w4_path <= cell_path;
     w4_cells <= cell_cells;
+    w4_empty <= c_empty;
+    w4_first <= cell_first;
+    w4_last <= cell_last;
+    w4_bytes <= cell_bytes;
+    w4_pkt_bytes <= cell_pkt_bytes;
   end
 
   // ---------------------------------------------------------------------------
@@ -735,6 +926,25 @@ module buf_mgr
                          + COUNT_W'(engine_free_valid)
                          - COUNT_W'(w4_write);
 
+  // The count moves by -1 to +2, so the status flags compare the old count
+  // with constants instead of waiting for the sum.
+  logic free_step_down;
+  logic free_step_none;
+  logic free_step_two;
+  logic free_nonzero_next;
+  logic buffer_empty_next;
+
+  assign free_step_down = w4_write & ~r3_valid & ~engine_free_valid;
+  assign free_step_none = (r3_valid ^ engine_free_valid) ? w4_write : ~w4_write & ~r3_valid;
+  assign free_step_two = r3_valid & engine_free_valid & ~w4_write;
+  assign free_nonzero_next = free_step_down ? free_count != COUNT_W'(1)
+                           : free_step_none ? free_count != '0
+                           : 1'b1;
+  assign buffer_empty_next = free_step_down ? free_count == COUNT_W'(CELLS + 1)
+                           : free_step_none ? free_count == COUNT_W'(CELLS)
+                           : free_step_two ? free_count == COUNT_W'(CELLS - 2)
+                           : free_count == COUNT_W'(CELLS - 1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= COUNT_W'(CELLS);
@@ -753,8 +963,8 @@ module buf_mgr
              - (w4_admit ? COUNT_W'(w4_cells) : '0)
              + COUNT_W'(w4_release);
       free_cells <= free_count_next;
-      free_nonzero <= free_count_next != '0;
-      buffer_empty <= free_count_next == COUNT_W'(CELLS);
+      free_nonzero <= free_nonzero_next;
+      buffer_empty <= buffer_empty_next;
       drop_valid <= act_abort | do_drop_first;
       drop_path <= act_abort ? abort_path : cell_path;
       cell_written <= w4_write;

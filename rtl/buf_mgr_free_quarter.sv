@@ -7,8 +7,8 @@ module buf_mgr_free_quarter (
   input  logic            rst_n,
 
   input  logic            take,
-  input  logic [1:0]      release_valid,
-  input  logic [1:0][5:0] release_index,
+  input  logic [1:0]       release_here,
+  input  logic [1:0][63:0] release_cell,
 
   output logic            cand_valid,
   output logic [5:0]      cand_index
@@ -21,16 +21,12 @@ module buf_mgr_free_quarter (
   logic [SIZE-1:0] free_map;
   logic [SIZE-1:0] release_mask;
 
-  always_comb begin
-    release_mask = '0;
-    for (int r = 0; r < 2; r++) begin
-      if (release_valid[r]) begin
-        release_mask[release_index[r]] = 1'b1;
-      end
-    end
-  end
+  // The cell decodes are shared by all quarters.
+  assign release_mask = (release_cell[0] & {SIZE{release_here[0]}})
+                      | (release_cell[1] & {SIZE{release_here[1]}});
 
-  // Two-level find-first over groups of eight
+  // Two-level find-first over groups of eight. Each pick looks at all lower
+  // bits at once, so the search is a few OR trees deep, not a chain.
   logic [GROUPS-1:0]             group_any;
   logic [GROUPS-1:0]             group_pick;
   logic [GROUPS-1:0][GROUP-1:0]  member_pick;
@@ -38,42 +34,37 @@ module buf_mgr_free_quarter (
   logic [SIZE-1:0]               found_onehot;
   logic                          found;
   logic [2:0]                    found_group;
+  logic [2:0]                    found_member;
   logic [5:0]                    found_index;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic below;
-      group_any[g] = free_map[g * GROUP +: GROUP] != '0;
-      below = 1'b0;
+      logic [GROUP-1:0] bits;
+      bits = free_map[g * GROUP +: GROUP];
+      group_any[g] = bits != '0;
+      for (int i = 0; i < GROUP; i++) begin
+        member_pick[g][i] = bits[i] & ((bits & GROUP'((1 << i) - 1)) == '0);
+      end
       member_index[g] = '0;
       for (int i = 0; i < GROUP; i++) begin
-        member_pick[g][i] = free_map[g * GROUP + i] & ~below;
-        below = below | free_map[g * GROUP + i];
-        if (member_pick[g][i]) begin
-          member_index[g] = 3'(i);
-        end
+        member_index[g] = member_index[g] | (3'(i) & {3{member_pick[g][i]}});
       end
     end
   end
 
   always_comb begin
-    logic below;
-    below = 1'b0;
     found_group = '0;
+    found_member = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_pick[g] = group_any[g] & ~below;
-      below = below | group_any[g];
-      if (group_pick[g]) begin
-        found_group = 3'(g);
-      end
-    end
-    for (int g = 0; g < GROUPS; g++) begin
+      group_pick[g] = group_any[g] & ((group_any & GROUPS'((1 << g) - 1)) == '0);
+      found_group = found_group | (3'(g) & {3{group_pick[g]}});
+      found_member = found_member | (member_index[g] & {3{group_pick[g]}});
       found_onehot[g * GROUP +: GROUP] = member_pick[g] & {GROUP{group_pick[g]}};
     end
   end
 
   assign found = group_any != '0;
-  assign found_index = {found_group, member_index[found_group]};
+  assign found_index = {found_group, found_member};
 
   // Load a new candidate when the old one is taken or there is none
   logic load;

@@ -544,7 +544,7 @@ module top_datapath_smoke_tb #(
       if (u_buf.r3_valid && u_buf.r3_hit && !u_buf.r3_tail_read) begin
         queue_hits++;
       end
-      if (u_buf.do_write && u_buf.c_empty && u_buf.c_count != '0) begin
+      if (u_buf.do_write && u_buf.c_empty && !u_buf.c_zero) begin
         read_append++;
       end
       if (stall && u_buf.push_guess && u_buf.fifo_full[u_buf.c_tail[ADDR_W-1 -: 2]]) begin
