@@ -175,8 +175,7 @@
   "flow": {
     "config": "flow/cresset_tsch.mk",
     "sdc": [
-      "sdc/cresset_tsch.func.sdc",
-      "sdc/cresset_tsch.shift.sdc"
+      "sdc/cresset_tsch.func.sdc"
     ]
   },
   "goal": null,

@@ -103,8 +103,7 @@
   "flow": {
     "config": "flow/tsch_port.mk",
     "sdc": [
-      "sdc/tsch_port.func.sdc",
-      "sdc/tsch_port.shift.sdc"
+      "sdc/tsch_port.func.sdc"
     ]
   },
   "goal": null,

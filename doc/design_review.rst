@@ -167,7 +167,7 @@ First review
      - minor
      - The partition of each open packet is kept, and a first cell from
        another partition is dropped with its packet.
-     - shared_path
+     - overload
      - ``buffer_protocol.m``: per-path order
      - yes
    * - 17
@@ -176,7 +176,7 @@ First review
      - minor
      - The capacity and the carried sizes are stated, the workload uses
        carried sizes, and the arbiter takes a partition every second cycle.
-     - ports, workload
+     - random, workload
      -
      - yes
    * - 18
@@ -212,16 +212,17 @@ A second review, of the rules written for the units, found six more cases.
      - serious
      - The partition ends it with an abort, and ``buf_mgr`` returns all of a
        packet's unused reservation at its abort or last cell.
-     - errors
+     - truncated
      - ``buffer_protocol.m``: no reservation outlives its packet
      - yes
    * - S2
      - A second stall in a row finds the cells of write stages 1 and 2 with
        no place to go.
      - serious
-     - Stages 0 to 2 stall together with the holding stage, or every cell in
-       flight has a holding place.
-     - overload
+     - Stages 0 to 2 stall together with the holding stage, so the one
+       holding register never takes more than the cell pushed forward in the
+       first stall cycle.
+     - nearfull
      - ``pipeline.m``: no cell lost, duplicated or reordered
      - yes
    * - S3
@@ -229,7 +230,8 @@ A second review, of the rules written for the units, found six more cases.
        13.6 Gb/s behind bulk packets.
      - serious
      - The cap covers every slot a path can miss while another packet holds
-       its port, and is set by the scheduler analysis.
+       its port: at most 20 for a 9-cell packet draining at port rate, so
+       the cap is 31.
      - iso
      -
      - yes
@@ -269,9 +271,9 @@ cell. The link then ends the packet after four cells. The partition sends an
 abort, but only the four written cells came back to the free list, and the
 five reserved cells stayed reserved. After about 205 such packets no cell is
 free and every later packet is dropped at admission. Now any unused
-reservation is returned at the packet's abort or last cell. The errors run
-sends more than 204 short packets over several paths and then checks that
-FREE reads 1,024.
+reservation is returned at the packet's abort or last cell. The truncated
+run sends 240 packets of nine cells cut after five to eight cells and then
+checks that FREE reads 1,024 and that nine-cell packets are admitted again.
 
 S2, two stalls in a row
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,8 +284,12 @@ registered, so stages 1 and 2 have already moved on and hold cells of their
 own. If the next cycle stalls too, the single holding register is full and
 the cell in stage 2 is overwritten. The rule now is that stages 0 to 2 stop
 in the same cycle as the holding stage, or that every cell that can be in
-flight has its own holding place. The pipeline model includes these stages,
-and the overload run keeps free cells in one bank only.
+flight has its own holding place. We chose the first: the stop freezes the
+arbiter, the column stages and the half-band stages from the cycle after the
+first stall, so further stalls cost only their cycles. The pipeline model
+includes these stages, the datapath's unit bench forces a long run of stalls
+with reads held in one bank, and the nearfull run fills the buffer to its last
+16 cells.
 
 S3, the debt cap
 ~~~~~~~~~~~~~~~~

@@ -285,8 +285,8 @@ four port cycles of 3.2 ns), and a path with 12 slots, the most that fit five
 apart, can miss 20 slots in that time. A cap of two slots is far too small.
 With four slots in 64, 1-cell isochronous packets and 8-cell bulk packets on
 the same port, it delivers 8.6 Gb/s where 13.6 Gb/s is guaranteed. The cap
-itself is set by the scheduler analysis, and the testbench checks each
-isochronous path's rate.
+is therefore 31, held in a 6-bit signed balance per path, and the testbench
+checks each isochronous path's rate.
 
 Once an isochronous packet has started, its remaining cells are granted as
 tx FIFO entries free, ahead of bulk cells, and each such cell is charged
@@ -817,23 +817,26 @@ Testbench runs
 ==============  ==============================================================
 Run             What it checks
 ==============  ==============================================================
-smoke           one packet per path through every port, including a bank and
-                a partition waking from idle
-ports           all eight ports at full load with carried sizes
-iso             each isochronous path's guaranteed rate, behind bulk traffic
-                and with multi-cell packets
-credits         link credits, including too few for a packet and returns in
-                the cycle of a grant
-errors          bad check codes, unmapped HopIDs, short, overlong and cut
-                packets; more than 204 short packets over several paths, after
-                which FREE must read 1,024 again
-overload        offered load above the cell rate, admission drops and path
-                limits, and free cells in one bank only so that the write
-                stalls
-shared_path     one path opened from two partitions at once
-port_reset      each port reset alone in mid-traffic, and the first access
-                after it
-core_reset      the core reset in mid-traffic, and the first access after it
+smoke           four paths (one isochronous) through every packet size class,
+                register reads and writes, frames to missing addresses
+random          all eight ports and 16 paths with random egress, limits,
+                quanta, credits, gaps and lengths from 4 to 260 bytes
+iso             each isochronous path's guaranteed rate behind backlogged
+                bulk traffic and beside a multi-cell isochronous packet
+credits         link credits, too few for a packet, a grant of zero, large
+                balances, one-credit returns against small partner buffers
+errors          bad check codes, unmapped HopIDs, lengths over 256, early
+                ends, overruns, a new start before the end, bad grants
+truncated       240 nine-cell packets cut short; FREE must read 1,024 again
+                and nine-cell packets must be admitted afterwards
+overload        path limits, a full buffer, two ports mapped to one path and
+                four ports into one
+nearfull        1,008 cells held while short packets pass through the last
+                16 cells, so that writes stall on the read's bank
+port_reset      a port reset alone in mid-traffic, the first rx word after it,
+                and fresh credit grants bounding what the port sends
+core_reset      the core reset in mid-traffic, a frame during it, and a frame
+                and rx word in the first cycle after it
 ring_reset      the ring reset during a frame, and the first frame after it
 workload        sustained full load, a saturated window and an idle window
 ==============  ==============================================================
