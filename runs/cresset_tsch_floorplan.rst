@@ -32,7 +32,8 @@ Channels (um)         9.960 to 10.008     9.996               9.996
 The first run also snapped the height to eight rows, which made the band
 1.7 um taller than planned. The height now snaps to two rows.
 
-The layout of top-floorplan-3, which the placement runs use::
+The views of 06:23 and 06:25 have the same outline. The layout of
+top-floorplan-3, which the last placement runs use::
 
     die 578.448 x 232.200 um
     u_port0 R0 at 4.032 157.152
@@ -80,8 +81,8 @@ The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps of
 0.544 um at 10.8 um, and the M8/M9 mesh of 1.6 um straps at 21.6 um, which
 carries the block's supply pins on M9. The SRAMs join through the M5 straps
 over their M4 pins, and the partitions through the M7 straps over their M6
-pins. The V6 and V8 arrays use the cut pitches of 0.078 and 0.114 um that
-the kit's deck needs. The stage fails unless every supply pin is on VDD or
+pins. The V6 and V8 arrays use cut pitches of 0.078 and 0.114 um, since
+pdngen's default arrays break the spacing rules there. The stage fails unless every supply pin is on VDD or
 VSS and each net is in one piece. A copy of the script without the SRAM grid
 failed there as it should (``PSM-0069``, 20 macros cut off).
 

@@ -12,42 +12,60 @@ Liberty view.
 Results
 -------
 
-Run top-place-6 is the netlist of 06:23 on the partition views of 06:23.
-Synthesis gave 47,136 cells (28 of them partitions and macros) with 12,081
-registers and 6,896 um2 of standard cells.
+Run top-place-7 is the netlist of 06:29 (with the buffer manager's shorter
+count updates) on the partition views of 06:25. Synthesis gave 48,660 cells
+(28 of them partitions and macros) with 12,081 registers and 6,958 um2 of
+standard cells.
 
 =================  ==========  ========  =========  ========
 Clock (mode)       WNS (ps)    TNS (ps)  hold (ps)  ends
 =================  ==========  ========  =========  ========
-core_clk (func)    +78.1       0         +50.2      28,542
-port_clk0 to 7     +1,690.8    0         +93.1      140 each
-ring_clk (func)    +2,397.5    0         +52.7      275
-scan_clk (shift)   +3,937.5    0         +46.3      29,937
+core_clk (func)    +107.5      0         +50.9      28,542
+port_clk0 to 7     +1,690.6    0         +94.7      140 each
+ring_clk (func)    +2,203.5    0         +47.7      275
+scan_clk (shift)   +3,743.5    0         +46.3      29,937
 =================  ==========  ========  =========  ========
 
-The worst core_clk paths are in the buffer manager's free list and the
-scheduler's grant logic. The first number is the cells on the path, the
-second those that are neither buffers nor inverters::
+The worst core_clk paths run from the buffer manager's head cell counts into
+the scheduler's grant registers, and within the deficit counters. After the
+slack, the first number is the cells on the path and the second those that
+are neither buffers nor inverters::
 
-    78.1  27  16  u_buf_mgr.g_quarter[12].u_quarter.cand_valid -> u_buf_mgr.g_quarter[5].u_quarter.free_map[11]
-    83.8  28  16  u_buf_mgr.g_quarter[12].u_quarter.cand_valid -> u_buf_mgr.g_quarter[5].u_quarter.free_map[13]
-    84.3  27  17  u_buf_mgr.count[74] -> u_buf_mgr.g_quarter[5].u_quarter.free_map[38]
-    87.1  27  18  u_ing_select.w2_valid[0] -> u_buf_mgr.g_quarter[15].u_quarter.free_map[12]
+    107.5  27  22  u_buf_mgr.head_cells[4] -> u_sched.grant_port_hit[4]
+    108.8  28  22  u_buf_mgr.head_cells[4] -> u_sched.grant_port[0]
+    110.8  27  23  u_buf_mgr.head_cells[4] -> u_sched.grant_port_hit[5]
+    119.9  27  21  u_buf_mgr.head_cells[4] -> u_sched.grant_drop
+    122.7  30  16  u_sched.grant_first -> u_sched.deficit[10][12]
+    123.2  31  18  u_sched.deficit[2][10] -> u_sched.deficit[2][12]
 
-The placed block holds 83,401 cells besides 3,756 taps: 36,276 buffers,
-9,264 inverters, 12,077 scan flops, 4 plain flops in the reset synchronizers
-and 1,009 clock gates, in 11,493 um2. Most buffers come from the timing-driven
-placement, which drives the 256-bit ingress and egress buses across the band.
-No cell is SLVT; 11,604 are LVT. The chains hold 3,996, 3,996 and 3,997 flops
-on core_clk and 88 on ring_clk.
+The placed block holds 82,464 cells besides 3,756 taps: 33,894 buffers,
+10,426 inverters, 12,077 scan flops, 4 plain flops in the reset
+synchronizers and 1,009 clock gates, in 11,765 um2. Most buffers are put in
+by the repair inside the timing-driven placement. No cell is SLVT; 10,908
+are LVT. The chains hold 3,996, 3,996 and 3,997 flops on core_clk and 88 on
+ring_clk.
 
-Global routing of the placement needs 19.3% of the tracks with no overflow.
-Its tightest spot, at (377.3, 133.4) um over the top of a bank 2 macro, asks
-for 120% of what detailed routing fills with ease, and 7.3% of the die is
-above 100%. The router's own estimate::
+Global routing of the placement needs 19.4% of the tracks with no overflow.
+Its tightest spot, at (393.3, 108.3) um at the pin edge of a bank 2 data
+macro, asks for 124% of what detailed routing fills with ease, and 7.1% of
+the die is above 100%. The router's own estimate::
 
-    [INFO GRT-9041] The design will route. A first detailed routing leaves 4210 violations among 89139 nets,
+    [INFO GRT-9041] The design will route. A first detailed routing leaves 4262 violations among 88180 nets,
     0.3 a net where they lie (most dies close under 4, few over 5).
+
+Run top-place-8 repeats top-place-7 on the views of 06:42, which the
+partition flow now writes from its routed database with extracted wires and
+its own clock tree. core_clk then meets by +76.9 ps (hold +54.7 ps), and the
+first interface path shows among the worst, since the partition's outputs
+now arrive behind its clock tree while the top's flops still have ideal
+clocks::
+
+    86.5  23  14  u_port0/ing_valid -> u_ing_select.pointer[1]
+
+A one-off reading of top-place-7 at FF, with the partitions' FF views, gave
++76 ps of hold at the ``p<n>_rx_`` pins, +63 ps at the ``p<n>_tx_`` outputs,
+and +1.5 ps at worst, into the data input of a link macro, whose 60 ps hold
+requirement is the tightest of the block.
 
 Logic in the edge strips
 ------------------------
@@ -119,7 +137,8 @@ that the floorplan check followed, so that limit is now 64.
 Run times
 ---------
 
-From a clean build with 4 threads (``make cresset_tsch-clean place-top``):
+The clean build of top-place-7 with 4 threads (``make cresset_tsch-clean
+place-top``):
 
 ============================================  =======
 Stage                                         Seconds
@@ -139,6 +158,10 @@ Not checked
 
 Clocks are ideal, so the early clock of the regional gates, the skew at the
 port registers and the hold of the SRAM inputs are not seen yet. The early
-sign-off run passes lock, placement, exceptions and constrained, and fails
-sdc only because the configuration gives no driver, load or budget for the
-scan ports and the shift-mode ports. IR drop and routing are not run.
+sign-off run on the placed DEF passes lock, placement, exceptions and
+constrained. It fails sdc because the configuration gives no driver, load or
+budget for the ports that the limits leave open (scan ports, and every port
+in shift mode). A trial configuration with a ``*`` entry for those (driver
+BUFx4_ASAP7_75t_R, 10 fF, 0.118 ns in functional mode and 4 ns in shift
+mode) gave SIGNOFF PARTIAL with all five checks passing. IR drop and
+routing are not run.

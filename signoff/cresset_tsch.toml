@@ -8,6 +8,22 @@ synth = "build/cresset_tsch/synth/cresset_tsch.v"
 def = "build/cresset_tsch/4_place.def"
 gds = "build/cresset_tsch/6_final.gds"
 
+# Scan ports in shift mode, and the ports that the specification gives no
+# budget (scan_en, scan data in func mode, resets), get a tenth of the core
+# period at the pins.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.118]
+output_ns = [0.0, 0.118]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["sdc/cresset_tsch.func.sdc"]
