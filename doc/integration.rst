@@ -86,7 +86,7 @@ including the first access after it ends, is tabled in :doc:`interface`.
 Scan
 ----
 
-The block has 52 scan chains: four of the top's own on the west edge and six
+The block has 54 scan chains: six of the top's own on the west edge and six
 for each partition on its port group (``p<n>_scan_in[5:0]``,
 ``p<n>_scan_out[5:0]``). Each chain stays in one clock domain and holds at
 most about 2,500 flops, so a load takes at most 25 us at 100 MHz.

@@ -101,8 +101,8 @@ ring_out_valid    out     1      ring_out_data holds a frame byte
 status_idle       out     1      buffer empty and no packet in flight (core_clk)
 status_free       out     11     free buffer cells, 0 to 1,024 (core_clk)
 scan_en           in      1      scan shift enable, 0 in functional mode
-scan_in           in      4      top's own chains
-scan_out          out     4      top's own chains
+scan_in           in      6      top's own chains
+scan_out          out     6      top's own chains
 p<n>_scan_in      in      6      chains of partition n
 p<n>_scan_out     out     6      chains of partition n
 ================  ======  =====  ==================================================
@@ -112,8 +112,8 @@ ring_in_valid, ring_out_data, ring_out_valid, scan_en, scan_in[5:0] and
 scan_out[5:0] under the same names.
 
 Scan chains are fixed at six per partition (chains 0 to 2 on port_clk, 3 and 4
-on core_clk, 5 on ring_clk) and four in the top (0 to 2 on core_clk, 3 on
-ring_clk). Until scan is stitched the RTL ties every scan output low.
+on core_clk, 5 on ring_clk) and six in the top (0 to 4 on core_clk, 5 on
+ring_clk), so that no chain holds much over 2,500 flops. Until scan is stitched the RTL ties every scan output low.
 
 Register ring
 -------------

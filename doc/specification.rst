@@ -778,8 +778,8 @@ Level      Chain  Domain     Ports
 partition  0-2    port_clk   ``scan_in[5:0]``, ``scan_out[5:0]``
 partition  3-4    core_clk   on the outer long edge
 partition  5      ring_clk
-top        0-2    core_clk   ``scan_in[3:0]``, ``scan_out[3:0]``
-top        3      ring_clk   on the west edge
+top        0-4    core_clk   ``scan_in[5:0]``, ``scan_out[5:0]``
+top        5      ring_clk   on the west edge
 =========  =====  =========  ==================================
 
 Chains are balanced within each domain, with no chain over about 2,500 flops,

@@ -24,6 +24,6 @@ package tsch_pkg;
   localparam int PORT_FIFO_DEPTH = 13;
 
   localparam int PORT_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 6;
 
 endpackage

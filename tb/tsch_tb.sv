@@ -33,8 +33,8 @@ module tsch_tb;
   logic status_idle;
   logic [10:0] status_free;
   logic scan_en;
-  logic [3:0] scan_in;
-  logic [3:0] scan_out;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
 
   initial begin
     core_period = 1.176;
@@ -625,6 +625,10 @@ module tsch_tb;
     end
     set_slots(3, 0, 2);
     set_slots(12, 3, 2);
+    for (int p = 0; p < PATHS; p++) begin
+      check_config(p % PORTS + 1, REG_RX_MAP + p);
+      check_config(egress[p] + 1, REG_TX_HOP + p);
+    end
     for (int n = 0; n < PORTS; n++) begin
       set_credits(n, random_range(24, 256), random_range(1, 16), random_range(0, 40));
       gap_inside_percent[n] = random_range(0, 20);
@@ -679,23 +683,31 @@ module tsch_tb;
     // Port 5: iso 1 of 64 with 9-cell packets, iso 4 of 64 with one-cell packets
     setup_path(2, 3, 5, 1'b1, 512, 90);
     setup_path(3, 4, 5, 1'b1, 512, 64);
+    // Port 7: iso and bulk again, on paths from the other end of the range
+    setup_path(6, 6, 7, 1'b1, 512, 64);
+    setup_path(13, 7, 7, 1'b0, 512, 128);
     set_slots(0, 0, 4);
     set_slots(2, 8, 1);
     set_slots(3, 4, 4);
+    set_slots(6, 12, 4);
     set_credits(2, 1024, 16, 0);
     set_credits(5, 1024, 16, 0);
+    set_credits(7, 1024, 16, 0);
     link_up();
 
     loss_allowed = 1'b1;
     start_spacing[0] = 5;
     start_spacing[4] = 5;
+    start_spacing[6] = 5;
     for (int i = 0; i < 1200; i++) begin
       send(make_data(0, 0, 28));
       send(make_data(4, 3, 28));
+      send(make_data(6, 6, 28));
     end
     for (int i = 0; i < 200; i++) begin
       send(make_data(1, 1, 252));
       send(make_data(3, 2, 256));
+      send(make_data(7, 13, 252));
     end
 
     window = 10000.0;
@@ -706,6 +718,7 @@ module tsch_tb;
     end
     wait_ns(window);
     check_rate("iso against bulk", 0, cells_per_ns(0, baseline[0], since), 4, 2, 4);
+    check_rate("iso against bulk on port 7", 6, cells_per_ns(6, baseline[6], since), 4, 7, 4);
     check_rate("iso against a long iso packet", 3, cells_per_ns(3, baseline[3], since), 4, 5, 4);
     check_rate("long iso packets", 2, cells_per_ns(2, baseline[2], since), 1, 5, 33);
     note($sformatf("bulk path 1 got %0.2f Gb/s of cells", cells_per_ns(1, baseline[1], since) * 256.0));
@@ -714,7 +727,7 @@ module tsch_tb;
       data_queue[n].delete();
     end
     drain();
-    finish_checks(CHECK_EXACT, 8'b0011_1111, 16'h000F);
+    finish_checks(CHECK_EXACT, '1, 16'h204F);
   endtask
 
   // ---------------------------------------------------------------------
@@ -729,9 +742,18 @@ module tsch_tb;
     end
   endtask
 
+  function automatic void check_unsent(input int low, input int high, input string when);
+    for (int p = low; p <= high; p++) begin
+      if (scoreboard.path_sent[p] != 0) begin
+        fail($sformatf("path %0d sent a 9-cell packet %s", p, when));
+      end
+    end
+  endfunction
+
   task automatic test_credits();
     realtime granted_at;
     tsch_packet first;
+    int other_ports[6] = '{0, 1, 2, 5, 6, 7};
 
     setup_path(0, 0, 3);
     setup_path(1, 1, 3);
@@ -739,6 +761,13 @@ module tsch_tb;
     setup_path(3, 5, 4);
     set_credits(3, 0, 1, 0, 1'b0);
     set_credits(4, 0, 1, 0, 1'b0);
+
+    // Paths 4 to 9 take the other six ports through the same first steps,
+    // so that every partition's credit return is tried
+    foreach (other_ports[i]) begin
+      setup_path(4 + i, 7, other_ports[i]);
+      credit_cap[other_ports[i]][4 + i] = 0;
+    end
     link_up();
 
     // No credits: nothing leaves
@@ -746,16 +775,27 @@ module tsch_tb;
     send(first);
     send(make_data(0, 0, 256));
     send(make_data(0, 0, 256));
+    foreach (other_ports[i]) begin
+      send(make_data(7, 4 + i, 256));
+    end
     wait_ns(1500.0);
     if (scoreboard.path_sent[0] != 0) begin
       fail("path 0 sent a packet without credits");
     end
+    check_unsent(4, 9, "without credits");
 
     // Five credits do not cover nine cells
     queue_grant(3, 0, 5);
+    foreach (other_ports[i]) begin
+      queue_grant(other_ports[i], 4 + i, 5);
+    end
     wait_ns(1000.0);
     if (scoreboard.path_sent[0] != 0) begin
       fail("path 0 sent a 9-cell packet on 5 credits");
+    end
+    check_unsent(4, 9, "on 5 credits");
+    foreach (other_ports[i]) begin
+      queue_grant(other_ports[i], 4 + i, 4);
     end
 
     // Eight do not either
@@ -792,6 +832,11 @@ module tsch_tb;
     end
     queue_grant(3, 0, 18);
     wait_sent(0, 3, 3000.0);
+    for (int p = 4; p <= 9; p++) begin
+      if (scoreboard.path_sent[p] != 1) begin
+        fail($sformatf("path %0d sent %0d packets on 9 credits, expected 1", p, scoreboard.path_sent[p]));
+      end
+    end
 
     // Large balance: 4080 credits in sixteen grants
     queue_grant(4, 2, 4080);
@@ -813,7 +858,7 @@ module tsch_tb;
       send(make_data(5, 3, random_range(0, 92)));
     end
     drain();
-    finish_checks(CHECK_EXACT, 8'b0011_1111, 16'h000F);
+    finish_checks(CHECK_EXACT, '1, 16'h03FF);
   endtask
 
   // ---------------------------------------------------------------------
