@@ -67,16 +67,16 @@ set_output_delay {*}$outside -min 0 [get_ports status_*]
 # The chains stay wired in functional mode but carry no data there, so their ports are timed on the chain's own clock with a tenth of
 # its period outside. That keeps the top's long scan wires from being buffered for a budget that only shift mode needs.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 118 [port_bits scan_in {0 1 2}]
-set_input_delay {*}$outside -min 0 [port_bits scan_in {0 1 2}]
-set_output_delay {*}$outside -max 118 [port_bits scan_out {0 1 2}]
-set_output_delay {*}$outside -min 0 [port_bits scan_out {0 1 2}]
+set_input_delay {*}$outside -max 118 [port_bits scan_in {0 1 2 3 4}]
+set_input_delay {*}$outside -min 0 [port_bits scan_in {0 1 2 3 4}]
+set_output_delay {*}$outside -max 118 [port_bits scan_out {0 1 2 3 4}]
+set_output_delay {*}$outside -min 0 [port_bits scan_out {0 1 2 3 4}]
 
 set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 800 [port_bits scan_in 3]
-set_input_delay {*}$outside -min 0 [port_bits scan_in 3]
-set_output_delay {*}$outside -max 800 [port_bits scan_out 3]
-set_output_delay {*}$outside -min 0 [port_bits scan_out 3]
+set_input_delay {*}$outside -max 800 [port_bits scan_in 5]
+set_input_delay {*}$outside -min 0 [port_bits scan_in 5]
+set_output_delay {*}$outside -max 800 [port_bits scan_out 5]
+set_output_delay {*}$outside -min 0 [port_bits scan_out 5]
 
 # Partition chains 0 to 2 run on the port clock, 3 and 4 on core_clk and 5 on ring_clk.
 for {set n 0} {$n < 8} {incr n} {
