@@ -165,3 +165,31 @@ in shift mode). A trial configuration with a ``*`` entry for those (driver
 BUFx4_ASAP7_75t_R, 10 fF, 0.118 ns in functional mode and 4 ns in shift
 mode) gave SIGNOFF PARTIAL with all five checks passing. IR drop and
 routing are not run.
+
+Six top chains
+--------------
+
+Run top-place-9 stitches the top's own flops into six chains, five on
+core_clk and one on ring_clk, so that no chain holds much over 2,500 flops.
+The first attempt stopped in the placement stage's constraint check::
+
+    Warning: There are 4 unconstrained endpoints.
+      scan_out[4]
+      scan_out[5]
+    Error: place.tcl, 56 constraints leave endpoints or registers untimed
+
+The functional constraints still named chains 0 to 2 and 3 only, so the two
+new core_clk chains and the moved ring_clk chain had no port delays. With
+the constraints listing chains 0 to 4 on core_clk and 5 on ring_clk, the run
+completes:
+
+============  ============  ============
+Figure        top-place-8   top-place-9
+============  ============  ============
+core_clk WNS  +76.9 ps      +71.2 ps
+core_clk hold +54.7 ps      +56.4 ps
+Chains        3 x 3,996     5 x 2,398-2,399
+Cells         82,464        82,630
+Cell area     12,062 um2    11,293 um2
+GR usage      19.7%         18.4%, no overflow
+============  ============  ============

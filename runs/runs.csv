@@ -15,3 +15,4 @@ top-place-5,cresset_tsch,placement,58.9,0,45.3,0.0983,,12335.2,cresset_tsch_plac
 top-place-6,cresset_tsch,placement,78.1,0,50.2,0.0942,,11492.9,cresset_tsch_place.rst
 top-place-7,cresset_tsch,placement,107.5,0,50.9,0.0925,,11765.1,cresset_tsch_place.rst
 top-place-8,cresset_tsch,placement,76.9,0,54.7,0.0958,,12062.2,cresset_tsch_place.rst
+top-place-9,cresset_tsch,placement,71.2,0,56.4,0.0927,,11293.4,cresset_tsch_place.rst
