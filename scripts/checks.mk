@@ -10,7 +10,7 @@ UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/
 .PHONY: test lint unit unit-port unit-datapath unit-sched signoff-sources signoff-sources-port \
   signoff-sources-top early-top
 
-test: lint unit signoff-sources place-port tsch_port-eqcheck tsch_port-check-floorplan \
+test: lint unit signoff-sources tsch_port-place tsch_port-eqcheck tsch_port-check-floorplan \
   tsch_port-check-floorplan-bad tsch_port-early early-top
 	@echo "all checks passed"
 
@@ -41,7 +41,7 @@ unit-sched:
 
 # Sign-off of the sources: lock, design description and bench, per level,
 # each in its own output folder because a run empties its folder
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
 
 signoff-sources: signoff-sources-top signoff-sources-port
 
