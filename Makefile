@@ -14,6 +14,7 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
 include tools/tools.mk
 -include tb/bench.mk
+-include tb/model_bench.mk
 -include model/murphi/model.mk
 -include flow/tsch_port.mk
 -include flow/cresset_tsch.mk

@@ -482,6 +482,15 @@ entry, one per cycle, drains more slowly and is not covered. The RTL should
 assert that the queue never overflows, and the workload run should report
 the largest occupancy it saw.
 
+The RTL keeps one queue of four entries per link macro, which writes its
+oldest entry whenever the read leaves its macro alone, the same drain as the
+shared queue above. A write whose entry would find its queue full stalls, as
+a write with no bank does, so a full queue costs a cycle and never loses an
+entry, and the count of 17 does not apply. A write can stall under legal
+traffic (five tails in the bank being read, linked while the reads stay
+there for five cycles in a row), but in the runs measured the largest occupancy was 3 and no
+write stalled on a full queue (see the specification's Pipelines section).
+
 Rules for the RTL
 -----------------
 
@@ -521,14 +530,20 @@ Directed tests from the models
 Each test below comes from one counterexample. Port numbers, paths and
 lengths are examples. A packet of 9 cells has a header length of 256, and
 credits are granted by a packet on HopID 0 as described in the interface.
+The runs named in the last column are in the model bench (``tsch_model_tb``,
+``make model-bench``) unless they are marked as runs of the main bench
+(``tsch_tb``) or of the datapath unit bench. A test drives only the block's
+pins and reads only its registers and status outputs, so where the model's
+check looks inside the block, the test checks its consequence at the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 15 38 27 20
 
    * - Test
      - Sequence
      - Expected
+     - Run and result
    * - reservation
      - Paths 1 and 2 leave on port 5, which gets no credits, so nothing
        leaves. Ports 1 and 2 send 9-cell packets on paths 1 and 2 until FREE
@@ -537,18 +552,25 @@ credits are granted by a packet on HopID 0 as described in the interface.
      - Exactly one of the two last packets is admitted and the other counts
        in DROPS. Every admitted packet leaves port 5 whole and FREE returns
        to 1,024.
+     - ``reservation``, passes (FREE 16 before, 7 after, one drop). The
+       main bench's ``overload`` fills the buffer from four ports as well.
    * - cut packets
      - Port 1 sends, 250 times, a packet on path 1 with a header length of
        256 whose ``rx_end`` comes with its sixth word (so after the first
        cell has gone to the top). Then it sends one 9-cell packet.
      - RX_ABORTS counts 250, FREE is 1,024 after each abort, and the last
        packet is admitted and sent.
+     - ``cut_packets``, passes. The main bench's ``truncated`` cuts 240
+       packets after 5 to 8 cells.
    * - two partitions on one path
      - RX_MAP maps one HopID to path 4 on ports 1 and 6. Port 1 starts a
        9-cell packet, and while it is still arriving port 6 sends a 1-cell
        packet on the same HopID.
      - Port 6's packet is dropped and counted in DROPS of path 4. Port 1's
        packet leaves whole with one ``tx_start``.
+     - ``two_partitions``, passes for 16 packets placed 10 to 25 words into
+       port 1's. The main bench's ``overload`` maps two ports to one path
+       with random timing.
    * - reset in a locked packet
      - Path 3 leaves on port 5 with 9-cell packets and credits. Assert
        ``p5_rst_n`` after the first ``egr_valid`` of a packet to partition 5
@@ -557,6 +579,8 @@ credits are granted by a packet on HopID 0 as described in the interface.
      - The rest of the cut packet is read and freed (READS counts all 9 of
        its cells, FREE returns), no fragment appears on ``p5_tx_``, and the
        next packets leave whole.
+     - ``reset_locked``, passes for resets 2 to 30 words into a packet on
+       tx, while the packet behind it is being granted.
    * - reset with cells in flight
      - As above, but release ``p5_rst_n`` as early as the partition allows,
        and sweep the reset over the eight core cycles after a grant to
@@ -564,31 +588,71 @@ credits are granted by a packet on HopID 0 as described in the interface.
      - No ``egr_valid`` reaches partition 5 for a cell granted before the
        reset was seen, the tx FIFO never overflows, and every packet after
        the reset starts with ``tx_start``.
+     - ``reset_in_flight``, passes for 24 one-cycle resets at every word of
+       a cell on tx, with 32 cells or more held for the burst.
    * - credits across a reset
      - Port 5's link partner grants 8 credits for path 3, and ``p5_rst_n``
        is pulsed within a few ``p5_clk`` cycles of the grant word, twice in a
        row. After the second reset the partner grants 8 credits again.
      - Path 3 sends at most 8 cells to port 5 before the next grant.
+     - ``reset_credits``, passes for 0 to 7 port cycles between the grant
+       word and the second reset, with exactly 8 cells sent each time.
    * - isochronous continuation
      - Path 2 is isochronous on port 2 with one calendar slot, and sends
        9-cell packets with credits to spare, alone on port 2.
      - The 9 cells of a packet are granted at the path's five-cycle spacing
        and do not wait for further slots.
+     - ``iso_continue``, passes (at most 127 core cycles from the last rx
+       word to ``tx_start``, against 512 more for a slot per cell).
+       ``iso_after_idle`` fails, see below.
    * - holding register
      - Buffer-level test with the free bitmap preset so that the free cells
        are only in bank 2, two paths with heads in bank 2 granted in
        consecutive cycles, and cells on ``ing_`` from four partitions.
      - No cell is lost, ``ing_take`` stays low while the stop is high, and
        every cell leaves in order.
+     - Not written at the block's pins. The datapath unit bench fills the
+       buffer and holds the reads in bank 0, reaching stalls of up to 4
+       cycles with a held cell, and the main bench's ``nearfull`` stalls
+       writes on the read's bank.
    * - link in the read's last cycle
      - Path 4 holds one 1-cell packet and is granted. A 1-cell packet for
        path 4 arrives so that its allocation falls in read stage 1, 2, 3 or 4
        of that grant (sweep the arrival over ten cycles).
      - Both packets leave in order, the first with ``egr_last`` high, and
        path 4 stays usable.
+     - ``link_last_read``, passes for 48 pairs with gaps of 0 to 5 port
+       cycles, behind packets of one and of two cells.
    * - link write queue
      - All 16 paths carry 1-cell packets through one egress port with
        credits held back, so their heads build up, then credits are granted
        to all at once while every port keeps sending.
      - The queue's overflow assertion never fires, and the largest occupancy
        is reported.
+     - ``link_queue``, passes, with the 16 paths spread over all eight
+       egress ports so that reads run in every cycle. The RTL stalls a
+       write on a full queue instead of losing it, see the depth section.
+
+Each run was also tried against a copy of the RTL with its rule removed, and
+failed there: ``reset_locked`` with the path cleared at the reset,
+``iso_continue`` with a slot needed for every cell, ``link_last_read`` with
+the tail's last flag taken from its link word, ``cut_packets`` with the
+reservation kept at an abort, ``two_partitions`` without the open-partition
+check and ``reservation`` with admission against the free cells alone.
+``reset_credits`` failed with the credits kept across the port reset in
+``sched``. It still passed with only the report's wait for ``egr_ready``
+removed, and with the port side's request kept across the reset, because the
+other parts of the rule still held the scheduler to 8 credits in every
+round. ``reset_in_flight`` has no such copy. At 850 MHz every cell in flight
+reaches the partition while its ``egr_ready`` is still low (at least 9 core
+cycles against 7 needed), and the run fails when core_clk is slowed to a
+period of 1.7 ns, where that time falls to 6 cycles.
+
+``iso_after_idle`` repeats ``iso_continue`` with the block idle between the
+packets. Each 9-cell packet leaves the path eight slots in arrears, and the
+calendar repays them only while the scheduler region's clock runs, which
+stops 16 cycles after the buffer empties. After 1.5 us of idle the next
+packet still waits for the eight slots, about 590 ns instead of at most one
+slot, so the run fails. The continuation rule itself holds. Keeping the
+calendar running needs either a signal from ``sched`` to the top's gate
+enable or a longer hold on that gate, which costs idle power.

@@ -223,17 +223,15 @@ count and last flag wait in the path state until X's successor arrives, and
 a read of a path's tail cell takes them from the path state. The link write
 goes into a link write queue, which writes into any link macro that the read
 leaves alone in that cycle. Every read of a link word checks the queue
-first. The queue must never fill under legal traffic. Its depth is set by
-the pipeline model (16 planned).
+first. The queues are described under Pipelines.
 
 When the only free cells are in bank R, the write cannot place its cell. This
 is a stated stall. A holding register at write stage 3 keeps the cell, and a
 registered stop reaches the arbiter. Because the stop is registered, stages 1
 and 2 can hold cells when it arrives, and a second stall in a row then has no
-place for them. The design must therefore do one of two things: stall write
-stages 0 to 2 together with the holding stage, or have a holding place for
-every cell that can be in flight. The choice is the buffer design's, and the
-pipeline model checks it with these stages included.
+place for them. Write stages 0 to 2 therefore stall together with the
+holding stage (see Pipelines), and the pipeline model checks this with
+these stages included.
 
 Bank clock gates
 ~~~~~~~~~~~~~~~~
@@ -440,6 +438,48 @@ shared per column) and ``crd_``. The top registers ``crd_``, ``egr_free`` and
 ``egr_ready`` at its input before ``sched`` uses them.
 
 
+Write stall
+~~~~~~~~~~~
+
+When write stage 3 cannot place its cell, the cell goes into the holding
+register, whose valid bit is the registered stop. In the stall cycle itself
+the stop is not yet up, so stages 0 to 2 move on once and the unplaced cell
+is the one that enters the holding register. From the next cycle the stop
+holds the arbiter, the column stages and the half-band stages where they
+are, and ``ing_take`` stays low, until the held cell has been placed. A
+second stall in a row therefore moves nothing, and one holding register is
+enough. A write whose old tail's link queue is full stalls in the same way.
+
+Tail reads
+~~~~~~~~~~
+
+A path whose last listed cell is granted counts as empty from read stage 1
+of that grant. A cell written in that cycle or later becomes the path's new
+head, and no link word is queued behind the cell being read. That cell's
+byte count and last flag come from the path state, because its own link
+word has not been written. For any other read, the next cell and the flag
+come from the youngest link queue entry for the read cell, searched at read
+stage 2, and only without one from the link word read from the macro,
+because an entry can still be waiting when the macro is read.
+
+Link write queues
+~~~~~~~~~~~~~~~~~
+
+Each link macro has its own queue of four entries, written oldest first into
+its macro in every cycle that the read leaves that macro alone. A cell that
+is freed and linked again can have an old and a new entry in one queue, so a
+lookup takes the youngest match and entries leave in order. No entry is
+ever lost, because a write whose entry would find the queue full stalls.
+During a run of reads in one bank no cell is allocated in that bank, so each
+path adds at most one entry to its queue in the run. A write therefore
+stalls only when five tails in that bank are linked during one run of reads
+in it, which needs at least five reads in the bank in a row. Legal traffic
+can do this, so the stall can happen, but it is rare. The main bench's
+``workload``, ``random``, ``overload`` and ``nearfull`` runs, the model
+bench's ``link_queue`` and the datapath unit bench with reads held in bank 0
+never filled a queue (at most 3 entries, 0 stall cycles), and the workload's
+throughput is unaffected.
+
 Resets
 ------
 
@@ -463,6 +503,33 @@ their returns ignored, and the complete packets of those paths are dropped
 with ``grant_drop`` as they reach the head, counted per path. When the
 partition raises ``egr_ready`` again (its tx FIFO empty and both sides out of
 reset), ``sched`` sets the space to ``PORT_FIFO_DEPTH``.
+
+A packet that holds the port's lock when ``sched`` sees ``egr_ready`` fall is
+not abandoned. Its path keeps the packet open and reads the rest of it with
+``grant_drop``, needing no tx space or credit, up to its last cell, which is
+counted in DROPS. Clearing the path's state instead would leave a middle cell
+at the head of the path, and the path would never have a packet ready again.
+Other paths may start on the port once ``egr_ready`` is high again, while the
+cut packet is still being dropped.
+
+Cells that were granted to the port before ``sched`` saw the fall are still
+on their way, and the top does not recall them. The partition ignores
+``egr_valid`` while its ``egr_ready`` is low, so such a cell is discarded as
+long as ``egr_ready`` stays low for at least 7 core cycles, the distance from
+the grant register to the partition's input register plus the input
+register of the top. The low time comes from the handshake of the FIFO
+reset, about three port cycles, which is at least 9 core cycles at 850 MHz
+with a 312.5 MHz port clock. No cell can then land in the tx FIFO after
+``sched`` has set the space to ``PORT_FIFO_DEPTH``. The margin depends on
+the ratio of the clocks. With a core_clk period of 1.7 ns the low time fell
+to 6 cycles in simulation, and stale cells then reached the refilled FIFO.
+
+A port reset also clears the credit report in flight. The port side drops
+its request with its balances, and the core side reports only while its
+``egr_ready`` is high. The top registers ``crd_`` and ``egr_ready`` in the
+same stage and ``sched`` ignores returns while it sees ``egr_ready`` low, so
+a report made before a reset is never counted after it, and the scheduler
+never holds more credits than the link partner has granted since the reset.
 
 A core reset alone empties the buffer, the scheduler and the partitions'
 core sides, and sets every register to its reset value, so the host must
