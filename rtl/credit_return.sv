@@ -126,4 +126,8 @@ module credit_return (
     end
   end
 
+  // Synchronizer to crd_
+  report_one_cycle: assert property (@(posedge core_clk) disable iff (core_side_reset)
+    request_core && !acknowledge && link_ready |=> crd_valid);
+
 endmodule

@@ -613,6 +613,7 @@ module cresset_tsch
   logic [PATH_W-1:0]                  sent_path;
   logic                               reset_drop_valid;
   logic [PATH_W-1:0]                  reset_drop_path;
+  logic                               slots_owed;
 
   logic [PATHS-1:0]                   path_pkt_ready;
   logic [PATHS-1:0][PKT_CELLS_W-1:0]  path_head_cells;
@@ -684,7 +685,8 @@ module cresset_tsch
     .sent_valid      (sent_valid),
     .sent_path       (sent_path),
     .reset_drop_valid(reset_drop_valid),
-    .reset_drop_path (reset_drop_path)
+    .reset_drop_path (reset_drop_path),
+    .slots_owed      (slots_owed)
   );
 
   // Ingress selector
@@ -907,7 +909,7 @@ module cresset_tsch
       end else if (flight_count != '0) begin
         flight_count <= flight_count - 1'b1;
       end
-      sched_enable <= partition_event || packet_event || !buffer_empty || flight_count != '0;
+      sched_enable <= partition_event || packet_event || !buffer_empty || flight_count != '0 || slots_owed;
     end
   end
 
@@ -923,5 +925,23 @@ module cresset_tsch
   end
 
   assign status_free = free_cells_q;
+
+  // Grant to egress
+  // A cell granted to port n leaves on egr_ five edges after the grant, and
+  // the partition stores it two edges later (tx_fifo), seven edges in all
+  // against a limit of eight.
+  for (genvar n = 0; n < PORTS; n++) begin : g_latency_check
+    grant_to_egress: assert property (@(posedge sched_clk) disable iff (!core_reset_n)
+      $past(core_reset_n, 5) && $past(grant_valid && !grant_drop && grant_port == PORT_W'(n), 5)
+      |-> egr_valid[n] && egr_path[n % COLUMNS] == $past(grant_path, 5));
+
+    egress_from_grant: assert property (@(posedge sched_clk) disable iff (!core_reset_n)
+      egr_valid[n] |-> $past(grant_valid && !grant_drop && grant_port == PORT_W'(n), 5));
+
+    // Credit input register
+    credit_to_sched: assert property (@(posedge always_clk) disable iff (!core_reset_n)
+      crd_valid[n] |=> crd_valid_q[n] && crd_path_q[n] == $past(crd_path[n])
+                       && crd_count_q[n] == $past(crd_count[n]));
+  end
 
 endmodule

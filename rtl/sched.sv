@@ -37,7 +37,9 @@ module sched
   output logic                                  sent_valid,
   output logic [PATH_W-1:0]                     sent_path,
   output logic                                  reset_drop_valid,
-  output logic [PATH_W-1:0]                     reset_drop_path
+  output logic [PATH_W-1:0]                     reset_drop_path,
+
+  output logic                                  slots_owed
 );
 
   localparam int SPACE_W = $clog2(PORT_FIFO_DEPTH + 1);
@@ -461,6 +463,22 @@ module sched
     end
   end
 
+  // A path that sent cells ahead of its slots is owed nothing until later
+  // slots repay it, so the calendar must keep turning while any balance is
+  // below zero. This holds the region's clock gate open until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_owed <= 1'b0;
+    end else begin
+      slots_owed <= 1'b0;
+      for (int p = 0; p < PATHS; p++) begin
+        if (owed[p] < 0) begin
+          slots_owed <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Packet events for the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -474,6 +492,34 @@ module sched
       reset_drop_valid <= grant_valid && grant_last && grant_drop;
       reset_drop_path <= grant_path;
     end
+  end
+
+  // Grant selection
+  // The grant register follows path eligibility, taken from registered state,
+  // by exactly one edge.
+  grant_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) |-> grant_valid == $past(upper != '0 || lower != '0));
+
+  grant_was_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_valid && $past(rst_n) |-> ($past(upper | lower) & (PATHS'(1) << grant_path)) != '0);
+
+  // Credit return to count
+  // A return on the input register is added to the path's count two edges
+  // later, and eligibility reads the count directly. With the partition's
+  // output register and the top's input register that makes four edges from
+  // the partition's synchronizer, within the limit of six. Cases that clip,
+  // clear or wrap the count are left out.
+  for (genvar p = 0; p < PATHS; p++) begin : g_credit_check
+    credit_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n, 2) && $past(cfg_path_enable[p] && crd_valid[cfg_path_port[p]]
+                               && !resetting[cfg_path_port[p]]
+                               && crd_path[cfg_path_port[p]] == PATH_W'(p)
+                               && crd_count[cfg_path_port[p]] != '0, 2)
+      |-> $past(port_down[p])
+          || ({2'b0, $past(credit[p])} + (CREDIT_W + 2)'($past(crd_count[cfg_path_port[p]], 2))
+              - (CREDIT_W + 2)'($past(credit_take[p]))) > (CREDIT_W + 2)'(CREDIT_MAX)
+          || credit[p] == CREDIT_W'($past(credit[p]) + CREDIT_W'($past(crd_count[cfg_path_port[p]], 2))
+                                    - CREDIT_W'($past(credit_take[p]))));
   end
 
 endmodule

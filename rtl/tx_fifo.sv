@@ -196,4 +196,10 @@ module tx_fifo #(
   assign head_data = head_cell[64*read_word +: 64];
   assign {head_first, head_last, head_path, head_bytes} = head_meta;
 
+  // Egress to storage
+  // A cell on egr_ is stored at the second edge after it arrives.
+  egress_to_storage: assert property (@(posedge core_clk) disable iff (core_side_reset)
+    $past(!core_side_reset, 2) && $past(egr_valid && egr_ready, 2)
+    |-> write_count == next_count($past(write_count)));
+
 endmodule

@@ -14,7 +14,7 @@ BENCH_EXE := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 $(BENCH_EXE): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.f
 	mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --no-sched-zero-delay \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --no-sched-zero-delay \
 	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
 	  -Mdir $(BENCH_DIR)/obj $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/build.log; exit 1)

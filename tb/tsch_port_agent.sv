@@ -119,6 +119,11 @@ module tsch_port_agent #(
       fail($sformatf("port %0d: tx control is unknown (%b %b %b)", PORT, tx_valid, tx_start, tx_end));
     end
 
+    // tx_start and tx_end mark words, so they need tx_valid, in reset as well
+    if (outputs_checked && tx_valid !== 1'b1 && (tx_start === 1'b1 || tx_end === 1'b1)) begin
+      fail($sformatf("port %0d: tx_start %b tx_end %b without tx_valid", PORT, tx_start, tx_end));
+    end
+
     if (tx_valid === 1'b1) begin
       if (tx_start === 1'b1) begin
         if (in_packet && !tx_cut_allowed[PORT]) begin

@@ -672,6 +672,19 @@ module tsch_tb;
     end
   endtask
 
+  // Two backlogged bulk paths of one port share it by their quanta, within 15%
+  function automatic void check_share(input string name, input int first, input int second,
+                                      input real first_cells, input real second_cells, input real ratio);
+    real measured;
+    measured = second_cells > 0.0 ? first_cells / second_cells : 1.0e6;
+    note($sformatf("%s: paths %0d and %0d sent %0.0f and %0.0f cells, ratio %0.2f, expected %0.2f",
+                   name, first, second, first_cells, second_cells, measured, ratio));
+    if (measured < 0.85 * ratio || measured > 1.15 * ratio) begin
+      fail($sformatf("%s: paths %0d and %0d shared their port %0.2f to 1, expected %0.2f to 1",
+                     name, first, second, measured, ratio));
+    end
+  endfunction
+
   task automatic test_iso();
     longint baseline[PATHS];
     realtime since;
@@ -686,6 +699,9 @@ module tsch_tb;
     // Port 7: iso and bulk again, on paths from the other end of the range
     setup_path(6, 6, 7, 1'b1, 512, 64);
     setup_path(13, 7, 7, 1'b0, 512, 128);
+    // Port 1: two backlogged bulk paths with quanta of 1536 and 512 bytes
+    setup_path(8, 2, 1, 1'b0, 1536, 200);
+    setup_path(9, 5, 1, 1'b0, 512, 200);
     set_slots(0, 0, 4);
     set_slots(2, 8, 1);
     set_slots(3, 4, 4);
@@ -693,6 +709,7 @@ module tsch_tb;
     set_credits(2, 1024, 16, 0);
     set_credits(5, 1024, 16, 0);
     set_credits(7, 1024, 16, 0);
+    set_credits(1, 1024, 16, 0);
     link_up();
 
     loss_allowed = 1'b1;
@@ -708,6 +725,8 @@ module tsch_tb;
       send(make_data(1, 1, 252));
       send(make_data(3, 2, 256));
       send(make_data(7, 13, 252));
+      send(make_data(2, 8, 252));
+      send(make_data(5, 9, 252));
     end
 
     window = 10000.0;
@@ -722,12 +741,14 @@ module tsch_tb;
     check_rate("iso against a long iso packet", 3, cells_per_ns(3, baseline[3], since), 4, 5, 4);
     check_rate("long iso packets", 2, cells_per_ns(2, baseline[2], since), 1, 5, 33);
     note($sformatf("bulk path 1 got %0.2f Gb/s of cells", cells_per_ns(1, baseline[1], since) * 256.0));
+    check_share("bulk paths by quantum", 8, 9, real'(scoreboard.path_cells[8] - baseline[8]),
+                real'(scoreboard.path_cells[9] - baseline[9]), 3.0);
 
     for (int n = 0; n < PORTS; n++) begin
       data_queue[n].delete();
     end
     drain();
-    finish_checks(CHECK_EXACT, '1, 16'h204F);
+    finish_checks(CHECK_EXACT, '1, 16'h234F);
   endtask
 
   // ---------------------------------------------------------------------
@@ -754,6 +775,8 @@ module tsch_tb;
     realtime granted_at;
     tsch_packet first;
     int other_ports[6] = '{0, 1, 2, 5, 6, 7};
+    longint left[6];
+    longint sent[6];
 
     setup_path(0, 0, 3);
     setup_path(1, 1, 3);
@@ -766,7 +789,7 @@ module tsch_tb;
     // so that every partition's credit return is tried
     foreach (other_ports[i]) begin
       setup_path(4 + i, 7, other_ports[i]);
-      credit_cap[other_ports[i]][4 + i] = 0;
+      set_credits(other_ports[i], 0, 1, 0, 1'b0);
     end
     link_up();
 
@@ -838,6 +861,19 @@ module tsch_tb;
       end
     end
 
+    // A grant of 16 is a single bit of the balance, for the path that was
+    // reported last
+    foreach (other_ports[i]) begin
+      send(make_data(7, 4 + i, 256));
+      queue_grant(other_ports[i], 4 + i, 16);
+    end
+    for (int p = 4; p <= 9; p++) begin
+      wait_sent(p, 2, 3000.0);
+      if (scoreboard.path_sent[p] != 2) begin
+        fail($sformatf("path %0d sent %0d packets on 25 credits, expected 2", p, scoreboard.path_sent[p]));
+      end
+    end
+
     // Large balance: 4080 credits in sixteen grants
     queue_grant(4, 2, 4080);
     for (int i = 0; i < 60; i++) begin
@@ -852,10 +888,37 @@ module tsch_tb;
     queue_grant(3, 0, 9);
     queue_grant(3, 1, 9);
     queue_grant(4, 3, 3);
+    foreach (other_ports[i]) begin
+      set_credits(other_ports[i], 9, 1, 0, 1'b1);
+    end
     for (int i = 0; i < 50; i++) begin
       send(make_data(0, 0, random_length()));
       send(make_data(1, 1, random_length()));
       send(make_data(5, 3, random_range(0, 92)));
+      if (i < 20) begin
+        foreach (other_ports[n]) begin
+          send(make_data(7, 4 + n, random_range(0, 92)));
+        end
+      end
+    end
+    drain();
+
+    // Every returned credit was counted once. With returns stopped, paths 4
+    // to 9 send as many 9-cell packets as their partners' grants cover.
+    foreach (other_ports[i]) begin
+      set_credits(other_ports[i], 9, 1, 0, 1'b0);
+      left[i] = credit_granted[other_ports[i]][4 + i] - credit_received[other_ports[i]][4 + i];
+      sent[i] = scoreboard.path_sent[4 + i];
+      send(make_data(7, 4 + i, 256));
+      send(make_data(7, 4 + i, 256));
+    end
+    wait_ns(3000.0);
+    foreach (other_ports[i]) begin
+      if (scoreboard.path_sent[4 + i] - sent[i] != (left[i] >= 18 ? 2 : left[i] / 9)) begin
+        fail($sformatf("path %0d sent %0d 9-cell packets on %0d credits left", 4 + i,
+                       scoreboard.path_sent[4 + i] - sent[i], left[i]));
+      end
+      queue_grant(other_ports[i], 4 + i, 18);
     end
     drain();
     finish_checks(CHECK_EXACT, '1, 16'h03FF);
@@ -991,6 +1054,17 @@ module tsch_tb;
     end
     drain();
     finish_checks(CHECK_RELAXED, 8'b0000_1111, 16'h000F);
+
+    // Every cut packet had cells on ing_ already, so each ends in an abort
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] drops;
+      reg_read(p + 1, REG_RX_ABORTS, value);
+      reg_read(p + 1, REG_RX_DROPS, drops);
+      if (value[15:0] !== 16'd60 || drops[15:0] !== 16'd0) begin
+        fail($sformatf("port %0d: RX_ABORTS %0d RX_DROPS %0d after 60 cut packets, expected 60 and 0",
+                       p, value[15:0], drops[15:0]));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------

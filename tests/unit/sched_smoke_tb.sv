@@ -35,6 +35,7 @@ module sched_smoke_tb;
   logic [PATH_W-1:0]                 sent_path;
   logic                              reset_drop_valid;
   logic [PATH_W-1:0]                 reset_drop_path;
+  logic                              slots_owed;
 
   sched u_sched (.*);
 
