@@ -120,11 +120,14 @@ module tsch_port_agent #(
     end
 
     // tx_start and tx_end mark words, so they need tx_valid, in reset as well
-    if (outputs_checked && tx_valid !== 1'b1 && (tx_start === 1'b1 || tx_end === 1'b1)) begin
+    // once the reset has reached the registers
+    if (outputs_checked && (rst_n || reset_edges >= 2) && tx_valid !== 1'b1
+        && (tx_start === 1'b1 || tx_end === 1'b1)) begin
       fail($sformatf("port %0d: tx_start %b tx_end %b without tx_valid", PORT, tx_start, tx_end));
     end
 
-    if (tx_valid === 1'b1) begin
+    // Nothing is transferred while the port is in reset
+    if (tx_valid === 1'b1 && rst_n) begin
       if (tx_start === 1'b1) begin
         if (in_packet && !tx_cut_allowed[PORT]) begin
           fail($sformatf("port %0d: tx_start before the end of the packet in progress", PORT));
