@@ -49,4 +49,4 @@ bench: $(BENCH_EXE)
 bench-one: $(BENCH_EXE)
 	@failed=0; $(call bench_run,$(BENCH_EXE),$(TEST),$(BENCH_DIR)/$(TEST).log); exit $$failed
 
--include tools/bench_poppy.mk
+-include tools/bench_sim.mk

@@ -30,4 +30,4 @@ model-bench: $(MODEL_BENCH_EXE)
 model-bench-one: $(MODEL_BENCH_EXE)
 	@failed=0; $(call bench_run,$(MODEL_BENCH_EXE),$(TEST),$(MODEL_BENCH_DIR)/$(TEST).log); exit $$failed
 
--include tools/model_bench_poppy.mk
+-include tools/model_bench_sim.mk
