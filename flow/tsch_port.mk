@@ -1,4 +1,4 @@
-# tsch_port partition: synthesis through placement, views and equivalence
+# tsch_port partition: synthesis to GDS, views and equivalence
 
 PORT_BUILD := $(BUILD)/tsch_port
 PORT_SDC_FUNC := sdc/tsch_port.func.sdc
@@ -41,17 +41,49 @@ PORT_PLACE_SETTINGS := \
   SCAN_CHAINS="$(PORT_SCAN_CHAINS)" \
   SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
 
+# Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
+# room under the 80 ps target for routing. port_clk and ring_clk get
+# delay buffers at their roots until their mean arrival is within 4 ps of
+# core_clk's.
+PORT_CTS_SETTINGS := \
+  CTS_WIRE_LAYER=M5 \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+  CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
+  CTS_MAX_SKEW=50 \
+  CTS_MAX_SLEW=60 \
+  CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
+  CTS_ROOT_TOLERANCE=4 \
+  CORE_GATES="u_core_gate_on.u_icg u_core_gate.u_icg" \
+  SETUP_MARGIN=0 \
+  HOLD_MARGIN=6
+
+# Routing: clock trunks from M4 up, the platform's global-route derating
+PORT_ROUTE_SETTINGS := \
+  MIN_CLOCK_LAYER=M4 \
+  ROUTING_ADJUSTMENT=0.25
+
+# ECO: hold is repaired again once the routed wires take it under 4 ps
+PORT_ECO_SETTINGS := \
+  ECO_HOLD_TARGET=4
+
+PORT_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PORT_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
 PORT_ENV = \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-  LIB_FILES="$(LIBS_SS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  FLOW_COMMON=flow/common OUT=$(PORT_BUILD) \
-  $(PORT_FLOORPLAN_SETTINGS) $(PORT_PDN_SETTINGS) $(PORT_SCAN_SETTINGS) $(PORT_PLACE_SETTINGS)
+  LIB_FILES="$(LIBS_SS)" FAST_LIB_FILES="$(LIBS_FF)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  FLOW_COMMON=flow/common FLOW_DIR=flow/tsch_port OUT=$(PORT_BUILD) \
+  $(PORT_FLOORPLAN_SETTINGS) $(PORT_PDN_SETTINGS) $(PORT_SCAN_SETTINGS) $(PORT_PLACE_SETTINGS) \
+  $(PORT_CTS_SETTINGS) $(PORT_ROUTE_SETTINGS) $(PORT_ECO_SETTINGS) \
+  SDC_FILE=$(PORT_SDC_FUNC) SHIFT_SDC_FILE=$(PORT_SDC_SHIFT)
 
 PORT_RTL := $(RTL_FILES)
 
-.PHONY: place-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
-  tsch_port-place tsch_port-views tsch_port-image tsch_port-early tsch_port-eqcheck \
-  tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+.PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
+  tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
+  tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
+  tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
@@ -109,44 +141,150 @@ $(PORT_PLACED).odb: $(PORT_BUILD)/keys/place
 	$(call run-layout,$(PORT_ENV) SDC_FILE=$(PORT_SDC_SHIFT) MODE=shift,flow/tsch_port/report.tcl,$(PORT_BUILD)/logs/4_report_shift.log)
 	@cat $(PORT_BUILD)/reports/place_design.txt $(PORT_BUILD)/reports/place_func.summary.txt
 
+# Timing of a stage after the trees, in both modes at SS and FF
+# $(call port-stage-reports,STAGE,PARASITICS)
+define port-stage-reports
+	$(call run-layout,$(PORT_ENV) STAGE=$1 PARASITICS=$2 SDC_FILE=$(PORT_SDC_FUNC) MODE=func,flow/tsch_port/report_stage.tcl,$(PORT_BUILD)/logs/$1_report_func.log)
+	$(call run-layout,$(PORT_ENV) STAGE=$1 PARASITICS=$2 SDC_FILE=$(PORT_SDC_SHIFT) MODE=shift,flow/tsch_port/report_stage.tcl,$(PORT_BUILD)/logs/$1_report_shift.log)
+	@cat $(PORT_BUILD)/reports/$1_func.summary.txt
+endef
+
+# Clock trees and repair at SS and FF
+tsch_port-cts: $(PORT_BUILD)/5_cts.odb
+
+$(PORT_BUILD)/keys/cts: $(PORT_PLACED).odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/cts.tcl flow/tsch_port/cts_shift.tcl \
+  flow/tsch_port/session.tcl flow/tsch_port/report_stage.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/keys/cts
+	$(call run-layout,$(PORT_ENV) SDC_FILE=$(PORT_SDC_FUNC),flow/tsch_port/cts.tcl,$(PORT_BUILD)/logs/5_cts.log)
+	$(call run-layout,$(PORT_ENV) SHIFT_SDC_FILE=$(PORT_SDC_SHIFT),flow/tsch_port/cts_shift.tcl,$(PORT_BUILD)/logs/5_cts_shift.log)
+	$(call port-stage-reports,5_cts,placement)
+
+# Global route, repair on the routes in both modes, antenna check
+tsch_port-grt: $(PORT_BUILD)/5_1_grt.odb
+
+$(PORT_BUILD)/keys/grt: $(PORT_BUILD)/5_cts.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/grt.tcl \
+  flow/tsch_port/session.tcl flow/tsch_port/report_stage.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(PORT_ROUTE_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_1_grt.odb: $(PORT_BUILD)/keys/grt
+	$(call run-layout,$(PORT_ENV),flow/tsch_port/grt.tcl,$(PORT_BUILD)/logs/5_1_grt.log)
+	$(call port-stage-reports,5_1_grt,global_routing)
+
+# Detailed route
+tsch_port-detail-route: $(PORT_BUILD)/5_2_route.odb
+
+$(PORT_BUILD)/keys/route: $(PORT_BUILD)/5_1_grt.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/route.tcl \
+  flow/tsch_port/session.tcl flow/common/checks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_ROUTE_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_2_route.odb: $(PORT_BUILD)/keys/route
+	$(call run-layout,$(PORT_ENV),flow/tsch_port/route.tcl,$(PORT_BUILD)/logs/5_2_route.log)
+	@grep -E "DRT-9|violations" $(PORT_BUILD)/logs/5_2_route.log | tail -5 || true
+
+# ECO on the routed database: timing from extracted wires, router markers
+tsch_port-eco: $(PORT_BUILD)/5_3_eco.odb
+
+$(PORT_BUILD)/keys/eco: $(PORT_BUILD)/5_2_route.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/eco.tcl \
+  flow/tsch_port/session.tcl flow/common/checks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(PORT_ROUTE_SETTINGS) $(PORT_ECO_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/keys/eco
+	$(call run-layout,$(PORT_ENV),flow/tsch_port/eco.tcl,$(PORT_BUILD)/logs/5_3_eco.log)
+	@grep "^eco:" $(PORT_BUILD)/logs/5_3_eco.log
+
+# Fill, final database and its timing from extracted wires
+tsch_port-route: $(PORT_BUILD)/6_final.odb
+
+$(PORT_BUILD)/keys/final: $(PORT_BUILD)/5_3_eco.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/final.tcl \
+  flow/tsch_port/report_stage.tcl flow/tsch_port/session.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_FILL_CELLS) $(LIBS_FF))
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/keys/final
+	$(call run-layout,$(PORT_ENV) FILL_CELLS="$(PORT_FILL_CELLS)",flow/tsch_port/final.tcl,$(PORT_BUILD)/logs/6_final.log)
+	@grep "^final:" $(PORT_BUILD)/logs/6_final.log
+	$(call port-stage-reports,6_final,extracted)
+
+# GDS: the routed DEF streamed by KLayout with the platform's layer map, the
+# kit's cells as instances
+tsch_port-gds: $(PORT_BUILD)/6_final.gds
+
+$(PORT_BUILD)/keys/gds: $(PORT_BUILD)/6_final.odb flow/common/stream_gds.py FORCE
+	$(call stage-key,$@,$(PORT_BUILD)/6_final.def flow/common/stream_gds.py,$(PORT_GDS_CELLS) $(CELL_LEFS))
+
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/keys/gds
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) $(foreach gds,$(PORT_GDS_CELLS),--cells $(gds)) \
+	  --top tsch_port --output $@ $(PORT_BUILD)/6_final.def > $(PORT_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -1 $(PORT_BUILD)/logs/6_gds.log
+
+gds-port: tsch_port-gds tsch_port-final-views tsch_port-routed-image
+
 # Views for the top: abstract LEF and one Liberty view per corner, each
 # corner in a session of its own. The constraints lose their driving cells,
-# which would otherwise be counted into every arc.
-tsch_port-views: $(PORT_VIEWS)/tsch_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/tsch_port_$(corner).lib)
+# which would otherwise be counted into every arc. The placed views let the
+# top start early; the routed ones replace them at the path the top reads.
+tsch_port-views: $(PORT_VIEWS)/placed/tsch_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/placed/tsch_port_$(corner).lib)
+tsch_port-final-views: $(PORT_VIEWS)/tsch_port.lef $(foreach corner,SS TT FF,$(PORT_VIEWS)/tsch_port_$(corner).lib)
 
-$(PORT_BUILD)/keys/views: $(PORT_PLACED).odb $(PORT_SDC_FUNC) flow/tsch_port/views.tcl FORCE
-	$(call stage-key,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
-
-$(PORT_VIEWS)/tsch_port.views.sdc: $(PORT_BUILD)/keys/views
+$(PORT_VIEWS)/tsch_port.views.sdc: $(PORT_SDC_FUNC)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(PORT_SDC_FUNC) > $@
 
-$(PORT_VIEWS)/tsch_port.lef: $(PORT_BUILD)/keys/views
-	$(call run-layout,$(PORT_ENV) VIEW=lef,flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/5_views_lef.log)
+$(PORT_BUILD)/keys/views: $(PORT_PLACED).odb $(PORT_VIEWS)/tsch_port.views.sdc flow/tsch_port/views.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
-$(PORT_VIEWS)/tsch_port_%.lib: $(PORT_BUILD)/keys/views $(PORT_VIEWS)/tsch_port.views.sdc
-	$(call run-layout,$(PORT_ENV) VIEW=lib CORNER=$* SDC_FILE=$(PORT_VIEWS)/tsch_port.views.sdc LIB_FILES="$(LIBS_$*)",flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/5_views_$*.log)
+$(PORT_VIEWS)/placed/tsch_port.lef: $(PORT_BUILD)/keys/views
+	$(call run-layout,$(PORT_ENV) STAGE=4_place VIEW_DIR=$(PORT_VIEWS)/placed VIEW=lef,flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/4_views_lef.log)
 
-# Picture of the placed partition, cut to 32 colors to stay small
+$(PORT_VIEWS)/placed/tsch_port_%.lib: $(PORT_BUILD)/keys/views
+	$(call run-layout,$(PORT_ENV) STAGE=4_place VIEW_DIR=$(PORT_VIEWS)/placed VIEW=lib CORNER=$* PARASITICS=placement \
+	  SDC_FILE=$(PORT_VIEWS)/tsch_port.views.sdc LIB_FILES="$(LIBS_$*)",flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/4_views_$*.log)
+
+$(PORT_BUILD)/keys/final_views: $(PORT_BUILD)/6_final.odb $(PORT_VIEWS)/tsch_port.views.sdc flow/tsch_port/views.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(PORT_VIEWS)/tsch_port.lef: $(PORT_BUILD)/keys/final_views
+	$(call run-layout,$(PORT_ENV) STAGE=6_final VIEW_DIR=$(PORT_VIEWS) VIEW=lef,flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/6_views_lef.log)
+
+$(PORT_VIEWS)/tsch_port_%.lib: $(PORT_BUILD)/keys/final_views
+	$(call run-layout,$(PORT_ENV) STAGE=6_final VIEW_DIR=$(PORT_VIEWS) VIEW=lib CORNER=$* PARASITICS=extracted \
+	  SDC_FILE=$(PORT_VIEWS)/tsch_port.views.sdc LIB_FILES="$(LIBS_$*)",flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/6_views_$*.log)
+
+# Pictures of the placed and routed partition, cut to 32 colors to stay small
 tsch_port-image: doc/images/tsch_port_placed.png
+tsch_port-routed-image: doc/images/tsch_port_routed.png
 
 $(PORT_BUILD)/keys/image: $(PORT_PLACED).odb flow/tsch_port/image.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),)
 
-doc/images/tsch_port_placed.png: $(PORT_BUILD)/keys/image
-	@mkdir -p $(dir $@) $(PORT_BUILD)/reports
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF_FILE=$(abspath $(PORT_PLACED).def) \
-	  IMAGE=$(abspath $(PORT_BUILD)/reports/placed_full.png) QT_QPA_PLATFORM=offscreen \
+$(PORT_BUILD)/keys/routed_image: $(PORT_BUILD)/6_final.odb flow/tsch_port/image.tcl FORCE
+	$(call stage-key,$@,$(PORT_BUILD)/6_final.def flow/tsch_port/image.tcl,)
+
+# $(call port-image,DEF,LAYERS,FULL PICTURE,PICTURE)
+define port-image
+	@mkdir -p $(dir $4) $(PORT_BUILD)/reports
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF_FILE=$(abspath $1) LAYERS="$2" \
+	  IMAGE=$(abspath $3) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/tsch_port/image.tcl \
 	  > $(PORT_BUILD)/logs/image.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/image.log; exit 1; }
-	magick $(PORT_BUILD)/reports/placed_full.png -colors 32 PNG8:$@
+	magick $3 -colors 32 PNG8:$4
+endef
+
+doc/images/tsch_port_placed.png: $(PORT_BUILD)/keys/image
+	$(call port-image,$(PORT_PLACED).def,M4 M5,$(PORT_BUILD)/reports/placed_full.png,$@)
+
+doc/images/tsch_port_routed.png: $(PORT_BUILD)/keys/routed_image
+	$(call port-image,$(PORT_BUILD)/6_final.def,M2 M3 M4 M5 M6,$(PORT_BUILD)/reports/routed_full.png,$@)
 
 # Early sign-off on the placed layout
 tsch_port-early: $(PORT_PLACED).odb
 	signoff run signoff/tsch_port.toml --early $(PORT_PLACED).def
 
 # Equivalence of the placed netlist with the RTL
-tsch_port-eqcheck: $(PORT_BUILD)/equivalence/passed
+tsch_port-equivalence: $(PORT_BUILD)/equivalence/passed
 
 $(PORT_BUILD)/keys/equivalence: $(PORT_PLACED).odb $(PORT_RTL) tools/tools.mk tools/remove_ports.py FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),)

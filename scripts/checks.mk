@@ -10,7 +10,7 @@ UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/
 .PHONY: test lint unit unit-port unit-datapath unit-sched signoff-sources signoff-sources-port \
   signoff-sources-top early-top
 
-test: lint unit model-bench signoff-sources tsch_port-place tsch_port-eqcheck tsch_port-check-floorplan \
+test: lint unit model-bench signoff-sources tsch_port-place tsch_port-equivalence tsch_port-check-floorplan \
   tsch_port-check-floorplan-bad tsch_port-early early-top
 	@echo "all checks passed"
 

@@ -1,4 +1,4 @@
-# Picture of the placed partition
+# Picture of the placed or routed partition
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -13,9 +13,8 @@ foreach net {VDD VSS} {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -resolution 0.2 \
-    -display_option {{Layers/*} false} \
-    -display_option {{Layers/M4} true} \
-    -display_option {{Layers/M5} true} \
-    -display_option {{Misc/Instances/*} false} \
-    $::env(IMAGE)
+set options [list -display_option {{Layers/*} false} -display_option {{Misc/Instances/*} false}]
+foreach layer $::env(LAYERS) {
+    lappend options -display_option [list Layers/$layer true]
+}
+save_image -resolution 0.2 {*}$options $::env(IMAGE)

@@ -1,0 +1,128 @@
+# tsch_port clock trees, then setup and hold repair at SS and FF together
+
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_DIR)/session.tcl
+
+read_corners
+read_db $::env(OUT)/4_place.odb
+read_sdc $::env(SDC_FILE)
+free_scan_enable $::env(SCAN_ENABLE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Trees
+#
+# Clock wires are estimated as M5 (19 ohm/um), on which the router lays the
+# trunks, rather than at the platform's mean of 51 ohm/um. The skew bound
+# keeps the builder from spending skew on data paths.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW)
+
+# Gates first behind the pin
+#
+# The builder puts a root buffer and a leaf buffer between core_clk and the
+# regional and always-on gates. The top's trunk is balanced to reach the
+# gates straight from the pin, so those buffers come out again.
+set core_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+set ahead {}
+foreach iterm [$core_net getITerms] {
+    lappend ahead {*}[buffers_to_gates [$iterm getInst]]
+}
+if {[llength $ahead]} {
+    remove_buffers {*}[lsort -unique $ahead]
+}
+foreach gate $::env(CORE_GATES) {
+    set pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    if {[[$pin getNet] getName] ne "core_clk"} {
+        error "clock gate $gate is not driven from the core_clk pin"
+    }
+}
+
+# The port budgets count from the registers' mean clock arrival once the
+# trees stand, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+free_scan_enable $::env(SCAN_ENABLE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree roots
+#
+# In shift mode one clock drives all three trees. Delay at the roots of
+# port_clk and ring_clk brings their mean arrival to core_clk's, so that the
+# shift mode's port budgets, which count from the mean over all registers,
+# and its paths between the domains see one tree.
+set target [mean_clock_arrival core_clk slow]
+foreach clock {port_clk ring_clk} {
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    set added 0
+    while {[mean_clock_arrival $clock slow] < $target - $::env(CTS_ROOT_TOLERANCE)} {
+        if {[incr added] > 16} {
+            error "$clock: 16 root buffers leave it short of core_clk's $target ps"
+        }
+        insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[$bterm getNet] getName] \
+            -buffer_name ${clock}_root -net_name ${clock}_root -location $location
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d root buffers, mean arrival %.1f ps against core_clk's %.1f ps" \
+        $clock $added [mean_clock_arrival $clock slow] $target]
+}
+read_sdc $::env(SDC_FILE)
+free_scan_enable $::env(SCAN_ENABLE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_constraints
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Repair
+repair_design
+
+# Hold misses ahead of repair, by clock, pin and corner
+file mkdir $::env(OUT)/reports
+set misses [open $::env(OUT)/reports/cts_hold_misses.txt w]
+foreach corner {slow fast} {
+    set counts {}
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set clock [get_name [get_property $end endpoint_clock]]
+        set kind [expr {[get_property $pin is_port] ? "port" : [get_property $pin lib_pin_name]}]
+        set start [get_property $end startpoint]
+        set from [expr {[get_property $start is_port] ? "input" : "register"}]
+        dict incr counts "$clock $from $kind"
+    }
+    dict for {key count} $counts {
+        puts $misses "$corner $key $count"
+    }
+}
+close $misses
+
+# The hold margin is kept for the flat run at the top, where hold inside the
+# partition reads a few ps worse than here.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legal placement
+detailed_placement
+check_placement
+global_connect
+check_supplies VDD VSS
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(OUT)/5_cts_func.odb
