@@ -1,4 +1,4 @@
-# cresset_tsch top: synthesis through placement and placed timing
+# cresset_tsch top: synthesis to GDS
 
 TOP_BUILD := $(BUILD)/cresset_tsch
 TOP_SDC_FUNC := sdc/cresset_tsch.func.sdc
@@ -10,6 +10,8 @@ TOP_IMAGE := doc/images/cresset_tsch_placed.png
 # need them only to exist; their content is part of each stage's key.
 TOP_PORT_LEF ?= $(BUILD)/tsch_port/views/tsch_port.lef
 TOP_PORT_LIB ?= $(BUILD)/tsch_port/views/tsch_port_SS.lib
+TOP_PORT_LIB_FF ?= $(BUILD)/tsch_port/views/tsch_port_FF.lib
+TOP_PORT_GDS ?= $(BUILD)/tsch_port/6_final.gds
 
 TOP_MACRO_LEFS := $(ASAP7_LEF_DIR)/fakeram_256x64.lef $(ASAP7_LEF_DIR)/fakeram7_256x32.lef
 TOP_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
@@ -47,16 +49,57 @@ TOP_PLACE_SETTINGS := \
   SCAN_CHAINS="$(TOP_SCAN_CHAINS)" \
   SCAN_SYNC_FIRST_STAGE=*.meta*
 
+# Clock trees: the core_clk trunk of a root buffer and one level-2 buffer
+# per branch, LVT buffers below the taps, wires estimated on M5. The skew
+# bound of 20 ps keeps the builder from spending skew on data paths, and the
+# larger buffers keep the scheduler's tree, which sets the target, shallow.
+TOP_CTS_SETTINGS := \
+  CTS_WIRE_LAYER=M5 \
+  TRUNK_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+  TRUNK_ROOT_OFFSET=3 \
+  TRUNK_ROOTS=3 \
+  TRUNK_MIN_LAYER=M6 \
+  TRUNK_WIDTH=0.16 \
+  TRUNK_SPACING=0.064 \
+  TRUNK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS="BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+  CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+  CTS_MAX_SKEW=20 \
+  CTS_MAX_SLEW=60 \
+  MEMORY_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+  PARTITION_LATENCY=180 \
+  PAD_BUFFER=BUFx4_ASAP7_75t_L \
+  PAD_TOLERANCE=10 \
+  SETUP_MARGIN=0 \
+  HOLD_MARGIN=6
+
+# ECO: up to three rounds of repair and rerouting on extracted wires
+TOP_ECO_SETTINGS := \
+  ECO_ROUNDS=3
+
+# Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
+# partition branches matched to 5 um
+TOP_ROUTE_SETTINGS := \
+  MIN_CLOCK_LAYER=M4 \
+  ROUTING_ADJUSTMENT=0 \
+  BRANCH_MATCH=5
+
+TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 TOP_ENV = \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
   MACRO_LEFS="$(TOP_MACRO_LEFS) $(TOP_PORT_LEF)" MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_PORT_LIB)" \
   LIB_FILES="$(LIBS_SS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-  FLOW_COMMON=flow/common OUT=$(TOP_BUILD) SDC_FILE=$(TOP_SDC_FUNC) \
-  $(TOP_FLOORPLAN_SETTINGS) $(TOP_PDN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS)
+  FAST_LIB_FILES="$(LIBS_FF)" FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_PORT_LIB_FF)" \
+  FLOW_COMMON=flow/common OUT=$(TOP_BUILD) SDC_FILE=$(TOP_SDC_FUNC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT) \
+  $(TOP_FLOORPLAN_SETTINGS) $(TOP_PDN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) \
+  $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS)
 
 .PHONY: place-top cresset_tsch-synth cresset_tsch-floorplan cresset_tsch-pdn cresset_tsch-scan \
-  cresset_tsch-place cresset_tsch-early cresset_tsch-check cresset_tsch-image cresset_tsch-clean
+  cresset_tsch-place cresset_tsch-early cresset_tsch-check cresset_tsch-image cresset_tsch-clean \
+  gds-top cresset_tsch-cts cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final \
+  cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-trunk-report
 
 place-top: cresset_tsch-early cresset_tsch-check cresset_tsch-image
 
@@ -73,7 +116,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/keys/synth
 # Floorplan: outline, partitions, macros, pins and taps
 cresset_tsch-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
-$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) FORCE | $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+$(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) FORCE
 	$(call stage-key,$@,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_PORT_LEF) flow/cresset_tsch/floorplan.tcl flow/cresset_tsch/read.tcl,$(TOP_FLOORPLAN_SETTINGS) $(CELL_LEFS) $(LIBS_SS))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/keys/floorplan
@@ -135,3 +178,96 @@ $(TOP_IMAGE): $(TOP_BUILD)/4_place.odb flow/cresset_tsch/image.tcl
 
 cresset_tsch-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/keys $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def
+
+# Clock trees, then setup and hold repair in both modes at SS and FF
+cresset_tsch-cts: $(TOP_BUILD)/5_cts.odb
+
+# The partition's views are read, never made, from here on: they enter the
+# keys by content only, so that make leaves the partition's own stages alone.
+$(TOP_BUILD)/keys/cts: $(TOP_BUILD)/4_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
+  flow/cresset_tsch/cts.tcl flow/cresset_tsch/repair.tcl flow/cresset_tsch/session.tcl flow/common/checks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^) $(TOP_PORT_LIB) $(TOP_PORT_LIB_FF),$(TOP_CTS_SETTINGS) $(LIBS_FF))
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/keys/cts
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/cts.tcl,$(TOP_BUILD)/logs/5_cts_tree.log)
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/repair.tcl,$(TOP_BUILD)/logs/5_cts_repair.log)
+
+# Global route and repair on the routes
+cresset_tsch-grt: $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/keys/grt: $(TOP_BUILD)/5_cts.odb flow/cresset_tsch/grt.tcl flow/cresset_tsch/session.tcl tools/layout_hooks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/keys/grt
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/grt.tcl,$(TOP_BUILD)/logs/5_1_grt.log)
+
+# Detailed route
+cresset_tsch-detail-route: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/keys/route: $(TOP_BUILD)/5_1_grt.odb flow/cresset_tsch/route.tcl tools/layout_hooks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_SETTINGS))
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/keys/route
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/route.tcl,$(TOP_BUILD)/logs/5_2_route.log)
+	@grep -E "violations" $(TOP_BUILD)/logs/5_2_route.log | tail -3 || true
+
+# ECO on extracted wires: hold at SS and FF, router markers
+cresset_tsch-eco: $(TOP_BUILD)/5_3_eco.odb
+
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(LIBS_FF))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/eco.tcl,$(TOP_BUILD)/logs/5_3_eco.log)
+	@grep "^eco:" $(TOP_BUILD)/logs/5_3_eco.log
+
+# Fill and the final database
+cresset_tsch-final: $(TOP_BUILD)/6_final.odb
+
+$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_FILL_CELLS))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/keys/final
+	$(call run-layout,$(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)",flow/cresset_tsch/final.tcl,$(TOP_BUILD)/logs/6_final.log)
+	@grep "^final:" $(TOP_BUILD)/logs/6_final.log
+
+cresset_tsch-route: cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final
+
+# GDS: the final DEF streamed by KLayout, the kit's cells and the partition's
+# GDS as instances, each copy in the orientation that the DEF gives it
+cresset_tsch-gds: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/keys/gds: $(TOP_BUILD)/6_final.odb flow/common/stream_gds_blocks.py FORCE
+	$(call stage-key,$@,$(TOP_BUILD)/6_final.def flow/common/stream_gds_blocks.py $(TOP_PORT_GDS),$(TOP_GDS_CELLS) $(CELL_LEFS))
+
+# The SRAMs have no layout in the kit and stay black boxes, as in sign-off.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/keys/gds
+	$(PYTHON_EXE) flow/common/stream_gds_blocks.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PORT_LEF),--lef $(lef)) \
+	  $(foreach gds,$(TOP_GDS_CELLS) $(TOP_PORT_GDS),--cells $(gds)) --black-box 'fakeram*' \
+	  --top cresset_tsch --output $@ $(TOP_BUILD)/6_final.def > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+	@tail -2 $(TOP_BUILD)/logs/6_gds.log
+
+gds-top: cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-trunk-report
+
+# Picture of the routed top, cut to 32 colors to stay small
+TOP_ROUTED_IMAGE := doc/images/cresset_tsch_routed.png
+
+cresset_tsch-routed-image: $(TOP_ROUTED_IMAGE)
+
+$(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/cresset_tsch/image_routed.tcl
+	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS) $(TOP_PORT_LEF)" \
+	  DEF_FILE=$(TOP_BUILD)/6_final.def LAYERS="M4 M5 M6 M7" IMAGE=$(abspath $(TOP_BUILD)/reports/routed_full.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/cresset_tsch/image_routed.tcl \
+	  > $(TOP_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
+	magick $(TOP_BUILD)/reports/routed_full.png -colors 32 PNG8:$@
+
+# Trunk report: gate levels and arrivals, register arrival by branch, at SS
+# and FF on extracted wires
+cresset_tsch-trunk-report: $(TOP_BUILD)/reports/6_final_trunk.txt
+
+$(TOP_BUILD)/reports/6_final_trunk.txt: $(TOP_BUILD)/6_final.odb flow/cresset_tsch/clock_report.tcl
+	$(call run-layout,$(TOP_ENV) STAGE=6_final PARASITICS=extracted,flow/cresset_tsch/clock_report.tcl,$(TOP_BUILD)/logs/6_trunk_report.log)
+	@cat $@

@@ -1,0 +1,67 @@
+# cresset_tsch global route, repair on the routes in both modes, antennas
+
+source $::env(FLOW_COMMON)/checks.tcl
+source flow/cresset_tsch/session.tcl
+source tools/layout_hooks.tcl
+
+read_corners
+read_db $::env(OUT)/5_cts.odb
+read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
+read_layout_settings
+
+# Layers
+#
+# Clock nets above the leaves keep to M4 and up, where the wire is about
+# half as resistive as on M2 and M3. The trunk and branches stay on M6 and
+# M7, and the eight partition branches are routed to one length, so that
+# the inner and outer partitions see the same wire.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set trunk_nets [lmap net [get_nets core_clk_trunk*] { get_full_name $net }]
+set partition_branches [lmap n {0 1 2 3 4 5 6 7} { get_full_name [get_nets -of_objects [get_pins u_port$n/core_clk]] }]
+set other_branches [lmap name {bank0 bank1 bank2 bank3 sched west} { get_full_name [get_nets core_clk_${name}*] }]
+route_clock_trunk $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    [concat $trunk_nets $other_branches] $partition_branches $::env(BRANCH_MATCH)
+
+# Route
+file mkdir $::env(OUT)/reports
+global_route -congestion_report_file $::env(OUT)/reports/congestion.rpt -verbose
+
+# Repair on the routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# No repair_design on the routes: it found 22,489 nets running into or over
+# the partitions and macros and buffered them for sharper edges (24,900
+# buffers), which no limit of ours asks for. The placement's and the trees'
+# repairs already hold the slew and load limits.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold is repaired on the routes, at SS and FF in both modes. The partition
+# branches get their matched length only from the detailed router, so the
+# partitions' core-side paths are padded a little more than they need.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+#
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# the check must come out clean and there is nothing to repair with.
+set antennas [check_antennas -report_file $::env(OUT)/reports/antennas_grt.rpt]
+if {$antennas > 0} {
+    error "antennas: $antennas violations and no diode cell"
+}
+
+global_connect
+check_supplies VDD VSS
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(OUT)/5_1_grt.odb
+write_def $::env(OUT)/5_1_grt.def
