@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/tsch_port.mk
 -include flow/cresset_tsch.mk
 -include scripts/checks.mk
+-include scripts/own_checks.mk
 
 .PHONY: help
 help:

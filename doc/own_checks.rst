@@ -1,0 +1,179 @@
+Own sign-off checks
+===================
+
+The sign-off command does not trace scan chains, look for unknown control
+outputs, time the block flat across its hierarchy or measure the clock,
+floorplan, Vt and power targets of the requirements. The scripts below cover
+those targets. Each make target writes ``FIGURE <key> <value>`` lines, with the
+details as comments, to ``build/own_checks/<name>.txt`` and fails when a limit
+is missed or when an input cannot be read. A check that cannot run fails.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 26 16 28
+
+   * - Check
+     - Target
+     - Figure keys
+     - Limit
+     - Reads
+   * - Scan shift
+     - ``scan_shift``
+     - ``scan_chains_ok``, ``scan_chains``, ``scan_chain_<port>_<n>_flops``
+     - every chain
+     - final netlists of the partition and the top, the kit's cell models
+   * - Reset
+     - ``reset_x``
+     - ``reset_unknown_outputs``
+     - 0
+     - RTL of the top with its partitions, ``designs/cresset_tsch.json``
+   * - Flat timing
+     - ``flat_timing``
+     - ``flat_setup_ns_<mode>_<corner>``, ``flat_hold_ns_<mode>_<corner>``, and the ``_tns_`` of each
+     - 0 ns or more
+     - top's newest layout, the partition's sign-off netlist and SPEF, the top's SDC of each mode
+   * - Clock tree
+     - ``clock_tree``
+     - ``core_clk_insertion_ps``, ``core_clk_skew_ps``, ``port_clk_insertion_ps``, ``port_clk_skew_ps``, and ``_level_skew_ps`` at the top
+     - core_clk 595 ps, skew 100 ps (block) and 80 ps (level); port_clk 350 ps, skew 80 ps
+     - the partition alone and the flat run, ``func`` at SS
+   * - Trunk report
+     - ``trunk_report``
+     - ``trunk_max_level``, ``trunk_gates``, ``trunk_level<n>_skew_ps``
+     - two buffers from the core_clk pin
+     - both netlists and the flat run, ``func`` at SS
+   * - Floorplan
+     - ``floorplan_targets``
+     - ``partition_utilization_pct``, ``max_channel_um``
+     - 58% within 5 points, channels 12 um
+     - partition's final DEF, top's newest DEF
+   * - SLVT share
+     - ``slvt_share``
+     - ``slvt_share_pct``, ``slvt_share_pct_<level>``
+     - 28% of cells
+     - final netlists of both levels
+   * - Idle power
+     - ``idle_power``
+     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``
+     - idle 15% of full load
+     - workload windows of the bench, final netlists, TT parasitics
+
+``make own-checks`` runs all of them and lists those that failed. Checks on
+two levels have a target for each (``scan_shift-port``, ``scan_shift-top``
+and so on), with figure files named after the level.
+
+How they work
+-------------
+
+Scan shift traces each chain in the netlist from ``scan_in[n]`` to
+``scan_out[n]`` through buffers and inverters, and finds the clock port of its
+flops. The simulator then holds ``scan_en`` high, toggles one clock port at a
+time at 100 MHz and shifts a random pattern through every chain of that clock.
+The pattern must come out after exactly the traced number of flops, with the
+polarity of the traced inversions (each SDFH stage inverts). The flops start
+unknown, so an output that is known too early also fails. The kit ships models
+of its RVT cells only, and the run-time copy gives the other flavors the same
+models. Flip-flop outputs get 10 ps of delay, because with zero-delay clock
+buffers a flop deep in a tree would otherwise take its neighbour's new value
+on the same edge.
+
+The reset check starts the RTL with every reset asserted and the clocks
+running, releases them, and then asserts and releases each domain's reset
+alone. From 300 ns after the first release it samples, on every falling
+core_clk edge, each one-bit port named valid, start, end, take, wake, ready,
+free or idle, at the top and at each partition. Any unknown value fails.
+
+Flat timing reads the top's netlist and the partition's, links them, and
+reads each level's SPEF (the partition's once for each instance, with
+``-path u_port<n>``). The SEQ libraries are read from run-time copies without
+the ``when`` condition on the clock gates' CLK to GCLK arcs, because with that
+condition the timer passes no edge through the always-on gates and leaves
+their registers untimed. The partition bounds its own crossings between
+port_clk and core_clk by one core_clk period in its constraints, and the top
+has no port_clk register, so its constraints name no such crossing.
+``scripts/own_flat_crossings.tcl`` applies the same bound to each copy's
+``port_clk<n>`` in the flat run, which would otherwise time those crossings
+as synchronous paths. Every loaded net must carry parasitics, and the
+partition's count only if its final DEF still equals the one that sign-off
+extracted. Until sign-off has extracted the top's parasitics, the flat run
+takes the top's newest DEF, fails on the missing SPEF, and names that DEF in
+its figure file.
+
+Clock insertion is the latest rising arrival at any flip-flop clock pin, with
+the SDC's derates. Skew is the spread of those arrivals, over the block and
+within each level. The partition's figures come from its own database and the
+block's from the flat run. ``port_clk0`` to ``port_clk7`` are held to the
+``port_clk`` limits.
+
+The trunk report finds every clock gate instance named ``u_*gate*.u_icg``
+whose clock comes from core_clk, counts the buffers and inverters between it
+and the core_clk pin across the hierarchy, and lists its kind, level and
+arrival in a table. Regional and always-on gates are both listed. A clock net
+that drives more than 100 flip-flops means that no tree was built, and fails
+the report.
+
+Utilization counts cells and taps over the core rows of the partition's
+final DEF, without fill and decap. The 58% sized the outline, and the trees
+and repair add cells afterwards, so the final layout is held within 5 points
+of it. Channels are the gaps between neighbouring partitions in each row.
+
+For power, the bench's workload run prints its full-load and idle windows.
+The same run is repeated on the final netlist in place of the level's RTL,
+once for each window, and stops at the window's end. The simulator writes the
+activity of that window. It records nets and the power tool reads pins, so
+the activity of each net is first copied onto every cell pin on it. The power
+tool then annotates the netlist with that activity and TT parasitics. The
+figures are standard-cell power (sequential, combinational and clock), and
+macro power is listed apart in the figure file.
+
+The netlist run must carry the workload: in its full-load window the
+partition's ``ing_valid`` and ``tx_valid`` (at the top ``p0_tx_valid`` and
+``p7_tx_valid``) must toggle, and nets may be unknown for at most 2% of the
+window on average. Flops that hold FIFO words start unknown until they are
+first written, as in the RTL. At least 90% of the pins must have simulated
+activity, and each activity file must cover its window within 1%.
+
+Failing inputs
+--------------
+
+Each check has a target ``<name>-bad`` that runs it on a small broken input
+in ``tests/cases`` and passes only if the check fails with the expected
+message. ``make own-checks-bad`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Target
+     - Input
+     - Expected failure
+   * - ``scan_shift-bad``
+     - ``scan_shift_bad.v``, a chain with one scan enable tied low
+     - the pattern never leaves ``scan_out[1]``
+   * - ``reset_x-bad``
+     - ``reset_x_bad.sv``, a valid output with no reset
+     - ``out_valid`` is unknown
+   * - ``flat_timing-bad``
+     - ``flat_timing_bad.v`` with its level's SPEF only
+     - no parasitics for the top
+   * - ``clock_tree-bad``
+     - ``clock_tree_bad.rpt``, arrivals up to 641.3 ps
+     - core_clk insertion over 595 ps
+   * - ``trunk_report-bad``
+     - ``trunk_bad.v``, a bank gate three buffers deep
+     - the bank gate is three levels below core_clk
+   * - ``floorplan_targets-bad``
+     - ``floorplan_targets_bad_*.def``, a 20 um channel
+     - the channel between ``u_port1`` and ``u_port2``
+   * - ``slvt_share-bad``
+     - ``slvt_share_bad.v``, three of five cells SLVT
+     - 60% SLVT
+   * - ``idle_power-bad``
+     - ``idle_power_bad_*.saif``, an idle window nearly as busy as full load
+     - idle power is 87.7% of full load
+
+The simulator's and layout tool's commands for these checks are in
+``tools/own_checks_sim.mk``.

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+"""Idle and full-load standard-cell power from the workload's activity windows."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import own_netlist as netlist  # noqa: E402
+
+WINDOWS = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
+
+
+def bench_figures(path):
+    with open(path) as source:
+        text = source.read()
+    figures = dict(re.findall(r"^FIGURE (\S+) ([-\d.eE+]+)\s*$", text, re.M))
+    missing = [key for key in WINDOWS if key not in figures]
+    if missing:
+        raise netlist.CheckFailed("%s prints no %s" % (path, " ".join(missing)))
+    return {key: float(figures[key]) for key in WINDOWS}
+
+
+def windows(options):
+    found = bench_figures(options.bench_log)
+    if not found["full_start_ns"] < found["full_end_ns"] <= found["idle_start_ns"] < found["idle_end_ns"]:
+        raise netlist.CheckFailed("windows out of order in %s: %s" % (options.bench_log, found))
+    os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
+    with open(options.out, "w") as out:
+        json.dump(found, out, indent=1)
+    print("windows: full load %.1f to %.1f ns, idle %.1f to %.1f ns" % tuple(found[key] for key in WINDOWS))
+    return 0
+
+
+def prepare(options):
+    """Files of the netlist run: the bench and the RTL around the netlists, with the kit's cell models."""
+    os.makedirs(options.out, exist_ok=True)
+    copies = []
+    for index, path in enumerate(options.netlist):
+        copy = os.path.join(options.out, "netlist%d_%s" % (index, os.path.basename(path)))
+        with open(path) as source, open(copy, "w") as out:
+            for line in source:
+                if not netlist.PHYSICAL.match(line.lstrip()):
+                    out.write(line)
+        copies.append(copy)
+    cells = netlist.write_cell_models(options.platform, os.path.join(options.out, "cells.v"))
+    with open(os.path.join(options.out, "files.f"), "w") as out:
+        for path in options.source + [cells] + copies:
+            if not os.path.exists(path):
+                raise netlist.CheckFailed("cannot read %s" % path)
+            out.write(os.path.abspath(path) + "\n")
+    return 0
+
+
+SAIF_TOKEN = re.compile(r"\(|\)|(?:\\.|[^\s()\\])+")
+
+
+def saif_name(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def read_saif_nets(path):
+    """Net records of a SAIF file by hierarchical path, and its header."""
+    with open(path) as source:
+        words = SAIF_TOKEN.findall(source.read())
+    nets = {}
+    header = {}
+    scope = []
+    stack = []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word == "(":
+            keyword = words[position + 1]
+            if keyword == "INSTANCE":
+                scope.append(saif_name(words[position + 2]))
+                stack.append("INSTANCE")
+                position += 3
+                continue
+            if keyword in ("DURATION", "TIMESCALE", "DIVIDER"):
+                end = words.index(")", position)
+                header[keyword] = " ".join(words[position + 2:end])
+                position = end + 1
+                continue
+            if stack and stack[-1] == "NET" and keyword not in ("T0", "T1", "TX", "TC", "TZ", "IG", "TB"):
+                end = position + 2
+                depth = 1
+                while depth:
+                    depth += {"(": 1, ")": -1}.get(words[end], 0)
+                    end += 1
+                nets["/".join(scope + [saif_name(keyword)])] = " ".join(words[position + 2:end - 1])
+                position = end
+                continue
+            stack.append(keyword)
+            position += 2
+            continue
+        if word == ")":
+            if stack and stack.pop() == "INSTANCE":
+                scope.pop()
+        position += 1
+    return nets, header
+
+
+def unknown_time(record):
+    match = re.search(r"TX (\d+)", record)
+    return int(match.group(1)) if match else 0
+
+
+def saif_escape(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def annotate(options):
+    """Give each net's simulated activity to every cell pin on it.
+
+    The simulator records nets, and the power tool takes a SAIF file's
+    activity by pin name, so it would find only the ports. The copy written
+    here names each cell's pins instead.
+    """
+    nets, header = read_saif_nets(options.saif)
+    scope = options.scope.split("/")
+    flat = netlist.Flat(netlist.read_modules(options.netlist), options.top)
+    by_net = {}
+    prefix = "/".join(scope) + "/"
+    for name, record in nets.items():
+        if name.startswith(prefix):
+            by_net.setdefault(flat.root(name[len(prefix):]), record)
+    if not by_net:
+        raise netlist.CheckFailed("%s has no net under %s" % (options.saif, options.scope))
+
+    tree = {}
+    ports = []
+    for port in flat.top.ports:
+        for bit in netlist.port_bits(flat.top, port):
+            if flat.root(bit) in by_net:
+                ports.append((bit, by_net[flat.root(bit)]))
+    if ports:
+        tree[None] = ports
+    pins = len(ports)
+    for path, cell in flat.cells.items():
+        records = [(pin, by_net[net]) for pin, net in cell["pins"].items() if net in by_net]
+        if not records:
+            continue
+        node = tree
+        for part in path.split("/"):
+            node = node.setdefault(part, {})
+        node[None] = records
+        pins += len(records)
+
+    lines = ["(SAIFILE", "(SAIFVERSION \"2.0\")", "(DIRECTION \"backward\")", "(DESIGN )",
+             "(DIVIDER / )", "(TIMESCALE %s)" % header.get("TIMESCALE", "1 ps"),
+             "(DURATION %s)" % header.get("DURATION", "0")]
+
+    def emit(name, node):
+        lines.append("(INSTANCE %s" % saif_escape(name))
+        if None in node:
+            lines.append("(NET")
+            lines.extend("(%s %s)" % (saif_escape(pin), record) for pin, record in node[None])
+            lines.append(")")
+        for child, below in node.items():
+            if child is not None:
+                emit(child, below)
+        lines.append(")")
+
+    for part in reversed(scope):
+        tree = {part: tree}
+    for name, node in tree.items():
+        emit(name, node)
+    lines.append(")")
+    with open(options.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("annotate: %d pins of %d cells from %d nets" % (pins, len(flat.cells), len(by_net)))
+    return 0
+
+
+def read_power(path):
+    """Standard-cell power of a report: the sequential, combinational and clock rows, macros and pads apart."""
+    with open(path) as source:
+        text = source.read()
+    if not text.rstrip().endswith("END"):
+        raise netlist.CheckFailed("%s is cut short: the power session did not finish" % path)
+    missing = re.findall(r"^MISSING (\S+)", text, re.M)
+    rows = {}
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad"):
+        match = re.search(r"^%s\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)" % group, text, re.M)
+        if not match:
+            raise netlist.CheckFailed("%s has no %s row of power" % (path, group))
+        rows[group] = [float(value) for value in match.groups()]
+    annotated = re.search(r"^saif\s+(\d+)", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not annotated or not unannotated:
+        raise netlist.CheckFailed("%s has no count of annotated pins" % path)
+    cells = [sum(rows[group][column] for group in ("Sequential", "Combinational", "Clock")) for column in range(4)]
+    pins = int(annotated.group(1)) + int(unannotated.group(1))
+    coverage = 100.0 * int(annotated.group(1)) / pins if pins else 0.0
+    return {"internal": cells[0], "switching": cells[1], "leakage": cells[2], "total": cells[3],
+            "macro": rows["Macro"][3] + rows["Pad"][3], "coverage": coverage, "missing": missing}
+
+
+def saif_duration_ns(path):
+    with open(path) as source:
+        head = source.read(4096)
+    duration = re.search(r"\(DURATION (\d+)\)", head)
+    scale = re.search(r"\(TIMESCALE (\d+) (\w+)\)", head)
+    if not duration or not scale:
+        raise netlist.CheckFailed("%s has no duration or time scale" % path)
+    unit = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}[scale.group(2)]
+    return int(duration.group(1)) * int(scale.group(1)) * unit
+
+
+def judge(options):
+    with open(options.windows) as source:
+        expected = json.load(source)
+    failures = netlist.check_fresh(options.fresh)
+    lines = []
+
+    # The netlist run must carry the workload: its full-load window moves
+    # the named signals, and its nets are seldom unknown. Flops that hold
+    # FIFO words start unknown until first written, as in the RTL.
+    for entry in options.traffic:
+        path, scope, signals = entry.split(":")
+        nets, header = read_saif_nets(path)
+        duration = float(header.get("DURATION", "0"))
+        for signal in signals.split(","):
+            record = nets.get(scope + "/" + signal)
+            toggles = re.search(r"TC (\d+)", record or "")
+            if not toggles:
+                failures.append("%s has no activity of %s/%s" % (path, scope, signal))
+            elif int(toggles.group(1)) == 0:
+                failures.append("%s/%s never toggles in the full-load window" % (scope, signal))
+        unknown = sum(unknown_time(record) for record in nets.values())
+        share = 100.0 * unknown / (duration * len(nets)) if duration and nets else 100.0
+        lines.append("# nets are unknown for %.2f%% of the full-load window, on average" % share)
+        if share > options.max_unknown:
+            failures.append("nets are unknown for %.2f%% of the full-load window, at most %.0f%% allowed"
+                            % (share, options.max_unknown))
+
+    results = {}
+    for name, report, saif, start, end in (("full", options.full, options.full_saif, "full_start_ns", "full_end_ns"),
+                                           ("idle", options.idle, options.idle_saif, "idle_start_ns", "idle_end_ns")):
+        power = read_power(report)
+        results[name] = power
+        window = expected[end] - expected[start]
+        if saif:
+            duration = saif_duration_ns(saif)
+            if abs(duration - window) > 0.01 * window:
+                failures.append("%s activity covers %.1f ns, the window %.1f ns" % (name, duration, window))
+        for entry in power["missing"]:
+            failures.append("%s: no parasitics for %s" % (name, entry))
+        if power["coverage"] < options.min_annotated:
+            failures.append("%s: %.1f%% of pins have simulated activity, at least %.0f%% needed"
+                            % (name, power["coverage"], options.min_annotated))
+        lines.append("# %-4s %9.1f to %9.1f ns: cells %.4f mW (internal %.4f, switching %.4f, leakage %.4f), "
+                     "macros %.4f mW, %.1f%% of pins annotated"
+                     % (name, expected[start], expected[end], power["total"] * 1e3, power["internal"] * 1e3,
+                        power["switching"] * 1e3, power["leakage"] * 1e3, power["macro"] * 1e3, power["coverage"]))
+
+    if results["full"]["total"] <= 0:
+        raise netlist.CheckFailed("full-load power is %.3g W" % results["full"]["total"])
+    ratio = 100.0 * results["idle"]["total"] / results["full"]["total"]
+    if ratio > options.limit:
+        failures.insert(0, "idle power is %.1f%% of full load, limit %.0f%%" % (ratio, options.limit))
+    figures = [("full_load_power_mw", "%.4f" % (results["full"]["total"] * 1e3)),
+               ("idle_power_mw", "%.4f" % (results["idle"]["total"] * 1e3)),
+               ("idle_ratio_pct", "%.2f" % ratio)]
+    lines += ["# FAIL " + failure for failure in failures]
+    netlist.write_figures(options.figures, figures, lines)
+    for line in lines:
+        print(line[2:])
+    for key, value in figures:
+        print("FIGURE %s %s" % (key, value))
+    if failures:
+        raise netlist.CheckFailed("idle power: %s" % "; ".join(failures))
+    print("idle_power: idle is %.1f%% of full load" % ratio)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+    find = steps.add_parser("windows", help="read the windows that the workload run prints")
+    find.add_argument("--bench-log", required=True)
+    find.add_argument("--out", required=True)
+    files = steps.add_parser("prepare", help="write the file list of the netlist run")
+    files.add_argument("--netlist", action="append", required=True)
+    files.add_argument("--source", action="append", default=[], help="RTL, model or bench file, in order")
+    files.add_argument("--platform", required=True)
+    files.add_argument("--out", required=True)
+    pins = steps.add_parser("annotate", help="move the net activity of a SAIF file onto cell pins")
+    pins.add_argument("--saif", required=True)
+    pins.add_argument("--netlist", action="append", required=True)
+    pins.add_argument("--top", required=True)
+    pins.add_argument("--scope", required=True, help="instance path of the top in the SAIF file, with /")
+    pins.add_argument("--out", required=True)
+    check = steps.add_parser("judge", help="compare the power of the two windows")
+    check.add_argument("--windows", required=True)
+    check.add_argument("--full", required=True, help="power report of the full-load window")
+    check.add_argument("--idle", required=True, help="power report of the idle window")
+    check.add_argument("--full-saif")
+    check.add_argument("--idle-saif")
+    check.add_argument("--fresh", action="append", default=[],
+                       help="LAYOUT=COPY: the layout whose parasitics were extracted must equal its copy")
+    check.add_argument("--traffic", action="append", default=[],
+                       help="SAIF:SCOPE:SIGNAL,SIGNAL whose signals must toggle in the full-load window")
+    check.add_argument("--max-unknown", type=float, default=2.0,
+                       help="largest share of the full-load window in which a net is unknown, on average, percent")
+    check.add_argument("--min-annotated", type=float, default=90.0, help="least share of pins with activity, percent")
+    check.add_argument("--limit", type=float, required=True, help="largest idle power in percent of full load")
+    check.add_argument("--figures", required=True)
+    options = parser.parse_args()
+    return {"windows": windows, "prepare": prepare, "annotate": annotate, "judge": judge}[options.step](options)
+
+
+if __name__ == "__main__":
+    sys.exit(netlist.run(main))
