@@ -16,3 +16,17 @@ top-place-6,cresset_tsch,placement,78.1,0,50.2,0.0942,,11492.9,cresset_tsch_plac
 top-place-7,cresset_tsch,placement,107.5,0,50.9,0.0925,,11765.1,cresset_tsch_place.rst
 top-place-8,cresset_tsch,placement,76.9,0,54.7,0.0958,,12062.2,cresset_tsch_place.rst
 top-place-9,cresset_tsch,placement,71.2,0,56.4,0.0927,,11293.4,cresset_tsch_place.rst
+port-cts-1,tsch_port,clock tree,26.5,0,6.1,,,,tsch_port_cts.rst
+port-cts-2,tsch_port,clock tree,165.9,0,-55.4,,,,tsch_port_cts.rst
+port-cts-3,tsch_port,clock tree,165.9,0,6.1,,,,tsch_port_cts.rst
+port-route-1,tsch_port,detailed route,167.1,0,5.6,0,0,,tsch_port_route.rst
+port-slack-1,tsch_port,sign-off slack,173.0,-308.3,-10.5,0,,,tsch_port_route.rst
+port-cts-4,tsch_port,clock tree,137.0,0,6.1,,,,tsch_port_cts.rst
+port-cts-5,tsch_port,clock tree,137.0,0,6.1,,,5603.3,tsch_port_cts.rst
+port-route-2,tsch_port,detailed route,139.3,0,6.6,0,0,5639.0,tsch_port_route.rst
+port-slack-2,tsch_port,sign-off slack,144.3,0,6.4,0,0,5639.0,tsch_port_route.rst
+port-signoff-1,tsch_port,sign-off,144.3,0,6.4,0,0,5639.0,tsch_port_route.rst
+port-signoff-2,tsch_port,sign-off,144.3,0,6.4,0,0,5639.0,tsch_port_route.rst
+top-grt-1,cresset_tsch,global route,,,,11675,,,cresset_tsch_route.rst
+top-slack-1,cresset_tsch,sign-off slack,18.0,0,-58.8,0,0,,cresset_tsch_route.rst
+top-route-1,cresset_tsch,final,-1.0,,11.8,0,0,13729.1,cresset_tsch_route.rst
