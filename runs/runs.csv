@@ -30,3 +30,4 @@ port-signoff-2,tsch_port,sign-off,144.3,0,6.4,0,0,5639.0,tsch_port_route.rst
 top-grt-1,cresset_tsch,global route,,,,11675,,,cresset_tsch_route.rst
 top-slack-1,cresset_tsch,sign-off slack,18.0,0,-58.8,0,0,,cresset_tsch_route.rst
 top-route-1,cresset_tsch,final,-1.0,,11.8,0,0,13729.1,cresset_tsch_route.rst
+port-gatesim-1,tsch_port,sign-off gatesim,,,,,,5639.0,tsch_port_route.rst

@@ -101,10 +101,10 @@ gatesim passed every run that finished, on both netlists. On the final
 netlist ``random.seed3`` found no verdict within 20 minutes while other
 sign-off runs shared the machine, and the runs queued behind it were not
 started (17 of 24 items). ``random.seed1`` needed 1,072 s of wall time for
-578 s of processor time. The configuration now has ``patience = 2``, and a
-gatesim run alone (``build/signoff/port_gatesim``) is to confirm it. The
-final DEF was written again by a make call during that run, byte for byte
-the same.
+578 s of processor time. With ``patience = 2`` in the configuration, a
+gatesim run alone (``build/signoff/port_gatesim``) passed all 24 items in
+40 minutes, so only ``electrical`` stays open. The final DEF was written
+again by a make call during the second whole run, byte for byte the same.
 
 DRC ran the flow's deck on 36 of the 98 windows with no violation (16,808
 markers in rules that stock blocks break too are not judged). IR drop is

@@ -2,8 +2,8 @@
 include = "signoff/tsch_port.limits.toml"
 design = "designs/tsch_port.json"
 
-# The final netlist runs as eight copies inside the top's bench, and one
-# random run took 18 of its 20 minutes beside other runs.
+# The final netlist runs as eight copies inside the top's bench. One random
+# run took 18 of its 20 minutes beside other runs, and another none in time.
 patience = 2
 
 [files]
