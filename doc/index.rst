@@ -15,3 +15,4 @@ eight copies of one port partition.
    integration
    models
    design_review
+   own_checks
