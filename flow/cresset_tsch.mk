@@ -73,9 +73,14 @@ TOP_CTS_SETTINGS := \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
-# ECO: up to three rounds of repair and rerouting on extracted wires
+# ECO: up to three rounds of repair and rerouting on extracted wires, setup
+# aimed 30 ps past zero and the partitions' scan inputs padded to 40 ps of hold
 TOP_ECO_SETTINGS := \
-  ECO_ROUNDS=3
+  ECO_ROUNDS=3 \
+  ECO_SETUP_MARGIN=30 \
+  SCAN_INPUT_HOLD=40 \
+  SCAN_INPUT_STEP=10 \
+  SCAN_INPUT_BUFFER=BUFx2_ASAP7_75t_L
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
 # partition branches matched to 5 um

@@ -99,10 +99,53 @@ Sign-off
 The slack and electrical checks of the layout before the parallel roots
 (``--only slack,electrical``, 10 minutes) failed on edges over 0.32 ns at
 the level-2 inputs (0.47 ns, see ``cresset_tsch_cts.rst``), on the scan
-enable's tree and on long data nets, and on hold at TT and FF into the
-partitions' ``scan_in`` pins and, in shift mode at FF, into the ring frame's
-request synchronizer (-58.8 ps). The whole sign-off of top-route-1 is in
-``build/signoff/top_full``.
+enable's tree and on long data nets. With three roots and ``repair_design``
+in the first ECO round, electrical passes.
+
+The whole sign-off of top-route-1 (``build/signoff/top_full``) passed lock,
+size, structure, design, bench, equiv, coverage, rtl, grid, lvs, electrical,
+parasitics, corners, macros, power, gatesim, ir, routing, drc and mutants. The
+static drop, with the partitions at the 2.172 mW of their own run and the
+bumps of ``[power]``, is 1.58% on VDD and 1.40% on VSS, against 2% for the
+top. It also passed exceptions, constrained, sdc and goals (write and read
+217.7 Gb/s), and gave 63.1 mW of power. The verdict was SIGNOFF FAIL, on:
+
+==============  ==========================================================
+Check           Figure
+==============  ==========================================================
+crossings       110 crossings without a [[crossing]] entry
+placement       no verdict: the check stops inside the placement checker
+slack           setup -22.9 ps at SS (core_rst_n into u_port3), hold
+                -18.9 ps at FF (p3_scan_in[4]), -3.5 ps at TT, shift-mode
+                hold -20.1 ps at FF (ring frame request synchronizer)
+clocks          clock pin slew 74.5 ps at TT against 60 (22 pins, west end)
+record          no row in runs/signoff.csv (run without --record)
+levels          open, because the partition's own run is open
+==============  ==========================================================
+
+Sign-off reads the worst ends about 22 ps worse than the router's
+extraction, in setup into the resets and in hold from ring_clk into core_clk,
+as the trunk is read at about the least width there. The ECO now aims setup
+30 ps past zero and pads the partitions' scan inputs to 40 ps of hold
+(49 delay buffers). Run top-route-2 is that ECO on the routes of
+top-route-1; its ``--only slack,electrical`` run passed electrical and left:
+
+==================  ===============  ===============
+Item                top-route-1      top-route-2
+==================  ===============  ===============
+setup/func/SS       -22.9 (31 ends)  -13.6 (1 end)
+hold/func/TT        -3.5 (2)         passed
+hold/func/FF        -18.9 (10)       -0.1 (1)
+setup/shift/SS      -20.6 (1)        -12.7 (1)
+hold/shift/TT       -2.5 (2)         passed
+hold/shift/FF       -20.1 (31)       -12.4 (21)
+==================  ===============  ===============
+
+The crossings entries for the ring frame node, the top's reset synchronizers
+and the resets into the partitions are written into the configuration after
+that run. ``make gds-top`` now rebuilds top-route-2 (its DEF is byte for
+byte the one checked above) and streams its GDS, which has had no whole
+sign-off yet.
 
 Not checked here: TT, which only sign-off times, and flat timing into the
 partitions.

@@ -31,3 +31,5 @@ top-grt-1,cresset_tsch,global route,,,,11675,,,cresset_tsch_route.rst
 top-slack-1,cresset_tsch,sign-off slack,18.0,0,-58.8,0,0,,cresset_tsch_route.rst
 top-route-1,cresset_tsch,final,-1.0,,11.8,0,0,13729.1,cresset_tsch_route.rst
 port-gatesim-1,tsch_port,sign-off gatesim,,,,,,5639.0,tsch_port_route.rst
+top-signoff-1,cresset_tsch,sign-off,-22.9,-125.7,-20.1,0,0,13729.1,cresset_tsch_route.rst
+top-slack-2,cresset_tsch,sign-off slack,-13.6,-13.6,-12.4,0,0,,cresset_tsch_route.rst

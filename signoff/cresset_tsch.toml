@@ -223,3 +223,29 @@ sources.VSS = [
   ["M9", 521.48, 226.8],
   ["M9", 564.68, 226.8],
 ]
+
+# Crossings of the top's own logic. The partitions' crossings are listed and
+# checked at their own level.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.*", "u_ring_reset_sync.*"]
+modes = ["func"]
+reason = "each domain's reset is asserted at once and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_frame.request", "u_ring_node.u_frame.acknowledge"]
+reason = "ring frame node four-phase request and acknowledge between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_frame.frame", "u_ring_node.u_frame.response_data", "u_ring_node.u_frame.response_error"]
+reason = "ring frame and register response, held stable while the synchronized request or acknowledge is up"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "p*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, each taken there by its own reset synchronizer, which the partition's sign-off checks"

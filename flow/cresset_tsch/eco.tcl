@@ -17,6 +17,36 @@ proc worst {delay} {
     return [tcl::mathfunc::min {*}$slacks]
 }
 
+# Partition scan inputs
+#
+# Sign-off reads hold into the partitions' scan_in pins about 30 ps worse
+# than the router's extraction does (p3_scan_in[4] at FF: -18.9 ps there,
+# +11.8 ps here), so these pins get delay buffers up to a margin of their
+# own. The buffers join the edge strip of the pin's port buffer.
+proc pad_scan_inputs {} {
+    set block [ord::get_db_block]
+    set die_middle [expr {[[$block getDieArea] yCenter]}]
+    set padded 0
+    foreach pin [get_pins u_port*/scan_in*] {
+        set slack [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
+            get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes $scene] 0] slack
+        }]]
+        set count [expr {int(ceil(($::env(SCAN_INPUT_HOLD) - $slack) / $::env(SCAN_INPUT_STEP)))}]
+        if {$count <= 0} continue
+        lassign [split [get_full_name $pin] /] inst_name pin_name
+        set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+        set group [$block findGroup [expr {[$box yCenter] > $die_middle ? "north_strip" : "south_strip"}]]
+        set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+        for {set n 0} {$n < $count} {incr n} {
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(SCAN_INPUT_BUFFER) -location $location \
+                -buffer_name scan_input_hold -net_name scan_input_hold]
+            $group addInst [$block findInst [get_name $buffer]]
+            incr padded
+        }
+    }
+    puts "eco: $padded delay buffers at the partitions' scan inputs"
+}
+
 # Rounds of repair on the routed wires
 #
 # Slew and load are repaired in the first round, on the extracted wires,
@@ -24,21 +54,23 @@ proc worst {delay} {
 # nets over the partitions and macros for sharper edges, which no limit asks
 # for; here it finds about 3,000. The hold buffers and rerouted nets of one
 # round cost setup (-164 ps after the first on one layout), so rounds go on
-# until both meet or the last is spent. Only the nets of new or changed
-# cells lose their wires.
+# until both meet or the last is spent. Setup aims 30 ps past zero, because
+# sign-off's extraction read the worst ends about 22 ps worse than ours. Only
+# the nets of new or changed cells lose their wires.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     extract_parasitics -for_timing -ext_model_file $rules
     set setup [worst max]
     set hold [worst min]
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$round > 1 && $setup >= 0 && $hold >= 0} break
+    if {$round > 1 && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
 
     global_route -start_incremental
     if {$round == 1} {
         repair_design
     }
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    pad_scan_inputs
     detailed_placement
     check_placement
     global_route -end_incremental
