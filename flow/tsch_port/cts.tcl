@@ -53,6 +53,31 @@ free_scan_enable $::env(SCAN_ENABLE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Latency below the gates
+#
+# The top's registers take core_clk about 230 ps after the trunk reaches
+# this pin, and the tree below the gates here is shallower. Delay buffers
+# right behind the regional and always-on gates bring the registers' mean
+# arrival to CORE_LATENCY, so that both levels' registers fall in one skew
+# window. Above the gates nothing changes, so they stay on the trunk's
+# second level.
+set added 0
+while {[mean_clock_arrival core_clk slow] < $::env(CORE_LATENCY) - $::env(CTS_ROOT_TOLERANCE)} {
+    if {[incr added] > 12} {
+        error "core_clk: 12 delay buffers behind the gates leave it short of $::env(CORE_LATENCY) ps"
+    }
+    foreach gate $::env(CORE_GATES) {
+        set inst [[ord::get_db_block] findInst $gate]
+        set box [$inst getBBox]
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[[$inst findITerm GCLK] getNet] getName] \
+            -buffer_name core_clk_delay -net_name core_clk_delay -location $location
+    }
+    estimate_parasitics -placement
+}
+puts [format "core_clk: %d delay buffers behind each gate, mean arrival %.1f ps against %.1f ps" \
+    $added [mean_clock_arrival core_clk slow] $::env(CORE_LATENCY)]
+
 # Tree roots
 #
 # In shift mode one clock drives all three trees. Delay at the roots of
