@@ -73,14 +73,17 @@ TOP_CTS_SETTINGS := \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
-# ECO: up to three rounds of repair and rerouting on extracted wires, setup
-# aimed 30 ps past zero and the partitions' scan inputs padded to 40 ps of hold
+# ECO: up to three rounds of repair and rerouting on the extracted wires,
+# setup aimed 10 ps past zero and the resets 250 ps, the partitions' scan
+# inputs and the ring_clk crossings into core_clk padded to 20 ps of hold
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=3 \
-  ECO_SETUP_MARGIN=30 \
-  SCAN_INPUT_HOLD=40 \
-  SCAN_INPUT_STEP=10 \
-  SCAN_INPUT_BUFFER=BUFx2_ASAP7_75t_L
+  ECO_SETUP_MARGIN=10 \
+  RESET_MARGIN=240 \
+  SCAN_INPUT_HOLD=20 \
+  CROSSING_HOLD=20 \
+  HOLD_PAD_STEP=10 \
+  HOLD_PAD_BUFFER=BUFx2_ASAP7_75t_L
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
 # partition branches matched to 5 um
@@ -97,7 +100,7 @@ TOP_ENV = \
   MACRO_LEFS="$(TOP_MACRO_LEFS) $(TOP_PORT_LEF)" MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_PORT_LIB)" \
   LIB_FILES="$(LIBS_SS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   FAST_LIB_FILES="$(LIBS_FF)" FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_PORT_LIB_FF)" \
-  FLOW_COMMON=flow/common OUT=$(TOP_BUILD) SDC_FILE=$(TOP_SDC_FUNC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT) \
+  FLOW_COMMON=flow/common OUT=$(TOP_BUILD) SDC_FILE=$(TOP_SDC_FUNC) SHIFT_SDC_FILE=$(TOP_SDC_SHIFT) THREADS=$(THREADS) \
   $(TOP_FLOORPLAN_SETTINGS) $(TOP_PDN_SETTINGS) $(TOP_SCAN_SETTINGS) $(TOP_PLACE_SETTINGS) \
   $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS)
 
@@ -219,7 +222,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/keys/route
 # ECO on extracted wires: hold at SS and FF, router markers
 cresset_tsch-eco: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl FORCE
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(LIBS_FF))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco

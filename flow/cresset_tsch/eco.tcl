@@ -8,7 +8,40 @@ read_corners
 read_db $::env(OUT)/5_2_route.odb
 read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 read_layout_settings
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Parasitics as sign-off reads them
+#
+# The router's extraction takes the trunk's double-width wires at their
+# drawn width, and sign-off's extractor takes them at the least width (about
+# 4.1 kohm a trunk). Sign-off then had every core_clk sink 40 to 80 ps later,
+# the partition pins most: hold into the partitions passed here by 10 ps and
+# missed there by 20, and the resets, which are taken at the registers' mean
+# arrival, met here by 24 ps and missed by 14. Each round therefore times the
+# layout with parasitics from that extractor, run on the round's DEF.
+proc read_extracted {name} {
+    set def $::env(OUT)/$name.def
+    set spef $::env(OUT)/$name.spef
+    write_def $def
+    exec env EXTRACT_LEFS=[concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] EXTRACT_DEF=$def \
+        EXTRACT_SPEF=$spef EXTRACT_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules \
+        openroad -no_splash -no_init -threads $::env(THREADS) -exit $::env(FLOW_COMMON)/extract_spef.tcl \
+        > $::env(OUT)/logs/$name.extract.log 2>@1
+    read_spef $spef
+}
+
+# Reset bound, flat
+#
+# The partitions' views credit their own core_clk latency against the
+# resets' bound of one period, which -ignore_clock_latency takes away when
+# the block is timed flat: core_rst_n into u_port7's reset synchronizer met
+# the bound here and missed it by 230 ps flat, through 26 weak buffers. The
+# repair here sees the bound tighter by RESET_MARGIN.
+set reset_bound [expr {1176 - $::env(RESET_MARGIN)}]
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n p*_rst_n}]
+}
+set_mode func
 
 proc worst {delay} {
     set slacks [lmap scene {slow fast shift_slow shift_fast} {
@@ -17,34 +50,64 @@ proc worst {delay} {
     return [tcl::mathfunc::min {*}$slacks]
 }
 
-# Partition scan inputs
+# Hold pads
 #
-# Sign-off reads hold into the partitions' scan_in pins about 30 ps worse
-# than the router's extraction does (p3_scan_in[4] at FF: -18.9 ps there,
-# +11.8 ps here), so these pins get delay buffers up to a margin of their
-# own. The buffers join the edge strip of the pin's port buffer.
-proc pad_scan_inputs {} {
+# Pins where hold comes from another clock's tree into core_clk registers
+# get delay buffers up to a margin of their own: the partitions' scan inputs
+# and the ring frame node's crossings into core_clk, which missed hold at
+# sign-off by 19 and 12 ps on earlier layouts. Each buffer joins the group
+# of the cell that it drives, or for a partition's pin the edge strip.
+proc pad_hold {pins margin name} {
     set block [ord::get_db_block]
     set die_middle [expr {[[$block getDieArea] yCenter]}]
     set padded 0
-    foreach pin [get_pins u_port*/scan_in*] {
+    foreach pin $pins {
         set slack [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
             get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes $scene] 0] slack
         }]]
-        set count [expr {int(ceil(($::env(SCAN_INPUT_HOLD) - $slack) / $::env(SCAN_INPUT_STEP)))}]
+        set count [expr {int(ceil(($margin - $slack) / $::env(HOLD_PAD_STEP)))}]
         if {$count <= 0} continue
-        lassign [split [get_full_name $pin] /] inst_name pin_name
-        set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
-        set group [$block findGroup [expr {[$box yCenter] > $die_middle ? "north_strip" : "south_strip"}]]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set box [$iterm getBBox]
+        set group [$inst getGroup]
+        if {[$inst isBlock]} {
+            set group [$block findGroup [expr {[$box yCenter] > $die_middle ? "north_strip" : "south_strip"}]]
+        }
         set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
         for {set n 0} {$n < $count} {incr n} {
-            set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(SCAN_INPUT_BUFFER) -location $location \
-                -buffer_name scan_input_hold -net_name scan_input_hold]
-            $group addInst [$block findInst [get_name $buffer]]
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_PAD_BUFFER) -location $location \
+                -buffer_name $name -net_name $name]
+            if {$group ne "NULL"} {
+                $group addInst [$block findInst [get_name $buffer]]
+            }
             incr padded
         }
     }
-    puts "eco: $padded delay buffers at the partitions' scan inputs"
+    return $padded
+}
+
+# Data pins of the registers that take a ring_clk register's output, found
+# by the functional clocks. In shift mode scan_clk drives both trees, and
+# the chains' own paths, which stay within ring_clk, are left out.
+proc ring_crossing_pins {} {
+    set_mode func
+    set starts [lmap pin [all_registers -clock ring_clk -clock_pins] { get_full_name $pin }]
+    set ring_ends [lmap pin [all_registers -clock ring_clk -data_pins] { get_full_name $pin }]
+    set other_ends {}
+    foreach pin [all_registers -data_pins] {
+        set name [get_full_name $pin]
+        if {$name ni $ring_ends} {
+            lappend other_ends $name
+        }
+    }
+    set_mode shift
+    set pins [lmap path [find_timing_paths -path_delay min -scenes shift_fast -from [get_pins $starts] \
+        -to [get_pins $other_ends] -slack_max $::env(CROSSING_HOLD) -group_path_count 1000 -endpoint_path_count 1] {
+        get_full_name [get_property $path endpoint]
+    }]
+    set_mode func
+    return [get_pins $pins]
 }
 
 # Rounds of repair on the routed wires
@@ -54,11 +117,11 @@ proc pad_scan_inputs {} {
 # nets over the partitions and macros for sharper edges, which no limit asks
 # for; here it finds about 3,000. The hold buffers and rerouted nets of one
 # round cost setup (-164 ps after the first on one layout), so rounds go on
-# until both meet or the last is spent. Setup aims 30 ps past zero, because
-# sign-off's extraction read the worst ends about 22 ps worse than ours. Only
-# the nets of new or changed cells lose their wires.
+# until both meet or the last is spent. Setup aims a little past zero, for
+# the typical corner, which only sign-off times. Only the nets of new or
+# changed cells lose their wires.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $rules
+    read_extracted 5_3_eco_round$round
     set setup [worst max]
     set hold [worst min]
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
@@ -70,7 +133,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    pad_scan_inputs
+    set padded [pad_hold [get_pins u_port*/scan_in*] $::env(SCAN_INPUT_HOLD) scan_input_hold]
+    puts "eco: $padded delay buffers at the partitions' scan inputs"
+    set padded [pad_hold [ring_crossing_pins] $::env(CROSSING_HOLD) crossing_hold]
+    puts "eco: $padded delay buffers at data pins behind ring_clk registers"
     detailed_placement
     check_placement
     global_route -end_incremental
@@ -103,7 +169,5 @@ check_supplies VDD VSS
 
 # Checkpoint, ahead of the extraction that judges it
 write_db $::env(OUT)/5_3_eco.odb
-write_def $::env(OUT)/5_3_eco.def
-
-extract_parasitics -for_timing -ext_model_file $rules
+read_extracted 5_3_eco
 puts [format "eco: final setup %.1f ps, hold %.1f ps" [worst max] [worst min]]

@@ -1,0 +1,16 @@
+# Parasitics of a routed DEF by the open extractor, the one that sign-off
+# runs, with the platform's via resistances (setRC.tcl), which the
+# technology LEF leaves out.
+
+foreach lef $::env(EXTRACT_LEFS) {
+    read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
