@@ -96,7 +96,22 @@ port_clk and core_clk by one core_clk period in its constraints, and the top
 has no port_clk register, so its constraints name no such crossing.
 ``scripts/own_flat_crossings.tcl`` applies the same bound to each copy's
 ``port_clk<n>`` in the flat run, which would otherwise time those crossings
-as synchronous paths. Every loaded net must carry parasitics, and the
+as synchronous paths.
+
+In shift mode every scan flop takes its scan input, since scan_en is held at
+1, so nothing that reaches its D pin is captured. The kit's Liberty has no
+scan-enable condition on the D pin's setup and hold checks, and with the
+top's clock ports all driven by scan_clk the flat run would hold the
+functional paths between a partition's port_clk, core_clk and ring_clk
+registers to the skew between the trees (about 200 ps, set by the top's
+ring_clk tree and trunk ahead of the partition pins). In shift mode
+``scripts/own_flat_shift.tcl`` therefore removes the hold checks at scan flop
+D pins, after printing the worst of them to the log (``SHIFT_D_HOLD``). The
+scan inputs, the scan enables, the clock gates, the plain flops of the reset
+synchronizers and every setup check stay timed. Each level's own sign-off
+still times the D pins in shift mode.
+
+Every loaded net must carry parasitics, and the
 partition's count only if its final DEF still equals the one that sign-off
 extracted. Until sign-off has extracted the top's parasitics, the flat run
 takes the top's newest DEF, fails on the missing SPEF, and names that DEF in

@@ -131,8 +131,9 @@ $(OWN_DIR)/flat/top.v: $(OWN_TOP_LAYOUT) $(OWN_PORT_LEF) scripts/own_def_netlist
 	  || { tail -20 $(OWN_DIR)/flat/top.log; exit 1; }
 
 # Flat timing: the top's netlist linked with the partition's, each level's
-# parasitics, the top's constraints of each mode, and the partition's bound
-# on its own crossings (scripts/own_flat_crossings.tcl)
+# parasitics, the top's constraints of each mode, the partition's bound on
+# its own crossings (scripts/own_flat_crossings.tcl) and, in shift mode, the
+# scan flops' D pins held by scan_en (scripts/own_flat_shift.tcl)
 OWN_FLAT_NETLISTS = $(OWN_DIR)/flat/top.v $(PORT_SIGNOFF)/layout/final.v
 own-flat-spefs = top=$(TOP_SIGNOFF)/parasitics/$1.spef $(foreach port,$(OWN_PORTS),u_port$(port)=$(PORT_SIGNOFF)/parasitics/$1.spef)
 OWN_FLAT_FRESH = --fresh $(PORT_FINAL_DEF)=$(PORT_SIGNOFF)/layout/final.def \
@@ -144,8 +145,8 @@ own-corner = $(lastword $(subst _, ,$1))
 # A session reruns when a netlist, a constraint or a parasitics file changes
 $(OWN_DIR)/flat/%.rpt: $(OWN_DIR)/flat/top.v $(PORT_SIGNOFF)/layout/final.v sdc/cresset_tsch.func.sdc sdc/cresset_tsch.shift.sdc \
   $(wildcard $(TOP_SIGNOFF)/parasitics/*.spef $(PORT_SIGNOFF)/parasitics/*.spef) scripts/own_sta.tcl \
-  scripts/own_flat_crossings.tcl $(call own-seq-libs,SS) $(call own-seq-libs,FF)
-	$(call own-sta,$@,$(call own-libs,$(call own-corner,$*)),$(OWN_FLAT_NETLISTS),cresset_tsch,$(call own-flat-spefs,$(call own-corner,$*)),sdc/cresset_tsch.$(call own-mode,$*).sdc,$(call own-mode,$*),$(call own-corner,$*),$(if $(filter func_SS,$*),1,0),scripts/own_flat_crossings.tcl)
+  scripts/own_flat_crossings.tcl scripts/own_flat_shift.tcl $(call own-seq-libs,SS) $(call own-seq-libs,FF)
+	$(call own-sta,$@,$(call own-libs,$(call own-corner,$*)),$(OWN_FLAT_NETLISTS),cresset_tsch,$(call own-flat-spefs,$(call own-corner,$*)),sdc/cresset_tsch.$(call own-mode,$*).sdc,$(call own-mode,$*),$(call own-corner,$*),$(if $(filter func_SS,$*),1,0),scripts/own_flat_crossings.tcl scripts/own_flat_shift.tcl)
 
 flat_timing: $(OWN_FLAT_REPORTS)
 	$(OWN_PY)/flat_timing.py $(OWN_FLAT_REPORTS) $(OWN_FLAT_FRESH) \
