@@ -39,9 +39,10 @@ unit-datapath:
 unit-sched:
 	$(call unit-run,sched,sched_smoke_tb,rtl/tsch_pkg.sv rtl/sched.sv tests/unit/sched_smoke_tb.sv,,^sched smoke test PASSED)
 
-# Sign-off of the sources: lock, design description and bench, per level,
-# each in its own output folder because a run empties its folder
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants
+# Sign-off of the sources: lock, design description, bench, mutants and,
+# since RTL freeze, coverage, per level, each in its own output folder
+# because a run empties its folder
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-sources: signoff-sources-top signoff-sources-port
 

@@ -1,0 +1,26 @@
+# Whole sign-off: both levels to GDS, the sign-off command on the partition
+# and then on the top, then the own checks. The top's levels check reads the
+# partition's report, so the partition runs first. Every step runs even when
+# one before it fails; the target fails if any did.
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := tsch_port cresset_tsch
+signoff-out = $(BUILD)/signoff/$(if $(filter tsch_port,$1),port_full,top_full)
+
+.PHONY: signoff signoff-layouts signoff-tsch_port signoff-cresset_tsch
+
+signoff:
+	@failed=""; \
+	  for step in signoff-layouts $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) own-checks; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-layouts: gds-port
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gds-top
+
+# A level passes here only with SIGNOFF PASS; OPEN and PARTIAL print the
+# open rows and fail the step.
+$(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)): signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(call signoff-out,$*) | tee $(call signoff-out,$*).log
+	@tail -n 1 $(call signoff-out,$*).log | grep -q '^SIGNOFF PASS' || { echo "$*: not signed off"; exit 1; }
