@@ -74,12 +74,12 @@ TOP_CTS_SETTINGS := \
   HOLD_MARGIN=6
 
 # ECO: up to three rounds of repair and rerouting on the extracted wires,
-# setup aimed 10 ps past zero and the resets 250 ps, the partitions' scan
+# setup aimed 10 ps past zero and the resets 290 ps, the partitions' scan
 # inputs and the ring_clk crossings into core_clk padded to 20 ps of hold
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=3 \
   ECO_SETUP_MARGIN=10 \
-  RESET_MARGIN=240 \
+  RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=20 \
   CROSSING_HOLD=20 \
   HOLD_PAD_STEP=10 \

@@ -34,8 +34,9 @@ proc read_extracted {name} {
 # The partitions' views credit their own core_clk latency against the
 # resets' bound of one period, which -ignore_clock_latency takes away when
 # the block is timed flat: core_rst_n into u_port7's reset synchronizer met
-# the bound here and missed it by 230 ps flat, through 26 weak buffers. The
-# repair here sees the bound tighter by RESET_MARGIN.
+# the bound here and missed it by 230 ps flat, through 26 weak buffers, and
+# by 27 ps with a margin of 240 ps. The repair here sees the bound tighter by
+# RESET_MARGIN.
 set reset_bound [expr {1176 - $::env(RESET_MARGIN)}]
 foreach mode {func shift} {
     set_mode $mode
