@@ -77,6 +77,8 @@ module credit_return (
   end
 
   // Balances
+  // They run on the free clock and load only on a grant, a sent cell or a
+  // finished report, so that their clock gates stay shut while the link idles.
   always_ff @(posedge port_clk) begin
     for (int p = 0; p < PATHS; p++) begin
       logic [CREDIT_W-1:0] granted;
@@ -91,8 +93,12 @@ module credit_return (
       end else if (port_core_reset) begin
         unreported[p] <= balance[p];
       end else begin
-        balance[p]    <= balance[p] + granted - sent;
-        unreported[p] <= unreported[p] + granted - reported;
+        if (grant_valid || cell_sent) begin
+          balance[p] <= balance[p] + granted - sent;
+        end
+        if (grant_valid || finish_report) begin
+          unreported[p] <= unreported[p] + granted - reported;
+        end
       end
     end
   end

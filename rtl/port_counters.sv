@@ -14,12 +14,6 @@ module port_counters (
   output logic [15:0] grants_gray
 );
 
-  logic [15:0] rx_packets_count;
-  logic [15:0] rx_drops_count;
-  logic [15:0] rx_aborts_count;
-  logic [15:0] tx_packets_count;
-  logic [15:0] grants_count;
-
   // Two drops in one cycle
   // A cut packet and the start that cut it can both be dropped. The second
   // drop is counted in the next cycle, so that the Gray value steps by one.
@@ -36,37 +30,59 @@ module port_counters (
     end
   end
 
-  // Binary counts
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      rx_packets_count <= '0;
-      rx_drops_count   <= '0;
-      rx_aborts_count  <= '0;
-      tx_packets_count <= '0;
-      grants_count     <= '0;
-    end else begin
-      rx_packets_count <= rx_packets_count + 16'(rx_packet);
-      rx_drops_count   <= rx_drops_count + 16'(drop_step);
-      rx_aborts_count  <= rx_aborts_count + 16'(rx_abort);
-      tx_packets_count <= tx_packets_count + 16'(tx_packet);
-      grants_count     <= grants_count + 16'(grant);
-    end
-  end
+  // Gray counts
+  // Each count is held in Gray code alone and steps only on its event, so
+  // that its clock gate stays shut while the link idles.
+  logic [4:0] step;
 
-  // Gray registers
+  assign step = {grant, tx_packet, rx_abort, drop_step, rx_packet};
+
+  function automatic logic [15:0] gray_step(input logic [15:0] code);
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[i] = ^(code >> i);
+    end
+    value = value + 16'd1;
+    return value ^ (value >> 1);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_packets_gray <= '0;
-      rx_drops_gray   <= '0;
-      rx_aborts_gray  <= '0;
+    end else if (step[0]) begin
+      rx_packets_gray <= gray_step(rx_packets_gray);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_drops_gray <= '0;
+    end else if (step[1]) begin
+      rx_drops_gray <= gray_step(rx_drops_gray);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_aborts_gray <= '0;
+    end else if (step[2]) begin
+      rx_aborts_gray <= gray_step(rx_aborts_gray);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       tx_packets_gray <= '0;
-      grants_gray     <= '0;
-    end else begin
-      rx_packets_gray <= rx_packets_count ^ (rx_packets_count >> 1);
-      rx_drops_gray   <= rx_drops_count ^ (rx_drops_count >> 1);
-      rx_aborts_gray  <= rx_aborts_count ^ (rx_aborts_count >> 1);
-      tx_packets_gray <= tx_packets_count ^ (tx_packets_count >> 1);
-      grants_gray     <= grants_count ^ (grants_count >> 1);
+    end else if (step[3]) begin
+      tx_packets_gray <= gray_step(tx_packets_gray);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grants_gray <= '0;
+    end else if (step[4]) begin
+      grants_gray <= gray_step(grants_gray);
     end
   end
 
