@@ -583,14 +583,22 @@ module cresset_tsch
       egr_free_q <= '0;
       egr_ready_q <= '0;
       crd_valid_q <= '0;
-      crd_path_q <= '0;
-      crd_count_q <= '0;
     end else begin
       egr_free_q <= egr_free;
       egr_ready_q <= egr_ready;
       crd_valid_q <= crd_valid;
-      crd_path_q <= crd_path;
-      crd_count_q <= crd_count;
+    end
+  end
+
+  // The scheduler reads a credit's path and count only beside its valid, so
+  // they load with it and need no reset. Their clock gates then stay shut
+  // while no credit returns.
+  always_ff @(posedge always_clk) begin
+    for (int n = 0; n < PORTS; n++) begin
+      if (crd_valid[n]) begin
+        crd_path_q[n] <= crd_path[n];
+        crd_count_q[n] <= crd_count[n];
+      end
     end
   end
 
@@ -625,6 +633,7 @@ module cresset_tsch
   logic                               cell_written;
 
   logic [ADDR_W:0]                    free_cells_q;
+  logic                               ring_wake;
 
   ring_node u_ring_node (
     .ring_clk        (ring_clk),
@@ -633,8 +642,10 @@ module cresset_tsch
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_data[0]),
     .ring_out_valid  (ring_valid[0]),
-    .core_clk        (always_clk),
+    .core_clk        (sched_clk),
     .core_rst_n      (core_reset_n),
+    .wake_clk        (always_clk),
+    .wake            (ring_wake),
     .drop_valid      (drop_valid),
     .drop_path       (drop_path),
     .reset_drop_valid(reset_drop_valid),
@@ -889,7 +900,8 @@ module cresset_tsch
   // The enable flop is loaded one edge ahead from the raw partition outputs,
   // so the gated edge that follows sees the input registers and the cells on
   // ing_. The gate then stays open while the buffer holds cells and for a
-  // while after the last grant or take, until the pipelines have drained.
+  // while after the last grant or take, until the pipelines have drained, and
+  // while the register node handles a frame.
   localparam int FLIGHT_CYCLES = 16;
 
   logic [$clog2(FLIGHT_CYCLES)-1:0] flight_count;
@@ -909,7 +921,8 @@ module cresset_tsch
       end else if (flight_count != '0) begin
         flight_count <= flight_count - 1'b1;
       end
-      sched_enable <= partition_event || packet_event || !buffer_empty || flight_count != '0 || slots_owed;
+      sched_enable <= partition_event || packet_event || !buffer_empty || flight_count != '0 || slots_owed
+                      || ring_wake;
     end
   end
 

@@ -1,11 +1,14 @@
 // Port-side copy of the HopID map and rewrite table.
 // The register file toggles update after each write to them. The copy is
-// taken when the synchronized toggle changes, at least two port cycles after
-// the write, so every bit taken is stable.
+// taken on the receive side's gated clock once the synchronized toggle has
+// changed, at least two port cycles after the write, so every bit taken is
+// stable. pending opens the gate for it.
 module port_config (
   input  logic        clk,
+  input  logic        clk_gated,
   input  logic        reset,
   input  logic        update,
+  output logic        pending,
   input  logic [tsch_pkg::PATHS-1:0] map_enable_core,
   input  logic [10:0] map_hop_core [tsch_pkg::PATHS],
   input  logic [10:0] tx_hop_core [tsch_pkg::PATHS],
@@ -24,7 +27,9 @@ module port_config (
     .q    (update_port)
   );
 
-  always_ff @(posedge clk) begin
+  assign pending = update_port != update_seen;
+
+  always_ff @(posedge clk_gated) begin
     if (reset) begin
       update_seen <= 1'b0;
       map_enable  <= '0;
@@ -32,7 +37,7 @@ module port_config (
         map_hop[p] <= '0;
         tx_hop[p]  <= '0;
       end
-    end else if (update_port != update_seen) begin
+    end else if (pending) begin
       update_seen <= update_port;
       map_enable  <= map_enable_core;
       map_hop     <= map_hop_core;

@@ -1,7 +1,9 @@
 // Register file of the partition on core_clk, behind its ring node.
 // The HopID map and rewrite table are held here and copied to the port side
 // after every write. The port-side counters arrive in Gray code and are
-// converted to binary in the cycle after the read.
+// converted to binary in the cycle after the read. The node's core side and
+// the counter synchronizers run behind the partition's regional gate, which
+// the frame node's wake opens for each frame.
 module port_ring_node (
   input  logic        ring_clk,
   input  logic        ring_reset,
@@ -11,7 +13,9 @@ module port_ring_node (
   output logic        ring_out_valid,
 
   input  logic        core_clk,
+  input  logic        core_clk_gated,
   input  logic        core_reset,
+  output logic        wake,
 
   input  logic [15:0] rx_packets_gray,
   input  logic [15:0] rx_drops_gray,
@@ -45,14 +49,16 @@ module port_ring_node (
     .in_valid  (ring_in_valid),
     .out_data  (ring_out_data),
     .out_valid (ring_out_valid),
-    .core_clk  (core_clk),
+    .core_clk  (core_clk_gated),
     .core_rst_n(!core_reset),
     .reg_valid (reg_valid),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
-    .reg_error (reg_error)
+    .reg_error (reg_error),
+    .wake_clk  (core_clk),
+    .wake      (wake)
   );
 
   // Counter synchronizers
@@ -68,7 +74,7 @@ module port_ring_node (
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     for (genvar b = 0; b < 16; b++) begin : g_bit
       tsch_sync u_sync (
-        .clk  (core_clk),
+        .clk  (core_clk_gated),
         .rst_n(!core_reset),
         .d    (counter_gray[c][b]),
         .q    (counter_core[c][b])
@@ -88,7 +94,7 @@ module port_ring_node (
   assign counter = reg_addr[2:0];
 
   // Writes
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       map_enable <= '0;
       update     <= 1'b0;
@@ -125,7 +131,7 @@ module port_ring_node (
   logic        read_counter;
   logic        read_error;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       read_enable  <= 1'b0;
       read_value   <= '0;

@@ -4,7 +4,9 @@
 // the core side through a four-phase request and acknowledge. The core side
 // performs one register access and holds the response until the request
 // drops. Without an acknowledge in 64 ring cycles the frame leaves with its
-// error bit set and done clear.
+// error bit set and done clear. The core side may run on a gated clock: wake,
+// on the free-running wake_clk, asks for that clock from a frame's first byte
+// until its access has ended.
 module ring_frame_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -20,7 +22,10 @@ module ring_frame_node (
   output logic [15:0] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
-  input  logic        reg_error
+  input  logic        reg_error,
+
+  input  logic        wake_clk,
+  output logic        wake
 );
 
   typedef enum logic [1:0] {
@@ -217,5 +222,32 @@ module ring_frame_node (
       endcase
     end
   end
+
+  // Wake
+  // A frame takes eight ring cycles to arrive, so the core side, and any
+  // synchronizer behind the same gate, has run for many core cycles before
+  // the request reaches it. core_busy keeps the clock until the access has
+  // ended and the request synchronizer is clear, also after a ring reset.
+  logic ring_active;
+  logic ring_active_core;
+  logic core_busy;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_active <= 1'b0;
+    end else begin
+      ring_active <= in_valid || ring_state != RING_RECEIVE;
+    end
+  end
+
+  tsch_sync u_active_sync (
+    .clk  (wake_clk),
+    .rst_n(core_rst_n),
+    .d    (ring_active),
+    .q    (ring_active_core)
+  );
+
+  assign core_busy = core_state != CORE_IDLE || request_core;
+  assign wake = ring_active_core || core_busy;
 
 endmodule

@@ -1,7 +1,9 @@
 // Top register node: path and calendar configuration, packet and cell counters.
 // The frame node takes frames off the ring and performs one access at a time
 // on core_clk. Registers reset only with the core reset, so they keep their
-// values through a ring reset.
+// values through a ring reset. core_clk is the scheduler region's gated
+// clock: the frame node's wake opens it for each frame, and the counters'
+// events come from that region, which is clocked whenever it raises one.
 module ring_node
   import tsch_pkg::*;
 (
@@ -14,6 +16,8 @@ module ring_node
 
   input  logic                              core_clk,
   input  logic                              core_rst_n,
+  input  logic                              wake_clk,
+  output logic                              wake,
 
   input  logic                              drop_valid,
   input  logic [PATH_W-1:0]                 drop_path,
@@ -55,7 +59,9 @@ module ring_node
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
-    .reg_error (reg_error)
+    .reg_error (reg_error),
+    .wake_clk  (wake_clk),
+    .wake      (wake)
   );
 
   // Bits 31 and 7 of a PATH write have no field

@@ -1,6 +1,8 @@
 // Receive FIFO between port_clk and core_clk, and the ing_ output stage.
 // Storage is clocked by port_clk and read on core_clk through Gray pointers,
 // so an entry is only read after its commit has crossed the synchronizer.
+// Storage, pointers and the ing_ registers run on the gated clocks, and only
+// the pointer synchronizers on the free ones.
 // The core side presents cells and aborts on ing_ from two registers, so a
 // new cell can follow a take in the next cycle. It also tracks the packet
 // open on ing_ and closes it with an abort when the FIFO is reset by the
@@ -9,6 +11,7 @@ module rx_fifo #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
   input  logic                       port_clk,
+  input  logic                       port_clk_gated,
   input  logic                       port_reset,
   input  logic                       write_word,
   input  logic [1:0]                 write_slot,
@@ -87,7 +90,7 @@ module rx_fifo #(
   logic [POINTER_W-1:0] read_count_port;
   logic [POINTER_W-1:0] used;
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_clk_gated) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (write_word && write_select[i]) begin
         data[i][write_slot] <= write_data;
@@ -99,7 +102,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_clk_gated) begin
     if (port_reset) begin
       write_select <= DEPTH'(1);
       write_count  <= '0;
@@ -147,7 +150,7 @@ module rx_fifo #(
     );
   end
 
-  // Read side, on the regional clock
+  // Read side and ing_ registers, on the regional clock
   logic [DEPTH-1:0]     read_select;
   logic [POINTER_W-1:0] read_count;
   logic                 pop;
@@ -219,9 +222,12 @@ module rx_fifo #(
   assign load_accept = load_valid && !next_valid;
 
   assign pop = load_accept && !flush_abort && !head_split;
-  assign read_wake = nonempty;
 
-  always_ff @(posedge core_clk) begin
+  // The gate stays open while a cell or an owed abort waits in the ing_
+  // registers, so that ing_take, which arrives late, stays out of the enable.
+  assign read_wake = nonempty || ing_valid || next_valid || flush_pending;
+
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       open       <= 1'b0;
       open_path  <= '0;
@@ -240,7 +246,7 @@ module rx_fifo #(
   // Abort owed after a flush
   // The FIFO reset can end before the ing_ registers have room for the abort,
   // so the abort stays owed, and holds back the FIFO, until it is loaded.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       flush_pending <= 1'b0;
     end else begin
@@ -248,7 +254,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_side_reset) begin
       split_done <= 1'b0;
     end else if (load_accept && !flush_abort) begin
@@ -282,7 +288,7 @@ module rx_fifo #(
   assign load_last = !load_abort && head_last;
   assign shift = !ing_valid || ing_take;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       ing_valid  <= 1'b0;
       next_valid <= 1'b0;
@@ -294,7 +300,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       ing_path      <= '0;
       ing_bytes     <= '0;
@@ -322,7 +328,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (shift && next_valid) begin
       ing_data <= next_data;
     end else if (shift && load_accept) begin
@@ -330,7 +336,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
       next_path      <= '0;
       next_bytes     <= '0;
@@ -350,7 +356,7 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (load_accept && !shift) begin
       next_data <= head_data;
     end

@@ -4,11 +4,14 @@
 // word by word to the gearbox or discarded up to its rx_end. A packet that
 // ends early, runs past its length or is cut by a new start is cancelled, and
 // the gearbox turns that into an abort if a cell of it has already gone.
-// Credit grants on HopID 0 go to the credit logic.
+// Credit grants on HopID 0 go to the credit logic. The input registers run
+// on the free port clock and the rest on the receive side's gated clock,
+// which is open in the cycle after any valid input.
 module rx_parse #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
   input  logic                       clk,
+  input  logic                       clk_gated,
   input  logic                       reset,
 
   input  logic [63:0]                rx_data,
@@ -21,6 +24,7 @@ module rx_parse #(
   input  logic [$clog2(DEPTH+1)-1:0] free_entries,
   input  logic                       commit_now,
 
+  output logic                       in_valid,
   output logic                       word_valid,
   output logic [63:0]                word_data,
   output logic                       word_first,
@@ -48,7 +52,6 @@ module rx_parse #(
 
   // Input registers
   logic [63:0] in_data;
-  logic        in_valid;
   logic        in_start;
   logic        in_end;
 
@@ -141,7 +144,7 @@ module rx_parse #(
   assign cut = start && mode == ACCEPT;
   assign old_drop = cut && !gone;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (reset) begin
       mode         <= IDLE;
       words_left   <= '0;
@@ -248,7 +251,7 @@ module rx_parse #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_gated) begin
     if (in_valid) begin
       word_data <= in_data;
     end

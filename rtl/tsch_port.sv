@@ -68,7 +68,8 @@ module tsch_port #(
 
   // Core clock gates
   // Both gates sit right behind the core_clk pin. The always-on branch
-  // carries the enable flop, synchronizers and boundary registers.
+  // carries the enable flops, the synchronizers and the handshake registers
+  // of the egr_ and crd_ returns.
   logic core_clk_on;
   logic core_clk_gated;
   logic gate_enable;
@@ -136,8 +137,11 @@ module tsch_port #(
   );
 
   // Regional gate enable, one cycle ahead
+  // egr_wake opens the gate for the edge that takes the cell into the egr_
+  // input register, and egr_wake_held for the tx FIFO write after it.
   logic egr_wake_held;
   logic read_wake;
+  logic ring_wake;
 
   always_ff @(posedge core_clk_on) begin
     if (core_reset) begin
@@ -145,9 +149,41 @@ module tsch_port #(
       gate_enable   <= 1'b1;
     end else begin
       egr_wake_held <= egr_wake;
-      gate_enable   <= core_side_reset || egr_wake_held || read_wake;
+      gate_enable   <= core_side_reset || egr_wake || egr_wake_held || read_wake || ring_wake;
     end
   end
+
+  // Port clock gates
+  // Each side's gate closes while its pipeline is empty. The input capture
+  // registers, the FIFO pointer synchronizers, the credit balances, the
+  // counters and these enables stay on the free-running clock.
+  logic port_rx_clk;
+  logic port_tx_clk;
+  logic rx_gate_enable;
+  logic tx_gate_enable;
+  logic rx_capture_valid;
+  logic config_pending;
+  logic tx_available;
+  logic tx_word_valid;
+
+  always_ff @(posedge port_clk) begin
+    rx_gate_enable <= port_side_reset || rx_valid || rx_capture_valid || config_pending;
+    tx_gate_enable <= port_side_reset || tx_available || tx_word_valid || tx_valid;
+  end
+
+  tsch_clock_gate u_rx_gate (
+    .clk      (port_clk),
+    .enable   (rx_gate_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port_rx_clk)
+  );
+
+  tsch_clock_gate u_tx_gate (
+    .clk      (port_clk),
+    .enable   (tx_gate_enable),
+    .scan_en  (scan_en),
+    .gated_clk(port_tx_clk)
+  );
 
   // Register ring node and port-side copies
   logic [PATHS-1:0] map_enable_core;
@@ -172,7 +208,9 @@ module tsch_port #(
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .core_clk       (core_clk_on),
+    .core_clk_gated (core_clk_gated),
     .core_reset     (core_reset),
+    .wake           (ring_wake),
     .rx_packets_gray(rx_packets_gray),
     .rx_drops_gray  (rx_drops_gray),
     .rx_aborts_gray (rx_aborts_gray),
@@ -186,8 +224,10 @@ module tsch_port #(
 
   port_config u_config (
     .clk            (port_clk),
+    .clk_gated      (port_rx_clk),
     .reset          (port_core_reset),
     .update         (config_update),
+    .pending        (config_pending),
     .map_enable_core(map_enable_core),
     .map_hop_core   (map_hop_core),
     .tx_hop_core    (tx_hop_core),
@@ -219,6 +259,7 @@ module tsch_port #(
     .DEPTH(DEPTH)
   ) u_rx_parse (
     .clk         (port_clk),
+    .clk_gated   (port_rx_clk),
     .reset       (port_side_reset),
     .rx_data     (rx_data),
     .rx_valid    (rx_valid),
@@ -228,6 +269,7 @@ module tsch_port #(
     .map_hop     (map_hop),
     .free_entries(free_entries),
     .commit_now  (commit),
+    .in_valid    (rx_capture_valid),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_first  (word_first),
@@ -258,7 +300,7 @@ module tsch_port #(
   logic [8:0]  commit_pkt_bytes;
 
   rx_gearbox u_rx_gearbox (
-    .clk             (port_clk),
+    .clk             (port_rx_clk),
     .reset           (port_side_reset),
     .word_valid      (word_valid),
     .word_data       (word_data),
@@ -286,6 +328,7 @@ module tsch_port #(
     .DEPTH(DEPTH)
   ) u_rx_fifo (
     .port_clk        (port_clk),
+    .port_clk_gated  (port_rx_clk),
     .port_reset      (port_side_reset),
     .write_word      (write_word),
     .write_slot      (write_slot),
@@ -319,7 +362,6 @@ module tsch_port #(
   );
 
   // Transmit
-  logic        tx_available;
   logic [1:0]  tx_read_word;
   logic [63:0] tx_head_data;
   logic        tx_head_first;
@@ -344,6 +386,7 @@ module tsch_port #(
     .egr_free       (egr_free),
     .egr_ready      (egr_ready),
     .port_clk       (port_clk),
+    .port_clk_gated (port_tx_clk),
     .port_reset     (port_side_reset),
     .available      (tx_available),
     .read_word      (tx_read_word),
@@ -355,7 +398,6 @@ module tsch_port #(
     .pop            (tx_pop)
   );
 
-  logic        tx_word_valid;
   logic [63:0] tx_word_data;
   logic        tx_word_first;
   logic        tx_word_last;
@@ -366,7 +408,7 @@ module tsch_port #(
   logic        tx_packet_event;
 
   tx_gearbox u_tx_gearbox (
-    .clk         (port_clk),
+    .clk         (port_tx_clk),
     .reset       (port_side_reset),
     .available   (tx_available),
     .read_word   (tx_read_word),
@@ -388,7 +430,7 @@ module tsch_port #(
   );
 
   tx_rewrite u_tx_rewrite (
-    .clk       (port_clk),
+    .clk       (port_tx_clk),
     .reset     (port_side_reset),
     .word_valid(tx_word_valid),
     .word_data (tx_word_data),

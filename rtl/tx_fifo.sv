@@ -2,7 +2,9 @@
 // Storage is on the regional core clock. The port side sees a commit pointer
 // that moves only when a packet's last cell is written, so it never starts a
 // packet before all of its cells are stored. Each entry freed by the port
-// side is returned to the top as one egr_free pulse.
+// side is returned to the top as one egr_free pulse. The data half of the
+// egr_ input register and the port side's read pointer run on the gated
+// clocks.
 module tx_fifo #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
@@ -21,6 +23,7 @@ module tx_fifo #(
   output logic         egr_ready,
 
   input  logic         port_clk,
+  input  logic         port_clk_gated,
   input  logic         port_reset,
   output logic         available,
   input  logic [1:0]   read_word,
@@ -80,7 +83,7 @@ module tx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_clk_gated) begin
     if (egr_valid) begin
       input_data  <= egr_data;
       input_path  <= egr_path;
@@ -167,7 +170,7 @@ module tx_fifo #(
 
   assign available = read_gray != commit_gray_port;
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_clk_gated) begin
     if (port_reset) begin
       read_select <= DEPTH'(1);
       read_count  <= '0;
