@@ -235,8 +235,8 @@ reason = "each domain's reset is asserted at once and released through its own t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_frame.request", "u_ring_node.u_frame.acknowledge"]
-reason = "ring frame node four-phase request and acknowledge between ring_clk and core_clk"
+from = ["u_ring_node.u_frame.request", "u_ring_node.u_frame.acknowledge", "u_ring_node.u_frame.ring_active"]
+reason = "ring frame node four-phase request and acknowledge between ring_clk and core_clk, and the frame flag that wakes the core side"
 
 [[crossing]]
 scheme = "qualified"

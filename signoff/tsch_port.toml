@@ -87,8 +87,8 @@ reason = "FIFO reset handshake: each flag and acknowledge is a level that waits 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_frame_node.request", "u_ring_node.u_frame_node.acknowledge"]
-reason = "ring node four-phase request and acknowledge between ring_clk and core_clk"
+from = ["u_ring_node.u_frame_node.request", "u_ring_node.u_frame_node.acknowledge", "u_ring_node.u_frame_node.ring_active"]
+reason = "ring node four-phase request and acknowledge between ring_clk and core_clk, and the frame flag that wakes the core side"
 
 [[crossing]]
 scheme = "synchroniser"
