@@ -297,13 +297,17 @@ module tsch_tb;
     end
   endtask
 
-  // Path set-up: HopIDs are unique per port and path
+  // Path set-up: HopIDs are unique per port and path. Half of the runs take
+  // them with every bit inverted, so that each bit of the map and of the
+  // rewrite table carries both values in packets on every port.
+  bit hop_inverted = 1'b0;
+
   function automatic int rx_hop(input int port, input int path);
-    return 'h100 + 16 * port + path;
+    return ('h100 + 16 * port + path) ^ (hop_inverted ? 'h7FF : 0);
   endfunction
 
   function automatic int tx_hop(input int path, input int egress);
-    return 'h400 + 8 * path + egress;
+    return ('h400 + 8 * path + egress) ^ (hop_inverted ? 'h7FF : 0);
   endfunction
 
   task automatic setup_path(input int path, input int ingress, input int egress,
@@ -1588,6 +1592,7 @@ module tsch_tb;
     int seed;
     real limit_us;
     void'($value$plusargs("test=%s", test));
+    hop_inverted = test inside {"random", "credits", "errors", "truncated", "core_reset", "ring_reset"};
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
