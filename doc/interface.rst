@@ -75,8 +75,10 @@ its first word and drops it whole, counting the drop, when the check code is
 wrong, the HopID is not mapped, the length is over 256, or the rx FIFO lacks
 room for all of its cells. A transmitted packet is sent in consecutive cycles,
 because the port side starts a packet only once all of its cells are in the tx
-FIFO. There is no backpressure from the link on transmit; the link partner's
-buffer is protected by link credits.
+FIFO. The transmit side's clock is gated while it has nothing to send, so the
+first word of a packet that finds it idle leaves one port cycle later than
+one that follows a busy cycle. There is no backpressure from the link on
+transmit; the link partner's buffer is protected by link credits.
 
 A received packet that ends early (rx_end before its length is reached), runs
 past its length (no rx_end at the word that completes its length), or is cut by
@@ -189,7 +191,9 @@ Address          Name        Reset  Fields
 0x024            GRANTS      0      15:0 credit grants received
 ===============  ==========  =====  ==========================================
 
-When two RX_MAP entries hold the same enabled HopID, the lower path wins.
+When two RX_MAP entries hold the same enabled HopID, the lower path wins. A
+write to RX_MAP or TX_HOP reaches the port side at least two port cycles
+after the core side takes it.
 Counters on port_clk reach core_clk through Gray-coded synchronizers, so a read
 can lag the port by a few cycles.
 
@@ -236,7 +240,10 @@ egr_free           out  1     one tx FIFO entry was freed (a pulse per entry)
 egr_ready          out  1     the tx FIFO is empty after a reset and the port runs
 =================  ===  ====  ===================================================
 
-The top sends a cell only when it has counted a free tx FIFO entry for it.
+The partition's ``egr_`` input register runs on its gated core clock, so it
+takes a cell only when ``egr_wake`` was high in the cycle before
+``egr_valid``. The top sends a cell only when it has counted a free tx FIFO
+entry for it.
 ``egr_ready`` is low while either side of the tx FIFO is in reset and stays low
 until both sides are out of reset with the FIFO empty. While egr_ready is low,
 the partition ignores egr_valid. The top counts every returned entry and never

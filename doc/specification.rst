@@ -576,9 +576,11 @@ The distribution is built as follows.
 * Level-2 buffers at the centre, one per branch and all of one size, drive
   double-width branches to the 13 regional clock gates: one per bank, one at
   each partition's core side and one for the scheduler region (``sched``,
-  ``buf_mgr``, ``ing_select``, ``egr_path``). A fourteenth branch of the same
-  kind feeds an always-enabled gate for the west end (ring node core side,
-  reset synchronizers, status register).
+  ``buf_mgr``, ``ing_select``, ``egr_path``, and the core side of the top's
+  ring node). A fourteenth branch of the same kind feeds an always-enabled
+  gate for the west end (reset synchronizers, status register, the
+  scheduler gate's enable and the input registers of the partitions' credit
+  and tx FIFO returns).
 * The partition branches form an H. From the centre they run 138 um east or
   west on M6 to the middle of a column pair, 69 um on to the column of the
   core_clk pin, and 41 um north or south on M7 to the pin on the partition's
@@ -637,10 +639,69 @@ it. Only the short wire from that flop to the gate loses the insertion
 difference, and it has about 700 ps to spare (1,176 ps less 350 ps, the
 uncertainty, the flop's delay and the gate's setup).
 
-A partition's core side wakes for its own FIFO and credit state and for
-``egr_wake``, which the top raises at read stage 4, one cycle ahead of the
-cell. Finer gates below the regional ones are inferred by synthesis on every
-register group with an enable.
+A partition's core side wakes while its rx FIFO holds a cell, while a cell
+or an owed abort waits in its ``ing_`` registers, while its FIFOs are reset,
+and for ``egr_wake``, which the top raises at read stage 4, one cycle ahead
+of the cell. ``egr_wake`` goes straight into the enable, so the gate is open
+for the edge that loads the ``egr_`` input register, and a copy of it held
+for one cycle keeps the gate open for the tx FIFO write after it. ing_take
+stays out of the enable because it arrives late from the top, so a
+presented cell keeps the gate open whether or not it is taken.
+
+Each ring node's core side sits behind a regional gate too, the
+partition's own or the top's scheduler gate. The node's ring side registers
+whether a frame is arriving or being handled, that flag is synchronized to
+the free-running core_clk, and it wakes the gate from a frame's first byte
+until the access has ended. A frame takes eight ring cycles to arrive, about
+54 core cycles, so the request synchronizer and the partition's counter
+synchronizers behind the same gate have run for many cycles before the
+request reaches them. Every frame on the ring wakes every node that it
+passes. The top's counters count events of the scheduler region, which is
+clocked whenever it raises one.
+
+Finer gates below the regional ones are inferred by synthesis on every
+register group with an enable. The port side's credit balances and event
+counters stay on the free port clock and load only on their events, so
+their inferred gates stay shut while the link idles.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+Each partition's port side has two regional port_clk gates at the port_clk
+pin, one for receive (``u_rx_gate``) and one for transmit (``u_tx_gate``).
+Only the input capture registers, the FIFO pointer synchronizers, the FIFO
+reset handshake, the credit balances, the event counters and the two
+enables run on the free port_clk. Each enable is one flop on the free clock,
+loaded one edge ahead, so the gate latches a registered value.
+
+==========  ==========================================  ========================
+Gate        Behind it                                   Open for the next edge
+==========  ==========================================  ========================
+receive     ``rx_parse`` after its input registers,     rx_valid at the pin, a
+            ``rx_gearbox``, the rx FIFO's storage and   captured word, a pending
+            write pointer, the port-side copy of the    map update, a FIFO reset
+            HopID map and rewrite table
+transmit    the tx FIFO's read pointer,                 a packet available in
+            ``tx_gearbox``, ``tx_rewrite``              the tx FIFO, a word in
+                                                        the gearbox, tx_valid,
+                                                        a FIFO reset
+==========  ==========================================  ========================
+
+The receive side sees ``rx_valid`` at the pin, so a received word meets an
+open gate at the edge after its capture and the receive timing is as with a
+free clock. The transmit side learns that a packet is available only from
+the commit pointer's synchronizer, so after an idle spell its gate opens one
+port cycle after the packet became available, and the packet's first word
+leaves one port cycle later than with a free clock. The packet still leaves
+in consecutive cycles. A map or rewrite update is copied on the first gated
+edge after the synchronized toggle changes, at least two port cycles after
+the write.
+
+A reset of either FIFO side holds both gates open for as long as it lasts.
+Every reset lasts at least two edges of the port clock, so the registers
+behind the gates see it on at least one edge. A gated branch is the same
+clock as the free one, so its flops join the port_clk chains, and the two
+gates take ``scan_en`` on their test enable like every other gate.
 
 Other clocks
 ~~~~~~~~~~~~
@@ -827,8 +888,10 @@ has no power figure.
 
 Idle standard-cell power (links up, no traffic) must stay at or below 15% of
 full load, both taken from the workload run. At idle the regional gates of
-the banks, the scheduler region and the partitions' core sides are closed,
-and only the always-on registers, the port sides and the ring run.
+the banks, the scheduler region, the partitions' core sides and their
+receive and transmit port sides are closed. Only the registers behind the
+always-on gates, the free port_clk registers listed under the port clock
+gates and the ring sides of the nodes run.
 
 
 Scan
