@@ -521,6 +521,11 @@ module tsch_tb;
           fail($sformatf("port %0d RX_PACKETS reads %0d for %0d good and %0d cut packets",
                          n, counters.rx_packets[n], scoreboard.rx_deliver[n], scoreboard.rx_cut[n]));
         end
+        // Every received packet is counted exactly once, as admitted, dropped
+        // or aborted
+        expect_count($sformatf("port %0d RX_PACKETS + RX_DROPS + RX_ABORTS", n),
+                     counters.rx_packets[n] + counters.rx_drops[n] + counters.rx_aborts[n],
+                     scoreboard.rx_deliver[n] + scoreboard.rx_drop[n] + scoreboard.rx_cut[n]);
       end
       admitted += counters.rx_packets[n];
     end
@@ -649,6 +654,22 @@ module tsch_tb;
       end
     end
     drain();
+
+    // Map sweep: each path is mapped on every other port in turn and sends
+    // three packets from there, so that every map entry of every port
+    // carries packets at several distances from the last map update
+    loss_allowed = 1'b0;
+    for (int k = 1; k < PORTS; k++) begin
+      for (int p = 0; p < PATHS; p++) begin
+        map_ingress(p, (p + k) % PORTS);
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          send(make_data((p + k) % PORTS, p, random_length()));
+        end
+      end
+      drain();
+    end
     finish_checks(CHECK_EXACT, '1, '1);
   endtask
 
