@@ -297,13 +297,17 @@ module tsch_tb;
     end
   endtask
 
-  // Path set-up: HopIDs are unique per port and path
+  // Path set-up: HopIDs are unique per port and path. Half of the runs take
+  // them with every bit inverted, so that each bit of the map and of the
+  // rewrite table carries both values in packets on every port.
+  bit hop_inverted = 1'b0;
+
   function automatic int rx_hop(input int port, input int path);
-    return 'h100 + 16 * port + path;
+    return ('h100 + 16 * port + path) ^ (hop_inverted ? 'h7FF : 0);
   endfunction
 
   function automatic int tx_hop(input int path, input int egress);
-    return 'h400 + 8 * path + egress;
+    return ('h400 + 8 * path + egress) ^ (hop_inverted ? 'h7FF : 0);
   endfunction
 
   task automatic setup_path(input int path, input int ingress, input int egress,
@@ -517,6 +521,11 @@ module tsch_tb;
           fail($sformatf("port %0d RX_PACKETS reads %0d for %0d good and %0d cut packets",
                          n, counters.rx_packets[n], scoreboard.rx_deliver[n], scoreboard.rx_cut[n]));
         end
+        // Every received packet is counted exactly once, as admitted, dropped
+        // or aborted
+        expect_count($sformatf("port %0d RX_PACKETS + RX_DROPS + RX_ABORTS", n),
+                     counters.rx_packets[n] + counters.rx_drops[n] + counters.rx_aborts[n],
+                     scoreboard.rx_deliver[n] + scoreboard.rx_drop[n] + scoreboard.rx_cut[n]);
       end
       admitted += counters.rx_packets[n];
     end
@@ -645,6 +654,22 @@ module tsch_tb;
       end
     end
     drain();
+
+    // Map sweep: each path is mapped on every other port in turn and sends
+    // three packets from there, so that every map entry of every port
+    // carries packets at several distances from the last map update
+    loss_allowed = 1'b0;
+    for (int k = 1; k < PORTS; k++) begin
+      for (int p = 0; p < PATHS; p++) begin
+        map_ingress(p, (p + k) % PORTS);
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int p = 0; p < PATHS; p++) begin
+          send(make_data((p + k) % PORTS, p, random_length()));
+        end
+      end
+      drain();
+    end
     finish_checks(CHECK_EXACT, '1, '1);
   endtask
 
@@ -1588,6 +1613,7 @@ module tsch_tb;
     int seed;
     real limit_us;
     void'($value$plusargs("test=%s", test));
+    hop_inverted = test inside {"random", "credits", "errors", "truncated", "core_reset", "ring_reset"};
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
