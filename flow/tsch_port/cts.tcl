@@ -56,27 +56,56 @@ estimate_parasitics -placement
 # Latency below the gates
 #
 # The top's registers take core_clk about 230 ps after the trunk reaches
-# this pin, and the tree below the gates here is shallower. Delay buffers
-# right behind the regional and always-on gates bring the registers' mean
-# arrival to CORE_LATENCY, so that both levels' registers fall in one skew
-# window. Above the gates nothing changes, so they stay on the trunk's
-# second level.
-set added 0
-while {[mean_clock_arrival core_clk slow] < $::env(CORE_LATENCY) - $::env(CTS_ROOT_TOLERANCE)} {
-    if {[incr added] > 12} {
-        error "core_clk: 12 delay buffers behind the gates leave it short of $::env(CORE_LATENCY) ps"
+# this pin, and the trees below the gates here are shallower. Delay buffers
+# right behind each gate bring its registers' mean arrival to CORE_LATENCY,
+# so that both levels' registers fall in one skew window. Each gate is padded
+# on its own: the always-on gate drives few registers and a shallow tree,
+# and padding both gates alike left its boundary registers 84 ps ahead of
+# the mean (sign-off's port skew allows 59 ps). Above the gates nothing
+# changes, so they stay on the trunk's second level.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
     }
-    foreach gate $::env(CORE_GATES) {
-        set inst [[ord::get_db_block] findInst $gate]
-        set box [$inst getBBox]
-        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    return $found
+}
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+foreach gate $::env(CORE_GATES) {
+    set inst [[ord::get_db_block] findInst $gate]
+    set pins [registers_below [[$inst findITerm GCLK] getNet]]
+    set box [$inst getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set before [mean_arrival $pins]
+    set added 0
+    while {[mean_arrival $pins] < $::env(CORE_LATENCY) - $::env(CTS_ROOT_TOLERANCE)} {
+        if {[incr added] > 12} {
+            error "$gate: 12 delay buffers leave its registers short of $::env(CORE_LATENCY) ps"
+        }
         insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[[$inst findITerm GCLK] getNet] getName] \
             -buffer_name core_clk_delay -net_name core_clk_delay -location $location
+        estimate_parasitics -placement
     }
-    estimate_parasitics -placement
+    puts [format "core_clk: %s, %d registers, mean arrival %.1f to %.1f ps with %d delay buffers, against %.1f ps" \
+        $gate [llength $pins] $before [mean_arrival $pins] $added $::env(CORE_LATENCY)]
 }
-puts [format "core_clk: %d delay buffers behind each gate, mean arrival %.1f ps against %.1f ps" \
-    $added [mean_clock_arrival core_clk slow] $::env(CORE_LATENCY)]
 
 # Tree roots
 #
