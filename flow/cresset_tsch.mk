@@ -62,6 +62,7 @@ TOP_CTS_SETTINGS := \
   TRUNK_WIDTH=0.16 \
   TRUNK_SPACING=0.064 \
   TRUNK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_L \
+  PARTITION_BRANCH_BUFFER=BUFx16f_ASAP7_75t_L \
   CTS_BUFFERS="BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
   CTS_MAX_SKEW=20 \
@@ -75,12 +76,13 @@ TOP_CTS_SETTINGS := \
 
 # ECO: up to three rounds of repair and rerouting on the extracted wires,
 # setup aimed 10 ps past zero and the resets 290 ps, the partitions' scan
-# inputs and the ring_clk crossings into core_clk padded to 20 ps of hold
+# inputs padded to 30 ps of hold (the flat run reads them about 21 ps worse
+# than the top's own run) and the ring_clk crossings into core_clk to 20 ps
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=3 \
   ECO_SETUP_MARGIN=10 \
   RESET_MARGIN=280 \
-  SCAN_INPUT_HOLD=20 \
+  SCAN_INPUT_HOLD=30 \
   CROSSING_HOLD=20 \
   HOLD_PAD_STEP=10 \
   HOLD_PAD_BUFFER=BUFx2_ASAP7_75t_L

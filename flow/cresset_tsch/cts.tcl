@@ -127,13 +127,17 @@ for {set n 0} {$n < 4} {incr n} {
 dict set branches sched [list u_sched_gate.u_icg/CLK]
 dict set branches west [list u_always_gate.u_icg/CLK]
 
-# The level-2 buffers stand in two rows of seven about the centre.
+# The level-2 buffers stand in two rows of seven about the centre. The
+# partition branches are the longest, and the partition's view allows its
+# core_clk pin 0.30 ns edges: behind BUFx12f u_port7's read 0.315 ns at
+# sign-off, so these branches take a larger buffer.
 set taps {}
 set index 0
 dict for {name pins} $branches {
     set x [expr {$centre_x + ($index % 7 - 3) * 1.6}]
     set y [expr {$centre_y + ($index < 7 ? -0.6 : 0.6)}]
-    set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(TRUNK_BRANCH_BUFFER) \
+    set cell [expr {[string match port* $name] ? $::env(PARTITION_BRANCH_BUFFER) : $::env(TRUNK_BRANCH_BUFFER)}]
+    set buffer [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell \
         -location [list $x $y] -buffer_name core_clk_$name -net_name core_clk_$name]
     set inst [$block findInst [get_name $buffer]]
     dict set taps $name [[$inst findITerm Y] getNet]
