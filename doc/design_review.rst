@@ -107,7 +107,8 @@ First review
      - The ingress and bank selects step 2:1 along each half band (about
        1,130 wires), and the band grows to 82 um (about 2,100 tracks).
      -
-     - floorplan, global route
+     - floorplan; global route of top-route-5 (19.1% of the tracks, no
+       overflow after five rounds)
      - no
    * - 10
      - Trees built separately below the gates leave 180 ps of skew inside a
@@ -116,7 +117,8 @@ First review
      - One tree run through all gates below each level-2 tap, with shallow
        branches padded.
      -
-     - clock tree (trunk report)
+     - trunk report of top-route-5 (@SKEW_TOP@); port-route-5
+       (@SKEW_PORT@)
      - no
    * - 11
      - The 60 ps minimum input delay fails hold at the top by about 170 ps at
@@ -125,7 +127,8 @@ First review
      - The partition counts port delays from the clock at its pin, so its own
        hold repair pads the rx inputs. The top checks them at both corners.
      -
-     - placement (partition), clock tree (top)
+     - sign-off slack of port-route-5 and top-route-5, which times
+       ``p<n>_rx_`` hold at FF through the partition's view
      - no
    * - 12
      - The clock budget leaves 10 to 25 ps of margin, and the trunk was drawn
@@ -134,7 +137,7 @@ First review
      - Double-width trunk on M6 and branches, the inferred gate budgeted,
        75 ps of margin.
      -
-     - clock tree (trunk report)
+     - trunk report of top-route-5 (@INSERTION@)
      - no
    * - 13
      - Rows in a 14 um macro pin channel are 10 um long and get no taps.
@@ -142,7 +145,8 @@ First review
      - A channel holds no cells or is wide enough for taps. Link macros of
        banks 1 and 2 face the centre.
      -
-     - floorplan
+     - floorplan; sign-off placement of top-route-5 (every cell within
+       30 um of a tap)
      - no
    * - 14
      - Five reads in a row from one bank while five writes link tails in it
@@ -251,7 +255,7 @@ A second review, of the rules written for the units, found six more cases.
      - The top's IR run takes each partition's full-load power from the
        workload run and fails on a macro without a power figure.
      - workload
-     - IR run of the top (after placement)
+     - IR run of top-route-5 (@IR@)
      - no
    * - S6
      - An 8-cell isochronous packet with one slot holds its port for 448
@@ -330,3 +334,43 @@ path all that time. Now
 the remaining cells of a started isochronous packet are granted as tx FIFO
 entries free, ahead of bulk cells, and each is charged against the path's
 later slots, so the path's long-term rate does not change.
+
+Review of the idle gating
+-------------------------
+
+The regional gates that close at idle changed the architecture, so the change
+had a review of its own, by working each gate's first edge after idle, each
+reset alone and the fixed latencies through the RTL cycle by cycle. It found
+one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 10 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Bench run
+     - Model or flow run
+     - Before layout
+   * - G1
+     - On an idle partition a cell arrives on ``egr_`` with ``egr_wake``
+       low in the cycle before. ``egr_valid`` is taken on the free clock,
+       but the data register and the tx FIFO write are behind the closed
+       gate, so the cell is never stored and its entry never comes back on
+       ``egr_free``.
+     - minor
+     - The top's egress path raises ``egr_wake`` one cycle ahead of every
+       cell, so the block cannot meet the case. The interface now states
+       that a cell without ``egr_wake`` is lost with its entry. The RTL is
+       frozen and unchanged.
+     - none; a directed test of the review made the tx FIFO's
+       egress-to-storage assertion fire
+     -
+     - yes
+
+The review found no fault in the first rx word after idle, the transmit
+side's one-cycle delay, ring frames that arrive with the gates closed, map
+writes, each reset alone, the enables (each from a flop), the event-loaded
+counters and balances, scan, or the fixed latencies.

@@ -242,7 +242,9 @@ egr_ready          out  1     the tx FIFO is empty after a reset and the port ru
 
 The partition's ``egr_`` input register runs on its gated core clock, so it
 takes a cell only when ``egr_wake`` was high in the cycle before
-``egr_valid``. The top sends a cell only when it has counted a free tx FIFO
+``egr_valid``. The top must raise ``egr_wake`` ahead of every cell. A cell
+presented without it is not stored, and its tx FIFO entry is never returned
+with ``egr_free``, so the top would lose that entry for good. The top sends a cell only when it has counted a free tx FIFO
 entry for it.
 ``egr_ready`` is low while either side of the tx FIFO is in reset and stays low
 until both sides are out of reset with the FIFO empty. While egr_ready is low,

@@ -35,6 +35,17 @@ The ports, packet format, registers and the outcome of every meeting of two
 requests are given in :doc:`interface`. This document describes how the
 block does it.
 
+RTL freeze
+----------
+
+The RTL is frozen. The last changes before the freeze came from the first
+full layout and sign-off pass: the regional gates close at idle, with a
+port_clk gate on each side of every partition, because idle power measured
+54% of full load in the partition against 15%. The measured cell counts
+and the outline that they give are in the floorplan section below. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and it is named with that reason in its commit.
+
 
 Throughput
 ----------
@@ -599,8 +610,17 @@ The distribution is built as follows.
 Every regional gate is then exactly two buffer levels from the root. The
 partition abstract is the same for every copy. Because the mirrored copies
 keep their core_clk pin at the same x and the vertical stub is 41 um either
-way, the trunk reaches normal and mirrored pins at equal wire length. The
-top's tree is balanced against the abstract's pin-to-flop latency.
+way, the trunk reaches normal and mirrored pins at equal wire length.
+
+The two levels meet in one skew window. The top's trees below its gates are
+the deeper ones (the scheduler gate's registers sit about 250 ps below it),
+and they set the target: its other gates' registers are padded to the
+scheduler's. A partition's registers would see the clock about 165 ps after
+its pin, some 60 ps ahead of the top's, so delay buffers right behind the
+partition's two gates bring its registers to a mean of 250 ps after the pin,
+as estimated at placement. Nothing changes above the gates. On the first
+layouts this took the block's skew from 143 to 106 ps (run record
+Closing the top, section Partitions early against the top).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -783,6 +803,13 @@ average about 0.095 um2, about 1,170 um2, for about 4,700 um2 in all. At 58%
 that needs 8,100 um2, and a 2:1 outline of that area is 127 x 64 um, rounded
 to 128 x 64 um (57% utilization).
 
+At RTL freeze the outline comes from the measured areas instead. The frozen
+partition synthesizes to 22,224 cells and 4,461.8 um2, of which 10,106 are
+registers. Counted as their scan flops, the cells take 5,198.1 um2, and at
+58% that gives a core of 133.866 x 66.960 um inside a die of 136.026 x
+69.120 um (the core margin is 1.08 um). The die is 8 um longer than planned,
+so a row of four partitions with 10 um channels is 574 um long.
+
 ============  =====================================================  ==========
 Edge          Pins                                                   Count
 ============  =====================================================  ==========
@@ -864,6 +891,13 @@ Block
 The block is two partition rows and the band, 64 + 82 + 64 = 210 um high and
 about 550 um wide, about 115,500 um2. The outline is fixed at RTL freeze from
 measured cell areas.
+
+At RTL freeze the top's own logic synthesizes to 46,380 cells and
+19,486.4 um2, against 18,000 planned, and the block to 8 x 22,224 + 46,380 =
+224,172 cells. With the frozen partition's die the block measures 582.336 x
+231.120 um (134,590 um2). The partition rows are 69.12 um high with
+9.99 um channels, the band between them is 82.10 um high as planned, and
+strips of 5.4 um along the north and south edges hold the port buffers.
 
 
 Power

@@ -33,16 +33,19 @@ Levels
 =========================  ========  =========  ===============================
 Level                      Planned   Measured   Run
 =========================  ========  =========  ===============================
-tsch_port (each)           22,000    21,986     flow synthesis, depth 13
-cresset_tsch (own cells)   18,000    46,522     flow synthesis, partitions and
-                                                macros as black boxes
-Block total                194,000   222,410    8 x 21,986 + 46,522
+tsch_port (each)           22,000    22,224     flow synthesis, depth 13, RTL
+                                                freeze
+cresset_tsch (own cells)   18,000    46,380     flow synthesis, partitions and
+                                                macros as black boxes, RTL
+                                                freeze
+Block total                194,000   224,172    8 x 22,224 + 46,380
 =========================  ========  =========  ===============================
 
-These are the counts of the RTL as it stands in the CI run that the README
-names (the first synthesis of the top gave 47,288 own cells before the last
-scheduler and datapath changes). The partition lands on its plan. The top is
-2.6 times its planned size and takes the block 15% over the planned total. Most of the top is the buffer
+These are the counts of the frozen RTL. Before the regional gates were made
+to close at idle the partition had 21,986 cells and the top 46,522 (the first
+synthesis of the top gave 47,288 before the last scheduler and datapath
+changes). The partition lands on its plan. The top is
+2.6 times its planned size and takes the block 16% over the planned total. Most of the top is the buffer
 manager (about 22,000 cells: the 1,024-bit free list with its per-bank
 candidates, per-path state with precomputed count updates, per-partition
 records of open packets, and the link write queues), the ingress select with

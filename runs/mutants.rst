@@ -114,6 +114,37 @@ Port 104 toggles the rx FIFO's ``open`` flag when an abort is loaded instead
 of clearing it. The flag is clear already for every abort the bench makes,
 so it would need an abort with no packet open, followed by a FIFO reset.
 
+After the idle gating
+---------------------
+
+The regional gates that close at idle (see the specification, section RTL
+freeze) changed ten RTL files, so both draws moved. The bench gained a check
+that every received packet is counted exactly once (admitted, dropped or
+aborted), a map sweep at the end of the random run (every path sends three
+packets from every other port, which took the run to about 216,000 core
+cycles), and HopIDs with every bit inverted in six runs, so that every map
+and rewrite bit carries both values on every port. The partition's draw is
+back at 28 of 30 and 18 of 20. The top's draw fell to 26 of 30 and 16 of 20,
+still above its bars, with four new survivors:
+
+============  ===================================================================
+Survivor      What it changes, and why no run sees it
+============  ===================================================================
+top 11        a bit of a transmit packet counter in Gray code, which flips only
+              after 2,048 or more packets on one port
+top 26        the first stage of the ring reset synchronizer never reset, which
+              only changes when the reset's release is seen
+top 91        the condition that copies the path map to the port side stuck at
+              1, which gives the same values in a simulation without delays
+top 96        one term of a gate's wake enable, which the registered enable
+              already covers
+============  ===================================================================
+
+The older survivors 0, 9, 101 and 103 remain as described above. We found no
+bench change within the time that would catch 11, 26, 91 or 96: a run of over
+2,048 packets on one port, a reset released mid-frame with the ring clock
+stopped, and delays in the simulation would each be needed.
+
 Latency assertions against injected registers
 ---------------------------------------------
 
