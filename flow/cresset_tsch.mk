@@ -74,12 +74,12 @@ TOP_CTS_SETTINGS := \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
-# ECO: up to three rounds of repair and rerouting on the extracted wires,
+# ECO: up to four rounds of repair and rerouting on the extracted wires,
 # setup aimed 10 ps past zero and the resets 290 ps, the partitions' scan
 # inputs padded to 30 ps of hold (the flat run reads them about 21 ps worse
 # than the top's own run) and the ring_clk crossings into core_clk to 20 ps
 TOP_ECO_SETTINGS := \
-  ECO_ROUNDS=3 \
+  ECO_ROUNDS=4 \
   ECO_SETUP_MARGIN=10 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=30 \

@@ -128,6 +128,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
     if {$round > 1 && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
 
+    # The last round repairs against the resets' own bound, so that the
+    # tightened one, which the rounds before have met as far as they could,
+    # no longer hides the worst functional ends from the repair.
+    if {$round == $::env(ECO_ROUNDS)} {
+        foreach mode {func shift} {
+            set_mode $mode
+            set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n p*_rst_n}]
+        }
+        set_mode func
+    }
+
     global_route -start_incremental
     if {$round == 1} {
         repair_design
