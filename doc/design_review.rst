@@ -107,8 +107,8 @@ First review
      - The ingress and bank selects step 2:1 along each half band (about
        1,130 wires), and the band grows to 82 um (about 2,100 tracks).
      -
-     - floorplan; global route of top-route-5 (19.1% of the tracks, no
-       overflow after five rounds)
+     - floorplan; global route of top-route-6 (19.1% of the tracks, no
+       overflow after six extra rounds)
      - no
    * - 10
      - Trees built separately below the gates leave 180 ps of skew inside a
@@ -117,8 +117,8 @@ First review
      - One tree run through all gates below each level-2 tap, with shallow
        branches padded.
      -
-     - trunk report of top-route-5 (@SKEW_TOP@); port-route-5
-       (@SKEW_PORT@)
+     - flat clock check of top-route-6 (69.0 ps within a level, 93.2 ps
+       across the block); port-route-5 (18.3 ps inside the partition)
      - no
    * - 11
      - The 60 ps minimum input delay fails hold at the top by about 170 ps at
@@ -127,7 +127,7 @@ First review
      - The partition counts port delays from the clock at its pin, so its own
        hold repair pads the rx inputs. The top checks them at both corners.
      -
-     - sign-off slack of port-route-5 and top-route-5, which times
+     - sign-off slack of port-route-5 and top-route-6, which times
        ``p<n>_rx_`` hold at FF through the partition's view
      - no
    * - 12
@@ -137,7 +137,8 @@ First review
      - Double-width trunk on M6 and branches, the inferred gate budgeted,
        75 ps of margin.
      -
-     - trunk report of top-route-5 (@INSERTION@)
+     - flat clock check of top-route-6 (528.2 ps from the pin to the latest
+       flop at SS)
      - no
    * - 13
      - Rows in a 14 um macro pin channel are 10 um long and get no taps.
@@ -145,7 +146,7 @@ First review
      - A channel holds no cells or is wide enough for taps. Link macros of
        banks 1 and 2 face the centre.
      -
-     - floorplan; sign-off placement of top-route-5 (every cell within
+     - floorplan; sign-off placement of top-route-6 (every cell within
        30 um of a tap)
      - no
    * - 14

@@ -111,8 +111,9 @@ the partition's pin buffer counts as the level-2 buffer of its branch, which
 needs the top's level-2 buffer for that branch taken out and the branch
 driven from the root net, the case that fails above. The remaining reading,
 in which the requirement's root is the root buffer itself, would make the
-partition buffer the second level below it. Which rule or reading applies is
-left to the lead, and the partition's row stays open.
+partition buffer the second level below it. The plan counts the root buffer
+as level 1 and puts the partition's gates first behind its pin, so we keep
+that reading, and the partition's row stays open.
 
 Result
 ------

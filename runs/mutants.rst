@@ -124,7 +124,13 @@ aborted), a map sweep at the end of the random run (every path sends three
 packets from every other port, which took the run to about 216,000 core
 cycles), and HopIDs with every bit inverted in six runs, so that every map
 and rewrite bit carries both values on every port. The partition's draw is
-back at 28 of 30 and 18 of 20. The top's draw fell to 26 of 30 and 16 of 20,
+back at 28 of 30 and 18 of 20 in the whole sign-off of port-route-5, with
+survivors 8, 25, 98 and 104. The earlier survivor 15 (the core gate's
+enable stuck at 1) is not among them, since the draw moved with the RTL, and
+survivor 25 is new: bit 3 of the write address of
+the partition's credit balances inverted, so a grant for path ``p`` lands on
+path ``p`` xor 8. No run grants credits for two paths eight apart on one port
+and then checks the reports of both, which would catch it. The top's draw fell to 26 of 30 and 16 of 20,
 still above its bars, with four new survivors:
 
 ============  ===================================================================
@@ -140,7 +146,9 @@ top 96        one term of a gate's wake enable, which the registered enable
               already covers
 ============  ===================================================================
 
-The older survivors 0, 9, 101 and 103 remain as described above. We found no
+Survivors 0, 9, 101 and 103 of this draw are the earlier 0, 11, 98 and 100,
+described above. The whole sign-off of top-route-6 gave the same draw and
+the same eight survivors. We found no
 bench change within the time that would catch 11, 26, 91 or 96: a run of over
 2,048 packets on one port, a reset released mid-frame with the ring clock
 stopped, and delays in the simulation would each be needed.

@@ -33,3 +33,9 @@ top-route-1,cresset_tsch,final,-1.0,,11.8,0,0,13729.1,cresset_tsch_route.rst
 port-gatesim-1,tsch_port,sign-off gatesim,,,,,,5639.0,tsch_port_route.rst
 top-signoff-1,cresset_tsch,sign-off,-22.9,-125.7,-20.1,0,0,13729.1,cresset_tsch_route.rst
 top-slack-2,cresset_tsch,sign-off slack,-13.6,-13.6,-12.4,0,0,,cresset_tsch_route.rst
+port-route-3,tsch_port,sign-off slack,149.3,0,4.1,0,0,,cresset_tsch_closure.rst
+top-route-3,cresset_tsch,sign-off slack,,,-19.7,0,0,,cresset_tsch_closure.rst
+top-route-4,cresset_tsch,sign-off slack,,0,,0,0,,cresset_tsch_closure.rst
+port-route-4,tsch_port,sign-off clocks,,,,0,0,,cresset_tsch_closure.rst
+port-route-5,tsch_port,sign-off,158.2,0,5.6,0,0,5713.9,cresset_tsch_closure.rst
+top-route-5,cresset_tsch,sign-off slack and electrical,,0,,0,0,,cresset_tsch_closure.rst
