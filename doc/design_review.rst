@@ -256,7 +256,8 @@ A second review, of the rules written for the units, found six more cases.
      - The top's IR run takes each partition's full-load power from the
        workload run and fails on a macro without a power figure.
      - workload
-     - IR run of top-route-5 (@IR@)
+     - IR run of top-route-6 (1.46% on VDD, the partitions at 1.145 mW
+       each)
      - no
    * - S6
      - An 8-cell isochronous packet with one slot holds its port for 448
