@@ -22,9 +22,15 @@ include tools/tools.mk
 -include scripts/own_checks.mk
 -include scripts/signoff.mk
 
-.PHONY: help
+.PHONY: help place
+place: place-port
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory place-top
+
 help:
 	@echo "make test        short tests run by CI"
 	@echo "make model       Murphi models of the buffer protocol and pipeline"
 	@echo "make place       both levels through placement"
+	@echo "make gds-port    the partition to GDS, with its views"
+	@echo "make gds-top     the top to GDS, with its trunk report"
+	@echo "make own-checks  the project's own sign-off scripts"
 	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
