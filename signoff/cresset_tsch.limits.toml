@@ -73,3 +73,9 @@ min = 217.0
 [[goal]]
 figure = "bench_read_gbps"
 min = 217.0
+
+# Outline fixed at RTL freeze, from the partitions at 58% utilization,
+# channels of at most 12 um and the macro band
+[[goal]]
+figure = "die_area_um2"
+max = 134590.0

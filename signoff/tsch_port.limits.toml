@@ -35,3 +35,8 @@ name = "ring_clk"
 modes = ["func"]
 period_ns = 8.0
 uncertainty_ns = [0.010, 0.240]
+
+# Outline fixed at RTL freeze: 58% utilization of the frozen cell area
+[[goal]]
+figure = "die_area_um2"
+max = 9402.2
