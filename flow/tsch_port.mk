@@ -85,7 +85,7 @@ PORT_RTL := $(RTL_FILES)
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
   tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
-  tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+  tsch_port-hold-report tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
@@ -207,6 +207,16 @@ $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/keys/final
 	$(call run-layout,$(PORT_ENV) FILL_CELLS="$(PORT_FILL_CELLS)",flow/tsch_port/final.tcl,$(PORT_BUILD)/logs/6_final.log)
 	@grep "^final:" $(PORT_BUILD)/logs/6_final.log
 	$(call port-stage-reports,6_final,extracted)
+
+# Hold buffers by class and by the stage that inserted them, on the final
+# database or on the one that PORT_HOLD_STAGE names
+PORT_HOLD_STAGE ?= 6_final
+PORT_HOLD_STAGES := cts $(PORT_BUILD)/5_cts_func.def shift $(PORT_BUILD)/5_cts.def grt $(PORT_BUILD)/5_1_grt.def \
+  eco $(PORT_BUILD)/5_3_eco.def
+
+tsch_port-hold-report: $(PORT_BUILD)/$(PORT_HOLD_STAGE).odb
+	$(call run-layout,$(PORT_ENV) STAGE=$(PORT_HOLD_STAGE) HOLD_STAGES="$(PORT_HOLD_STAGES)",flow/tsch_port/hold_report.tcl,$(PORT_BUILD)/logs/$(PORT_HOLD_STAGE)_hold_report.log)
+	@cat $(PORT_BUILD)/reports/$(PORT_HOLD_STAGE)_hold_buffers.txt
 
 # GDS: the routed DEF streamed by KLayout with the platform's layer map, the
 # kit's cells as instances

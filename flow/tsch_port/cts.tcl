@@ -180,3 +180,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 write_db $::env(OUT)/5_cts_func.odb
+write_def $::env(OUT)/5_cts_func.def
