@@ -108,8 +108,9 @@ ring_clk tree and trunk ahead of the partition pins). In shift mode
 ``scripts/own_flat_shift.tcl`` therefore removes the hold checks at scan flop
 D pins, after printing the worst of them to the log (``SHIFT_D_HOLD``). The
 scan inputs, the scan enables, the clock gates, the plain flops of the reset
-synchronizers and every setup check stay timed. Each level's own sign-off
-still times the D pins in shift mode.
+synchronizers and every setup check stay timed. The partition's shift-mode
+constraints cut the same checks between its own registers, for the same
+reason, while the top's sign-off still times the D pins in shift mode.
 
 Every loaded net must carry parasitics, and the
 partition's count only if its final DEF still equals the one that sign-off

@@ -1,10 +1,9 @@
 # tsch_port shift-mode hold, after the functional repair
 #
-# In shift mode one clock drives all three trees, so the functional paths
-# between the domains are timed for hold. The trees share no cell, so the
-# derates count in full on both sides of such a path. The flops' D checks
-# hold whether or not scan_en selects SI, and sign-off times them, so these
-# paths are padded too.
+# In shift mode one clock drives all three trees, and the port budgets count
+# from the mean arrival over all of their registers. The scan flops' D pins
+# are not held between registers (the shift constraints say why), so what is
+# repaired here is the scan paths and the ports against that mean.
 
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_DIR)/session.tcl
