@@ -44,8 +44,7 @@ PORT_PLACE_SETTINGS := \
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
 # room under the 80 ps target for routing. core_clk's registers get delay
 # buffers behind the gates up to a mean arrival of 250 ps, where the top's
-# registers are, and port_clk and ring_clk get them at their roots until
-# their mean arrival is within 4 ps of core_clk's.
+# registers are. port_clk and ring_clk keep the tree's own latency.
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \

@@ -107,30 +107,30 @@ foreach gate $::env(CORE_GATES) {
         $gate [llength $pins] $before [mean_arrival $pins] $added $::env(CORE_LATENCY)]
 }
 
-# Tree roots
+# Pin buffers
 #
-# In shift mode one clock drives all three trees. Delay at the roots of
-# port_clk and ring_clk brings their mean arrival to core_clk's, so that the
-# shift mode's port budgets, which count from the mean over all registers,
-# and its paths between the domains see one tree.
-set target [mean_clock_arrival core_clk slow]
-foreach clock {port_clk ring_clk} {
-    set bterm [[ord::get_db_block] findBTerm $clock]
-    set box [$bterm getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-    set added 0
-    while {[mean_clock_arrival $clock slow] < $target - $::env(CTS_ROOT_TOLERANCE)} {
-        if {[incr added] > 16} {
-            error "$clock: 16 root buffers leave it short of core_clk's $target ps"
-        }
-        insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[$bterm getNet] getName] \
-            -buffer_name ${clock}_root -net_name ${clock}_root -location $location
-        estimate_parasitics -placement
+# Sign-off wants a buffer right at every input that switches. The tree's root
+# buffer is the only load of port_clk and ring_clk, so it moves to the pin,
+# and the next legalization puts it in the row there.
+proc pin_buffer {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+        error "$port drives [llength $loads] pins, not one root buffer"
     }
-    puts [format "%s: %d root buffers, mean arrival %.1f ps against core_clk's %.1f ps" \
-        $clock $added [mean_clock_arrival $clock slow] $target]
+    set box [$bterm getBBox]
+    set master [$inst getMaster]
+    $inst setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [expr {[$box yCenter] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return [$inst getName]
 }
+foreach clock {port_clk ring_clk} {
+    puts "$clock: pin buffer [pin_buffer $clock]"
+}
+estimate_parasitics -placement
+
 read_sdc $::env(SDC_FILE)
 free_scan_enable $::env(SCAN_ENABLE)
 set_propagated_clock [all_clocks]
