@@ -28,6 +28,11 @@
       "target_ns": 1.176
     },
     {
+      "port": "core_free_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
       "port": "port_clk",
       "period_ns": 3.2,
       "target_ns": 3.2

@@ -1,9 +1,10 @@
 // Top of cresset-tsch: eight port partitions around the shared buffer.
 // The scheduler region (sched, buf_mgr, ing_select, egr_path) runs behind one
 // regional clock gate, and the boundary registers, status, register node and
-// gate enable behind an always-on gate beside it. The banks gate their own
-// macros. The register ring runs from ring_in through the top's node and
-// partitions 0 to 7 back to ring_out.
+// gate enables behind an always-on gate beside it. The banks gate their own
+// macros, and each partition's core side gets a regional and an always-on
+// gate here, at the end of its clock branch. The register ring runs from
+// ring_in through the top's node and partitions 0 to 7 back to ring_out.
 module cresset_tsch
   import tsch_pkg::*;
 (
@@ -192,6 +193,140 @@ module cresset_tsch
   logic [PORTS:0][7:0]                ring_data;
   logic [PORTS:0]                     ring_valid;
 
+  // Partition core clock gates
+  // The enable is the partition's registered core_wake or egr_wake held here
+  // for one cycle, so the gate opens for the edge that loads the partition's
+  // egr_ input register and for the tx FIFO write after it. Both come from
+  // flops, with one OR between them and the gate, because the gate sees each
+  // edge about 300 ps before the registers do.
+  logic [PORTS-1:0]                   core_wake;
+  logic [PORTS-1:0]                   egr_wake_held;
+  logic [PORTS-1:0]                   partition_enable;
+  logic [PORTS-1:0]                   partition_clk;
+  logic [PORTS-1:0]                   partition_free_clk;
+
+  always_ff @(posedge always_clk) begin
+    if (!core_reset_n) begin
+      egr_wake_held <= '0;
+    end else begin
+      egr_wake_held <= egr_wake;
+    end
+  end
+
+  assign partition_enable = core_wake | egr_wake_held;
+
+  tsch_clock_gate u_port0_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[0]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[0])
+  );
+
+  tsch_clock_gate u_port0_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[0])
+  );
+
+  tsch_clock_gate u_port1_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[1]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[1])
+  );
+
+  tsch_clock_gate u_port1_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[1])
+  );
+
+  tsch_clock_gate u_port2_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[2]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[2])
+  );
+
+  tsch_clock_gate u_port2_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[2])
+  );
+
+  tsch_clock_gate u_port3_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[3]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[3])
+  );
+
+  tsch_clock_gate u_port3_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[3])
+  );
+
+  tsch_clock_gate u_port4_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[4]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[4])
+  );
+
+  tsch_clock_gate u_port4_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[4])
+  );
+
+  tsch_clock_gate u_port5_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[5]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[5])
+  );
+
+  tsch_clock_gate u_port5_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[5])
+  );
+
+  tsch_clock_gate u_port6_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[6]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[6])
+  );
+
+  tsch_clock_gate u_port6_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[6])
+  );
+
+  tsch_clock_gate u_port7_gate (
+    .clk      (core_clk),
+    .enable   (partition_enable[7]),
+    .scan_en  (scan_en),
+    .gated_clk(partition_clk[7])
+  );
+
+  tsch_clock_gate u_port7_gate_on (
+    .clk      (core_clk),
+    .enable   (1'b1),
+    .scan_en  (scan_en),
+    .gated_clk(partition_free_clk[7])
+  );
+
   // Partition 0
   tsch_port u_port0 (
     .port_clk      (p0_clk),
@@ -204,7 +339,8 @@ module cresset_tsch
     .tx_valid      (p0_tx_valid),
     .tx_start      (p0_tx_start),
     .tx_end        (p0_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[0]),
+    .core_free_clk (partition_free_clk[0]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -236,7 +372,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[0]),
     .crd_valid     (crd_valid[0]),
     .crd_path      (crd_path[0]),
-    .crd_count     (crd_count[0])
+    .crd_count     (crd_count[0]),
+    .core_wake     (core_wake[0])
   );
 
   // Partition 1
@@ -251,7 +388,8 @@ module cresset_tsch
     .tx_valid      (p1_tx_valid),
     .tx_start      (p1_tx_start),
     .tx_end        (p1_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[1]),
+    .core_free_clk (partition_free_clk[1]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -283,7 +421,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[1]),
     .crd_valid     (crd_valid[1]),
     .crd_path      (crd_path[1]),
-    .crd_count     (crd_count[1])
+    .crd_count     (crd_count[1]),
+    .core_wake     (core_wake[1])
   );
 
   // Partition 2
@@ -298,7 +437,8 @@ module cresset_tsch
     .tx_valid      (p2_tx_valid),
     .tx_start      (p2_tx_start),
     .tx_end        (p2_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[2]),
+    .core_free_clk (partition_free_clk[2]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -330,7 +470,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[2]),
     .crd_valid     (crd_valid[2]),
     .crd_path      (crd_path[2]),
-    .crd_count     (crd_count[2])
+    .crd_count     (crd_count[2]),
+    .core_wake     (core_wake[2])
   );
 
   // Partition 3
@@ -345,7 +486,8 @@ module cresset_tsch
     .tx_valid      (p3_tx_valid),
     .tx_start      (p3_tx_start),
     .tx_end        (p3_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[3]),
+    .core_free_clk (partition_free_clk[3]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -377,7 +519,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[3]),
     .crd_valid     (crd_valid[3]),
     .crd_path      (crd_path[3]),
-    .crd_count     (crd_count[3])
+    .crd_count     (crd_count[3]),
+    .core_wake     (core_wake[3])
   );
 
   // Partition 4
@@ -392,7 +535,8 @@ module cresset_tsch
     .tx_valid      (p4_tx_valid),
     .tx_start      (p4_tx_start),
     .tx_end        (p4_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[4]),
+    .core_free_clk (partition_free_clk[4]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -424,7 +568,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[4]),
     .crd_valid     (crd_valid[4]),
     .crd_path      (crd_path[4]),
-    .crd_count     (crd_count[4])
+    .crd_count     (crd_count[4]),
+    .core_wake     (core_wake[4])
   );
 
   // Partition 5
@@ -439,7 +584,8 @@ module cresset_tsch
     .tx_valid      (p5_tx_valid),
     .tx_start      (p5_tx_start),
     .tx_end        (p5_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[5]),
+    .core_free_clk (partition_free_clk[5]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -471,7 +617,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[5]),
     .crd_valid     (crd_valid[5]),
     .crd_path      (crd_path[5]),
-    .crd_count     (crd_count[5])
+    .crd_count     (crd_count[5]),
+    .core_wake     (core_wake[5])
   );
 
   // Partition 6
@@ -486,7 +633,8 @@ module cresset_tsch
     .tx_valid      (p6_tx_valid),
     .tx_start      (p6_tx_start),
     .tx_end        (p6_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[6]),
+    .core_free_clk (partition_free_clk[6]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -518,7 +666,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[6]),
     .crd_valid     (crd_valid[6]),
     .crd_path      (crd_path[6]),
-    .crd_count     (crd_count[6])
+    .crd_count     (crd_count[6]),
+    .core_wake     (core_wake[6])
   );
 
   // Partition 7
@@ -533,7 +682,8 @@ module cresset_tsch
     .tx_valid      (p7_tx_valid),
     .tx_start      (p7_tx_start),
     .tx_end        (p7_tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk[7]),
+    .core_free_clk (partition_free_clk[7]),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -565,7 +715,8 @@ module cresset_tsch
     .egr_ready     (egr_ready[7]),
     .crd_valid     (crd_valid[7]),
     .crd_path      (crd_path[7]),
-    .crd_count     (crd_count[7])
+    .crd_count     (crd_count[7]),
+    .core_wake     (core_wake[7])
   );
 
   assign ring_out_data = ring_data[PORTS];
@@ -955,6 +1106,15 @@ module cresset_tsch
     credit_to_sched: assert property (@(posedge always_clk) disable iff (!core_reset_n)
       crd_valid[n] |=> crd_valid_q[n] && crd_path_q[n] == $past(crd_path[n])
                        && crd_count_q[n] == $past(crd_count[n]));
+  end
+
+  // Partition gates against egress
+  // Partition n loads its egr_ input register at the edge that samples
+  // egr_valid[n] and writes its tx FIFO at the next one. Its regional gate
+  // must be open for both.
+  for (genvar n = 0; n < PORTS; n++) begin : g_gate_check
+    egress_gate_open: assert property (@(posedge always_clk) disable iff (!core_reset_n)
+      egr_valid[n] || $past(egr_valid[n]) |-> partition_enable[n]);
   end
 
 endmodule

@@ -18,6 +18,7 @@ module tsch_port #(
   output logic                                  tx_end,
 
   input  logic                                  core_clk,
+  input  logic                                  core_free_clk,
   input  logic                                  core_rst_n,
   input  logic                                  ring_clk,
   input  logic                                  ring_rst_n,
@@ -52,7 +53,9 @@ module tsch_port #(
 
   output logic                                  crd_valid,
   output logic [tsch_pkg::PATH_W-1:0]           crd_path,
-  output logic [7:0]                            crd_count
+  output logic [7:0]                            crd_count,
+
+  output logic                                  core_wake
 );
 
   localparam int DEPTH = PORT_FIFO_DEPTH;
@@ -66,28 +69,6 @@ module tsch_port #(
   assign scan_in_unused = scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  // Core clock gates
-  // Both gates sit right behind the core_clk pin. The always-on branch
-  // carries the enable flops, the synchronizers and the handshake registers
-  // of the egr_ and crd_ returns.
-  logic core_clk_on;
-  logic core_clk_gated;
-  logic gate_enable;
-
-  tsch_clock_gate u_core_gate_on (
-    .clk      (core_clk),
-    .enable   (1'b1),
-    .scan_en  (scan_en),
-    .gated_clk(core_clk_on)
-  );
-
-  tsch_clock_gate u_core_gate (
-    .clk      (core_clk),
-    .enable   (gate_enable),
-    .scan_en  (scan_en),
-    .gated_clk(core_clk_gated)
-  );
-
   // Reset synchronizers
   logic port_rst_sync_n;
   logic core_rst_sync_n;
@@ -100,7 +81,7 @@ module tsch_port #(
   );
 
   tsch_reset_sync u_core_reset_sync (
-    .clk      (core_clk_on),
+    .clk      (core_free_clk),
     .rst_n_in (core_rst_n),
     .rst_n_out(core_rst_sync_n)
   );
@@ -128,7 +109,7 @@ module tsch_port #(
   fifo_reset u_fifo_reset (
     .port_clk       (port_clk),
     .port_reset     (port_reset),
-    .core_clk       (core_clk_on),
+    .core_clk       (core_free_clk),
     .core_reset     (core_reset),
     .port_side_reset(port_side_reset),
     .port_core_reset(port_core_reset),
@@ -136,22 +117,29 @@ module tsch_port #(
     .link_ready     (link_ready)
   );
 
-  // Regional gate enable, one cycle ahead
-  // egr_wake opens the gate for the edge that takes the cell into the egr_
-  // input register, and egr_wake_held for the tx FIFO write after it.
+  // Regional gate wake, one cycle ahead
+  // The top gates core_clk for this partition and brings the free-running
+  // clock in on core_free_clk. Its gate opens on core_wake or on its own copy
+  // of egr_wake_held, so egr_wake opens it for the edge that takes the cell
+  // into the egr_ input register, and egr_wake_held for the tx FIFO write
+  // after it.
   logic egr_wake_held;
   logic read_wake;
   logic ring_wake;
+  logic gate_enable;
 
-  always_ff @(posedge core_clk_on) begin
+  always_ff @(posedge core_free_clk) begin
     if (core_reset) begin
       egr_wake_held <= 1'b0;
-      gate_enable   <= 1'b1;
+      core_wake     <= 1'b1;
     end else begin
       egr_wake_held <= egr_wake;
-      gate_enable   <= core_side_reset || egr_wake || egr_wake_held || read_wake || ring_wake;
+      core_wake     <= core_side_reset || egr_wake_held || read_wake || ring_wake;
     end
   end
+
+  // The gate's enable for the next edge, as the top forms it
+  assign gate_enable = core_wake || egr_wake_held;
 
   // Port clock gates
   // Each side's gate closes while its pipeline is empty. The input capture
@@ -207,8 +195,8 @@ module tsch_port #(
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .core_clk       (core_clk_on),
-    .core_clk_gated (core_clk_gated),
+    .core_clk       (core_free_clk),
+    .core_clk_gated (core_clk),
     .core_reset     (core_reset),
     .wake           (ring_wake),
     .rx_packets_gray(rx_packets_gray),
@@ -343,8 +331,8 @@ module tsch_port #(
     .commit_cells    (commit_cells),
     .commit_pkt_bytes(commit_pkt_bytes),
     .free_entries    (free_entries),
-    .core_clk        (core_clk_on),
-    .core_clk_gated  (core_clk_gated),
+    .core_clk        (core_free_clk),
+    .core_clk_gated  (core_clk),
     .core_reset      (core_reset),
     .core_side_reset (core_side_reset),
     .gate_enable     (gate_enable),
@@ -373,8 +361,8 @@ module tsch_port #(
   tx_fifo #(
     .DEPTH(DEPTH)
   ) u_tx_fifo (
-    .core_clk       (core_clk_on),
-    .core_clk_gated (core_clk_gated),
+    .core_clk       (core_free_clk),
+    .core_clk_gated (core_clk),
     .core_side_reset(core_side_reset),
     .link_ready     (link_ready),
     .egr_valid      (egr_valid),
@@ -455,7 +443,7 @@ module tsch_port #(
     .grant_count    (grant_count),
     .cell_sent      (cell_sent),
     .cell_path      (cell_path),
-    .core_clk       (core_clk_on),
+    .core_clk       (core_free_clk),
     .core_side_reset(core_side_reset),
     .link_ready     (egr_ready),
     .crd_valid      (crd_valid),

@@ -1,7 +1,11 @@
 # tsch_port, functional mode (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+#
+# The top gates core_clk for the partition and passes the same clock on
+# core_free_clk from an always-enabled gate beside it, so both pins carry one
+# clock.
+create_clock -name core_clk -period 1176 [get_ports {core_clk core_free_clk}]
 create_clock -name port_clk -period 3200 [get_ports port_clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 
@@ -40,10 +44,13 @@ set_output_delay -clock port_clk -min 0 [get_ports tx_*]
 #
 # ing_, egr_ and crd_ are registered in the partition and in the top's column
 # stage. The top's side carries the wire across the channel and the 2:1 step,
-# so it gets 60% of the period (700 ps) and the partition the rest.
+# so it gets 60% of the period (700 ps) and the partition the rest. core_wake
+# is registered here too and ends at the enable of the partition's gate in the
+# top, which sees the clock about 300 ps ahead of the registers. That edge,
+# one OR gate and the gate's setup fit the same 700 ps.
 set core_side [at_mean_arrival core_clk]
 set core_inputs [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last ing_take}]
-set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_*}]
+set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_* core_wake}]
 set_input_delay {*}$core_side -max 700 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 700 $core_outputs

@@ -4,7 +4,7 @@
 #
 # The chip's clock controllers drive scan_clk onto every clock port during
 # shift, so one clock covers all three trees and the chains of every domain.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk port_clk ring_clk}]
+create_clock -name scan_clk -period 10000 [get_ports {core_clk core_free_clk port_clk ring_clk}]
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -42,7 +42,7 @@ set_input_delay -clock scan_clk -min 60 [get_ports rx_*]
 set_output_delay -clock scan_clk -max 1120 [get_ports tx_*]
 set_output_delay -clock scan_clk -min 0 [get_ports tx_*]
 set core_inputs [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last ing_take}]
-set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_*}]
+set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_* core_wake}]
 set_input_delay {*}$scan_side -max 700 $core_inputs
 set_input_delay {*}$scan_side -min 0 $core_inputs
 set_output_delay {*}$scan_side -max 700 $core_outputs

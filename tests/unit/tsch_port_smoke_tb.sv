@@ -1,6 +1,7 @@
 // Smoke test of one port partition. It covers ring writes and reads, packets
 // from rx through ing_ and back through egr_ to tx, credit grants, drops,
-// aborts, admission with a full FIFO, and a ring, core and port reset.
+// aborts, admission with a full FIFO, and a ring, core and port reset. The
+// partition's core clocks come through a copy of the top's two gates.
 `timescale 1ns / 1ps
 
 module tsch_port_smoke_tb;
@@ -56,6 +57,34 @@ module tsch_port_smoke_tb;
   logic         crd_valid;
   logic [3:0]   crd_path;
   logic [7:0]   crd_count;
+  logic         core_wake;
+
+  // The top's gates for this partition: the regional one opens on core_wake
+  // or on egr_wake held for one cycle, the other always
+  logic partition_clk;
+  logic partition_free_clk;
+  logic egr_wake_held = 1'b0;
+  logic gate_enable;
+
+  always @(posedge partition_free_clk) begin
+    egr_wake_held <= egr_wake;
+  end
+
+  assign gate_enable = core_wake || egr_wake_held;
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK (core_clk),
+    .ENA (gate_enable),
+    .SE  (1'b0),
+    .GCLK(partition_clk)
+  );
+
+  ICGx1_ASAP7_75t_R u_gate_on (
+    .CLK (core_clk),
+    .ENA (1'b1),
+    .SE  (1'b0),
+    .GCLK(partition_free_clk)
+  );
 
   tsch_port u_dut (
     .port_clk      (port_clk),
@@ -68,7 +97,8 @@ module tsch_port_smoke_tb;
     .tx_valid      (tx_valid),
     .tx_start      (tx_start),
     .tx_end        (tx_end),
-    .core_clk      (core_clk),
+    .core_clk      (partition_clk),
+    .core_free_clk (partition_free_clk),
     .core_rst_n    (core_rst_n),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
@@ -100,7 +130,8 @@ module tsch_port_smoke_tb;
     .egr_ready     (egr_ready),
     .crd_valid     (crd_valid),
     .crd_path      (crd_path),
-    .crd_count     (crd_count)
+    .crd_count     (crd_count),
+    .core_wake     (core_wake)
   );
 
   int errors = 0;
@@ -239,6 +270,17 @@ module tsch_port_smoke_tb;
       egr_valid = 1'b0;
     end
   endtask
+
+  // The regional gate must be open at the edge that takes a cell into the
+  // egr_ input register and at the tx FIFO write after it
+  bit egr_valid_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (outputs_settled && (egr_valid || egr_valid_seen) && !gate_enable) begin
+      fail("the regional gate is shut at an egr_ load or tx FIFO write");
+    end
+    egr_valid_seen = egr_valid;
+  end
 
   // tx monitor
   bytes_t sent[$];
@@ -427,7 +469,7 @@ module tsch_port_smoke_tb;
     repeat (4) @(posedge ring_clk);
 
     if ($isunknown({ing_valid, ing_first, ing_last, ing_abort, ing_path, egr_free, egr_ready,
-                    crd_valid, tx_valid, tx_start, tx_end, ring_out_valid, scan_out})) begin
+                    crd_valid, tx_valid, tx_start, tx_end, ring_out_valid, scan_out, core_wake})) begin
       fail("a control output is unknown after reset");
     end
 
@@ -687,6 +729,11 @@ module tsch_port_smoke_tb;
     wait_core(400);
     if (credit_reports != reports_before) begin
       fail("credits were reported after a port reset");
+    end
+
+    // With nothing to do the partition lets its regional gate close
+    if (core_wake) begin
+      fail("core_wake is high while the partition idles");
     end
 
     if (errors == 0) begin
