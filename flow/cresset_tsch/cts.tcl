@@ -50,6 +50,30 @@ foreach name $gates {
     set box [$inst getBBox]
     puts [format "gates: %s to %.1f %.1f, %d loads" $name [microns [$box xMin]] [microns [$box yMin]] $loads]
 }
+
+# Partition gates
+#
+# Each partition's regional gate and its always-on companion stand beside
+# the partition's core_clk and core_free_clk pins, just outside its edge on
+# the band's side, so that each drives a few microns of wire into its pin.
+set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set n 0} {$n < 8} {incr n} {
+    set partition [$block findInst u_port$n]
+    set edge [$partition getBBox]
+    foreach {gate pin} [list u_port${n}_gate.u_icg core_clk u_port${n}_gate_on.u_icg core_free_clk] {
+        set inst [$block findInst $gate]
+        set pin_box [[$partition findITerm $pin] getBBox]
+        if {[$edge yMin] > $middle} {
+            set y [expr {[$edge yMin] - 2 * $row_height}]
+        } else {
+            set y [expr {[$edge yMax] + $row_height}]
+        }
+        $inst setLocation [$pin_box xCenter] $y
+        $inst setPlacementStatus PLACED
+        puts [format "gates: %s beside u_port%d/%s at %.1f %.1f" $gate $n $pin [microns [$pin_box xCenter]] [microns $y]]
+    }
+}
 detailed_placement
 
 set memory_clocks {}
@@ -119,7 +143,7 @@ set trunk_net [[[$block findInst [get_name $root]] findITerm Y] getNet]
 
 set branches {}
 for {set n 0} {$n < 8} {incr n} {
-    dict set branches port$n [list u_port$n/core_clk]
+    dict set branches port$n [list u_port${n}_gate.u_icg/CLK u_port${n}_gate_on.u_icg/CLK]
 }
 for {set n 0} {$n < 4} {incr n} {
     dict set branches bank$n [list u_bank$n.u_gate.u_icg/CLK u_bank$n.u_gate_on.u_icg/CLK]

@@ -9,7 +9,7 @@ read_db $::env(OUT)/5_1_grt.odb
 # The trunk requests are not kept in the database, so they are made again
 set partition_branches {}
 for {set n 0} {$n < 8} {incr n} {
-    lappend partition_branches [[[[ord::get_db_block] findInst u_port$n] findITerm core_clk] getNet]
+    lappend partition_branches [[[[ord::get_db_block] findInst u_port${n}_gate.u_icg] findITerm CLK] getNet]
 }
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
