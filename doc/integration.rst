@@ -52,6 +52,13 @@ Clock pin       Frequency   Source               Inside the block
                             controllers          in shift mode only
 ==============  ==========  ===================  ==================================
 
+Inside the block, core_clk reaches each partition through two clock gates of
+the top at the end of the partition's branch: a regional gate, which the
+partition wakes, on its core_clk pin and an always-enabled gate on its
+core_free_clk pin. They are two buffer levels from the block's core_clk pin,
+like the bank and scheduler gates, and the partition's own trees start at a
+buffer on each of the two pins. The chip sees only the block's core_clk pin.
+
 No two of these clocks are related, and every crossing between them is
 synchronized inside the block. The chip balances its core_clk tree to the
 block's pin using the pin-to-flop latency in the block's Liberty view, which

@@ -109,13 +109,15 @@ p<n>_scan_in      in      6      chains of partition n
 p<n>_scan_out     out     6      chains of partition n
 ================  ======  =====  ==================================================
 
-The partition has core_clk, core_rst_n, ring_clk, ring_rst_n, ring_in_data,
+The partition has core_rst_n, ring_clk, ring_rst_n, ring_in_data,
 ring_in_valid, ring_out_data, ring_out_valid, scan_en, scan_in[5:0] and
-scan_out[5:0] under the same names.
+scan_out[5:0] under the same names. Its core_clk is the top's core_clk
+behind the partition's regional gate (see Clock entry below).
 
 Scan chains are fixed at six per partition (chains 0 to 2 on port_clk, 3 and 4
-on core_clk, 5 on ring_clk) and six in the top (0 to 4 on core_clk, 5 on
-ring_clk), so that no chain holds much over 2,500 flops. Until scan is stitched the RTL ties every scan output low.
+on core_clk through both of its core clock pins, 5 on ring_clk) and six in the
+top (0 to 4 on core_clk, 5 on ring_clk), so that no chain holds much over
+2,500 flops. Until scan is stitched the RTL ties every scan output low.
 
 Register ring
 -------------
@@ -200,6 +202,33 @@ can lag the port by a few cycles.
 Partition to top (core_clk)
 ---------------------------
 
+Clock entry
+~~~~~~~~~~~
+
+=================  ===  ====  ===================================================
+Port               Dir  Bits  Meaning
+=================  ===  ====  ===================================================
+core_clk           in   1     core clock through the partition's regional gate
+                              (``u_port<n>_gate`` in the top)
+core_free_clk      in   1     core clock through the always-enabled gate beside
+                              it (``u_port<n>_gate_on``)
+core_wake          out  1     the core side needs the next edge of core_clk
+=================  ===  ====  ===================================================
+
+Both pins carry the same clock, one from each of the two gates that the top
+places beside them at the end of the partition's clock branch. The registers
+behind core_free_clk are the wake flops, the synchronizers and the handshake
+registers of the ``egr_`` and ``crd_`` returns, and everything else on the
+core side runs on core_clk.
+
+``core_wake`` is registered on core_free_clk. It is 1 while the core side is
+in reset, while its FIFOs are reset, while the rx FIFO holds a cell, while a
+cell or an owed abort waits on ``ing_``, while a ring frame is in progress,
+and in the second cycle after a cycle with ``egr_wake`` high. The top's gate
+passes an edge of core_clk when ``core_wake``, or ``egr_wake`` one cycle
+earlier, was high in the cycle that the edge ends. ``scan_en`` opens the gate
+for every edge.
+
 Ingress (``ing_``)
 ~~~~~~~~~~~~~~~~~~
 
@@ -240,9 +269,11 @@ egr_free           out  1     one tx FIFO entry was freed (a pulse per entry)
 egr_ready          out  1     the tx FIFO is empty after a reset and the port runs
 =================  ===  ====  ===================================================
 
-The partition's ``egr_`` input register runs on its gated core clock, so it
-takes a cell only when ``egr_wake`` was high in the cycle before
-``egr_valid``. The top must raise ``egr_wake`` ahead of every cell. A cell
+The partition's ``egr_`` input register and tx FIFO run on core_clk, behind
+the partition's gate. The top opens the gate for the edge that takes a cell
+from ``egr_`` when ``egr_wake`` was high in the cycle before ``egr_valid``,
+and the partition opens it through ``core_wake`` for the tx FIFO write at the
+edge after. The top must raise ``egr_wake`` ahead of every cell. A cell
 presented without it is not stored, and its tx FIFO entry is never returned
 with ``egr_free``, so the top would lose that entry for good. The top sends a cell only when it has counted a free tx FIFO
 entry for it.

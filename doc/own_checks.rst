@@ -72,6 +72,8 @@ Scan shift traces each chain in the netlist from ``scan_in[n]`` to
 ``scan_out[n]`` through buffers and inverters, and finds the clock port of its
 flops. The simulator then holds ``scan_en`` high, toggles one clock port at a
 time at 100 MHz and shifts a random pattern through every chain of that clock.
+Ports named together with ``--same-clock`` (the partition's ``core_clk`` and
+``core_free_clk``) count as one clock and toggle together.
 The pattern must come out after exactly the traced number of flops, with the
 polarity of the traced inversions (each SDFH stage inverts). The flops start
 unknown, so an output that is known too early also fails. The kit ships models

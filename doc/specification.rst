@@ -46,6 +46,29 @@ and the outline that they give are in the floorplan section below. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and it is named with that reason in its commit.
 
+Partition clock entry
+~~~~~~~~~~~~~~~~~~~~~
+
+One change was made after the freeze. Sign-off requires a buffer at every
+partition input that switches, and the requirements keep every regional
+core_clk gate within two buffer levels of the block's core_clk pin. In the
+frozen design a partition's regional gate and its always-enabled companion
+stood right behind the partition's core_clk pin, at level 2, so a pin buffer
+would have put them at level 3. Sign-off also found the two outer partitions'
+core_clk pins receiving slower edges than the partition's view allows, at the
+end of their long branches.
+
+Both gates of every partition therefore moved into the top, to the end of
+that partition's branch beside its clock pins. The partition takes the gated
+clock on ``core_clk`` and the free-running one on a new pin,
+``core_free_clk``, and each pin has its own buffer inside the partition. The
+wake logic stays in the partition and leaves as one registered output,
+``core_wake``. The gates open exactly the edges that they opened before (see
+Early gates), so the function is unchanged. The partition loses two clock
+gates, and the top gains 16 gates with eight enable flops and their OR gates,
+so the cell counts measured at the freeze (under Floorplan) are now slightly
+off.
+
 
 Throughput
 ----------
@@ -585,42 +608,52 @@ The distribution is built as follows.
 * One root buffer (level 1) beside the pin drives a double-width trunk on M6
   (horizontal) to the centre of the block, 275 um.
 * Level-2 buffers at the centre, one per branch and all of one size, drive
-  double-width branches to the 13 regional clock gates: one per bank, one at
-  each partition's core side and one for the scheduler region (``sched``,
-  ``buf_mgr``, ``ing_select``, ``egr_path``, and the core side of the top's
-  ring node). A fourteenth branch of the same kind feeds an always-enabled
-  gate for the west end (reset synchronizers, status register, the
-  scheduler gate's enable and the input registers of the partitions' credit
-  and tx FIFO returns).
+  double-width branches to the 13 regional clock gates: one per bank, one
+  for each partition's core side and one for the scheduler region
+  (``sched``, ``buf_mgr``, ``ing_select``, ``egr_path``, and the core side of
+  the top's ring node). All 13 are cells of the top. A fourteenth branch of
+  the same kind feeds an always-enabled gate for the west end (reset
+  synchronizers, status register, the scheduler gate's enable, the input
+  registers of the partitions' credit and tx FIFO returns and the flops that
+  hold ``egr_wake`` for the partitions' gates).
 * The partition branches form an H. From the centre they run 138 um east or
   west on M6 to the middle of a column pair, 69 um on to the column of the
-  core_clk pin, and 41 um north or south on M7 to the pin on the partition's
-  inner long edge, 248 um in all. Every other branch is routed to the same
-  length, so every gate sees the same wire and the same load.
+  partition's clock pins, and 41 um north or south on M7 to the partition's
+  two gates, which stand in the band right below (or, for the south row,
+  above) its ``core_clk`` and ``core_free_clk`` pins on the inner long edge,
+  about 248 um in all. Every other branch is routed to the same length, so
+  every gate sees the same wire and the same load.
 * Beside every regional gate stands an always-enabled gate for the registers
   that must keep running (gate enables, synchronizers, boundary registers,
-  status). In a partition both gates are the first cells behind the
-  core_clk pin, with no buffer before them.
-* Below each level-2 tap the tree is built in one run through the regional,
-  always-on and inferred gates, and shallow branches are padded to the common
-  target. Trees built separately below each gate are not balanced. In a
-  partition they put a synchronizer behind the always-on gate about 105 ps
-  below the pin and a tx FIFO flop behind two gates about 285 ps below it.
+  status). A partition's regional gate drives its ``core_clk`` pin and the
+  always-enabled one its ``core_free_clk`` pin, each over a short wire to
+  the pin buffer at the root of the partition's tree.
+* Below each level-2 tap of the top the tree is built in one run through
+  the regional, always-on and inferred gates, and shallow branches are
+  padded to the common target. Trees built separately below each gate are
+  not balanced (in the frozen partition they put a synchronizer behind the
+  always-on gate about 105 ps below the pin and a tx FIFO flop behind two
+  gates about 285 ps below it). The partition's own run likewise balances
+  the registers behind both of its clock pins to one target latency after
+  the pins.
 
-Every regional gate is then exactly two buffer levels from the root. The
-partition abstract is the same for every copy. Because the mirrored copies
-keep their core_clk pin at the same x and the vertical stub is 41 um either
-way, the trunk reaches normal and mirrored pins at equal wire length.
+Every regional gate is then exactly two buffer levels from the root. A
+partition's pin buffers come after its gates and are not levels of the
+trunk. The partition abstract is the same for every copy. Because the
+mirrored copies keep their clock pins at the same x and the vertical stub is
+41 um either way, the trunk reaches the gates of normal and mirrored copies
+at equal wire length.
 
 The two levels meet in one skew window. The top's trees below its gates are
 the deeper ones (the scheduler gate's registers sit about 250 ps below it),
 and they set the target: its other gates' registers are padded to the
-scheduler's. A partition's registers would see the clock about 165 ps after
-its pin, some 60 ps ahead of the top's, so delay buffers right behind the
-partition's two gates bring its registers to a mean of 250 ps after the pin,
-as estimated at placement. Nothing changes above the gates. On the first
-layouts this took the block's skew from 143 to 106 ps (run record
-Closing the top, section Partitions early against the top).
+scheduler's. A partition's gates see the clock at about 235 ps like the
+other regional gates, and its registers are balanced to about 165 ps after
+its pins, so they land at about 470 to 530 ps, inside the top's window. In
+the frozen design the gates stood inside the partition, behind its pin, and
+delay buffers behind them brought its registers to a mean of 250 ps after
+the pin, which on the first layouts took the block's skew from 143 to 106 ps
+(run record Closing the top, section Partitions early against the top).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -636,6 +669,13 @@ buffers below the gates                            180               520
 margin                                             75                595
 limit, pin to any flop                                               595
 =================================================  ================  ============
+
+A partition's path is the same up to its regional gate, which stands in the
+top. From the gate a short wire leads to the partition's pin, and the pin
+buffer, the inferred gates and the partition's tree take about 165 ps from
+there to its registers. That is less than the top's 225 ps of inferred gate
+and buffers, so the partition's registers are held to the same limit with
+more margin, and its tree run pads them toward the top's arrival.
 
 Skew must stay within 100 ps across the block and within 80 ps inside a
 partition or inside the top. With 75 ps of margin the first clock tree run
@@ -657,16 +697,80 @@ An enable computed by logic in the same cycle would lose those 350 ps of its
 in one flop beside the gate, clocked like the leaves, with no logic after
 it. Only the short wire from that flop to the gate loses the insertion
 difference, and it has about 700 ps to spare (1,176 ps less 350 ps, the
-uncertainty, the flop's delay and the gate's setup).
+uncertainty, the flop's delay and the gate's setup). A partition's gate is
+the one exception, with two such flops and an OR gate after them, budgeted
+below.
 
 A partition's core side wakes while its rx FIFO holds a cell, while a cell
 or an owed abort waits in its ``ing_`` registers, while its FIFOs are reset,
-and for ``egr_wake``, which the top raises at read stage 4, one cycle ahead
-of the cell. ``egr_wake`` goes straight into the enable, so the gate is open
-for the edge that loads the ``egr_`` input register, and a copy of it held
-for one cycle keeps the gate open for the tx FIFO write after it. ing_take
-stays out of the enable because it arrives late from the top, so a
-presented cell keeps the gate open whether or not it is taken.
+while a ring frame is in progress, and for ``egr_wake``, which the top
+raises at read stage 4, one cycle ahead of the cell. The partition registers
+every term but ``egr_wake`` on its free clock and sends the result out as
+``core_wake`` (1 while its core side is in reset). The top holds
+``egr_wake`` for one cycle in a flop of its own (``egr_wake_held``) beside
+the gate, on its always-on clock, and the gate's enable is ``core_wake`` OR
+``egr_wake_held``. The held copy opens the gate for the edge that loads the
+``egr_`` input register. The partition keeps its own held copy of
+``egr_wake`` among the terms of ``core_wake``, which opens the gate for the
+tx FIFO write at the edge after. ing_take stays out of the enable because it
+arrives late from the top, so a presented cell keeps the gate open whether
+or not it is taken.
+
+These are exactly the edges that the frozen design opened. Its enable flop,
+inside the partition, loaded ``core_side_reset || egr_wake || egr_wake_held
+|| read_wake || ring_wake`` at every edge of the free clock, and 1 in reset,
+with ``egr_wake_held`` loaded from ``egr_wake`` at the same edges. A flop of
+an OR holds the same value as the OR of flops of its terms loaded at the
+same edges, so ``core_wake`` (every term but ``egr_wake``) OR a flop of
+``egr_wake`` is the frozen enable at every edge. The top's always-on clock
+and the partition's free clock have the same edges. While the partition's
+core side is in reset, ``core_wake`` is 1 as the frozen enable was, whatever
+the top's copy holds, and the top's copy is reset with the top's core reset,
+while ``egr_wake`` is held at 0 too. For example, with ``egr_wake`` high in
+cycle c on an idle partition, ``egr_wake_held`` in the top is high in cycle
+c+1 and opens the edge that ends it, where ``egr_valid`` is taken, and the
+partition's ``core_wake`` is high in cycle c+2 and opens the tx FIFO write,
+as the frozen enable did in both cycles. The assertion ``egress_gate_open``
+in the top checks in every cycle of the testbench that the gate is open at
+both edges.
+
+The rx FIFO's read loads a cell only when the gate will pass the next edge,
+and the partition forms the same OR (``gate_enable``) for it from
+``core_wake`` and its own held copy. This is why ``egr_wake`` still enters
+the partition: with both held copies in the top and no ``egr_wake`` input,
+the partition could no longer tell which edges its gate passes.
+
+The enable path thus starts at a flop that sees the clock at about 470 to
+530 ps, the partition's ``core_wake`` flop or the top's ``egr_wake_held``,
+and passes at most one OR gate before the gate's ENA pin. The gate's next
+edge arrives at 1,176 + 235 ps. The setup budget at SS, with the kit's
+Liberty figures for the cells:
+
+==================================================  =========
+Enable into a partition gate, SS                    ps
+==================================================  =========
+next edge at the gate, 1,176 + 235                  1,411
+launching flop's clock, latest                      -530
+derating, 5% of the 295 ps after the common branch  -15
+setup uncertainty                                   -35
+gate setup, ENA to CLK                              about -70
+left for the path                                   about 760
+flop clock to output                                about 100
+partition pin buffer (``core_wake`` only)           about 40
+wire to the gate, beside the pins                   about 5
+OR gate                                             about 45
+slack                                               about 570
+==================================================  =========
+
+Hold is safe by a wide margin. The earliest launching flop sees its clock at
+about 450 ps (470 ps less 5%), and a new enable reaches the gate at least
+about 130 ps after that, long after the gate's edge at 235 ps.
+
+The partition's constraints budget ``core_wake`` like its other core
+outputs, with 700 ps for the top's side. That covers the gate's early edge
+(295 ps), derating, the wire, the OR and the gate's setup, about 430 ps in
+all. The partition then has 1,176 - 35 - 700 = 441 ps from its registers'
+clock for the flop and its pin buffer (about 140 ps).
 
 Each ring node's core side sits behind a regional gate too, the
 partition's own or the top's scheduler gate. The node's ring side registers
@@ -815,13 +919,14 @@ Edge          Pins                                                   Count
 ============  =====================================================  ==========
 outer long    ``rx_``, ``tx_``, ``port_clk``, ``port_rst_n``,        about 150
               ``scan_in[5:0]``, ``scan_out[5:0]``
-inner long    ``ing_``, ``egr_``, ``crd_``, ``core_clk``,            about 570
-              ``core_rst_n``, ``scan_en``
+inner long    ``ing_``, ``egr_``, ``crd_``, ``core_clk``,            about 572
+              ``core_free_clk``, ``core_wake``, ``core_rst_n``,
+              ``scan_en``
 west short    ``ring_in_``, ``ring_clk``, ``ring_rst_n``             11
 east short    ``ring_out_``                                          9
 ============  =====================================================  ==========
 
-Pins on the long edges lie on the vertical layers. The inner edge's 570 pins
+Pins on the long edges lie on the vertical layers. The inner edge's 572 pins
 at every second M5 track (0.096 um) take about 55 um of its 128 um, centred
 on the core_clk pin.
 
@@ -856,8 +961,9 @@ synchronizers, status register and root buffer), banks 0 and 1, the centre
 (``sched``, ``buf_mgr``, the final 2:1 stages and the level-2 clock
 buffers), banks 2 and 3, and a short east end. Logic rows about 20 um high
 above and below the macro row hold the column stages, the half-band stages,
-the egress taps and the bank pipelines, for a band about 42 + 2 x 20 = 82 um
-high.
+the egress taps and the bank pipelines, and under each partition's clock
+pins its two clock gates with the ``egr_wake_held`` flop, for a band about
+42 + 2 x 20 = 82 um high.
 
 The band's height is set by its horizontal tracks, not by cell area. M5 and
 M7 are vertical in ASAP7, and the macros block M1 to M4, so the east-west
@@ -946,7 +1052,9 @@ top        0-4    core_clk   ``scan_in[5:0]``, ``scan_out[5:0]``
 top        5      ring_clk   on the west edge
 =========  =====  =========  ==================================
 
-Chains are balanced within each domain, with no chain over about 2,500 flops,
+A partition's two core_clk chains take the flops behind both of its core
+clock pins, which carry one clock. Chains are balanced within each domain,
+with no chain over about 2,500 flops,
 so a load takes at most 25 us at 100 MHz. The two core_clk chains of a
 partition hold at most 5,000 flops, and the tx FIFO's storage alone is
 ``PORT_FIFO_DEPTH`` entries of about 270 flops on core_clk, so the first
