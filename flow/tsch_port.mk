@@ -10,10 +10,10 @@ PORT_VIEWS := $(PORT_BUILD)/views
 # Layout settings, by stage
 PORT_UTILIZATION := 58
 PORT_TOP_LAYER := M6
-PORT_SCAN_CHAINS := port_clk:0,1,2 core_clk:3,4 ring_clk:5
+PORT_SCAN_CHAINS := port_clk:0,1,2 core_clk+core_free_clk:3,4 ring_clk:5
 PORT_SYNC_FIRST_STAGE := *.meta*
 PORT_PIN_SIDES := top=rx_,tx_,port_clk,port_rst_n,scan_in,scan_out \
-  bottom=ing_,egr_,crd_,core_clk,core_rst_n,scan_en \
+  bottom=ing_,egr_,crd_,core_clk,core_free_clk,core_rst_n,core_wake,scan_en \
   left=ring_in_,ring_clk,ring_rst_n \
   right=ring_out_
 
@@ -292,7 +292,7 @@ $(PORT_BUILD)/keys/equivalence: $(PORT_PLACED).odb $(PORT_RTL) tools/tools.mk to
 	$(call stage-key,$@,$(filter-out FORCE,$^),)
 
 $(PORT_BUILD)/equivalence/passed: $(PORT_BUILD)/keys/equivalence
-	$(call run-equiv,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,core_clk port_clk ring_clk,scan_en=0,scan_out,$(PORT_BUILD)/synth/hints)
+	$(call run-equiv,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,core_clk core_free_clk port_clk ring_clk,scan_en=0,scan_out,$(PORT_BUILD)/synth/hints)
 	@touch $@
 
 # Floorplan and scan targets of the placed partition. Port buffers and repair

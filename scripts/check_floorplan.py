@@ -312,7 +312,7 @@ class Checker:
                 if end != "scan_out[%d]" % index:
                     self.fail("chain %d ends at %s, not scan_out[%d]" % (index, end, index))
                 domains = {clock_port(name) for name in chain}
-                if domains != {clock}:
+                if not domains or not domains <= set(clock.split("+")):
                     self.fail("chain %d: flops on %s, expected %s alone" % (index, " ".join(sorted(map(str, domains))), clock))
                 if chain and fnmatch.fnmatch(chain[-1].replace("\\", ""), sync_first_stage):
                     self.fail("chain %d ends on a synchronizer's first stage, %s" % (index, chain[-1]))
@@ -434,7 +434,7 @@ def main():
     parser.add_argument("--min-layer", required=True)
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--limits", help="locked limits file whose [routing] top_layer the flow must match")
-    parser.add_argument("--chains", help="CLOCK:INDEX,INDEX words")
+    parser.add_argument("--chains", help="CLOCK:INDEX,INDEX words; CLOCK may join ports of one clock with +")
     parser.add_argument("--sync-first-stage", default="*.meta*")
     parser.add_argument("--scan-flop", default="SDFH*")
     parser.add_argument("--balance", type=int, default=1, help="largest difference of chain lengths on one clock")

@@ -84,17 +84,17 @@ own-checks-bad: scan_shift-bad reset_x-bad flat_timing-bad clock_tree-bad trunk_
   slvt_share-bad idle_power-bad
 
 # Scan shift through every chain
-# $(call own-scan-shift,FOLDER,FIGURES,TOP,NETLISTS,MODELS)
+# $(call own-scan-shift,FOLDER,FIGURES,TOP,NETLISTS,MODELS,PORTS OF ONE CLOCK)
 own-scan-shift = rm -rf $1 && mkdir -p $1 \
   && $(OWN_PY)/scan_shift.py bench --top $3 $(foreach netlist,$4,--netlist $(netlist)) \
-     $(foreach model,$5,--model $(model)) --platform $(PLATFORM_DIR) --out $1 \
+     $(foreach model,$5,--model $(model)) $(foreach ports,$6,--same-clock $(ports)) --platform $(PLATFORM_DIR) --out $1 \
   && { $(call own-sim,$1,scan_shift_tb,$1/sim.log) || { tail -20 $1/sim.log; exit 1; }; } \
   && $(OWN_PY)/scan_shift.py judge --out $1 --log $1/sim.log --figures $2
 
 scan_shift: scan_shift-port scan_shift-top
 
 scan_shift-port:
-	$(call own-scan-shift,$(OWN_DIR)/scan_shift_port,$(OWN_DIR)/scan_shift_port.txt,tsch_port,$(PORT_FINAL_NETLIST))
+	$(call own-scan-shift,$(OWN_DIR)/scan_shift_port,$(OWN_DIR)/scan_shift_port.txt,tsch_port,$(PORT_FINAL_NETLIST),,core_clk+core_free_clk)
 
 scan_shift-top:
 	$(call own-scan-shift,$(OWN_DIR)/scan_shift_top,$(OWN_DIR)/scan_shift_top.txt,cresset_tsch,$(TOP_FINAL_NETLIST) $(PORT_FINAL_NETLIST),sim/fakeram_256x64.sv sim/fakeram7_256x32.sv)

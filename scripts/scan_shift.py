@@ -110,15 +110,22 @@ def bench(options):
     if not chains:
         raise netlist.CheckFailed("%s has no scan_in port" % options.top)
 
+    # Ports joined by --same-clock carry one clock and count as one
+    clock_of = {}
+    for word in options.same_clock:
+        for port in word.split("+"):
+            clock_of[port] = word
+
     cache = {}
     traced = []
     in_chains = set()
     for scan_in, scan_out in chains:
         flops, inversions = trace_chain(flat, scan_in, scan_out)
-        clocks = {clock_port(flat, flop, cache) for flop in flops}
+        ports = {clock_port(flat, flop, cache) for flop in flops}
+        clocks = {clock_of.get(port, port) for port in ports}
         if len(clocks) != 1 or None in clocks:
-            raise netlist.CheckFailed("chain %s: flops clocked from %s, expected one clock port"
-                                      % (scan_in, " ".join(sorted(map(str, clocks)))))
+            raise netlist.CheckFailed("chain %s: flops clocked from %s, expected one clock"
+                                      % (scan_in, " ".join(sorted(map(str, ports)))))
         in_chains.update(flops)
         traced.append({"scan_in": scan_in, "scan_out": scan_out, "clock": clocks.pop(),
                        "length": len(flops), "inversions": inversions})
@@ -178,8 +185,8 @@ def bench(options):
         for chain in members:
             name = identifier(chain["scan_in"])
             lines.append("      %s = pattern_%s[%d - cycle];" % (chain["scan_in"], name, cycles - 1))
-        lines.append("      #2 %s = 1'b1;" % clock)
-        lines.append("      #5 %s = 1'b0;" % clock)
+        lines.append("      #2 %s;" % "; ".join("%s = 1'b1" % port for port in clock.split("+")))
+        lines.append("      #5 %s;" % "; ".join("%s = 1'b0" % port for port in clock.split("+")))
         lines.append("      #2;")
         for chain in members:
             name = identifier(chain["scan_in"])
@@ -276,6 +283,8 @@ def main():
     make.add_argument("--platform", required=True)
     make.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     make.add_argument("--seed", type=int, default=1)
+    make.add_argument("--same-clock", action="append", default=[],
+                      help="PORT+PORT: clock ports that carry one clock, pulsed together")
     make.add_argument("--out", required=True)
     check = steps.add_parser("judge", help="compare the simulated scan outputs with the patterns")
     check.add_argument("--out", required=True)

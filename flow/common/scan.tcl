@@ -167,7 +167,8 @@ proc serpentine {insts row_height} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# Stitch the chains: chains is a list of CLOCK_PORT:INDEX,INDEX words. The
+# Stitch the chains: chains is a list of CLOCK_PORT:INDEX,INDEX words, where
+# CLOCK_PORT may join ports of one clock with + (core_clk+core_free_clk). The
 # flops of each clock are cut into vertical strips of equal count, one strip a
 # chain, and each strip is ordered along its rows. No chain may end on a
 # synchronizer's first stage, which would then feed the scan output.
@@ -187,11 +188,14 @@ proc stitch_scan_chains {chains sync_first_stage scan_in scan_out} {
     foreach word $chains {
         lassign [split $word :] clock indexes
         set indexes [split $indexes ,]
-        if {![dict exists $domains $clock]} {
-            error "scan: no scan flop on clock $clock"
+        set flops {}
+        foreach port [split $clock +] {
+            if {![dict exists $domains $port]} {
+                error "scan: no scan flop on clock $port"
+            }
+            lappend flops {*}[dict get $domains $port]
+            set domains [dict remove $domains $port]
         }
-        set flops [dict get $domains $clock]
-        set domains [dict remove $domains $clock]
 
         set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops {
             list [lindex [$inst getLocation] 0] $inst

@@ -109,14 +109,16 @@ place_edge top $vertical [concat \
     [interleave $rx_data $tx_data 32 63] \
     $scan_out]
 
-# Inner long edge: cells to and from the buffer, credits and the core clock
+# Inner long edge: cells to and from the buffer, credits and the core clocks.
+# The top's two gates for this partition stand beside its clock pins, which
+# are therefore adjacent, with core_wake next to them.
 set ing_data [bits ing_data]
 set egr_data [bits egr_data]
 place_edge bottom $vertical [concat \
     [interleave $ing_data $egr_data 0 127] \
     ing_valid ing_first ing_last ing_abort [bits ing_path] [bits ing_bytes] [bits ing_cells] \
-    [bits ing_pkt_bytes] ing_take \
-    core_clk core_rst_n scan_en \
+    [bits ing_pkt_bytes] ing_take core_wake \
+    core_clk core_free_clk core_rst_n scan_en \
     egr_wake egr_valid egr_first egr_last [bits egr_path] [bits egr_bytes] egr_free egr_ready \
     crd_valid [bits crd_path] [bits crd_count] \
     [interleave $ing_data $egr_data 128 255]]
