@@ -376,3 +376,86 @@ The review found no fault in the first rx word after idle, the transmit
 side's one-cycle delay, ring frames that arrive with the gates closed, map
 writes, each reset alone, the enables (each from a flop), the event-loaded
 counters and balances, scan, or the fixed latencies.
+
+Review of the clock entry
+-------------------------
+
+Moving each partition's core gates into the top (specification, section
+Partition clock entry) changed the architecture after the freeze, so it was
+reviewed from the requirements and the change alone, with small timing runs
+of the cells involved. The review found one serious fault and four minor
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 10 16 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Bench run
+     - Model or flow run
+     - Before layout
+   * - K1
+     - The partition's constraints give its two clock pins the same
+       arrival, and its Liberty view holds no path inside it, so no run
+       times a path from a register behind ``core_free_clk`` to one behind
+       ``core_clk`` with the pins' real offset. Two ICGx1 cells with
+       unequal loads put the gated pin 12 ps (FF) to 27 ps (SS) behind
+       the free one, enough to turn +0.6 ps of hold into -11.4 ps.
+     - serious
+     - Both of a partition's gates are the same cell at the top and each
+       drives one pin buffer of the same cell, placed at its pin, so the
+       two pins see the same load. The flat run times every path between
+       the two pins' registers with the arrivals of the layout.
+     - none
+     - flat_timing at SS and FF, both modes
+     - no
+   * - K2
+     - With one clock on two pins, the partition's view relates every
+       interface arc to both clock pins, with one latency for both, so the
+       top checks each arc against the worse pin.
+     - minor
+     - Kept: the locked limits bind on the one clock ``core_clk``, and the
+       error is pessimistic. The flat run times the interface without the
+       view.
+     - none
+     - flat_timing at SS and FF
+     - no
+   * - K3
+     - The outer branches still end in about 0.31 ns edges, now at the
+       gates' clock pins, against the cell's 320 ps limit. The slower edge
+       also slows the gate by about 23 ps.
+     - minor
+     - The gates' clock pins are held to the cell's limit at sign-off's
+       extraction; see the run record Closing the top for the branch
+       layout and the margin.
+     - none
+     - sign-off electrical (slew) of the top
+     - no
+   * - K4
+     - If ``core_wake`` took an already delayed copy of ``egr_wake`` for
+       the tx FIFO write, that write would slip one cycle.
+     - minor
+     - The top's held copy opens the edge of the ``egr_`` load and the
+       partition's own held copy, registered once more into ``core_wake``,
+       the write after it, as in the frozen design (specification, Early
+       gates). The bench asserts that each partition's gate is open at
+       every ``egr_`` load and tx FIFO write.
+     - every run (gate assertion); partition unit bench
+     -
+     - yes
+   * - K5
+     - Shift mode must clock the registers behind ``core_free_clk`` too.
+     - minor
+     - The shift constraints define ``scan_clk`` on both pins, and the
+       chains of core_clk take the flops of both.
+     - none
+     - scan_shift; sign-off timing in shift mode
+     - no
+
+The review found no fault in the trunk levels of the 16 new gates, the
+enable's setup (about 700 ps to spare at SS) and hold, a cell arriving at an
+idle partition, a ring frame, a partition's core reset alone, the top's core
+reset, idle power or ``core_wake`` after reset.
