@@ -18,20 +18,17 @@ check_constraints
 
 # Outline
 #
-# The core is sized for the utilization with every flop counted as its scan
-# twin, at a 2:1 aspect with the long side horizontal. The height is a whole
-# number of rail pairs and the width a whole number of sites.
-set cell_area [scan_area]
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set row_pair 0.54
-set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_pair) * $row_pair}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze (58% of the frozen cells' area with
+# every flop counted as its scan twin, at a 2:1 aspect) and is not sized
+# again from the netlist. The utilization that the netlist gives in it is
+# printed for the record.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2 with scan, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2 with scan, %.1f%% of the core" \
+    $core_width $core_height $die_width $die_height [scan_area] [expr {100.0 * [scan_area] / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
