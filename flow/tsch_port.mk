@@ -42,9 +42,11 @@ PORT_PLACE_SETTINGS := \
   SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
 
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
-# room under the 80 ps target for routing. core_clk's registers get delay
-# buffers behind the gates up to a mean arrival of 250 ps, where the top's
-# registers are. port_clk and ring_clk keep the tree's own latency.
+# room under the 80 ps target for routing. The registers behind each core
+# clock pin get delay buffers up to a mean arrival of PORT_CORE_LATENCY after
+# the pins, which centres them in the block's window. port_clk and ring_clk
+# keep the tree's own latency.
+PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
@@ -53,8 +55,7 @@ PORT_CTS_SETTINGS := \
   CTS_MAX_SLEW=60 \
   CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
   CTS_ROOT_TOLERANCE=4 \
-  CORE_GATES="u_core_gate_on.u_icg u_core_gate.u_icg" \
-  CORE_LATENCY=250 \
+  CORE_LATENCY=$(PORT_CORE_LATENCY) \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 

@@ -25,26 +25,6 @@ clock_tree_synthesis \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew $::env(CTS_MAX_SLEW)
 
-# Gates first behind the pin
-#
-# The builder puts a root buffer and a leaf buffer between core_clk and the
-# regional and always-on gates. The top's trunk is balanced to reach the
-# gates straight from the pin, so those buffers come out again.
-set core_net [[[ord::get_db_block] findBTerm core_clk] getNet]
-set ahead {}
-foreach iterm [$core_net getITerms] {
-    lappend ahead {*}[buffers_to_gates [$iterm getInst]]
-}
-if {[llength $ahead]} {
-    remove_buffers {*}[lsort -unique $ahead]
-}
-foreach gate $::env(CORE_GATES) {
-    set pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
-    if {[[$pin getNet] getName] ne "core_clk"} {
-        error "clock gate $gate is not driven from the core_clk pin"
-    }
-}
-
 # The port budgets count from the registers' mean clock arrival once the
 # trees stand, so the constraints are read again.
 set ::clock_tree_built 1
@@ -53,16 +33,53 @@ free_scan_enable $::env(SCAN_ENABLE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latency below the gates
+# Pin buffers
 #
-# The top's registers take core_clk about 230 ps after the trunk reaches
-# this pin, and the trees below the gates here are shallower. Delay buffers
-# right behind each gate bring its registers' mean arrival to CORE_LATENCY,
-# so that both levels' registers fall in one skew window. Each gate is padded
-# on its own: the always-on gate drives few registers and a shallow tree,
-# and padding both gates alike left its boundary registers 84 ps ahead of
-# the mean (sign-off's port skew allows 59 ps). Above the gates nothing
-# changes, so they stay on the trunk's second level.
+# Sign-off wants a buffer right at every input that switches. Where the
+# tree's root buffer is a pin's only load it moves to the pin, and otherwise
+# a buffer is put there. Both core clock pins take the same cell, so that the
+# top's two gates for this partition drive equal loads and the pins see the
+# clock at the same time.
+proc pin_buffer {port cell} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+    } else {
+        set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${port}_pin -net_name ${port}_pin \
+            -location $location
+        set inst [[lindex [$net getITerms] 0] getInst]
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [expr {[$box yCenter] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts "$port: pin buffer [$inst getName] ([$master getName])"
+    return $inst
+}
+set pin_buffers {}
+foreach clock {core_clk core_free_clk} {
+    dict set pin_buffers $clock [pin_buffer $clock $::env(CTS_ROOT_BUFFER)]
+}
+foreach clock {port_clk ring_clk} {
+    set root [[lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0] getInst]
+    pin_buffer $clock [[$root getMaster] getName]
+}
+estimate_parasitics -placement
+
+# Latency below the core clock pins
+#
+# The top's registers take core_clk about 230 ps after their gates, and the
+# partition's pins see it just after its gates in the top. Delay buffers
+# right behind each core clock pin buffer bring that pin's registers to a
+# mean arrival of CORE_LATENCY, which places both levels' registers in one
+# skew window. Each pin is padded on its own, because the free pin drives
+# few registers on a shallow tree, and padding both alike had left its
+# boundary registers 84 ps ahead of the mean (sign-off's port skew allows
+# 59 ps).
 proc registers_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -88,48 +105,24 @@ proc mean_arrival {pins} {
     }
     expr {$total / [llength $pins]}
 }
-foreach gate $::env(CORE_GATES) {
-    set inst [[ord::get_db_block] findInst $gate]
-    set pins [registers_below [[$inst findITerm GCLK] getNet]]
+foreach clock {core_clk core_free_clk} {
+    set inst [dict get $pin_buffers $clock]
     set box [$inst getBBox]
     set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set pins [registers_below [[$inst findITerm Y] getNet]]
     set before [mean_arrival $pins]
     set added 0
     while {[mean_arrival $pins] < $::env(CORE_LATENCY) - $::env(CTS_ROOT_TOLERANCE)} {
         if {[incr added] > 12} {
-            error "$gate: 12 delay buffers leave its registers short of $::env(CORE_LATENCY) ps"
+            error "$clock: 12 delay buffers leave its registers short of $::env(CORE_LATENCY) ps"
         }
-        insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[[$inst findITerm GCLK] getNet] getName] \
-            -buffer_name core_clk_delay -net_name core_clk_delay -location $location
+        insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[[$inst findITerm Y] getNet] getName] \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
         estimate_parasitics -placement
     }
-    puts [format "core_clk: %s, %d registers, mean arrival %.1f to %.1f ps with %d delay buffers, against %.1f ps" \
-        $gate [llength $pins] $before [mean_arrival $pins] $added $::env(CORE_LATENCY)]
+    puts [format "%s: %d registers, mean arrival %.1f to %.1f ps with %d delay buffers, against %.1f ps" \
+        $clock [llength $pins] $before [mean_arrival $pins] $added $::env(CORE_LATENCY)]
 }
-
-# Pin buffers
-#
-# Sign-off wants a buffer right at every input that switches. The tree's root
-# buffer is the only load of port_clk and ring_clk, so it moves to the pin,
-# and the next legalization puts it in the row there.
-proc pin_buffer {port} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set net [$bterm getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
-        error "$port drives [llength $loads] pins, not one root buffer"
-    }
-    set box [$bterm getBBox]
-    set master [$inst getMaster]
-    $inst setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [expr {[$box yCenter] - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    return [$inst getName]
-}
-foreach clock {port_clk ring_clk} {
-    puts "$clock: pin buffer [pin_buffer $clock]"
-}
-estimate_parasitics -placement
 
 read_sdc $::env(SDC_FILE)
 free_scan_enable $::env(SCAN_ENABLE)

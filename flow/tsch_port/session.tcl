@@ -39,21 +39,3 @@ proc read_modes {func_sdc shift_sdc} {
     read_sdc -mode shift $shift_sdc
     set_mode func
 }
-
-# Buffers from an instance on a clock net down to the first clock gates
-proc buffers_to_gates {inst} {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
-        return {}
-    }
-    set found [list [$inst getName]]
-    set output [lindex [lmap iterm [$inst getITerms] {
-        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-    }] 0]
-    foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal]} {
-            lappend found {*}[buffers_to_gates [$load getInst]]
-        }
-    }
-    return $found
-}
