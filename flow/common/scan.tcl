@@ -102,7 +102,10 @@ proc connect_scan_enable {port} {
     puts "scan: $port drives $pins enable pins"
 }
 
-# A net left with its driver alone goes, and a tie cell with it
+# A net left with its driver alone goes, and a tie cell with it. A buffer
+# that drove it goes too, and its input net is looked at in turn, since the
+# net keeps its port's name and would meet the port again in a written
+# netlist.
 proc remove_dead_driver {net} {
     if {[llength [$net getBTerms]]} return
     set loads 0
@@ -115,6 +118,7 @@ proc remove_dead_driver {net} {
         }
     }
     if {$loads} return
+    set inputs {}
     foreach inst $drivers {
         set only_output 1
         foreach other [$inst getITerms] {
@@ -122,12 +126,23 @@ proc remove_dead_driver {net} {
                 set only_output 0
             }
         }
-        if {$only_output && [string match TIE* [[$inst getMaster] getName]]} {
+        if {!$only_output} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
             odb::dbInst_destroy $inst
+        } elseif {[string match BUF* $master]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$input ne "NULL"} {
+                lappend inputs $input
+            }
         }
     }
     if {[llength [$net getITerms]] == 0} {
         odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+        remove_dead_driver $input
     }
 }
 
