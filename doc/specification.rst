@@ -846,6 +846,15 @@ The clocks are asynchronous to each other. In shift mode the chip's clock
 controllers drive scan_clk onto every clock port of the block, so the trees
 are the same in both modes and the block has no clock multiplexer.
 
+In a partition, port_clk and ring_clk keep the latency of their own trees,
+and each tree's root buffer stands at its pin as the pin buffer. The three
+trees then reach their registers at different times (port_clk about 190 ps
+after its pin at SS, ring_clk about 75 ps, core_clk at its target), which
+shift mode tolerates because nothing is captured at a scan flop's D pin
+while ``scan_en`` is high (see Scan). Earlier layouts delayed the port_clk
+and ring_clk roots to core_clk's mean arrival so that shift mode saw one
+tree, at the cost of about 45 ps more latency at every rx capture register.
+
 
 Port constraints
 ----------------
@@ -866,7 +875,10 @@ and output delay, and the inputs a minimum of 60 ps. An output then has
 3,200 - 1,120 - 96 = 1,984 ps from the clock at the pin, enough for up to
 350 ps of tree and the register's own delay. An input is held by only 60 ps
 against a capture register that sees its clock up to 350 ps after the pin,
-so each rx input needs about 300 ps of delay for hold. The budgets are
+so each rx input needs up to about 300 ps of delay for hold (about 130 ps
+at the partition's port_clk tree of about 190 ps). Hanging the capture
+registers on an earlier branch does not reduce it, since their loads in
+the receive path then take the same lead as hold. The budgets are
 checked at the top through the partition's abstract, and the top has no
 port_clk register of its own, so the 60 ps counts from the clock at the port
 there. The partition's own constraints therefore count its port delays from
@@ -1060,6 +1072,14 @@ partition hold at most 5,000 flops, and the tx FIFO's storage alone is
 ``PORT_FIFO_DEPTH`` entries of about 270 flops on core_clk, so the first
 synthesis checks the split by domain against these limits. The chip holds
 every reset inactive during shift.
+
+While ``scan_en`` is high every scan flop takes its scan input, so nothing
+that reaches a D pin is captured. The kit's Liberty nevertheless gives the D
+pin a hold check without an enable condition, so the partition's shift-mode
+constraints remove the hold checks between registers at the scan flops' D
+pins. Ports keep their hold checks, and so do the scan inputs, the enables,
+the clock gates and the plain flops. The scan shift simulation of the final
+netlist shows every chain shifting through with ``scan_en`` high.
 
 
 Verification and sign-off

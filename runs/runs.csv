@@ -40,3 +40,9 @@ port-route-4,tsch_port,sign-off clocks,,,,0,0,,cresset_tsch_closure.rst
 port-route-5,tsch_port,sign-off,158.2,0,5.6,0,0,5713.9,cresset_tsch_closure.rst
 top-route-5,cresset_tsch,sign-off slack and electrical,,0,,0,0,,cresset_tsch_closure.rst
 top-route-6,cresset_tsch,sign-off,15.1,0,6.5,0,0,12333.5,cresset_tsch_closure.rst
+port-cts-6,tsch_port,clock tree,119.2,0,6.2,,,5593.8,tsch_port_hold.rst
+port-cts-7,tsch_port,clock tree,119.2,0,6.2,,,5561.3,tsch_port_hold.rst
+port-cts-8,tsch_port,clock tree,119.2,0,6.2,,,,tsch_port_hold.rst
+port-route-6,tsch_port,detailed route,144.5,0,6.0,0,0,5595.2,tsch_port_hold.rst
+port-route-7,tsch_port,sign-off,113.5,0,7.2,0,0,6170.8,tsch_port_hold.rst
+port-route-8,tsch_port,sign-off,117.9,0,8.2,0,0,6170.3,tsch_port_hold.rst

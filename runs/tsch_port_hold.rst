@@ -1,0 +1,241 @@
+tsch_port hold buffers, clock entry and utilization
+===================================================
+
+Port-route-5 ended at 64.1% utilization (floorplan_targets) against the
+specification's 58%, with 3,180 hold buffers. These runs sort those buffers
+by cause, remove the causes that the flow can remove, and take the partition
+through the clock entry change, in which its core gates moved to the top.
+All ran with ``THREADS=6``. Figures are at SS unless marked, from the flow's
+own reports (parasitics estimated at the tree stage, extracted at the end).
+
+Hold buffers by class
+---------------------
+
+``make tsch_port-hold-report`` classes every hold buffer by the worst hold
+path through it, over both modes at SS and FF, and names the stage that
+inserted it from the buffer names in each stage's DEF. A second run of
+port-route-5's flow from the same inputs gave the lead's final DEF byte for
+byte, and on it the report reads:
+
+==============================  =====  =====  =====  =====  =====  ========
+Class (binding mode)            tree   shift  grt    eco    total  um2
+==============================  =====  =====  =====  =====  =====  ========
+shift mode, between domains     0      654    39     221    914    71.8
+rx inputs (func)                505    0      103    0      608    58.6
+scan chains, Q to SI (func)     310    13     180    86     589    43.5
+core inputs (func)              545    0      0      4      549    50.5
+``ing_`` outputs (shift)        0      281    117    93     491    36.9
+ring inputs (func)              10     2      1      2      15     1.2
+within a domain (func)          2      7      0      0      9      0.7
+scan inputs (func)              1      0      2      2      5      0.4
+all                             1,373  957    442    408    3,180  263.5
+==============================  =====  =====  =====  =====  =====  ========
+
+The two shift-mode classes come from the shift mode's single clock. Between
+domains are the functional paths between port_clk, core_clk and ring_clk
+registers, which scan_clk times as one clock. The ``ing_`` outputs count
+from the mean arrival of all scan_clk registers, which the roots' delay
+buffers had put above the core_clk registers that drive them. The rx inputs
+hold 60 ps from the port_clk pin against capture registers at about 260 ps.
+The core inputs hold 0 ps from the core_clk mean against registers that sit
+around it with 5% derates on each side. Scan chains are the Q to SI links
+between neighbours in a chain that hang on different leaves.
+
+Shift mode: scan flops' D pins
+------------------------------
+
+While scan_en is high every scan flop takes SI, so nothing at its D pin is
+captured. The kit's SDFH has D hold arcs conditioned on SE low and one more
+without a condition, and the timer keeps that one under case analysis. The
+shift constraints now cut hold at the scan flops' D pins, from registers
+only. The first version cut it from everything, and early sign-off failed
+it::
+
+    fail port_hold: 343 ports are timed against a clock for setup, with hold cut
+      (give an asynchronous one a set_max_delay): egr_bytes[0], egr_bytes[1], ...
+
+With ``-from [all_registers]`` early sign-off passes constrained and
+exceptions (3 of 3), and notes that this false path inside one clock needs
+the project's proof. The proof is the scan shift simulation of the final
+netlist, which shifts all 6 chains through with scan_en high (port-route-8,
+``make scan_shift-port``). At the tree stage the hold buffers fell from 2,330
+to 1,666, all 654 between domains gone.
+
+Roots of port_clk and ring_clk
+------------------------------
+
+The delay buffers at the port_clk and ring_clk roots, up to core_clk's mean,
+served shift mode's paths between domains, which are no longer held. They
+are gone, and the tree's root buffer moves to each pin as its pin buffer.
+port_clk's registers now sit at 201 ps at the tree stage instead of 239 ps,
+and the ``ing_`` outputs no longer need any shift-mode buffer. The core
+inputs take their hold buffers in either mode, so that class stays.
+
+===========================  ============  ============  ============
+Tree stage, frozen RTL       port-route-5  D pins cut    roots freed
+===========================  ============  ============  ============
+Hold buffers                 2,330         1,666         1,401
+of these in the shift step   957           293           8
+port_clk mean                238.5 ps      238.5 ps      200.9 ps
+Setup WNS                    +119.2 ps     +119.2 ps     +119.2 ps
+Hold (FF)                    +6.2 ps       +6.2 ps       +6.2 ps
+===========================  ============  ============  ============
+
+Receive capture branch (tried, not kept)
+----------------------------------------
+
+The 76 registers and clock gates that the rx inputs reach were moved off
+their leaves onto branches of their own on the pin buffer's net (one BUFx8
+per 16 of them along the edge), padded to a lead ahead of port_clk's mean.
+Without padding they see the clock at 85 to 95 ps. A first try with one
+BUFx4f for all 76 gave 268 ps edges. Every lead saved rx buffers and cost
+as many on the capture registers' own loads, chiefly ``in_data`` into
+``word_data`` (64 direct paths) and their chain neighbours::
+
+    lead     rx inputs  scan chains  within domain  all    port_clk spread
+    0 ps     490        332          35             1,408  30.4 ps
+    20 ps    423        354          68             1,397  47.6 ps
+    40 ps    349        370          107            1,380  73.2 ps
+    80 ps    221        412          217            1,404  109.8 ps
+    120 ps   97         470          365            1,488  138.3 ps
+
+The hold that the rx inputs lack is the latency of the receive side's whole
+tree, and only a shallower tree removes it. The tree builder put port_clk's
+deepest register at 218 to 237 ps for every setting tried: slew aims of 60
+and 80 ps, BUFx8 to BUFx24, clusters of 64 sinks up to 80 um, ICGx8DC
+regional gates and copies of gates. Its depth is the pin buffer, the
+regional gate, three buffer levels and the inferred gate. The branch is
+therefore not in the flow, and the rx inputs keep about eight buffers each.
+
+Port-route-6: frozen RTL to GDS
+-------------------------------
+
+The flow of commit ``4cbabdb`` (the changes above, before the clock entry
+RTL) routed with no router marker and no overflow, and the ECO found hold
+at +6.0 ps, over its 4 ps trigger.
+
+=========================  ============  ============
+Hold class                 port-route-5  port-route-6
+=========================  ============  ============
+shift mode, between        914           0
+rx inputs                  608           579
+scan chains                589           551
+core inputs                549           595
+``ing_`` outputs, shift    491           0
+others                     29            39
+all                        3,180         1,764
+area                       263.5 um2     146.5 um2
+=========================  ============  ============
+
+Clock entry: port-route-7 and port-route-8
+------------------------------------------
+
+After the clock entry RTL, the partition takes core_clk and core_free_clk
+from the top's two gates. Each pin's root buffer moves to its pin and is
+sized to BUFx16f on both pins, so that the top's gates see equal loads.
+Each pin's registers are then padded on their own to ``PORT_CORE_LATENCY``
+(170 ps, late arrival at the tree stage)::
+
+    core_clk: 4987 registers, mean arrival 170.1 to 170.1 ps with 0 delay buffers, against 170.0 ps
+    core_free_clk: 64 registers, mean arrival 128.2 to 166.0 ps with 1 delay buffers, against 170.0 ps
+
+Sign-off reads those registers at 143.8 ps on average at SS (port-route-8),
+about 26 ps under the flow's target, as 250 ps had become 211 ps before. A
+target that sign-off is to see needs that offset.
+
+The floorplan sized the core from the netlist, and the new netlist would
+have grown the die to 142.2 x 72.9 um (10,369 um2) against the locked
+9,402.2 um2. The floorplan now takes the frozen core of 133.866 x
+66.960 um.
+
+The new RTL synthesizes 12% larger: 29,455 cells and 5,009.0 um2, against
+22,219 and 4,460.9 um2. Synthesis infers 621 clock gates instead of 1,248::
+
+    [SEQ-011] module tsch_port: 621 clock gates for 4873 bits, of which 0 keep a multiplexer;
+      no gate for 42 bits in small sets and 3740 with a late or untimed enable
+
+Every register on the ``core_clk`` pin lost its gate (``u_tx_fifo.data``
+3,328 bits, ``input_data``, ``next_data``, ``ing_data``, the ring node's
+core side), and keeps an enable multiplexer instead, while the port_clk
+registers keep theirs. Defining core_free_clk as a clock of its own, leaving
+it out of the clock, or a period of 1,300 ps changed the count little (3,484
+to 3,740 bits). The placed cells fill 66.8% of the frozen core before the
+trees, so the floorplan check of ``make test`` fails on the placed
+partition (67.1% against 58% within 4 points). Sign-off's power on the
+workload rose from 1.15 to 2.56 mW (port-route-7), of which the sequential
+cells from 0.27 to 1.56 mW.
+
+Sign-off without gatesim and mutants on port-route-7 passed 23 checks and
+failed three::
+
+    FAIL  structure    5 of 6 items passed
+            fail drivers: 6 nets with drivers that can fight not listed under [[allow]] what = "drivers":
+            scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+    FAIL  electrical   13 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row tsch_port:electrical:port_buffers: remove the row
+    FAIL  record       15 of 23 items passed
+
+The new netlist drives the tied scan outputs through buffers. Stitching
+took the ports off those nets and removed only tie cells, so six buffers
+kept driving nets that still bore the ports' names, and sign-off's netlist
+joined them with the ports. Stitching now removes such buffers too. The
+port_buffers row is gone from the pending list, since every switching input
+now has its buffer. Record fails on figures that the new RTL moved (cells,
+area, power, endpoints) and on the new exception, and needs a whole run with
+``--record``. Port-route-8, with the stitching fix, passed all 21 checks
+that ran (bench, coverage, power and ir passed on port-route-7 and were not
+run again)::
+
+    SIGNOFF PARTIAL tsch_port (not signed off): 21 passed; not run: bench, coverage, mutants, gatesim, ...
+
+=========================  ============  ============  ============
+Final figure               port-route-5  port-route-6  port-route-8
+=========================  ============  ============  ============
+RTL                        frozen        frozen        clock entry
+Setup WNS (SS)             +151.0 ps     +144.5 ps     +114.7 ps
+Hold (FF, both modes)      +9.1 ps       +6.0 ps       +7.6 ps
+Global route overflow      0             0             0
+Router markers             0             0             0
+Hold buffers               3,180         1,764         1,500
+Logic cells (um2)          5,229.9       5,229.8       5,767.0
+Repair buffers (um2)       121.6         121.1         180.7
+Port buffers (um2)         56.2          56.4          55.4
+Clock buffers (um2)        42.6          41.4          47.0
+Hold buffers (um2)         263.5         146.5         120.2
+Utilization                64.1%         62.8%         69.2%
+core_clk mean / spread     211.4 / 22.3  211.7 / 22.0  144.6 / 13.0
+port_clk max / spread      234.7 / 14.6  197.9 / 12.7  202.3 / 19.4
+ring_clk mean              223.5 ps      90.3 ps       91.1 ps
+=========================  ============  ============  ============
+
+Clock figures are arrivals at the registers from the pins, midway between
+early and late, on the flow's extracted wires. Utilization is
+floorplan_targets on each final DEF, taps counted. In port-route-8 the hold
+classes are rx inputs 546, scan chains 484, core inputs 410, within a
+domain 38, scan inputs 14 and ring inputs 8 (port-route-7, before the
+stitching fix moved the placement: 599, 447, 264, 29, 14 and 8). On
+sign-off's parasitics (port-route-8) setup is +117.9 ps and hold +8.2 ps,
+clock slew 41.4 ps at TT, and the own clock_tree check gives core_clk 161.3
+ps insertion with 13.1 ps of skew and port_clk 222.1 ps with 23.3 ps.
+
+The logic alone fills 58.3% of the core on the frozen RTL and 64.3% on the
+new one. With the taps, the port buffers, the trees and the repair buffers
+of timing-driven placement, port-route-6 would reach 61.2% with no hold
+buffer at all. Timing-driven placement without kept repair
+(``-keep_resize_below_overflow 0``) left 108 repair buffers instead of
+1,341, and ``repair_design`` then added 816 for fanout and slew, 112 um2
+against 121, so that was not kept either.
+
+Open
+----
+
+- The 58% target is out of reach on the frozen RTL (61.2% with no hold
+  buffer) and far out on the new one, whose synthesis lost 627 clock gates.
+  The floorplan check of ``make test`` fails for the same reason.
+- The rx inputs keep about eight hold buffers each, set by the depth of the
+  port_clk tree.
+- The core inputs hold from 0 ps at the core_clk mean. Sign-off's limits
+  allow up to 60 ps there, but the budget belongs to the top.
+- Not run: gatesim, mutants and a whole sign-off with ``--record`` on
+  port-route-8, idle power, flat timing with the top, and the top on these
+  views.
