@@ -82,6 +82,22 @@ define run-layout
 	@mkdir -p $(dir $3)
 	env $1 $(LAYOUT_EXE) -threads $(THREADS) -no_splash -exit $2 > $3 2>&1 \
 	  || { tail -40 $3; exit 1; }
+	@if grep -q "STA-0201" $3; then grep -m 4 "STA-0201" $3; echo "$3: a view lacks pins that the netlist connects"; exit 1; fi
+endef
+
+# $(call run-synth-root,TOP,FILE LIST,SDC,OUT FOLDER)
+# As run-synth, for a partition whose core clock enters on two pins. The
+# synthesis takes each clock port for a clock of its own and then gates no
+# enable that crosses between them, so the partition is synthesized inside a
+# wrapper that makes both pins from one port, as the top does, and the
+# wrapper comes off the netlist, the register record and the hints.
+define run-synth-root
+	@mkdir -p $4/root
+	$(PYTHON) tools/clock_root.py wrap --rtl $(filter %/$1.sv,$2) --top $1 --sdc $3 \
+	  --out-rtl $4/root/$1_root.sv --out-sdc $4/root/$1_root.sdc
+	$(call run-synth,$1_root,$2 $4/root/$1_root.sv,,$4/root/$1_root.sdc,$4)
+	$(PYTHON) tools/clock_root.py split --top $1 --netlists $4/$1_root.v --hints $4/hints --tables $4/registers.tsv
+	mv $4/$1_root.v $4/$1.v
 endef
 
 # $(call run-counts,TOP,NETLIST,OUT FILE)
