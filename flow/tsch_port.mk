@@ -93,10 +93,10 @@ place-port: tsch_port-place tsch_port-views tsch_port-image
 tsch_port-synth: $(PORT_NETLIST)
 
 $(PORT_BUILD)/keys/synth: $(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
 
 $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
-	$(call run-synth,tsch_port,$(PORT_RTL),,$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
+	$(call run-synth-root,tsch_port,$(PORT_RTL),$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
 	$(call run-counts,tsch_port,$(PORT_NETLIST),$(PORT_BUILD)/synth/cell_counts.txt)
 
 # Floorplan
