@@ -120,7 +120,22 @@ if {[llength $above]} {
     remove_buffers {*}$above
 }
 set core_net [[$block findBTerm core_clk] getNet]
-puts "trees: core_clk drives [llength [$core_net getITerms]] gates and partition pins"
+puts "trees: core_clk drives [llength [$core_net getITerms]] gates"
+
+# The builder also hangs delay buffers between each partition gate and its
+# pin, to balance the partition against the top's deepest tree. The
+# partition's own tree is padded to the common target instead, so each gate
+# drives its pin directly.
+set below {}
+for {set n 0} {$n < 8} {incr n} {
+    foreach gate [list u_port${n}_gate.u_icg u_port${n}_gate_on.u_icg] {
+        lappend below {*}[buffers_above [[[$block findInst $gate] findITerm GCLK] getNet]]
+    }
+}
+puts "trees: [llength $below] buffers between the partition gates and their pins come out"
+if {[llength $below]} {
+    remove_buffers {*}$below
+}
 
 # Trunk
 #
