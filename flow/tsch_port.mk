@@ -19,8 +19,8 @@ PORT_PIN_SIDES := top=rx_,tx_,port_clk,port_rst_n,scan_in,scan_out \
 
 PORT_FLOORPLAN_SETTINGS := \
   DESIGN_NAME=tsch_port \
-  CORE_UTILIZATION=$(PORT_UTILIZATION) \
-  CORE_ASPECT_RATIO=0.5 \
+  CORE_WIDTH=133.866 \
+  CORE_HEIGHT=66.960 \
   CORE_MARGIN=1.08 \
   TAP_CELL_NAME=TAPCELL_ASAP7_75t_R \
   TAP_DISTANCE=25 \
@@ -42,10 +42,11 @@ PORT_PLACE_SETTINGS := \
   SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
 
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
-# room under the 80 ps target for routing. core_clk's registers get delay
-# buffers behind the gates up to a mean arrival of 250 ps, where the top's
-# registers are, and port_clk and ring_clk get them at their roots until
-# their mean arrival is within 4 ps of core_clk's.
+# room under the 80 ps target for routing. The registers behind each core
+# clock pin get delay buffers up to a mean arrival of PORT_CORE_LATENCY after
+# the pins, which centres them in the block's window. port_clk and ring_clk
+# keep the tree's own latency.
+PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
@@ -54,8 +55,7 @@ PORT_CTS_SETTINGS := \
   CTS_MAX_SLEW=60 \
   CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
   CTS_ROOT_TOLERANCE=4 \
-  CORE_GATES="u_core_gate_on.u_icg u_core_gate.u_icg" \
-  CORE_LATENCY=250 \
+  CORE_LATENCY=$(PORT_CORE_LATENCY) \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
@@ -85,7 +85,7 @@ PORT_RTL := $(RTL_FILES)
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
   tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
-  tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+  tsch_port-hold-report tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
@@ -207,6 +207,16 @@ $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/keys/final
 	$(call run-layout,$(PORT_ENV) FILL_CELLS="$(PORT_FILL_CELLS)",flow/tsch_port/final.tcl,$(PORT_BUILD)/logs/6_final.log)
 	@grep "^final:" $(PORT_BUILD)/logs/6_final.log
 	$(call port-stage-reports,6_final,extracted)
+
+# Hold buffers by class and by the stage that inserted them, on the final
+# database or on the one that PORT_HOLD_STAGE names
+PORT_HOLD_STAGE ?= 6_final
+PORT_HOLD_STAGES := cts $(PORT_BUILD)/5_cts_func.def shift $(PORT_BUILD)/5_cts.def grt $(PORT_BUILD)/5_1_grt.def \
+  eco $(PORT_BUILD)/5_3_eco.def
+
+tsch_port-hold-report: $(PORT_BUILD)/$(PORT_HOLD_STAGE).odb
+	$(call run-layout,$(PORT_ENV) STAGE=$(PORT_HOLD_STAGE) HOLD_STAGES="$(PORT_HOLD_STAGES)",flow/tsch_port/hold_report.tcl,$(PORT_BUILD)/logs/$(PORT_HOLD_STAGE)_hold_report.log)
+	@cat $(PORT_BUILD)/reports/$(PORT_HOLD_STAGE)_hold_buffers.txt
 
 # GDS: the routed DEF streamed by KLayout with the platform's layer map, the
 # kit's cells as instances
