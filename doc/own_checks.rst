@@ -57,8 +57,9 @@ Checks
      - final netlists of both levels
    * - Idle power
      - ``idle_power``
-     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``
-     - idle 15% of full load
+     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``, and by level
+       ``power_mw_<window>_<level>_<group>`` and ``idle_ratio_pct_<level>``
+     - idle 15% of full load, at each level and for the block
      - workload windows of the bench, final netlists, TT parasitics
 
 ``make own-checks`` runs all of them and lists those that failed. Checks on
@@ -144,6 +145,28 @@ tool then annotates the netlist with that activity and TT parasitics. The
 figures are standard-cell power (sequential, combinational and clock), and
 macro power is listed apart in the figure file.
 
+The power report is split by level in the same session. Every leaf cell
+belongs to the top or to the partition instance above it, and falls in the
+group that the power report gives it: macros, then clock network (a cell all
+of whose outputs carry a clock, as the tree buffers and clock gates), then
+registers, then logic. The levels must add up to the report's groups to
+within a millionth of the total, and the block must hold eight partitions.
+Figures are given in each window for the clock network, registers, logic,
+standard cells (the three together) and macros, for the partition run alone
+(``partition``), and in the block run for the top's own cells (``top``), the
+eight partitions together (``partitions``) and the block. Idle power is held
+to 15% of full load at each of them. Macros are left out of the ratio, as
+the requirement counts standard cells, and their figures are estimates,
+since the macros' Liberty has a typical corner only. ``make idle_power``
+also writes the whole table to ``build/own_checks/idle_power.rst``.
+
+An earlier run's workload log and activity can stand in for the bench and
+the simulator, and another build's layouts for this one's, so that the power
+of a layout is taken again without simulating it::
+
+    make idle_power OWN_INPUTS=OTHER/build OWN_BENCH_LOG=OTHER/build/bench/workload.log \
+      OWN_ACTIVITY=OTHER/build/own_checks/idle_power
+
 The netlist run must carry the workload: in its full-load window the
 partition's ``ing_valid`` and ``tx_valid`` (at the top ``p0_tx_valid`` and
 ``p7_tx_valid``) must toggle, and nets may be unknown for at most 2% of the
@@ -189,6 +212,17 @@ message. ``make own-checks-bad`` runs them all.
    * - ``idle_power-bad``
      - ``idle_power_bad_*.saif``, an idle window nearly as busy as full load
      - idle power is 87.7% of full load
+   * - ``idle_power-bad``
+     - ``idle_power_bad_levels_full.rpt`` with ``idle_power_bad_ratio_idle.rpt``,
+       the top's own cells at 20% of full load and the block at 11.1%
+     - idle power of the top is 20.0% of full load
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_split_idle.rpt``, a clock row missing
+       from one partition
+     - the levels fall short of the design's clock power
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_count_idle.rpt``, seven partitions
+     - 7 instances of ``tsch_port``, 8 expected
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.

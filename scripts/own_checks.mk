@@ -10,21 +10,23 @@ OWN_PY := $(PYTHON) scripts
 
 -include tools/own_checks_sim.mk
 
-# Inputs
-PORT_SIGNOFF ?= $(BUILD)/signoff/port_full
-TOP_SIGNOFF ?= $(BUILD)/signoff/top_full
-PORT_FINAL_NETLIST ?= $(BUILD)/tsch_port/6_final.v
-PORT_FINAL_DEF ?= $(BUILD)/tsch_port/6_final.def
-TOP_FINAL_NETLIST ?= $(BUILD)/cresset_tsch/6_final.v
-TOP_FINAL_DEF ?= $(BUILD)/cresset_tsch/6_final.def
-OWN_PORT_LEF ?= $(BUILD)/tsch_port/views/tsch_port.lef
+# Inputs: the layouts and sign-off runs of this build, or of the build
+# that OWN_INPUTS names. The checks only read there.
+OWN_INPUTS ?= $(BUILD)
+PORT_SIGNOFF ?= $(OWN_INPUTS)/signoff/port_full
+TOP_SIGNOFF ?= $(OWN_INPUTS)/signoff/top_full
+PORT_FINAL_NETLIST ?= $(OWN_INPUTS)/tsch_port/6_final.v
+PORT_FINAL_DEF ?= $(OWN_INPUTS)/tsch_port/6_final.def
+TOP_FINAL_NETLIST ?= $(OWN_INPUTS)/cresset_tsch/6_final.v
+TOP_FINAL_DEF ?= $(OWN_INPUTS)/cresset_tsch/6_final.def
+OWN_PORT_LEF ?= $(OWN_INPUTS)/tsch_port/views/tsch_port.lef
 
 # The flat run takes the top's newest layout, so it also runs before the
 # top is routed. It then fails on the missing parasitics, and its figure
 # file names the layout that it read.
 OWN_TOP_STAGES := 5_3_eco 5_2_route 5_1_grt 5_cts 4_place
 OWN_TOP_LAYOUT ?= $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.def $(TOP_FINAL_DEF) \
-  $(foreach stage,$(OWN_TOP_STAGES),$(BUILD)/cresset_tsch/$(stage).def)))
+  $(foreach stage,$(OWN_TOP_STAGES),$(OWN_INPUTS)/cresset_tsch/$(stage).def)))
 
 # Limits from the requirements. Utilization is measured on the final
 # layout, where the trees and repair have added cells to the 58% that sized
@@ -72,7 +74,7 @@ endef
 .PHONY: own-checks own-checks-bad scan_shift scan_shift-port scan_shift-top scan_shift-bad reset_x reset_x-bad \
   flat_timing flat_timing-bad clock_tree clock_tree-port clock_tree-top clock_tree-bad trunk_report trunk_report-bad \
   floorplan_targets floorplan_targets-bad slvt_share slvt_share-bad idle_power idle_power-port idle_power-top \
-  idle_power-bad
+  idle_power-bad idle_power-bad-window idle_power-bad-levels
 
 # Every check runs even when one before it fails; the target fails if any did
 own-checks:
@@ -203,33 +205,55 @@ slvt_share:
 slvt_share-bad:
 	$(call own-expect-failure,slvt_share,$(OWN_PY)/slvt_share.py --netlist $(OWN_CASES)/slvt_share_bad.v --top slvt_share_bad --limit $(OWN_SLVT_LIMIT) --figures $(OWN_DIR)/bad/slvt_share.txt,block has 60.00% SLVT cells)
 
-# Idle and full-load power of the workload's windows. The bench runs with
-# the level's final netlist in place of its RTL, once for each window, and
+# Idle and full-load power of the workload's windows, by level and by
+# group (clock network, registers, logic, macros). The bench runs with the
+# level's final netlist in place of its RTL, once for each window, and
 # stops at the window's end: the run after the idle window is far longer
 # than the windows and gives them nothing.
 idle_power: idle_power-port idle_power-top
+	$(OWN_PY)/idle_power.py table --figures $(OWN_DIR)/idle_power_port.txt --figures $(OWN_DIR)/idle_power_top.txt \
+	  $(foreach label,$(OWN_POWER_LABELS),--label "$(subst _, ,$(label))") --out $(OWN_DIR)/idle_power.rst
 
 OWN_POWER_DIR := $(OWN_DIR)/idle_power
 OWN_WINDOWS := $(OWN_POWER_DIR)/windows.json
 OWN_WORKLOAD_ARGS := +test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)
 own-window = $$($(PYTHON) -c "import json; print(round(json.load(open('$(abspath $(OWN_WINDOWS))'))['$1'] * 1000))")
+OWN_POWER_LEVELS := --level partitions=tsch_port:$(words $(OWN_PORTS))
+OWN_POWER_LABELS := partition=Partition,_alone top=Top,_own_cells partitions=Partitions,_all_eight block=Block
 
+# An earlier run's workload log (OWN_BENCH_LOG) and activity (OWN_ACTIVITY,
+# a folder laid out as $(OWN_POWER_DIR) with each level's netlist copies and
+# SAIF files) can stand in for the bench and the simulator, so that the
+# power of a layout built elsewhere is taken again without simulating it.
+OWN_BENCH_LOG ?=
+OWN_ACTIVITY ?=
+OWN_ACTIVITY_DIR := $(or $(OWN_ACTIVITY),$(OWN_POWER_DIR))
+
+ifeq ($(OWN_BENCH_LOG),)
 $(OWN_WINDOWS): $(BENCH_EXE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-one TEST=workload
 	@mkdir -p $(dir $@)
 	$(OWN_PY)/idle_power.py windows --bench-log $(BENCH_DIR)/workload.log --out $@
+else
+$(OWN_WINDOWS): $(OWN_BENCH_LOG)
+	@mkdir -p $(dir $@)
+	$(OWN_PY)/idle_power.py windows --bench-log $< --out $@
+endif
 
-# $(call own-power,REPORT,SAIF,NETLISTS,TOP,SPEFS,SDC,SCOPE)
+# $(call own-power,REPORT,SAIF,NETLISTS,TOP,SPEFS,SDC,SCOPE,LEVEL MODULES)
 own-power = { $(call own-layout,OWN_LIBS="$(call own-libs,TT)" OWN_NETLISTS="$3" OWN_TOP=$4 OWN_SPEFS="$5" OWN_SDC=$6 \
-  OWN_SAIF=$2 OWN_SCOPE=$7 OWN_REPORT=$1,scripts/own_power.tcl,$(basename $1).power.log) || { tail -20 $(basename $1).power.log; exit 1; }; }
+  OWN_SAIF=$2 OWN_SCOPE=$7 OWN_LEVELS="$8" OWN_REPORT=$1,scripts/own_power.tcl,$(basename $1).power.log) \
+  || { tail -20 $(basename $1).power.log; exit 1; }; }
 
 # Partition: u_port0's activity on its netlist, which all eight copies run.
 # Later steps read the copy that was simulated, so that a layout rewritten
 # meanwhile cannot mix into the figures.
 OWN_PORT_POWER := $(OWN_POWER_DIR)/port
-OWN_PORT_POWER_NETLIST := $(OWN_PORT_POWER)/netlist0_$(notdir $(PORT_FINAL_NETLIST))
+OWN_PORT_ACTIVITY := $(OWN_ACTIVITY_DIR)/port
+OWN_PORT_POWER_NETLIST := $(OWN_PORT_ACTIVITY)/netlist0_$(notdir $(PORT_FINAL_NETLIST))
 OWN_PORT_SOURCES := $(filter-out rtl/tsch_port.sv,$(RTL_FILES)) $(filter-out %ICGx1_ASAP7_75t_R.sv,$(BENCH_MODELS)) $(BENCH_FILES)
 
+ifeq ($(OWN_ACTIVITY),)
 $(OWN_PORT_POWER)/files.f: $(PORT_FINAL_NETLIST)
 	$(OWN_PY)/idle_power.py prepare --netlist $(PORT_FINAL_NETLIST) $(foreach file,$(OWN_PORT_SOURCES),--source $(file)) \
 	  --platform $(PLATFORM_DIR) --out $(dir $@)
@@ -239,30 +263,34 @@ $(OWN_PORT_POWER)/full.saif: $(OWN_PORT_POWER)/files.f $(OWN_WINDOWS)
 
 $(OWN_PORT_POWER)/idle.saif: $(OWN_PORT_POWER)/files.f $(OWN_WINDOWS)
 	$(call own-sim-activity,$(dir $@),idle,$(BENCH_TOP).dut.u_port0,$(call own-window,idle_start_ns),$(call own-window,idle_end_ns),$(OWN_WORKLOAD_ARGS))
+endif
 
 # The simulator records nets and the power tool reads pins, so each net's
 # activity is first given to the cell pins on it.
-$(foreach window,full idle,$(OWN_PORT_POWER)/$(window).pins.saif): %.pins.saif: %.saif
+$(foreach window,full idle,$(OWN_PORT_POWER)/$(window).pins.saif): $(OWN_PORT_POWER)/%.pins.saif: $(OWN_PORT_ACTIVITY)/%.saif
+	@mkdir -p $(dir $@)
 	$(OWN_PY)/idle_power.py annotate --saif $< --netlist $(OWN_PORT_POWER_NETLIST) --top tsch_port \
 	  --scope $(BENCH_TOP)/dut/u_port0 --out $@
 
 $(foreach window,full idle,$(OWN_PORT_POWER)/$(window).rpt): %.rpt: %.pins.saif scripts/own_power.tcl $(call own-seq-libs,TT)
 	$(call own-power,$@,$<,$(OWN_PORT_POWER_NETLIST),tsch_port,top=$(PORT_SIGNOFF)/parasitics/TT.spef,sdc/tsch_port.func.sdc,$(BENCH_TOP)/dut/u_port0)
 
-idle_power-port: $(OWN_PORT_POWER)/full.rpt $(OWN_PORT_POWER)/idle.rpt
+idle_power-port: $(OWN_PORT_POWER)/full.rpt $(OWN_PORT_POWER)/idle.rpt $(OWN_WINDOWS)
 	$(OWN_PY)/idle_power.py judge --windows $(OWN_WINDOWS) --full $(OWN_PORT_POWER)/full.rpt --idle $(OWN_PORT_POWER)/idle.rpt \
-	  --full-saif $(OWN_PORT_POWER)/full.saif --idle-saif $(OWN_PORT_POWER)/idle.saif --traffic $(OWN_PORT_POWER)/full.saif:$(BENCH_TOP)/dut/u_port0:ing_valid,tx_valid \
+	  --full-saif $(OWN_PORT_ACTIVITY)/full.saif --idle-saif $(OWN_PORT_ACTIVITY)/idle.saif --traffic $(OWN_PORT_ACTIVITY)/full.saif:$(BENCH_TOP)/dut/u_port0:ing_valid,tx_valid \
 	  --fresh $(PORT_FINAL_DEF)=$(PORT_SIGNOFF)/layout/final.def \
-	  --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/idle_power_port.txt
+	  --own partition --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/idle_power_port.txt
 
 # Block: the top's final netlist with the partition's, activity of the
-# whole design
+# whole design, split into the top's own cells and the eight partitions
 OWN_TOP_POWER := $(OWN_POWER_DIR)/top
-OWN_TOP_POWER_NETLISTS := $(OWN_TOP_POWER)/netlist0_$(notdir $(TOP_FINAL_NETLIST)) \
-  $(OWN_TOP_POWER)/netlist1_$(notdir $(PORT_FINAL_NETLIST))
+OWN_TOP_ACTIVITY := $(OWN_ACTIVITY_DIR)/top
+OWN_TOP_POWER_NETLISTS := $(OWN_TOP_ACTIVITY)/netlist0_$(notdir $(TOP_FINAL_NETLIST)) \
+  $(OWN_TOP_ACTIVITY)/netlist1_$(notdir $(PORT_FINAL_NETLIST))
 OWN_TOP_SOURCES := $(filter-out rtl/tsch_port.sv rtl/cresset_tsch.sv,$(RTL_FILES)) \
   $(filter-out %ICGx1_ASAP7_75t_R.sv,$(BENCH_MODELS)) $(BENCH_FILES)
 
+ifeq ($(OWN_ACTIVITY),)
 $(OWN_TOP_POWER)/files.f: $(wildcard $(TOP_FINAL_NETLIST))
 	@test -f $(TOP_FINAL_NETLIST) || { echo "FAIL cannot read $(TOP_FINAL_NETLIST): the top is not routed"; exit 1; }
 	$(OWN_PY)/idle_power.py prepare --netlist $(TOP_FINAL_NETLIST) --netlist $(PORT_FINAL_NETLIST) \
@@ -273,25 +301,42 @@ $(OWN_TOP_POWER)/full.saif: $(OWN_TOP_POWER)/files.f $(OWN_WINDOWS)
 
 $(OWN_TOP_POWER)/idle.saif: $(OWN_TOP_POWER)/files.f $(OWN_WINDOWS)
 	$(call own-sim-activity,$(dir $@),idle,$(BENCH_TOP).dut,$(call own-window,idle_start_ns),$(call own-window,idle_end_ns),$(OWN_WORKLOAD_ARGS))
+endif
 
-$(foreach window,full idle,$(OWN_TOP_POWER)/$(window).pins.saif): %.pins.saif: %.saif
+$(foreach window,full idle,$(OWN_TOP_POWER)/$(window).pins.saif): $(OWN_TOP_POWER)/%.pins.saif: $(OWN_TOP_ACTIVITY)/%.saif
+	@mkdir -p $(dir $@)
 	$(OWN_PY)/idle_power.py annotate --saif $< $(foreach netlist,$(OWN_TOP_POWER_NETLISTS),--netlist $(netlist)) \
 	  --top cresset_tsch --scope $(BENCH_TOP)/dut --out $@
 
 $(foreach window,full idle,$(OWN_TOP_POWER)/$(window).rpt): %.rpt: %.pins.saif scripts/own_power.tcl $(call own-seq-libs,TT)
-	$(call own-power,$@,$<,$(OWN_TOP_POWER_NETLISTS),cresset_tsch,$(call own-flat-spefs,TT),sdc/cresset_tsch.func.sdc,$(BENCH_TOP)/dut)
+	$(call own-power,$@,$<,$(OWN_TOP_POWER_NETLISTS),cresset_tsch,$(call own-flat-spefs,TT),sdc/cresset_tsch.func.sdc,$(BENCH_TOP)/dut,tsch_port)
 
-idle_power-top: $(OWN_TOP_POWER)/full.rpt $(OWN_TOP_POWER)/idle.rpt
+idle_power-top: $(OWN_TOP_POWER)/full.rpt $(OWN_TOP_POWER)/idle.rpt $(OWN_WINDOWS)
 	$(OWN_PY)/idle_power.py judge --windows $(OWN_WINDOWS) --full $(OWN_TOP_POWER)/full.rpt --idle $(OWN_TOP_POWER)/idle.rpt \
-	  --full-saif $(OWN_TOP_POWER)/full.saif --idle-saif $(OWN_TOP_POWER)/idle.saif --traffic $(OWN_TOP_POWER)/full.saif:$(BENCH_TOP)/dut:p0_tx_valid,p7_tx_valid \
+	  --full-saif $(OWN_TOP_ACTIVITY)/full.saif --idle-saif $(OWN_TOP_ACTIVITY)/idle.saif --traffic $(OWN_TOP_ACTIVITY)/full.saif:$(BENCH_TOP)/dut:p0_tx_valid,p7_tx_valid \
 	  --fresh $(PORT_FINAL_DEF)=$(PORT_SIGNOFF)/layout/final.def --fresh $(TOP_FINAL_DEF)=$(TOP_SIGNOFF)/layout/final.def \
-	  --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/idle_power_top.txt
+	  --own top $(OWN_POWER_LEVELS) --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/idle_power_top.txt
 
 # A small design whose clock runs on in its idle window and whose data
 # toggles three quarters as often. Its activity files are written by hand
 # and name few pins, so the share of annotated pins is not held here.
 OWN_BAD_POWER := $(OWN_DIR)/bad/idle_power
-own-bad-power = $(call own-power,$(OWN_BAD_POWER)/$1.rpt,$(OWN_CASES)/idle_power_bad_$1.saif,$(OWN_CASES)/flat_timing_bad.v,flat_timing_bad,u_level=$(OWN_CASES)/flat_timing_bad_level.spef,$(OWN_CASES)/flat_timing_bad.sdc,bench/dut)
+own-bad-power = $(call own-power,$(OWN_BAD_POWER)/$1.rpt,$(OWN_CASES)/idle_power_bad_$1.saif,$(OWN_CASES)/flat_timing_bad.v,flat_timing_bad,u_level=$(OWN_CASES)/flat_timing_bad_level.spef,$(OWN_CASES)/flat_timing_bad.sdc,bench/dut,flat_timing_bad_level)
 
-idle_power-bad: $(call own-seq-libs,TT)
-	$(call own-expect-failure,idle_power,$(call own-bad-power,full) && $(call own-bad-power,idle) && $(OWN_PY)/idle_power.py judge --windows $(OWN_CASES)/idle_power_bad_windows.json --full $(OWN_BAD_POWER)/full.rpt --idle $(OWN_BAD_POWER)/idle.rpt --full-saif $(OWN_CASES)/idle_power_bad_full.saif --idle-saif $(OWN_CASES)/idle_power_bad_idle.saif --min-annotated 0 --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/bad/idle_power.txt,idle power is 87.7% of full load)
+idle_power-bad: idle_power-bad-window idle_power-bad-levels
+
+idle_power-bad-window: $(call own-seq-libs,TT)
+	$(call own-expect-failure,idle_power,$(call own-bad-power,full) && $(call own-bad-power,idle) && $(OWN_PY)/idle_power.py judge --windows $(OWN_CASES)/idle_power_bad_windows.json --full $(OWN_BAD_POWER)/full.rpt --idle $(OWN_BAD_POWER)/idle.rpt --full-saif $(OWN_CASES)/idle_power_bad_full.saif --idle-saif $(OWN_CASES)/idle_power_bad_idle.saif --min-annotated 0 --level level=flat_timing_bad_level:1 --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/bad/idle_power.txt,idle power is 87.7% of full load)
+
+# Reports written by hand for a top and eight partitions: one level over
+# the limit while the block is under it, levels that fall short of the
+# design's rows, and a partition missing
+# $(call own-bad-levels,CASE)
+own-bad-levels = $(OWN_PY)/idle_power.py judge --windows $(OWN_CASES)/idle_power_bad_windows.json \
+  --full $(OWN_CASES)/idle_power_bad_levels_full.rpt --idle $(OWN_CASES)/idle_power_bad_$1_idle.rpt --min-annotated 0 \
+  --own top $(OWN_POWER_LEVELS) --limit $(OWN_IDLE_LIMIT) --figures $(OWN_DIR)/bad/idle_power_$1.txt
+
+idle_power-bad-levels:
+	$(call own-expect-failure,idle_power_ratio,$(call own-bad-levels,ratio),idle power of top is 20.0% of full load)
+	$(call own-expect-failure,idle_power_split,$(call own-bad-levels,split),idle: the levels add up to 0.0008 W of Clock power)
+	$(call own-expect-failure,idle_power_count,$(call own-bad-levels,count),idle: 7 instances of tsch_port$(comma) 8 expected)

@@ -41,6 +41,80 @@ sta::redirect_string_begin
 report_activity_annotation
 report_power
 puts $report [sta::redirect_string_end]
+
+# Design groups at full precision
+set corner [sta::cmd_corner]
+set groups {Total Sequential Combinational Clock Macro Pad}
+set design [sta::design_power $corner]
+foreach group $groups index {0 1 2 3 4 5} {
+    puts $report "DESIGN $group [lrange $design [expr {4 * $index}] [expr {4 * $index + 3}]]"
+}
+
+# Levels: every instance of a module in OWN_LEVELS directly below the top.
+# Each leaf cell is grouped as the power report groups it, so that the
+# levels add up to the design's rows: macros, then clock network (every
+# output carries a clock), then registers, then logic. The kit has no pad
+# cells, so a Pad row that is not zero leaves the levels short.
+set level_modules {}
+if {[info exists ::env(OWN_LEVELS)]} { set level_modules $::env(OWN_LEVELS) }
+set top [sta::top_instance]
+foreach instance [sta::network_leaf_instances] {
+    set parent [$instance parent]
+    set below $instance
+    while {$parent ne "" && $parent ne $top} {
+        set below $parent
+        set parent [$below parent]
+    }
+    set level own
+    if {$below ne $instance} {
+        set module [get_property $below ref_name]
+        if {[lsearch -exact $level_modules $module] >= 0} {
+            set level "[get_full_name $below] $module"
+        }
+    }
+
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || $cell eq ""} {
+        set group Unknown
+    } elseif {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+        set group Macro
+    } else {
+        set clock 1
+        foreach pin [get_pins -quiet -of_objects $instance -filter "direction==output"] {
+            if {[llength [get_property $pin clocks]] == 0} {
+                set clock 0
+                break
+            }
+        }
+        if {$clock} {
+            set group Clock
+        } elseif {[get_property $instance is_sequential]} {
+            set group Sequential
+        } else {
+            set group Combinational
+        }
+    }
+
+    set key [list $level $group]
+    if {![info exists power($key)]} {
+        set power($key) {0.0 0.0 0.0 0.0}
+        set cells($key) 0
+    }
+    set sum {}
+    foreach value $power($key) part [sta::instance_power $instance $corner] {
+        lappend sum [expr {$value + $part}]
+    }
+    set power($key) $sum
+    incr cells($key)
+}
+foreach key [lsort [array names power]] {
+    lassign $key level group
+    if {$level eq "own"} {
+        puts $report "OWN $::env(OWN_TOP) $group $power($key) $cells($key)"
+    } else {
+        puts $report "LEVEL $level $group $power($key) $cells($key)"
+    }
+}
 puts $report "END"
 close $report
 exit 0

@@ -1,0 +1,71 @@
+Idle and full-load power by level
+=================================
+
+The idle power check now splits each window's power by level and by the
+power report's groups. We ran it on the routed layouts of port-route-5 and
+top-route-6, with the workload activity that the own checks of those runs
+had already simulated (bench seed 1, full load from 40,560 to 51,060 ns,
+idle from 67,900 to 72,900 ns), so only the power sessions were repeated::
+
+    make idle_power OWN_INPUTS=<build of top-route-6> OWN_BENCH_LOG=<that build>/bench/workload.log \
+      OWN_ACTIVITY=<that build>/own_checks/idle_power
+
+These layouts predate the change of the partition's core clock entry, in
+which each partition's regional and always-on core_clk gates move to the
+top. That change moves clock-network cells and their power from the
+partitions to the top, so the split below will be taken again on the first
+layouts built with it.
+
+Figures
+-------
+
+Power is in mW at TT with TT parasitics. The partition row is u_port0's
+activity on the partition alone. The other rows come from one session of
+the whole block, split into the top's own cells and the eight partitions.
+Macro figures are estimates, because the macros' Liberty has a typical
+corner only, and they stay out of the ratio, which counts standard cells.
+
+=====================  =========  =============  =========  =======  ==============  =================
+Level                  Window     Clock network  Registers  Logic    Standard cells  Macros (estimate)
+=====================  =========  =============  =========  =======  ==============  =================
+Partition, alone       full       1.4494         0.9393     0.7105   3.0992          0.0000
+                       idle       0.1784         0.0874     0.1006   0.3664          0.0000
+                       idle/full  12.3%          9.3%       14.2%    11.8%
+Top, own cells         full       8.2963         8.2281     15.4474  31.9718         29.1114
+                       idle       0.9664         0.1855     0.0887   1.2406          2.5780
+                       idle/full  11.6%          2.3%       0.6%     3.9%            8.9%
+Partitions, all eight  full       11.6130        7.5027     5.5524   24.6681         0.0000
+                       idle       1.4622         0.6994     0.8067   2.9683          0.0000
+                       idle/full  12.6%          9.3%       14.5%    12.0%
+Block                  full       19.9092        15.7308    20.9998  56.6398         29.1114
+                       idle       2.4286         0.8849     0.8954   4.2089          2.5780
+                       idle/full  12.2%          5.6%       4.3%     7.4%            8.9%
+=====================  =========  =============  =========  =======  ==============  =================
+
+Every level is under the 15% of the specification: the block at 7.4%, the
+top's own cells at 3.9% and the partitions at 12.0% (11.9% to 12.2% each,
+and 11.8% for the partition alone). The levels add up to the report's
+groups in both windows. The block's standard cells came to 56.64 and
+4.21 mW, as in the earlier figures of 56.6 and 4.21 mW, which were read
+from the report's three-digit rows.
+
+At idle the clock network takes 58% of the block's standard-cell power
+(2.43 of 4.21 mW): the trees down to the regional gates and the branches
+that stay on, which the specification keeps running at idle (the always-on
+gates' registers, the partitions' free port_clk registers and the ring
+sides). The partitions keep 9.3% of their register power and 14.5% of their
+logic power at idle, while the top's registers and logic are nearly still
+(2.3% and 0.6%).
+
+At full load the top's logic is the largest group (15.4 mW), since the
+256-bit ingress and egress buses cross the band through long repeater
+chains (see the run record Cell counts at the first synthesis). The macros
+take 29.1 mW at full load, of which 2.58 mW is leakage that stays at idle.
+The IR analysis takes them at 27.2 mW, as the specification gives.
+
+Not checked
+-----------
+
+Only the TT corner is taken. The partition's row runs one copy's activity,
+and the block's partitions each carry their own. The macros' power rests on
+the typical-only model named above.
