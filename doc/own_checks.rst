@@ -61,6 +61,12 @@ Checks
        ``power_mw_<window>_<level>_<group>`` and ``idle_ratio_pct_<level>``
      - idle 15% of full load, at each level and for the block
      - workload windows of the bench, final netlists, TT parasitics
+   * - Cell counts
+     - ``cell_counts``
+     - ``cells_<stage>_<level>``, ``cells_<stage>_<level>_<class>``,
+       ``bus_hold_<stage>_<level>_<bus>``, ``bus_capture_later_ps_<bus>_<padded>``
+     - none
+     - placed and final DEFs of both levels, the flat run's clock arrivals
 
 ``make own-checks`` runs all of them and lists those that failed. Checks on
 two levels have a target for each (``scan_shift-port``, ``scan_shift-top``
@@ -174,6 +180,28 @@ window on average. Flops that hold FIFO words start unknown until they are
 first written, as in the RTL. At least 90% of the pins must have simulated
 activity, and each activity file must cover its window within 1%.
 
+The cell counts read the placed and final DEF of each level and count the
+cells that are neither physical (taps, fill, decap) nor blocks. Each cell
+falls in one class, in this order:
+
+* clock: buffers, inverters and clock gates reached from the clock ports
+  (every port named ``*_clk``) through buffers, inverters and gate clock
+  inputs, and every clock gate
+* hold: the cells that the hold repair names ``hold<n>`` and the ECO's
+  padding names ``*_hold<n>``
+* bus: the other buffers and inverters between a partition's ``ing_`` or
+  ``egr_`` pin and the first register or logic cell, at the top from the
+  partition pin and inside the partition from the port
+* logic: every other cell, registers included
+
+The hold buffers on the bus paths are counted apart. At the final top each
+bus bit is then followed to its register on each side, and the flat run's
+clock arrivals at those two registers give the launch and capture times of
+the bits with and without hold buffers. ``build/own_checks/cell_counts.rst``
+holds the table. The check has no limit. It fails on an input that it cannot
+read, a bus or clock port that it cannot find, a top without eight
+partitions, or a bus bit without an arrival at both ends.
+
 Failing inputs
 --------------
 
@@ -223,6 +251,9 @@ message. ``make own-checks-bad`` runs them all.
    * - ``idle_power-bad``
      - the same with ``idle_power_bad_count_idle.rpt``, seven partitions
      - 7 instances of ``tsch_port``, 8 expected
+   * - ``cell_counts-bad``
+     - ``cell_counts_bad.def``, a DEF cut short inside its components
+     - the DEF is cut short
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.

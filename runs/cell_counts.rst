@@ -56,5 +56,120 @@ with 64 calendar slots and 16 path words (about 6,000) and the scheduler
 plan is open.
 
 After placement the counts grow by repair buffers: 24,135 cells in the
-placed partition and 82,630 in the placed top, of which 35,339 are buffers
-on the 256-bit ingress and egress buses that cross the band.
+placed partition and 82,630 in the placed top (top-place-9), of which
+35,339 are buffers of any kind. The section below splits the buffers of a
+later placement by where they sit.
+
+Placed and final counts by class
+--------------------------------
+
+``make cell_counts`` counts the cells of the placed and the final DEF of
+each level, leaving out taps, fill and the blocks, and puts each cell in one
+class: clock (buffers, inverters and gates of the clock trees), hold (the
+hold repair's ``hold<n>`` and the ECO's ``*_hold<n>`` padding), bus
+(repeaters on the ``ing_`` and ``egr_`` nets between a partition's pins and
+the first register or logic cell) and logic (the rest, registers
+included). We ran it on the layouts of port-route-5 and top-route-6, which
+predate the change of the partition's core clock entry::
+
+    make cell_counts OWN_INPUTS=<build of top-route-6> \
+      OWN_ARRIVALS_REPORT=<that build>/own_checks/flat/func_SS.rpt
+
+======  =========  =======  =============  ============  ======  =======  =============  =============
+Stage   Level      Cells    Bus repeaters  Hold buffers  Clock   Logic    Of it buffers  Bus hold pads
+======  =========  =======  =============  ============  ======  =======  =============  =============
+placed  partition  24,311   844            0             1,252   22,215   974            0
+placed  top        81,640   6,395          0             1,012   74,233   30,040         0
+placed  block      276,128  13,147         0             11,028  251,953  37,832         0
+final   partition  27,678   844            3,180         1,438   22,216   975            1,037
+final   top        92,950   5,903          16,591        1,693   68,763   24,515         2,356
+final   block      314,374  12,655         42,031        13,197  246,491  32,315         10,652
+======  =========  =======  =============  ============  ======  =======  =============  =============
+
+The block line is the top plus eight times the partition. The placed block
+of these runs holds 276,128 cells against the requirement's estimate of
+about 194,000 placed cells, and 224,172 synthesized.
+
+Buffers of the placed top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier count of 35,339 buffers matches every buffer of the placed
+top, not those of the buses alone. The placed top of top-route-6 holds
+35,344 buffers and none of them is a hold pad: the top's flow pads hold only
+from global routing on (``repair_timing -hold`` and the ECO), and no cell of
+the placed database carries a hold name. The buffers are the repair's
+(``rebuffer``, ``load_slew``, ``max_length``) and the port buffers. Of them,
+5,304 (with 1,091 inverters) are on the ``ing_`` and ``egr_`` nets between
+the partitions and the band's first registers. The other 30,040 follow the
+band's own bus stages, counted by the register that drives each chain:
+
+=====================================  =======
+Driven by                              Buffers
+=====================================  =======
+``u_ing_select.write_data``            4,080
+``u_egr_path.cast_data``               2,948
+``u_ing_select.w1_data``               1,618
+``scan_en`` port                       1,472
+``u_ing_select.w2_data``               1,199
+``u_bank<n>.read_data`` (four banks)   1,698
+logic cells                            6,578
+=====================================  =======
+
+Hold buffers of the final top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold cell is a plain buffer (BUFx2 and BUFx4), and its name is
+``hold<n>`` or, for the 26 pads of the ECO, ``scan_input_hold<n>`` and
+``crossing_hold<n>``. The final top holds 16,591 of them. Followed to the
+first register, macro, partition or port pin behind them, 5,666 pad the
+``p<n>_tx_`` outputs, 4,783 the scan inputs of the band's registers, 2,313
+the partitions' ``egr_`` pins, 1,493 the SRAMs' inputs, 1,491 the data
+inputs of the top's registers and 623 the scan ports and the partitions'
+scan inputs. Only 2,356 lie on the bus nets between the partitions and the
+band: 2,351 on ``egr_`` and 5 on ``ing_``. Inside the partition, 1,037 of
+its 3,180 hold cells are on those nets, 546 ahead of the tx FIFO's input
+register and 491 ahead of the ``ing_`` outputs.
+
+The flat run of top-route-6 gives each register's clock arrival at SS. For
+every bus bit of the final top, launch is the arrival at the register that
+sends it and capture at the register that takes it, a partition's own
+register on one side and the top's column stage or egress tap on the other:
+
+===========  =====  ==========  ===========  ===========  ==================
+Bus          Bits   Hold cells  Launch (ps)  Capture (ps)  Capture later (ps)
+===========  =====  ==========  ===========  ===========  ==================
+``egr_``     1,034  2,351       453.1        497.9        44.8 (17.6 to 66.9)
+``egr_``     1,142  none        454.3        492.9        38.6 (-44.3 to 73.4)
+``ing_``     2      5           488.7        470.0        -18.6
+``ing_``     2,270  none        496.8        453.7        -43.1 (-71.1 to 66.3)
+===========  =====  ==========  ===========  ===========  ==================
+
+The partitions' registers see the clock about 40 ps after the top's bus
+registers, because the partition's tree adds delay behind its gates to
+bring its registers to a mean of 250 ps below its pin, into the top's skew
+window. ``egr_`` runs from the early side to the late side, so its short
+paths from the tap registers under each column need hold pads, and ``ing_``
+runs the other way and gains the same margin. Within each column the
+partition with the later clock has the most padded bits in three of the
+four columns:
+
+=========  ===========  ============  ==================
+Partition  egr_ bits    Hold-padded   Capture later (ps)
+=========  ===========  ============  ==================
+u_port0    272          196           49.5
+u_port1    272          118           38.6
+u_port2    272          4             31.4
+u_port3    272          47            51.7
+u_port4    272          80            27.1
+u_port5    272          214           36.5
+u_port6    272          191           44.5
+u_port7    272          184           53.0
+=========  ===========  ============  ==================
+
+The skew is needed but does not decide alone: the bits without pads see
+nearly the same skew, so the wire delay of each bit decides which of them
+reach the hold margin. Hold is checked at FF, and the flat run writes its
+arrivals at SS only, so the figures above are the SS ones. The clock entry
+change moves the partition's gates to the top and its registers to a
+common latency after the pins, so this table will be taken again on the
+first layouts with it.

@@ -74,16 +74,17 @@ endef
 .PHONY: own-checks own-checks-bad scan_shift scan_shift-port scan_shift-top scan_shift-bad reset_x reset_x-bad \
   flat_timing flat_timing-bad clock_tree clock_tree-port clock_tree-top clock_tree-bad trunk_report trunk_report-bad \
   floorplan_targets floorplan_targets-bad slvt_share slvt_share-bad idle_power idle_power-port idle_power-top \
-  idle_power-bad idle_power-bad-window idle_power-bad-levels
+  idle_power-bad idle_power-bad-window idle_power-bad-levels cell_counts cell_counts-bad
 
 # Every check runs even when one before it fails; the target fails if any did
 own-checks:
-	@failed=""; for check in scan_shift reset_x flat_timing clock_tree trunk_report floorplan_targets slvt_share idle_power; do \
+	@failed=""; for check in scan_shift reset_x flat_timing clock_tree trunk_report floorplan_targets slvt_share idle_power \
+	  cell_counts; do \
 	  $(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 own-checks-bad: scan_shift-bad reset_x-bad flat_timing-bad clock_tree-bad trunk_report-bad floorplan_targets-bad \
-  slvt_share-bad idle_power-bad
+  slvt_share-bad idle_power-bad cell_counts-bad
 
 # Scan shift through every chain
 # $(call own-scan-shift,FOLDER,FIGURES,TOP,NETLISTS,MODELS)
@@ -196,6 +197,31 @@ floorplan_targets:
 
 floorplan_targets-bad:
 	$(call own-expect-failure,floorplan_targets,$(OWN_PY)/floorplan_targets.py --partition-def $(OWN_CASES)/floorplan_targets_bad_port.def --top-def $(OWN_CASES)/floorplan_targets_bad_top.def $(foreach lef,$(OWN_LEFS) $(OWN_CASES)/floorplan_targets_bad.lef,--lef $(lef)) --utilization $(OWN_UTILIZATION) --tolerance $(OWN_UTILIZATION_TOLERANCE) --max-channel $(OWN_MAX_CHANNEL) --figures $(OWN_DIR)/bad/floorplan_targets.txt,channel of 20.000 um between u_port1 and u_port2)
+
+# Placed and final cells of each level and of the block, by class: bus
+# repeaters between the partitions and the band, hold buffers, clock tree
+# and gates, and logic. The clock arrivals at both ends of each bus bit
+# come from the flat run's register arrivals (OWN_ARRIVALS_REPORT, which
+# can name another build's flat run).
+PORT_PLACED_DEF ?= $(OWN_INPUTS)/tsch_port/4_place.def
+TOP_PLACED_DEF ?= $(OWN_INPUTS)/cresset_tsch/4_place.def
+OWN_CLOCK_PORTS := top=*_clk partition=*_clk
+OWN_BUSES := ing_ egr_
+OWN_HOLD_NAMES := ^hold[0-9]+$$ _hold[0-9]+$$
+OWN_ARRIVALS_REPORT ?= $(OWN_DIR)/flat/func_SS.rpt
+
+# $(call own-cell-counts,FIGURES,TABLE,LAYOUTS,LEFS,ARRIVALS)
+own-cell-counts = $(OWN_PY)/cell_counts.py $(foreach layout,$3,--layout $(layout)) $(foreach lef,$4,--lef $(lef)) \
+  --partition-module tsch_port --partitions $(words $(OWN_PORTS)) $(foreach port,$(OWN_CLOCK_PORTS),--clock-port '$(port)') \
+  $(foreach bus,$(OWN_BUSES),--bus $(bus)) $(foreach name,$(OWN_HOLD_NAMES),--hold-name '$(name)') \
+  $(if $5,--arrivals $5) --table $2 --figures $1
+
+cell_counts: $(OWN_ARRIVALS_REPORT)
+	$(call own-cell-counts,$(OWN_DIR)/cell_counts.txt,$(OWN_DIR)/cell_counts.rst,placed:partition=$(PORT_PLACED_DEF) \
+	  placed:top=$(TOP_PLACED_DEF) final:partition=$(PORT_FINAL_DEF) final:top=$(TOP_FINAL_DEF),$(OWN_LEFS) $(OWN_PORT_LEF),$<)
+
+cell_counts-bad:
+	$(call own-expect-failure,cell_counts,$(call own-cell-counts,$(OWN_DIR)/bad/cell_counts.txt,$(OWN_DIR)/bad/cell_counts.rst,placed:partition=$(OWN_CASES)/cell_counts_bad.def,$(OWN_LEFS)),cell_counts_bad.def is cut short)
 
 # SLVT share of each level and of the block
 slvt_share:
