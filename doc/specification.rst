@@ -11,18 +11,22 @@ and never lets a path send more than its link partner has room for.
 
 The block is built in ASAP7 and signed off at 850 MHz at the SS corner
 (0.63 V, 100 C). The figures in this document are planning figures unless a
-run is named. Cell counts are taken again at the first synthesis, and the
-outline is fixed at RTL freeze from the measured cell areas.
+run is named. The cell counts of the requirements are estimates. They were
+taken again at the first synthesis and corrected at RTL freeze (see Cell
+counts under Floorplan), and the outline is fixed at RTL freeze from the
+measured cell areas.
 
 ==========================  ===================================================
 Item                        Plan
 ==========================  ===================================================
-Top                         ``cresset_tsch``, about 18,000 cells of its own,
+Top                         ``cresset_tsch``, 46,380 cells of its own at RTL
+                            freeze (the requirements estimate about 18,000),
                             20 SRAM macros, signals on M1 to M7
 Partition                   ``tsch_port``, placed as ``u_port0`` to
-                            ``u_port7``, about 22,000 cells each, signals on
-                            M1 to M6
-Whole block                 about 194,000 placed cells, about 550 x 210 um
+                            ``u_port7``, 22,224 cells each at RTL freeze
+                            (about 22,000 estimated), signals on M1 to M6
+Whole block                 224,172 synthesized cells (about 194,000 placed
+                            cells estimated), about 550 x 210 um
 Power layers                M8 and M9
 Buffer                      1,024 cells of 32 bytes in four banks (32 KB)
 Paths, calendar slots       16, 64
@@ -880,10 +884,12 @@ egress broadcast out to the columns (about 276), about 1,130 wires against
 about 2,100 tracks. Without the 2:1 steps the cut between bank 1 and the
 centre would carry about 1,680 wires.
 
-The top's 18,000 cells need about 3,900 um2 at the partitions' average cell
-size, against about 32,000 um2 of band outside the macros, so the band's
-logic rows are sparse and hold repeaters and tap registers with room to
-spare.
+The top's 18,000 cells of the first plan needed about 3,900 um2 at the
+partitions' average cell size, against about 32,000 um2 of band outside the
+macros. The corrected top of 46,380 cells started placement with 7,917 um2
+of cells and left it with 11,025 um2 after the repair's buffers
+(top-route-6), so the band's logic rows are about a third full and still
+hold the repeaters and tap registers.
 
 Block
 ~~~~~
@@ -898,6 +904,39 @@ At RTL freeze the top's own logic synthesizes to 46,380 cells and
 231.120 um (134,590 um2). The partition rows are 69.12 um high with
 9.99 um channels, the band between them is 82.10 um high as planned, and
 strips of 5.4 um along the north and south edges hold the port buffers.
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements give the sizes of the levels as estimates, counted as
+placed cells. The plan now takes the RTL freeze synthesis instead. The
+partition lands on its estimate, while the top's own logic is 2.6 times its
+estimate, and the top's units below are taken from its synthesis.
+
+==========================================  =============  ================
+Level or unit                               Requirements   Corrected plan
+==========================================  =============  ================
+``tsch_port``, each                         about 22,000   22,224
+``cresset_tsch``, own cells                 about 18,000   46,380
+``buf_mgr``                                                about 22,000
+``sched``                                                  about 7,200
+``ing_select``                                             about 6,600
+``ring_node``                                              about 6,000
+``egr_path``, bank pipelines, west end                     about 4,600
+block, top and eight partitions             about 194,000  224,172
+==========================================  =============  ================
+
+The buffer manager holds the 1,024-bit free list with its per-bank
+candidates, the per-path state with precomputed count updates, the
+per-partition records of open packets and the link write queues. The
+ingress select carries its registered column and half-band stages, and the
+register node its 64 calendar slots and 16 path words.
+
+Placement adds the repair's buffers, and the clock trees and hold repair
+add more. On port-route-5 and top-route-6 the placed partition holds 24,311
+cells, the placed top 81,640 and the placed block 276,128, and the final
+layouts 27,678, 92,950 and 314,374 (run record Cell counts at the first
+synthesis, section Placed and final counts by class).
 
 
 Power
