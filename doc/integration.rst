@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-cresset-tsch is one hard block of about 550 x 210 um (planned, fixed at RTL
+cresset-tsch is one hard block of 582.336 x 231.120 um (fixed at RTL
 freeze). It routes signals on M1 to M7 and carries its power mesh on M8 and
 M9. It is placed as drawn, with its west edge toward the PLL that drives
 core_clk. All of its clocks are asynchronous to each other and come straight
@@ -13,27 +13,42 @@ Ports by edge
 Port names, widths and meanings are given in :doc:`interface`. Each port
 group ``p<n>_`` sits over partition ``n``'s outer long edge. Partitions 0 to
 3 run west to east along the north edge and partitions 4 to 7 along the south
-edge, so ports ``n`` and ``n+4`` are at the same x.
+edge, so ports ``n`` and ``n+4`` are at the same x. The table gives the pins
+of the routed top (top-route-6) along each edge, measured from the
+south-west corner. Each signal pin is 0.4 um long and 0.024 um wide (the M6
+``core_clk`` pin 0.032 um).
 
-=======  ======================================================  ============
-Edge     Ports                                                   Pins
-=======  ======================================================  ============
-west     ``core_clk``, ``core_rst_n``, ``ring_clk``,             43
-         ``ring_rst_n``, ``ring_in_data[7:0]``,
-         ``ring_in_valid``, ``ring_out_data[7:0]``,
-         ``ring_out_valid``, ``status_idle``,
-         ``status_free[10:0]``, ``scan_en``, ``scan_in[3:0]``,
-         ``scan_out[3:0]``
-north    ``p0_`` to ``p3_``, each with ``clk``, ``rst_n``,       4 x 148
-         ``rx_`` and ``tx_`` (67 pins each way),
-         ``scan_in[5:0]`` and ``scan_out[5:0]``
-south    ``p4_`` to ``p7_``, as on the north edge                4 x 148
-east     none
-=======  ======================================================  ============
+=====  =====  ==========================================  =======  =======================
+Edge   Layer  Ports                                       Pins     Position (um)
+=====  =====  ==========================================  =======  =======================
+north  M5     ``p0_*``                                    148      x = 6.5 to 137.6
+north  M5     ``p1_*``                                    148      x = 152.5 to 283.6
+north  M5     ``p2_*``                                    148      x = 298.5 to 429.7
+north  M5     ``p3_*``                                    148      x = 444.5 to 575.7
+south  M5     ``p4_*`` to ``p7_*``                        4 x 148  as ``p0_*`` to ``p3_*``
+west   M4     ``scan_out[5:0]``, ``scan_in[5:0]``,        24       y = 104.0 to 115.5
+              ``scan_en``, ``status_free[10:0]``
+west   M6     ``core_clk``                                1        y = 115.5
+west   M4     ``status_idle``, ``core_rst_n``,            22       y = 116.0 to 126.1
+              ``ring_clk``, ``ring_rst_n``,
+              ``ring_in_data[7:0]``, ``ring_in_valid``,
+              ``ring_out_data[7:0]``, ``ring_out_valid``
+east          none
+=====  =====  ==========================================  =======  =======================
 
-In the planned floorplan, partition ``n`` spans x = 4 + 138 (n mod 4) um to
-132 + 138 (n mod 4) um, and its port group lies within that span. The LEF
-view gives the final positions.
+Within a group the pins keep the partition's order and stand right above
+its pins (see The partition abstract). From west to east a group holds
+``scan_in[5:0]``, then the 64 ``rx_data`` and 64 ``tx_data`` bits in
+alternation, with ``rx_valid``, ``rx_start``, ``rx_end``, ``clk``,
+``rst_n``, ``tx_valid``, ``tx_start`` and ``tx_end`` at its middle, and
+``scan_out[5:0]`` last. ``p<n>_clk`` lies 67.5 um from the west end of its
+partition (x = 71.6, 217.6, 363.6 and 509.6 um).
+
+The supply pins are 27 VDD and 27 VSS straps on M9, 1.6 um wide, over the
+whole height of the block. The VDD straps lie at x = 5.68 + 21.6 k um, and
+each VSS strap 2.6 um west of its VDD strap. ``make pin_map`` writes the
+pin tables of this document from the top's final DEF and the partition's
+LEF.
 
 Clocks
 ------
@@ -66,78 +81,216 @@ inside the block through its own synchronizer, two edges of its domain's
 clock after the pin rises. Most flops reset synchronously, so a domain's
 clock must run while its reset is low, for at least four cycles. A port's
 FIFOs finish their reset only when both core_clk and that port's clock run,
-and until then the port neither takes nor sends packets.
+and until then the port neither takes nor sends packets. The reset pins are
+timed as asynchronous inputs: each must reach its synchronizers within one
+core_clk period (1,176 ps) of the pin, and no hold applies.
 
-=================  ======================================================
-Reset              What the chip sees
-=================  ======================================================
-``p<n>_rst_n``     port ``n`` stops and drops its packets in progress.
-                   Traffic of other ports goes on.
-``core_rst_n``     the buffer empties and every register returns to its
-                   reset value, so the host configures the block again.
-                   The rx ports drop packets until it ends.
-``ring_rst_n``     a frame in flight is lost. The registers keep their
-                   values.
-=================  ======================================================
+At power-up the chip asserts every reset, starts every clock, and keeps the
+resets low for at least four cycles of the slowest clock (32 ns of
+ring_clk). The resets may then be released in any order. Later, each
+domain's reset can be asserted alone, with the outcome below. No port
+accepts a transfer while the logic behind it is in reset.
 
-Resets may be released in any order. The full outcome of each reset,
-including the first access after it ends, is tabled in :doc:`interface`.
+==============  ========================================  =======================================
+Reset alone     What the chip sees                        First access after it
+==============  ========================================  =======================================
+``p<n>_rst_n``  port ``n`` stops, drops the packet being  the first rx word is taken if it is
+                received and cuts the one being sent.     a start, and the link partner grants
+                Traffic of the other ports goes on.       its credits again
+``core_rst_n``  the buffer empties and every register     the host configures the block again
+                returns to its reset value. The rx ports  before traffic, and a frame sent during
+                drop packets until it ends.               the reset returns with done clear
+``ring_rst_n``  a frame in flight is lost. The registers  the next frame is handled normally
+                keep their values.
+==============  ========================================  =======================================
+
+The full outcome of each reset is tabled in :doc:`interface`. In shift mode
+the chip holds every reset high.
 
 Scan
 ----
 
 The block has 54 scan chains: six of the top's own on the west edge and six
-for each partition on its port group (``p<n>_scan_in[5:0]``,
-``p<n>_scan_out[5:0]``). Each chain stays in one clock domain and holds at
-most about 2,500 flops, so a load takes at most 25 us at 100 MHz.
+for each partition on its port group. Each chain stays in one clock domain,
+so no chain needs a lockup latch, and the reset synchronizers are not
+scanned. Each chain leaves on the ``scan_out`` bit of its ``scan_in``. The
+lengths below are those of the routed layouts (own check scan_shift on
+top-route-6 and port-route-5, in which every chain shifted its pattern
+through).
 
-In shift mode the chip holds ``scan_en`` at 1, drives scan_clk onto
-``core_clk``, ``ring_clk`` and every ``p<n>_clk``, and holds every reset
-high. The reset synchronizers are not scanned. Capture cycles, with
-``scan_en`` at 0, are timed as the functional mode.
+=================  ============  ==============  =====================
+Chains             Clock pin     Flops each      Scan input
+=================  ============  ==============  =====================
+top 0 to 4         ``core_clk``  2,398 to 2,399  ``scan_in[4:0]``
+top 5              ``ring_clk``  89              ``scan_in[5]``
+partition 0 to 2   ``p<n>_clk``  1,654           ``p<n>_scan_in[2:0]``
+partition 3 and 4  ``core_clk``  2,524 to 2,525  ``p<n>_scan_in[4:3]``
+partition 5        ``ring_clk``  89              ``p<n>_scan_in[5]``
+=================  ============  ==============  =====================
+
+In shift mode the chip holds ``scan_en`` at 1, drives scan_clk (100 MHz)
+onto ``core_clk``, ``ring_clk`` and every ``p<n>_clk``, and holds every
+reset high. ``scan_en`` opens every clock gate through its test enable, so
+the shift clock reaches each chain through the functional trees. The
+longest chain has 2,525 flops, so a load takes 25.3 us. The shift-mode
+constraints take scan_clk as one clock that reaches every clock pin at the
+same time, so the chip delivers it to those pins without skew between them.
+Capture cycles, with ``scan_en`` at 0, are timed as the functional mode.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its mesh runs on M8 and M9, and
-the chip feeds it on the M9 straps at the block's north and south edges.
+The block has one supply pair, VDD and VSS. Each partition has its own grid
+up to M6, and the top's grid ties the partitions and the macros to its mesh
+on M8 and M9, whose M9 straps are the block's supply pins.
 
-The block's static IR drop is limited to 3% of 0.63 V (18.9 mV) on each
-rail, measured from its power pins. The drop of the block's top grid (2%) and of a
-partition's own grid (1%) add up to that share, and the chip's own drop up to
-the block's pins must be budgeted by the chip.
+=========  ======  ==========  ====================================  ==========  ==========
+Level      Layer   Direction   Use                                   Width (um)  Pitch (um)
+=========  ======  ==========  ====================================  ==========  ==========
+partition  M1, M2  horizontal  rails along the rows                  0.018       0.54
+partition  M5      vertical    straps                                0.12        5.4
+partition  M6      horizontal  straps, the partition's supply pins   0.288       5.4
+top        M1, M2  horizontal  rails along the rows                  0.018       0.54
+top        M5      vertical    straps, over the macros' M4 pins      0.12        5.4
+top        M6      horizontal  straps                                0.288       5.4
+top        M7      vertical    straps, over the partitions' M6 pins  0.544       10.8
+top        M8      horizontal  mesh                                  1.6         21.6
+top        M9      vertical    mesh, the block's supply pins         1.6         21.6
+=========  ======  ==========  ====================================  ==========  ==========
 
-The macros are taken at 1.5 mW per 256x64 and 0.8 mW per 256x32, 27.2 mW for
-all 20. Full-load and idle power of the partitions and the top come from the
-workload run, and the figures are given with the hand-off once measured.
+Static IR drop is limited to 3% of the supply on each rail, measured from the
+block's supply pins. The top's grid takes 2% and a partition's own grid 1%,
+because their drops add. The chip's drop up to the block's pins is outside
+this budget. The analysis runs at TT with the workload's power, the macros
+taken at 1.5 mW per 256x64 and 0.8 mW per 256x32 (27.2 mW for all 20) and
+each partition at the power of its own run. It feeds the top's grid at 81
+points on each net's M9 straps, in six rows 43.2 um apart from y = 10.8 um,
+with points 43.2 um apart along each row and alternate rows shifted by
+21.6 um, so that every strap is fed every 86.4 um. A partition is fed over
+all of its M6 supply pins. The chip must feed the block's straps at least
+that densely for these figures to hold.
+
+================  =====  ========================  ============
+Level             Share  Measured drop             Run
+================  =====  ========================  ============
+top's grid        2%     1.46% (VDD), 1.31% (VSS)  top-route-6
+partition's grid  1%     0.144%                    port-route-5
+================  =====  ========================  ============
+
+Standard-cell power from the workload at TT (run record Idle and full-load
+power by level) is 56.6 mW at full load and 4.2 mW at idle (7.4%). The top's
+own cells take 32.0 and 1.2 mW of it, and each partition about 3.1 and
+0.37 mW. The macros add 29.1 mW at full load and 2.6 mW at idle, as
+estimates from their typical-only model.
 
 Timing views and modes
 ----------------------
 
-=======  =========================================  =========================
-Mode     Clocks                                     Held
-=======  =========================================  =========================
-func     ``core_clk``, ``port_clk<n>`` (on          ``scan_en`` = 0
-         ``p<n>_clk``), ``ring_clk``
-shift    ``scan_clk`` on every clock pin            ``scan_en`` = 1
-=======  =========================================  =========================
+=====  =================================  ===============
+Mode   Clocks                             Held
+=====  =================================  ===============
+func   ``core_clk``, ``port_clk<n>`` (on  ``scan_en`` = 0
+       ``p<n>_clk``), ``ring_clk``
+shift  ``scan_clk`` on every clock pin    ``scan_en`` = 1
+=====  =================================  ===============
 
-Timing is signed off in both modes at the SS corner (0.63 V, 100 C) and the
-FF corner (0.77 V, 0 C), with extracted parasitics and 5% on-chip
-variation. The hand-off holds the GDS, LEF, Liberty for each corner, the
-netlist, SPEF and an SDC for each mode.
+Timing is signed off in both modes at the SS corner (0.63 V, 100 C), the TT
+corner and the FF corner (0.77 V, 0 C), with extracted parasitics and 5%
+on-chip variation (10% on the SRAMs, whose Liberty is typical only). The
+hand-off holds the GDS, LEF, Liberty for each corner, the netlist, SPEF and
+an SDC for each mode.
 
-===================  ===========  ==========================================
-Ports                Clock        Budget outside the block
-===================  ===========  ==========================================
-``p<n>_rx_``         port_clk<n>  input delay 1,120 ps max, 60 ps min
-``p<n>_tx_``         port_clk<n>  output delay 1,120 ps
-``ring_in_``         ring_clk     input delay 3.6 ns
-``ring_out_``        ring_clk     output delay 3.6 ns
-``status_``          core_clk     output delay 530 ps
-===================  ===========  ==========================================
+Clock latency
+~~~~~~~~~~~~~
 
-The port budgets count from the clock at the block's pin.
+The table gives the latency in ps from each clock pin to the flip-flops, as
+the chip's tree sees it. The ranges are the latest rising edge at each flop
+at SS with derates, from the flat run of top-route-6 with port-route-5 (own
+check clock_tree), which times SS only. The means are sign-off's mean
+arrival at the top's registers, which the core_clk and ring_clk port
+budgets count from.
+
+============  ===================================  ==================  ======================
+Clock pin     Flops at SS                          Mean at SS, TT, FF  Skew at SS
+============  ===================================  ==================  ======================
+``core_clk``  435.0 to 528.2 (top 435.0 to 504.0,  420, 337, 292       93.2 (69.0 in the top,
+              partitions 479.7 to 528.2)                               21.5 in a partition)
+``p<n>_clk``  303.4 to 322.7                                           12.9
+``ring_clk``  485.8 to 516.1                       482, 370, 308       30.3
+============  ===================================  ==================  ======================
+
+The ``p<n>_`` budgets count from the pin, so port_clk has no mean at the
+top. Inside the partition its port_clk registers see the clock 225, 166 and
+132 ps after the partition's own pin at SS, TT and FF (sign-off of
+port-route-5). These layouts predate the change of the partitions' core
+clock entry, which moves the partitions' core_clk gates into the top, so
+the core_clk figures will be taken again on the first layouts with it.
+
+Port budgets
+~~~~~~~~~~~~
+
+=============================  ===========  ========  ========  =========================
+Ports                          Clock        Max (ps)  Min (ps)  Counts from
+=============================  ===========  ========  ========  =========================
+``p<n>_rx_``, input            port_clk<n>  1,120     60        the clock at ``p<n>_clk``
+``p<n>_tx_``, output           port_clk<n>  1,120     0         the clock at ``p<n>_clk``
+``ring_in_``, input            ring_clk     3,600     0         mean ring_clk arrival
+``ring_out_``, output          ring_clk     3,600     0         mean ring_clk arrival
+``status_``, output            core_clk     530       0         mean core_clk arrival
+``scan_`` bits 0-4, func       core_clk     118       0         mean core_clk arrival
+``scan_`` bit 5, func          ring_clk     800       0         mean ring_clk arrival
+``p<n>_scan_`` bits 0-2, func  port_clk<n>  320       0         the clock at ``p<n>_clk``
+``p<n>_scan_`` bits 3-4, func  core_clk     118       0         mean core_clk arrival
+``p<n>_scan_`` bit 5, func     ring_clk     800       0         mean ring_clk arrival
+every signal port, shift       scan_clk     4,000     0         mean scan_clk arrival
+=============================  ===========  ========  ========  =========================
+
+The top has no port_clk register of its own, so the ``p<n>_`` budgets count
+from the clock at the block's pin, and the partition's port_clk tree (303 to
+323 ps at SS) falls inside them. The other budgets count from the mean
+arrival of their clock at the top's registers, given in the latency table,
+so the chip's registers on those interfaces should see their clock at that
+latency. The scan ports carry no data in functional mode, and their budgets
+there are a tenth of their clock's period.
+
+The partition abstract
+----------------------
+
+The partition ``tsch_port`` is hardened once and placed eight times from one
+abstract: ``tsch_port.lef`` and ``tsch_port_SS.lib``, ``tsch_port_TT.lib``
+and ``tsch_port_FF.lib``, written from the routed partition with extracted
+parasitics. Its outline is 136.026 x 69.120 um. The north row (``u_port0``
+to ``u_port3``) is placed R0 and the south row (``u_port4`` to
+``u_port7``) mirrored about the x axis (MX), so that every outer edge faces
+the block's edge. The columns start at x = 4.032, 150.048, 296.064 and
+442.080 um, with 9.99 um channels between them.
+
+The partition routes on M1 to M6 and blocks those layers over its whole
+outline, so the top routes over it on M7 only. Its supply pins are its M6
+straps, which the top's M7 straps cross. Its signal pins lie on M5 along the
+long edges and on M4 along the short ones, measured from its south-west
+corner as drawn:
+
+=====  =====  ==============================================  ====  ================
+Edge   Layer  Ports                                           Pins  Position (um)
+=====  =====  ==============================================  ====  ================
+outer  M5     ``scan_in``, ``rx_*``, ``port_clk``,            148   x = 2.5 to 133.6
+              ``port_rst_n``, ``tx_*``, ``scan_out``
+inner  M5     ``ing_*``, ``egr_*``, ``crd_*``, ``core_clk``,  572   x = 2.1 to 133.9
+              ``core_rst_n``, ``scan_en``
+west   M4     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``     11    y = 5.0 to 64.1
+east   M4     ``ring_out_*``                                  9     y = 5.6 to 63.5
+=====  =====  ==============================================  ====  ================
+
+The 256 ``ing_data`` and 256 ``egr_data`` bits alternate along the inner
+edge, and its control pins and ``core_clk`` gather at its middle (x = 61.2
+to 74.8 um). The Liberty views are written from the functional constraints
+without their driving cells, and carry the partition's clock tree latency
+in their clock tree path arcs, so a top timed with them sees each of the
+partition's registers late by that latency. The partition's own constraints
+count the ``rx_`` and ``tx_`` budgets from the clock at its ``port_clk``
+pin, give the core-side interfaces 700 ps on each side of the pins, and give
+the ring half its period on each side.
 
 The register ring from the host
 -------------------------------
@@ -197,3 +350,26 @@ until its packets have left (its SENT count stops and FREE is back where it
 was), and only then rewrite its PATH, SLOT and TX_HOP entries. A path whose
 enable is cleared while it still holds cells keeps them until it is enabled
 again.
+
+Estimates and open items
+------------------------
+
+The figures above were measured on port-route-5 and top-route-6 unless
+another run is named. These parts rest on estimates or are still open:
+
+* The SRAMs' timing and power come from the kit's typical-only model. Their
+  timing carries 10% of derate at every corner, and their power figures are
+  estimates.
+* The clock latency ranges are measured at SS only, and the other corners
+  give only sign-off's means.
+* The layouts predate the change of the partitions' core clock entry, so
+  the core_clk latencies, the abstract's core clock pins and the power split
+  between the top and the partitions will change with the next layouts.
+* The block is not signed off. At the top, the core_clk pins of the two
+  outer partitions see 0.3065 ns edges against the 0.2983 ns that the
+  partition's view allows, and the partition's utilization is 64.1%
+  against 58%.
+* The placed block holds 276,128 cells against the requirements' estimate
+  of about 194,000, because the top's own logic is 2.6 times its estimate
+  and placement adds repair buffers along the band's buses (run record Cell
+  counts at the first synthesis).

@@ -202,6 +202,11 @@ holds the table. The check has no limit. It fails on an input that it cannot
 read, a bus or clock port that it cannot find, a top without eight
 partitions, or a bus bit without an arrival at both ends.
 
+``make pin_map`` lists the signal pins of the top's final DEF and of the
+partition's LEF by edge and layer, for the tables of the integration notes
+(``build/own_checks/pin_map.rst``). It has no limit and fails on a DEF
+without a die area or pins.
+
 Failing inputs
 --------------
 
@@ -254,6 +259,9 @@ message. ``make own-checks-bad`` runs them all.
    * - ``cell_counts-bad``
      - ``cell_counts_bad.def``, a DEF cut short inside its components
      - the DEF is cut short
+   * - ``pin_map-bad``
+     - ``cell_counts_bad.def``, which ends before its pins
+     - no die area or no PINS section
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.

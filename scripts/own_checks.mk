@@ -74,7 +74,8 @@ endef
 .PHONY: own-checks own-checks-bad scan_shift scan_shift-port scan_shift-top scan_shift-bad reset_x reset_x-bad \
   flat_timing flat_timing-bad clock_tree clock_tree-port clock_tree-top clock_tree-bad trunk_report trunk_report-bad \
   floorplan_targets floorplan_targets-bad slvt_share slvt_share-bad idle_power idle_power-port idle_power-top \
-  idle_power-bad idle_power-bad-window idle_power-bad-levels cell_counts cell_counts-bad
+  idle_power-bad idle_power-bad-window idle_power-bad-levels cell_counts cell_counts-bad \
+  pin_map pin_map-bad
 
 # Every check runs even when one before it fails; the target fails if any did
 own-checks:
@@ -84,7 +85,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 own-checks-bad: scan_shift-bad reset_x-bad flat_timing-bad clock_tree-bad trunk_report-bad floorplan_targets-bad \
-  slvt_share-bad idle_power-bad cell_counts-bad
+  slvt_share-bad idle_power-bad cell_counts-bad pin_map-bad
 
 # Scan shift through every chain
 # $(call own-scan-shift,FOLDER,FIGURES,TOP,NETLISTS,MODELS)
@@ -222,6 +223,15 @@ cell_counts: $(OWN_ARRIVALS_REPORT)
 
 cell_counts-bad:
 	$(call own-expect-failure,cell_counts,$(call own-cell-counts,$(OWN_DIR)/bad/cell_counts.txt,$(OWN_DIR)/bad/cell_counts.rst,placed:partition=$(OWN_CASES)/cell_counts_bad.def,$(OWN_LEFS)),cell_counts_bad.def is cut short)
+
+# Signal pins of the block and of the partition's abstract by edge and
+# layer, the tables of the integration notes
+pin_map:
+	$(OWN_PY)/pin_map.py --def $(TOP_FINAL_DEF) --lef $(OWN_PORT_LEF) --macro tsch_port --out $(OWN_DIR)/pin_map.rst \
+	  --figures $(OWN_DIR)/pin_map.txt
+
+pin_map-bad:
+	$(call own-expect-failure,pin_map,$(OWN_PY)/pin_map.py --def $(OWN_CASES)/cell_counts_bad.def --out $(OWN_DIR)/bad/pin_map.rst --figures $(OWN_DIR)/bad/pin_map.txt,has no die area or no PINS section)
 
 # SLVT share of each level and of the block
 slvt_share:
