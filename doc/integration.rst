@@ -77,7 +77,8 @@ buffer on each of the two pins. The chip sees only the block's core_clk pin.
 No two of these clocks are related, and every crossing between them is
 synchronized inside the block. The chip balances its core_clk tree to the
 block's pin using the pin-to-flop latency in the block's Liberty view, which
-the clock tree run sets (planned 520 to 595 ps at SS).
+the clock tree runs set (at most 595 ps at SS). The latencies measured so far
+are given under Clock latency below.
 
 Resets
 ------
@@ -229,9 +230,16 @@ Clock pin     Flops at SS                          Mean at SS, TT, FF  Skew at S
 The ``p<n>_`` budgets count from the pin, so port_clk has no mean at the
 top. Inside the partition its port_clk registers see the clock 225, 166 and
 132 ps after the partition's own pin at SS, TT and FF (sign-off of
-port-route-5). These layouts predate the change of the partitions' core
-clock entry, which moves the partitions' core_clk gates into the top, so
-the core_clk figures will be taken again on the first layouts with it.
+port-route-5).
+
+These layouts predate the change of the partitions' core clock entry. In
+them each partition's two core_clk gates still sat inside it, behind its
+core_clk pin, with delay buffers that brought its registers to a mean of
+250 ps after the pin. With the change the gates stand in the top at the end
+of the partition's branch, at about 235 ps, and the partition's registers
+behind its core_clk and core_free_clk pins are balanced to about 165 ps
+after the pins, about 470 to 530 ps from the block's pin at SS. The core_clk
+figures will be taken again on the first layouts built with it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -283,21 +291,36 @@ Edge   Layer  Ports                                           Pins  Position (um
 =====  =====  ==============================================  ====  ================
 outer  M5     ``scan_in``, ``rx_*``, ``port_clk``,            148   x = 2.5 to 133.6
               ``port_rst_n``, ``tx_*``, ``scan_out``
-inner  M5     ``ing_*``, ``egr_*``, ``crd_*``, ``core_clk``,  572   x = 2.1 to 133.9
+inner  M5     ``ing_*``, ``egr_*``, ``crd_*``, ``core_clk``,  574   x = 2.1 to 133.9
+              ``core_free_clk``, ``core_wake``,
               ``core_rst_n``, ``scan_en``
 west   M4     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``     11    y = 5.0 to 64.1
 east   M4     ``ring_out_*``                                  9     y = 5.6 to 63.5
 =====  =====  ==============================================  ====  ================
 
-The 256 ``ing_data`` and 256 ``egr_data`` bits alternate along the inner
-edge, and its control pins and ``core_clk`` gather at its middle (x = 61.2
-to 74.8 um). The Liberty views are written from the functional constraints
-without their driving cells, and carry the partition's clock tree latency
-in their clock tree path arcs, so a top timed with them sees each of the
-partition's registers late by that latency. The partition's own constraints
-count the ``rx_`` and ``tx_`` budgets from the clock at its ``port_clk``
-pin, give the core-side interfaces 700 ps on each side of the pins, and give
-the ring half its period on each side.
+The positions are those of port-route-5's abstract. The 256 ``ing_data``
+and 256 ``egr_data`` bits alternate along the inner edge, and its control
+pins gather at its middle (x = 61.2 to 74.8 um), with ``core_wake``,
+``core_clk`` and ``core_free_clk`` side by side there since the change of
+the core clock entry.
+
+The partition's core side takes the block's core_clk through two gates of
+the top, placed in the band right beside these pins: ``u_port<n>_gate``
+drives ``core_clk`` and opens while the partition's ``core_wake`` or the
+top's held copy of ``egr_wake`` is high, and the always-enabled
+``u_port<n>_gate_on`` drives ``core_free_clk``. Both pins carry the one
+clock core_clk in the partition's constraints, and each has its own buffer
+inside the partition. A top that places the abstract must drive both pins
+from such gates and take ``core_wake`` into the regional gate's enable
+(:doc:`interface`, section Clock entry).
+
+The Liberty views are written from the functional constraints without their
+driving cells, and carry the partition's clock tree latency in their clock
+tree path arcs, so a top timed with them sees each of the partition's
+registers late by that latency. The partition's own constraints count the
+``rx_`` and ``tx_`` budgets from the clock at its ``port_clk`` pin, give the
+core-side interfaces (``core_wake`` among them) 700 ps on each side of the
+pins, and give the ring half its period on each side.
 
 The register ring from the host
 -------------------------------
@@ -370,12 +393,14 @@ another run is named. These parts rest on estimates or are still open:
 * The clock latency ranges are measured at SS only, and the other corners
   give only sign-off's means.
 * The layouts predate the change of the partitions' core clock entry, so
-  the core_clk latencies, the abstract's core clock pins and the power split
+  the core_clk latencies, the abstract's pin positions and the power split
   between the top and the partitions will change with the next layouts.
-* The block is not signed off. At the top, the core_clk pins of the two
-  outer partitions see 0.3065 ns edges against the 0.2983 ns that the
-  partition's view allows, and the partition's utilization is 64.1%
-  against 58%.
+* The block is not signed off. In the layouts above the partition's
+  core_clk pin drove its gates with no buffer, and the core_clk pins of the
+  two outer partitions saw 0.3065 ns edges against the 0.2983 ns that the
+  partition's view allows. The clock entry change answers both, and they
+  stay open until its layouts pass sign-off. The partition's utilization is
+  64.1% against 58%.
 * The placed block holds 276,128 cells against the requirements' estimate
   of about 194,000, because the top's own logic is 2.6 times its estimate
   and placement adds repair buffers along the band's buses (run record Cell

@@ -13,16 +13,16 @@ Each depth step adds about 1,080 cells to a partition (two FIFOs of about 270
 bits per entry, with their read multiplexers). These counts come from
 synthesis runs of the partition alone at each depth, with the flow's settings.
 
-=====  ======  =====  ==========
-Depth  Cells   Flops  Area (um2)
-=====  ======  =====  ==========
-12     21,108  9,602  4,309.5
-13     22,199  10,157 4,549.9
-14     23,068  10,712 4,778.9
-16     25,226  11,822 5,245.6
-20     28,608  14,061 6,130.2
-24     31,952  16,281 7,001.5
-=====  ======  =====  ==========
+=====  ======  ======  ==========
+Depth  Cells   Flops   Area (um2)
+=====  ======  ======  ==========
+12     21,108  9,602   4,309.5
+13     22,199  10,157  4,549.9
+14     23,068  10,712  4,778.9
+16     25,226  11,822  5,245.6
+20     28,608  14,061  6,130.2
+24     31,952  16,281  7,001.5
+=====  ======  ======  ==========
 
 Depth 13 is nearest 22,000 and is the depth in ``tsch_pkg``. The flow's own
 synthesis of the final partition RTL at depth 13 gives 21,986 cells.
@@ -135,40 +135,40 @@ every bus bit of the final top, launch is the arrival at the register that
 sends it and capture at the register that takes it, a partition's own
 register on one side and the top's column stage or egress tap on the other:
 
-===========  =====  ==========  ===========  ===========  ==================
-Bus          Bits   Hold cells  Launch (ps)  Capture (ps)  Capture later (ps)
-===========  =====  ==========  ===========  ===========  ==================
-``egr_``     1,034  2,351       453.1        497.9        44.8 (17.6 to 66.9)
-``egr_``     1,142  none        454.3        492.9        38.6 (-44.3 to 73.4)
-``ing_``     2      5           488.7        470.0        -18.6
-``ing_``     2,270  none        496.8        453.7        -43.1 (-71.1 to 66.3)
-===========  =====  ==========  ===========  ===========  ==================
+========  =====  ==========  ===========  ============  =====================
+Bus       Bits   Hold cells  Launch (ps)  Capture (ps)  Capture later (ps)
+========  =====  ==========  ===========  ============  =====================
+``egr_``  1,034  2,351       453.1        497.9         44.8 (17.6 to 66.9)
+``egr_``  1,142  none        454.3        492.9         38.6 (-44.3 to 73.4)
+``ing_``  2      5           488.7        470.0         -18.6
+``ing_``  2,270  none        496.8        453.7         -43.1 (-71.1 to 66.3)
+========  =====  ==========  ===========  ============  =====================
 
 The partitions' registers see the clock about 40 ps after the top's bus
 registers, because the partition's tree adds delay behind its gates to
 bring its registers to a mean of 250 ps below its pin, into the top's skew
 window. ``egr_`` runs from the early side to the late side, so its short
 paths from the tap registers under each column need hold pads, and ``ing_``
-runs the other way and gains the same margin. Within each column the
-partition with the later clock has the most padded bits in three of the
-four columns:
+runs the other way and gains the same margin. In three of the four
+columns, the partition with the later clock has more padded bits than its
+neighbour across the band:
 
-=========  ===========  ============  ==================
-Partition  egr_ bits    Hold-padded   Capture later (ps)
-=========  ===========  ============  ==================
-u_port0    272          196           49.5
-u_port1    272          118           38.6
-u_port2    272          4             31.4
-u_port3    272          47            51.7
-u_port4    272          80            27.1
-u_port5    272          214           36.5
-u_port6    272          191           44.5
-u_port7    272          184           53.0
-=========  ===========  ============  ==================
+=========  =============  ===========  ==================
+Partition  ``egr_`` bits  Hold-padded  Capture later (ps)
+=========  =============  ===========  ==================
+u_port0    272            196          49.5
+u_port1    272            118          38.6
+u_port2    272            4            31.4
+u_port3    272            47           51.7
+u_port4    272            80           27.1
+u_port5    272            214          36.5
+u_port6    272            191          44.5
+u_port7    272            184          53.0
+=========  =============  ===========  ==================
 
-The skew is needed but does not decide alone: the bits without pads see
-nearly the same skew, so the wire delay of each bit decides which of them
-reach the hold margin. Hold is checked at FF, and the flat run writes its
+The skew alone does not decide which bits are padded. The bits without
+pads see nearly the same skew, so the wire delay of each bit decides which
+of them reach the hold margin. Hold is checked at FF, and the flat run writes its
 arrivals at SS only, so the figures above are the SS ones. The clock entry
 change moves the partition's gates to the top and its registers to a
 common latency after the pins, so this table will be taken again on the
