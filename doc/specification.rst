@@ -992,8 +992,8 @@ centre would carry about 1,680 wires.
 
 The top's 18,000 cells of the first plan needed about 3,900 um2 at the
 partitions' average cell size, against about 32,000 um2 of band outside the
-macros. The corrected top of 46,380 cells started placement with 7,917 um2
-of cells and left it with 11,025 um2 after the repair's buffers
+macros. The corrected top of 46,380 cells started placement with about
+8,090 um2 of cells and left it with 11,250 um2 after the repair's buffers
 (top-route-6), so the band's logic rows are about a third full and still
 hold the repeaters and tap registers.
 
