@@ -215,8 +215,9 @@ The table gives the latency in ps from each clock pin to the flip-flops, as
 the chip's tree sees it. The ranges are the latest rising edge at each flop
 at SS with derates, from the flat run of top-route-6 with port-route-5 (own
 check clock_tree), which times SS only. The means are sign-off's mean
-arrival at the top's registers, which the core_clk and ring_clk port
-budgets count from.
+clock arrival at the top's registers, which the core_clk and ring_clk port
+budgets count from. Sign-off takes them in its own timing session, not from
+the edges of the ranges, and they lie below the ranges.
 
 ============  ===================================  ==================  ======================
 Clock pin     Flops at SS                          Mean at SS, TT, FF  Skew at SS
