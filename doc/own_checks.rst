@@ -57,9 +57,16 @@ Checks
      - final netlists of both levels
    * - Idle power
      - ``idle_power``
-     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``
-     - idle 15% of full load
+     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``, and by level
+       ``power_mw_<window>_<level>_<group>`` and ``idle_ratio_pct_<level>``
+     - idle 15% of full load, at each level and for the block
      - workload windows of the bench, final netlists, TT parasitics
+   * - Cell counts
+     - ``cell_counts``
+     - ``cells_<stage>_<level>``, ``cells_<stage>_<level>_<class>``,
+       ``bus_hold_<stage>_<level>_<bus>``, ``bus_capture_later_ps_<bus>_<padded>``
+     - none
+     - placed and final DEFs of both levels, the flat run's clock arrivals
 
 ``make own-checks`` runs all of them and lists those that failed. Checks on
 two levels have a target for each (``scan_shift-port``, ``scan_shift-top``
@@ -147,12 +154,61 @@ tool then annotates the netlist with that activity and TT parasitics. The
 figures are standard-cell power (sequential, combinational and clock), and
 macro power is listed apart in the figure file.
 
+The power report is split by level in the same session. Every leaf cell
+belongs to the top or to the partition instance above it, and falls in the
+group that the power report gives it: macros, then clock network (a cell all
+of whose outputs carry a clock, as the tree buffers and clock gates), then
+registers, then logic. The levels must add up to the report's groups to
+within a millionth of the total, and the block must hold eight partitions.
+Figures are given in each window for the clock network, registers, logic,
+standard cells (the three together) and macros, for the partition run alone
+(``partition``), and in the block run for the top's own cells (``top``), the
+eight partitions together (``partitions``) and the block. Idle power is held
+to 15% of full load at each of them. Macros are left out of the ratio, as
+the requirement counts standard cells, and their figures are estimates,
+since the macros' Liberty has a typical corner only. ``make idle_power``
+also writes the whole table to ``build/own_checks/idle_power.rst``.
+
+An earlier run's workload log and activity can stand in for the bench and
+the simulator, and another build's layouts for this one's, so that the power
+of a layout is taken again without simulating it::
+
+    make idle_power OWN_INPUTS=OTHER/build OWN_BENCH_LOG=OTHER/build/bench/workload.log \
+      OWN_ACTIVITY=OTHER/build/own_checks/idle_power
+
 The netlist run must carry the workload: in its full-load window the
 partition's ``ing_valid`` and ``tx_valid`` (at the top ``p0_tx_valid`` and
 ``p7_tx_valid``) must toggle, and nets may be unknown for at most 2% of the
 window on average. Flops that hold FIFO words start unknown until they are
 first written, as in the RTL. At least 90% of the pins must have simulated
 activity, and each activity file must cover its window within 1%.
+
+The cell counts read the placed and final DEF of each level and count the
+cells that are neither physical (taps, fill, decap) nor blocks. Each cell
+falls in one class, in this order:
+
+* clock: buffers, inverters and clock gates reached from the clock ports
+  (every port named ``*_clk``) through buffers, inverters and gate clock
+  inputs, and every clock gate
+* hold: the cells that the hold repair names ``hold<n>`` and the ECO's
+  padding names ``*_hold<n>``
+* bus: the other buffers and inverters between a partition's ``ing_`` or
+  ``egr_`` pin and the first register or logic cell, at the top from the
+  partition pin and inside the partition from the port
+* logic: every other cell, registers included
+
+The hold buffers on the bus paths are counted apart. At the final top each
+bus bit is then followed to its register on each side, and the flat run's
+clock arrivals at those two registers give the launch and capture times of
+the bits with and without hold buffers. ``build/own_checks/cell_counts.rst``
+holds the table. The check has no limit. It fails on an input that it cannot
+read, a bus or clock port that it cannot find, a top without eight
+partitions, or a bus bit without an arrival at both ends.
+
+``make pin_map`` lists the signal pins of the top's final DEF and of the
+partition's LEF by edge and layer, for the tables of the integration notes
+(``build/own_checks/pin_map.rst``). It has no limit and fails on a DEF
+without a die area or pins.
 
 Failing inputs
 --------------
@@ -192,6 +248,23 @@ message. ``make own-checks-bad`` runs them all.
    * - ``idle_power-bad``
      - ``idle_power_bad_*.saif``, an idle window nearly as busy as full load
      - idle power is 87.7% of full load
+   * - ``idle_power-bad``
+     - ``idle_power_bad_levels_full.rpt`` with ``idle_power_bad_ratio_idle.rpt``,
+       the top's own cells at 20% of full load and the block at 11.1%
+     - idle power of the top is 20.0% of full load
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_split_idle.rpt``, a clock row missing
+       from one partition
+     - the levels fall short of the design's clock power
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_count_idle.rpt``, seven partitions
+     - 7 instances of ``tsch_port``, 8 expected
+   * - ``cell_counts-bad``
+     - ``cell_counts_bad.def``, a DEF cut short inside its components
+     - the DEF is cut short
+   * - ``pin_map-bad``
+     - ``cell_counts_bad.def``, which ends before its pins
+     - no die area or no PINS section
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.
