@@ -158,6 +158,33 @@ def split_netlist(text, top):
     return "\n".join(kept)
 
 
+def join(options):
+    with open(options.netlist) as source:
+        text = source.read()
+    header = re.search(r"module\s+%s\s*\((.*?)\);" % options.top, text, re.S)
+    if not header:
+        raise Failed("no module %s in %s" % (options.top, options.netlist))
+    listed = [name.strip() for name in header.group(1).split(",")]
+    for pin in GATES.values():
+        if pin not in listed:
+            raise Failed("%s has no port %s" % (options.top, pin))
+    listed = [{"core_clk": ROOT, "core_free_clk": OPEN}.get(name, name) for name in listed]
+    text = text[:header.start(1)] + ", ".join(listed) + text[header.end(1):]
+    text = re.sub(r"\bmodule\s+%s\b" % options.top, "module %s_root" % options.top, text, count=1)
+    text = re.sub(r"(?<=\s)\\(?=\S)", r"\\%s." % INSTANCE, text)
+    text = re.sub(r"\binput\s+core_clk\s*;", "input %s;\n  wire core_clk;" % ROOT, text, count=1)
+    text = re.sub(r"\binput\s+core_free_clk\s*;", "input %s;\n  wire core_free_clk;" % OPEN, text, count=1)
+    gates = ["  ICGx1_ASAP7_75t_R \\u_w_gate.u_icg  (.GCLK(core_clk), .CLK(%s), .ENA(%s), .SE(scan_en));" % (ROOT, OPEN),
+             "  ICGx1_ASAP7_75t_R \\u_w_gate_on.u_icg  (.GCLK(core_free_clk), .CLK(%s), .ENA(1'b1), .SE(scan_en));" % ROOT]
+    end = text.rfind("endmodule")
+    if end < 0:
+        raise Failed("no endmodule in %s" % options.netlist)
+    text = text[:end] + "\n".join(gates) + "\n" + text[end:]
+    with open(options.out, "w") as out:
+        out.write(text)
+    return 0
+
+
 def split(options):
     for path in options.netlists:
         with open(path) as source:
@@ -204,9 +231,13 @@ def main():
     command.add_argument("--netlists", nargs="+", required=True)
     command.add_argument("--hints", help="hints folder whose stage netlists are taken off too")
     command.add_argument("--tables", nargs="*", default=[])
+    command = commands.add_parser("join", help="put a netlist of the partition back into the wrapper")
+    command.add_argument("--top", required=True)
+    command.add_argument("-o", dest="out", required=True)
+    command.add_argument("netlist")
     options = parser.parse_args()
     try:
-        return wrap(options) if options.command == "wrap" else split(options)
+        return {"wrap": wrap, "split": split, "join": join}[options.command](options)
     except (Failed, OSError) as error:
         print("clock_root: FAIL %s" % error, file=sys.stderr)
         return 1

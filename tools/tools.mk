@@ -90,14 +90,25 @@ endef
 # synthesis takes each clock port for a clock of its own and then gates no
 # enable that crosses between them, so the partition is synthesized inside a
 # wrapper that makes both pins from one port, as the top does, and the
-# wrapper comes off the netlist, the register record and the hints.
+# wrapper comes off the netlist and the register record.
 define run-synth-root
 	@mkdir -p $4/root
 	$(PYTHON) tools/clock_root.py wrap --rtl $(filter %/$1.sv,$2) --top $1 --sdc $3 \
 	  --out-rtl $4/root/$1_root.sv --out-sdc $4/root/$1_root.sdc
 	$(call run-synth,$1_root,$2 $4/root/$1_root.sv,,$4/root/$1_root.sdc,$4)
-	$(PYTHON) tools/clock_root.py split --top $1 --netlists $4/$1_root.v --hints $4/hints --tables $4/registers.tsv
+	$(PYTHON) tools/clock_root.py split --top $1 --netlists $4/$1_root.v --tables $4/registers.tsv
 	mv $4/$1_root.v $4/$1.v
+endef
+
+# $(call run-equiv-root,TOP,RTL FILES,NETLIST,FOLDER,CONSTANTS,REMOVED PORTS,SYNTH FOLDER)
+# The equivalence of a partition synthesized by run-synth-root. Its hints
+# follow the wrapper, so the netlist goes back into the wrapper and is proved
+# against the RTL inside the same wrapper: both clock pins then come from one
+# port through the two gates, as in the block, and the regional gate's enable
+# is a free input.
+define run-equiv-root
+	$(PYTHON) tools/clock_root.py join --top $1 -o $4.root.v $3
+	$(call run-equiv,$1_root,$2 $7/root/$1_root.sv,$4.root.v,$4,core_root port_clk ring_clk,$5,$6,$7/hints)
 endef
 
 # $(call run-counts,TOP,NETLIST,OUT FILE)
