@@ -302,7 +302,7 @@ $(PORT_BUILD)/keys/equivalence: $(PORT_PLACED).odb $(PORT_RTL) tools/tools.mk to
 	$(call stage-key,$@,$(filter-out FORCE,$^),)
 
 $(PORT_BUILD)/equivalence/passed: $(PORT_BUILD)/keys/equivalence
-	$(call run-equiv,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,core_clk core_free_clk port_clk ring_clk,scan_en=0,scan_out,$(PORT_BUILD)/synth/hints)
+	$(call run-equiv-root,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,scan_en=0,scan_out,$(PORT_BUILD)/synth)
 	@touch $@
 
 # Floorplan and scan targets of the placed partition. Port buffers and repair
