@@ -153,6 +153,15 @@ bench change within the time that would catch 11, 26, 91 or 96: a run of over
 2,048 packets on one port, a reset released mid-frame with the ring clock
 stopped, and delays in the simulation would each be needed.
 
+After the clock entry change
+---------------------------
+
+Moving the partition gates into the top changed ``tsch_port.sv`` and
+``cresset_tsch.sv``, and the top's whole draw fell to 25 of 30 with a new
+survivor 21 (``egr_wake_held`` stuck at 1 in partition 5's ``core_wake``),
+below its bar. The partition's draw passes. See the run record Partition
+clock entry, section Mutants.
+
 Latency assertions against injected registers
 ---------------------------------------------
 

@@ -1,0 +1,77 @@
+Partition clock entry: benches, placement and mutants
+=====================================================
+
+The partition's two core-side gates moved into the top (see the
+specification, section Partition clock entry). These runs check that the
+gates open the frozen design's edges, take the partition through placement
+and equivalence, and run the source sign-off of both levels.
+
+Edge alignment
+--------------
+
+The twelve bench runs, the ten model bench runs and the three unit benches
+pass. In a scratch copy of the RTL the partition also kept the frozen enable
+flop, and the top compared it with each partition's new enable in every
+cycle. All twelve bench runs passed with no difference on any of the eight
+partitions. With the top's ``egr_wake_held`` taken out of the enable, that
+comparison failed in smoke at 20,958 ns, so it was live.
+
+``egress_gate_open`` was seen to fail on two broken copies, smoke and random
+each:
+
+==============================================  ===========================================
+Copy                                            First failure in smoke
+==============================================  ===========================================
+top enable without ``egr_wake_held``            20,958 ns, ``g_gate_check[4]``, the edge
+                                                that loads the egr_ input register
+``core_wake`` without the partition's held      20,959 ns, ``g_gate_check[4]``, the tx
+``egr_wake``                                    FIFO write one edge later
+==============================================  ===========================================
+
+Neither break is committed.
+
+Synthesis and placement
+-----------------------
+
+``make test`` took the partition through synthesis, placement and
+equivalence (proved, eqcheck exit 0 with core_clk and core_free_clk listed
+as clocks). The floorplan check passes, with 574 pins on the inner edge and
+chains 3 and 4 (2,524 and 2,525 flops) taking the flops of both core clock
+pins. The partition's synthesis grew, though:
+
+========================  ==================  ==================
+Synthesis of tsch_port    frozen RTL          clock entry
+========================  ==================  ==================
+cells                     22,224              29,455
+area (um2)                4,461.8             5,009.0
+clock gates               1,252               623
+worst slack, estimated    +109.2 ps           -98.5 ps
+========================  ==================  ==================
+
+No clock gate is inferred on the core_clk pin, where the frozen netlist had
+627 behind its regional gate. Synthesis takes core_clk and core_free_clk for
+two clocks and keeps the enable multiplexer of every register whose enable
+comes from a register on the other pin. The larger netlist still places:
+core 140.076 x 70.740 um at 60.4% (60.7% by the floorplan check, within its
+four points), 32,083 cells, core_clk setup +60.1 ps and hold +36.5 ps, port_clk
++1,332.9 ps, ring_clk +3,286.9 ps, overflow 0.0997. The frozen outline of
+133.866 x 66.960 um no longer holds it at 58%.
+
+Mutants
+-------
+
+The partition's draw passes. The top's whole draw fell to 25 of 30 (83.3%,
+bar 85%), and its control draw holds at 16 of 20. The change moved draw 21,
+which is now ``egr_wake_held`` stuck at 1 in partition 5's ``core_wake``::
+
+    FAIL  mutants      1 of 2 items passed, 1031 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+        note: survivor 21 (all): rtl/tsch_port.sv:137: u_port5.egr_wake_held stuck at 1 in 'core_side_reset || egr_wake_held', in the logic of u_port5.core_wake
+
+It holds the partition's gate open for good. The rx FIFO then starts its
+read after an idle spell one cycle earlier, since its load waits for the
+gate, and nothing else changes. No block port shows a cycle of receive
+latency, and the proof did not finish in its time. It is the same kind as
+the frozen design's survivor 21. The other four survivors (0, 9, 11, 26) are
+those described in the mutant record. The miss is listed in
+``signoff/pending``.
