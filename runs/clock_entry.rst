@@ -23,7 +23,7 @@ each:
 Copy                                            First failure in smoke
 ==============================================  ===========================================
 top enable without ``egr_wake_held``            20,958 ns, ``g_gate_check[4]``, the edge
-                                                that loads the egr_ input register
+                                                that loads the ``egr_`` input register
 ``core_wake`` without the partition's held      20,959 ns, ``g_gate_check[4]``, the tx
 ``egr_wake``                                    FIFO write one edge later
 ==============================================  ===========================================
@@ -56,6 +56,11 @@ core 140.076 x 70.740 um at 60.4% (60.7% by the floorplan check, within its
 four points), 32,083 cells, core_clk setup +60.1 ps and hold +36.5 ps, port_clk
 +1,332.9 ps, ring_clk +3,286.9 ps, overflow 0.0997. The frozen outline of
 133.866 x 66.960 um no longer holds it at 58%.
+
+The scan shift script, with ``--same-clock core_clk+core_free_clk``, shifted
+a pattern through all six chains of this placed netlist (the final netlist
+that ``make own-checks`` uses does not exist yet). Without the option it
+stops at chain 3, whose flops hang on both pins.
 
 Mutants
 -------
