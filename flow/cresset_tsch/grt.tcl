@@ -39,9 +39,19 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Hold is repaired on the routes, at SS and FF in both modes. The partition
-# branches get their matched length only from the detailed router, so the
-# partitions' core-side paths are padded a little more than they need.
+# Hold is repaired on the routes, at SS and FF in both modes, except on the
+# paths into and out of the partitions. The partition branches get their
+# matched length only from the detailed router, so here the inner partitions
+# see the clock up to 80 ps early, and repairing against that filled the
+# ing_ and egr_ paths with hold buffers (16,129 in all, stopped at the
+# buffer limit). The ECO repairs those paths on extracted wires, with the
+# branches at their routed length. The exceptions live in this session only.
+foreach mode {func shift} {
+    set_mode $mode
+    set_false_path -hold -from [get_pins -of_objects [get_cells u_port?] -filter "direction == output"]
+    set_false_path -hold -to [get_pins -of_objects [get_cells u_port?] -filter "direction == input"]
+}
+set_mode func
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
