@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/cresset_tsch.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include scripts/handoff.mk
 -include scripts/signoff.mk
 
 .PHONY: help place

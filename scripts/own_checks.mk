@@ -81,7 +81,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 own-checks-bad: scan_shift-bad reset_x-bad flat_timing-bad clock_tree-bad trunk_report-bad floorplan_targets-bad \
-  slvt_share-bad idle_power-bad
+  slvt_share-bad idle_power-bad handoff-bad
 
 # Scan shift through every chain
 # $(call own-scan-shift,FOLDER,FIGURES,TOP,NETLISTS,MODELS)
