@@ -109,7 +109,7 @@ TOP_ENV = \
 .PHONY: place-top cresset_tsch-synth cresset_tsch-floorplan cresset_tsch-pdn cresset_tsch-scan \
   cresset_tsch-place cresset_tsch-early cresset_tsch-check cresset_tsch-image cresset_tsch-clean \
   gds-top cresset_tsch-cts cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final \
-  cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-trunk-report
+  cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image
 
 place-top: cresset_tsch-early cresset_tsch-check cresset_tsch-image
 
@@ -259,7 +259,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/keys/gds
 	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	@tail -2 $(TOP_BUILD)/logs/6_gds.log
 
-gds-top: cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-trunk-report
+gds-top: cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image
 
 # Picture of the routed top, cut to 32 colors to stay small
 TOP_ROUTED_IMAGE := doc/images/cresset_tsch_routed.png
@@ -273,11 +273,3 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/cresset_tsch/image_routed.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/cresset_tsch/image_routed.tcl \
 	  > $(TOP_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TOP_BUILD)/reports/routed_full.png -colors 32 PNG8:$@
-
-# Trunk report: gate levels and arrivals, register arrival by branch, at SS
-# and FF on extracted wires
-cresset_tsch-trunk-report: $(TOP_BUILD)/reports/6_final_trunk.txt
-
-$(TOP_BUILD)/reports/6_final_trunk.txt: $(TOP_BUILD)/6_final.odb flow/cresset_tsch/clock_report.tcl
-	$(call run-layout,$(TOP_ENV) STAGE=6_final PARASITICS=extracted,flow/cresset_tsch/clock_report.tcl,$(TOP_BUILD)/logs/6_trunk_report.log)
-	@cat $@

@@ -190,3 +190,31 @@ handoff-bad:
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
+
+# Trunk report of the released layouts
+#
+# Clock arrivals at SS and FF on the hand-off netlists and SPEF, in two
+# sessions a corner: the top with the partitions' Liberty views, which gives
+# the arrival at each partition pin as the chip sees it, and both levels flat
+# for the registers inside the partitions. Only arrivals are read, so the
+# sessions skip the slack search.
+TRUNK_DIR := $(OWN_DIR)/trunk
+TRUNK_CORNERS := SS FF
+TRUNK_REPORTS := $(foreach corner,$(TRUNK_CORNERS),$(TRUNK_DIR)/flat_$(corner).rpt $(TRUNK_DIR)/views_$(corner).rpt)
+
+.PHONY: trunk-report
+
+$(TRUNK_DIR)/flat_%.rpt: $(HANDOFF_TOP)/cresset_tsch.v $(HANDOFF_PORT)/tsch_port.v $(HANDOFF_TOP)/cresset_tsch_%.spef \
+  $(HANDOFF_PORT)/tsch_port_%.spef $(TOP_SDC_FUNC) scripts/own_sta.tcl $(call own-seq-libs,SS) $(call own-seq-libs,FF)
+	$(call own-sta,$@,$(call own-libs,$*),$(HANDOFF_TOP)/cresset_tsch.v $(HANDOFF_PORT)/tsch_port.v,cresset_tsch,top=$(HANDOFF_TOP)/cresset_tsch_$*.spef @tsch_port=$(HANDOFF_PORT)/tsch_port_$*.spef,$(TOP_SDC_FUNC),func,$*,1,,OWN_SLACKS=0)
+
+$(TRUNK_DIR)/views_%.rpt: $(HANDOFF_TOP)/cresset_tsch.v $(HANDOFF_PORT)/tsch_port_%.lib $(HANDOFF_TOP)/cresset_tsch_%.spef \
+  $(TOP_SDC_FUNC) scripts/own_sta.tcl $(call own-seq-libs,SS) $(call own-seq-libs,FF)
+	$(call own-sta,$@,$(call own-libs,$*) $(HANDOFF_PORT)/tsch_port_$*.lib,$(HANDOFF_TOP)/cresset_tsch.v,cresset_tsch,top=$(HANDOFF_TOP)/cresset_tsch_$*.spef,$(TOP_SDC_FUNC),func,$*,1,,OWN_SLACKS=0 OWN_BLOCKS=tsch_port)
+
+trunk-report: $(TRUNK_REPORTS)
+	$(OWN_PY)/trunk_report.py --netlist $(HANDOFF_TOP)/cresset_tsch.v --netlist $(HANDOFF_PORT)/tsch_port.v --top cresset_tsch \
+	  $(foreach corner,$(TRUNK_CORNERS),--flat $(corner)=$(TRUNK_DIR)/flat_$(corner).rpt --views $(corner)=$(TRUNK_DIR)/views_$(corner).rpt) \
+	  --clock core_clk --port-clock port_clk $(OWN_TRUNK_LIMITS) \
+	  --note "Layouts: $(HANDOFF_TOP_BUILD)/6_final.def and $(HANDOFF_PORT_BUILD)/6_final.def" \
+	  --figures $(OWN_DIR)/trunk_report.txt

@@ -118,9 +118,9 @@ reset_x-bad:
 	$(call own-expect-failure,reset_x,$(call own-reset-x,$(OWN_DIR)/bad/reset_x,$(OWN_DIR)/bad/reset_x.txt,--design $(OWN_CASES)/reset_x_bad.json),out_valid is unknown at)
 
 # Timing sessions
-# $(call own-sta,REPORT,LIBS,NETLISTS,TOP,SPEFS,SDC,MODE,CORNER,ARRIVALS,MORE CONSTRAINTS)
+# $(call own-sta,REPORT,LIBS,NETLISTS,TOP,SPEFS,SDC,MODE,CORNER,ARRIVALS,MORE CONSTRAINTS,MORE SETTINGS)
 own-sta = mkdir -p $(dir $1) && { $(call own-layout,OWN_LIBS="$2" OWN_NETLISTS="$3" OWN_TOP=$4 OWN_SPEFS="$5" \
-  OWN_SDC=$6 OWN_SDC_EXTRA="$(10)" OWN_MODE=$7 OWN_CORNER=$8 OWN_ARRIVALS=$9 OWN_REPORT=$1,scripts/own_sta.tcl,$(basename $1).log) \
+  OWN_SDC=$6 OWN_SDC_EXTRA="$(10)" OWN_MODE=$7 OWN_CORNER=$8 OWN_ARRIVALS=$9 OWN_REPORT=$1 $(11),scripts/own_sta.tcl,$(basename $1).log) \
   || { tail -20 $(basename $1).log; exit 1; }; }
 
 # The top's netlist, written from its newest layout
@@ -177,13 +177,18 @@ clock_tree-top: $(OWN_DIR)/flat/func_SS.rpt
 clock_tree-bad:
 	$(call own-expect-failure,clock_tree,$(OWN_PY)/clock_tree.py $(OWN_CASES)/clock_tree_bad.rpt $(foreach limit,$(OWN_CLOCK_LIMITS_TOP),--limit $(limit)) --level u_port0 --figures $(OWN_DIR)/bad/clock_tree.txt,core_clk insertion 641.3 ps)
 
-# Trunk report of the regional core_clk gates, on the flat run
-trunk_report: $(OWN_DIR)/flat/func_SS.rpt
-	$(OWN_PY)/trunk_report.py $(foreach netlist,$(OWN_FLAT_NETLISTS),--netlist $(netlist)) --top cresset_tsch \
-	  --report $< --clock core_clk --max-level $(OWN_TRUNK_LEVELS) $(OWN_FLAT_FRESH) --figures $(OWN_DIR)/trunk_report.txt
+# Trunk report of the regional core_clk gates, on the hand-off views
+# (make trunk-report, scripts/handoff.mk)
+trunk_report: trunk-report
+
+# $(call own-clock-limit,CLOCK,FIELD): a figure of OWN_CLOCK_LIMITS_TOP
+own-clock-limit = $(word $2,$(subst :, ,$(filter $1:%,$(OWN_CLOCK_LIMITS_TOP))))
+OWN_TRUNK_LIMITS = --max-level $(OWN_TRUNK_LEVELS) --insertion $(call own-clock-limit,core_clk,2) \
+  --block-skew $(call own-clock-limit,core_clk,3) --level-skew $(call own-clock-limit,core_clk,4) \
+  --port-insertion $(call own-clock-limit,port_clk,2) --port-skew $(call own-clock-limit,port_clk,3)
 
 trunk_report-bad:
-	$(call own-expect-failure,trunk_report,$(OWN_PY)/trunk_report.py --netlist $(OWN_CASES)/trunk_bad.v --top trunk_bad --report $(OWN_CASES)/trunk_bad.rpt --max-level $(OWN_TRUNK_LEVELS) --figures $(OWN_DIR)/bad/trunk_report.txt,u_bank0.u_gate.u_icg is 3 buffer levels below core_clk)
+	$(call own-expect-failure,trunk_report,$(OWN_PY)/trunk_report.py --netlist $(OWN_CASES)/trunk_bad.v --top trunk_bad --flat SS=$(OWN_CASES)/trunk_bad.rpt $(OWN_TRUNK_LIMITS) --figures $(OWN_DIR)/bad/trunk_report.txt,u_bank0.u_gate.u_icg is 3 buffer levels below core_clk)
 
 # Partition utilization and channels between partitions. The channels are
 # set by the top's floorplan, so its newest layout serves.

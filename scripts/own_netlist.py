@@ -165,6 +165,7 @@ class Flat:
         self.drivers = {}
         self.aliases = {}
         self.hierarchy = []
+        self.boundaries = {}
         self.flatten(modules, self.top, "", {})
         for net in list(self.loads):
             root = self.root(net)
@@ -176,6 +177,7 @@ class Flat:
                 self.drivers[root] = self.drivers.pop(net)
         for cell in self.cells.values():
             cell["pins"] = {pin: self.root(net) for pin, net in cell["pins"].items()}
+        self.boundaries = {pin: self.root(net) for pin, net in self.boundaries.items()}
 
     def root(self, net):
         seen = 0
@@ -201,6 +203,8 @@ class Flat:
                 for port, bits in pins.items():
                     for inner_bit, outer_bit in zip(port_bits(child, port), bits):
                         inner[inner_bit] = local(outer_bit)
+                        if child.directions.get(port) == "input":
+                            self.boundaries[path + "/" + inner_bit] = inner[inner_bit]
                 self.flatten(modules, child, path + "/", inner)
                 continue
             if PHYSICAL.match(master):
@@ -241,6 +245,10 @@ def output_pins(master):
         return {"CON", "SN", "CO", "S"}
     if master.startswith("fakeram"):
         return {"rd_out"}
+    if master.startswith("TIEHI"):
+        return {"H"}
+    if master.startswith("TIELO"):
+        return {"L"}
     return {"Y"}
 
 
@@ -303,7 +311,8 @@ def write_cell_models(platform_dir, out_path, flavors=("R", "L", "SL"), flop_del
 
 def read_sta_report(path):
     """The report of scripts/own_sta.tcl: slacks by clock, clock arrivals and missing parasitics."""
-    report = {"slack": {}, "arrivals": [], "gates": {}, "missing": [], "unannotated": None, "mode": None, "corner": None}
+    report = {"slack": {}, "arrivals": [], "gates": {}, "pins": {}, "clocks": {}, "missing": [], "unannotated": None,
+              "mode": None, "corner": None}
     with open(path) as source:
         lines = source.read().splitlines()
     if not lines or lines[-1] != "END":
@@ -338,6 +347,11 @@ def read_sta_line(report, path, line):
     elif words[0] == "GATE":
         pin, master, arrival = words[1:4]
         report["gates"][pin] = (master, float(arrival) if re.match(r"^-?[\d.]+$", arrival) else None)
+    elif words[0] == "PIN":
+        pin, cell, arrival = words[1:4]
+        report["pins"][pin] = (cell, float(arrival) if re.match(r"^-?[\d.]+$", arrival) else None)
+    elif words[0] == "CLOCK":
+        report["clocks"][words[1]] = words[2].split(",") if len(words) > 2 else []
     else:
         raise ValueError(line)
 

@@ -34,10 +34,22 @@ foreach entry [setting OWN_SPEFS] {
     }
     if {$path eq "top"} {
         read_spef $spef
+        puts "SPEF $path $spef"
+    } elseif {[string index $path 0] eq "@"} {
+        # @CELL: every instance of a hardened level, found in the netlist
+        set copies [get_cells -hierarchical -filter "ref_name == [string range $path 1 end]"]
+        if {![llength $copies]} {
+            lappend missing $entry
+            puts "MISSING instances of [string range $path 1 end]"
+        }
+        foreach copy $copies {
+            read_spef -path [get_full_name $copy] $spef
+            puts "SPEF [get_full_name $copy] $spef"
+        }
     } else {
         read_spef -path $path $spef
+        puts "SPEF $path $spef"
     }
-    puts "SPEF $path $spef"
 }
 
 # Constraints of the mode, with the clock trees as built
@@ -74,39 +86,45 @@ foreach line [split $annotation "\n"] {
 }
 puts $report "UNANNOTATED $unannotated"
 
-# Worst and total slack for each clock and path group
-# Each search frees the paths of the one before, so a slack is read at once.
-report_worst_slack -max
-set groups [sta::path_group_names]
-foreach clock [all_clocks] {
-    if {[get_name $clock] ni $groups} { lappend groups [get_name $clock] }
-}
-foreach name $groups {
-    if {$name eq "unconstrained"} { continue }
-    set label [string map {{ } _} $name]
-    foreach {check delay} {setup max hold min} {
-        if {$name ni [sta::path_group_names]} {
-            puts $report "SLACK $check $label none 0 0"
-            continue
+# Worst and total slack for each clock and path group, unless only the
+# clock arrivals are asked for. Each search frees the paths of the one
+# before, so a slack is read at once.
+set slacks [expr {![info exists ::env(OWN_SLACKS)] || $::env(OWN_SLACKS)}]
+if {$slacks} {
+    report_worst_slack -max
+    set groups [sta::path_group_names]
+    foreach clock [all_clocks] {
+        if {[get_name $clock] ni $groups} { lappend groups [get_name $clock] }
+    }
+    foreach name $groups {
+        if {$name eq "unconstrained"} { continue }
+        set label [string map {{ } _} $name]
+        foreach {check delay} {setup max hold min} {
+            if {$name ni [sta::path_group_names]} {
+                puts $report "SLACK $check $label none 0 0"
+                continue
+            }
+            set worst [find_timing_paths -path_group [list $name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $worst] == 0} {
+                puts $report "SLACK $check $label none 0 0"
+                continue
+            }
+            set worst_slack [get_property [lindex $worst 0] slack]
+            set failing [find_timing_paths -path_group [list $name] -path_delay $delay -group_path_count 200000 \
+                -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
+            puts $report [format "SLACK %s %s %.2f %.2f %d" $check $label $worst_slack $total [llength $failing]]
         }
-        set worst [find_timing_paths -path_group [list $name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $worst] == 0} {
-            puts $report "SLACK $check $label none 0 0"
-            continue
-        }
-        set worst_slack [get_property [lindex $worst 0] slack]
-        set failing [find_timing_paths -path_group [list $name] -path_delay $delay -group_path_count 200000 \
-            -endpoint_path_count 1 -slack_max 0]
-        set total 0.0
-        foreach path $failing { set total [expr {$total + [get_property $path slack]}] }
-        puts $report [format "SLACK %s %s %.2f %.2f %d" $check $label $worst_slack $total [llength $failing]]
     }
 }
 
-# Clock arrivals at every register and clock gate, latest edge
+# Clock arrivals at every register and clock gate, latest edge, and at the
+# clock pins of the hardened levels that stand as cells here (OWN_BLOCKS)
 if {[info exists ::env(OWN_ARRIVALS)] && $::env(OWN_ARRIVALS)} {
     foreach clock [all_clocks] {
         set name [get_name $clock]
+        puts $report "CLOCK $name [join [lmap source [get_property $clock sources] { get_full_name $source }] ,]"
         foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
             set master [get_property [get_cells -of_objects $pin] ref_name]
             puts $report [format "ARRIVAL %s %s %s %.2f" $name [get_full_name $pin] $master [get_property $pin arrival_max_rise]]
@@ -117,6 +135,16 @@ if {[info exists ::env(OWN_ARRIVALS)] && $::env(OWN_ARRIVALS)} {
             if {[get_property $pin lib_pin_name] eq "CLK"} {
                 set arrival [get_property $pin arrival_max_rise]
                 puts $report [format "GATE %s %s %s" [get_full_name $pin] [get_property $gate ref_name] $arrival]
+            }
+        }
+    }
+    if {[info exists ::env(OWN_BLOCKS)]} {
+        foreach cell_name $::env(OWN_BLOCKS) {
+            foreach block [get_cells -filter "ref_name == $cell_name"] {
+                foreach pin [get_pins -of_objects $block -filter "direction == input"] {
+                    if {![sta::is_clock $pin]} continue
+                    puts $report [format "PIN %s %s %s" [get_full_name $pin] $cell_name [get_property $pin arrival_max_rise]]
+                }
             }
         }
     }
