@@ -139,6 +139,43 @@ Ports                Clock        Budget outside the block
 
 The port budgets count from the clock at the block's pin.
 
+Hand-off files
+--------------
+
+``make handoff`` writes the views to ``build/handoff/``, a folder for each
+level, and reads every one of them back before it writes
+``build/handoff/MANIFEST.txt``. The manifest gives each file's size and
+SHA-256, the commit the views were built from, whether the checkout had
+changes, and the routed layouts they were taken from. A chip that places the
+block needs the ``cresset_tsch`` folder.
+
+==========================================  ========================================================================
+File                                        Contents
+==========================================  ========================================================================
+``cresset_tsch.gds``                        layout, with the eight partitions merged in
+``cresset_tsch.lef``                        abstract: outline, pins and obstructions
+``cresset_tsch_SS.lib`` (``TT``, ``FF``)    timing model at each corner
+``cresset_tsch.v``                          netlist for timing and simulation, without power pins, fill and taps
+``cresset_tsch.pg.v``                       netlist with power pins and every cell, for LVS
+``cresset_tsch_SS.spef`` (``TT``, ``FF``)   parasitics of the top
+``cresset_tsch.func.sdc``, ``.shift.sdc``   constraints of each mode
+==========================================  ========================================================================
+
+The ``tsch_port`` folder holds the same files for the partition. Its netlist
+and SPEF are needed only to time the block flat: the top's netlist
+instantiates ``tsch_port`` eight times, and the partition's SPEF is read once
+for each ``u_port<n>``. The SRAMs are empty cells in the GDS
+(``fakeram_256x64`` and ``fakeram7_256x32``), because the kit has no layout
+of them. The kit has one set of extraction rules, so the three SPEF files of
+a level are the same.
+
+The SDC files set propagated clocks and name their units. Where a budget
+counts from the clock at the block's registers (on core_clk and ring_clk),
+the file names the register nearest that clock's mean arrival at SS and FF
+with ``-reference_pin``, as the block was timed. The timing models were
+written without driving cells, and they leave out exceptions that name a
+``-to`` point, which only makes them tighter.
+
 The register ring from the host
 -------------------------------
 

@@ -41,10 +41,10 @@ Checks
      - core_clk 595 ps, skew 100 ps (block) and 80 ps (level); port_clk 350 ps, skew 80 ps
      - the partition alone and the flat run, ``func`` at SS
    * - Trunk report
-     - ``trunk_report``
-     - ``trunk_max_level``, ``trunk_gates``, ``trunk_level<n>_skew_ps``
-     - two buffers from the core_clk pin
-     - both netlists and the flat run, ``func`` at SS
+     - ``trunk_report`` (``make trunk-report``)
+     - ``trunk_max_level``, ``trunk_gates``, ``core_clk_block_skew_ps_<corner>``, ``core_clk_partition_skew_ps``, ``port_clk_skew_ps``
+     - two buffers from the core_clk pin, and the clock tree's limits
+     - hand-off netlists and SPEF, the top with the partitions' views and flat, ``func`` at SS and FF
    * - Floorplan
      - ``floorplan_targets``
      - ``partition_utilization_pct``, ``max_channel_um``
@@ -123,12 +123,19 @@ within each level. The partition's figures come from its own database and the
 block's from the flat run. ``port_clk0`` to ``port_clk7`` are held to the
 ``port_clk`` limits.
 
-The trunk report finds every clock gate instance named ``u_*gate*.u_icg``
-whose clock comes from core_clk, counts the buffers and inverters between it
-and the core_clk pin across the hierarchy, and lists its kind, level and
-arrival in a table. Regional and always-on gates are both listed. A clock net
-that drives more than 100 flip-flops means that no tree was built, and fails
-the report.
+The trunk report reads the hand-off netlists and SPEF. It finds every clock
+gate of the wrapper (``*.u_icg``) whose clock comes from the core_clk port,
+and every partition input on that clock, by tracing the netlists, counts the
+buffers and inverters between each and the pin, and gives its arrival at SS
+and FF. A gate whose enable is tied high is listed as always-on. Arrivals at
+objects in the top come from the top timed with the partitions' Liberty
+views, as the chip sees them, and those inside a partition from the flat
+run. Each flop is then traced back to the first regional gate and the
+partition pins it sits behind, and the report gives the insertion delay (min,
+mean and max) and skew of each group, the core_clk skew of the block, the
+top and each partition, and port_clk per partition, with the margin to each
+limit. A limit missed at either corner fails it, as does a clock net that
+drives more than 100 flip-flops, which means that no tree was built.
 
 Utilization counts cells and taps over the core rows of the partition's
 final DEF, without fill and decap. The 58% sized the outline, and the trees
@@ -189,6 +196,9 @@ message. ``make own-checks-bad`` runs them all.
    * - ``idle_power-bad``
      - ``idle_power_bad_*.saif``, an idle window nearly as busy as full load
      - idle power is 87.7% of full load
+   * - ``handoff-bad``
+     - ``handoff_bad.*``, the views of a one-flop level whose SDC names a port it lacks
+     - the read-back of ``make handoff`` finds no port ``status_busy``
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.
