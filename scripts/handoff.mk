@@ -76,6 +76,10 @@ $(HANDOFF_PORT)/tsch_port.v $(HANDOFF_PORT)/tsch_port.pg.v &: $(HANDOFF_PORT_BUI
 $(HANDOFF_TOP)/cresset_tsch.v $(HANDOFF_TOP)/cresset_tsch.pg.v &: $(HANDOFF_TOP_BUILD)/6_final.odb flow/common/netlists.tcl
 	$(call run-layout,OUT=$(HANDOFF_TOP_BUILD) NETLIST=$(HANDOFF_TOP)/cresset_tsch.v POWER_NETLIST=$(HANDOFF_TOP)/cresset_tsch.pg.v,flow/common/netlists.tcl,$(HANDOFF_WORK)/logs/cresset_tsch_netlists.log)
 
+# Each level's final DEF is written with its database
+$(HANDOFF_PORT_BUILD)/6_final.def: $(HANDOFF_PORT_BUILD)/6_final.odb ;
+$(HANDOFF_TOP_BUILD)/6_final.def: $(HANDOFF_TOP_BUILD)/6_final.odb ;
+
 # Parasitics by the open extractor with the kit's rules, as sign-off runs it.
 # The kit has one set of rules, so one extraction serves every corner.
 HANDOFF_PORT_LEFS = $(TECH_LEF) $(CELL_LEFS)
