@@ -247,8 +247,9 @@ def main():
 
     figures = [("trunk_max_level", max(entry["level"] for entry in gates.values())), ("trunk_gates", len(gates)),
                ("trunk_partition_pins", len(pins))]
-    lines += ["", "%s insertion and skew (ps): max is the insertion delay, with its margin to %.0f ps, and skew"
-              " has its margin to the level's limit" % (options.clock, options.insertion), "",
+    lines += ["", "%s insertion and skew (ps)" % options.clock,
+              "The max is the insertion delay, with its margin to %.0f ps; the skew has its margin to the limit."
+              % options.insertion, "",
               "%-10s %-6s %7s %8s %8s %8s %8s %8s %6s %8s" % ("level", "corner", "flops", "min", "mean", "max", "margin",
                                                               "skew", "limit", "margin")]
     for level in ["block", "top"] + partitions:
@@ -275,8 +276,8 @@ def main():
     if worst_partition is not None:
         figures.append(("%s_partition_skew_ps" % options.clock, "%.1f" % worst_partition))
 
-    lines += ["", "%s insertion and skew per partition (ps): margins to %.0f ps and %.0f ps"
-              % (options.port_clock, options.port_insertion, options.port_skew), "",
+    lines += ["", "%s insertion and skew per partition (ps)" % options.port_clock,
+              "Margins to %.0f ps of insertion and %.0f ps of skew." % (options.port_insertion, options.port_skew), "",
               "%-10s %-10s %-6s %7s %8s %8s %8s %8s %8s" % ("clock", "level", "corner", "flops", "min", "max", "margin",
                                                           "skew", "margin")]
     worst_port = [0.0, 0.0]
