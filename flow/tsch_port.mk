@@ -10,17 +10,17 @@ PORT_VIEWS := $(PORT_BUILD)/views
 # Layout settings, by stage
 PORT_UTILIZATION := 58
 PORT_TOP_LAYER := M6
-PORT_SCAN_CHAINS := port_clk:0,1,2 core_clk:3,4 ring_clk:5
+PORT_SCAN_CHAINS := port_clk:0,1,2 core_clk+core_free_clk:3,4 ring_clk:5
 PORT_SYNC_FIRST_STAGE := *.meta*
 PORT_PIN_SIDES := top=rx_,tx_,port_clk,port_rst_n,scan_in,scan_out \
-  bottom=ing_,egr_,crd_,core_clk,core_rst_n,scan_en \
+  bottom=ing_,egr_,crd_,core_clk,core_free_clk,core_rst_n,core_wake,scan_en \
   left=ring_in_,ring_clk,ring_rst_n \
   right=ring_out_
 
 PORT_FLOORPLAN_SETTINGS := \
   DESIGN_NAME=tsch_port \
-  CORE_UTILIZATION=$(PORT_UTILIZATION) \
-  CORE_ASPECT_RATIO=0.5 \
+  CORE_WIDTH=133.866 \
+  CORE_HEIGHT=66.960 \
   CORE_MARGIN=1.08 \
   TAP_CELL_NAME=TAPCELL_ASAP7_75t_R \
   TAP_DISTANCE=25 \
@@ -42,10 +42,11 @@ PORT_PLACE_SETTINGS := \
   SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
 
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
-# room under the 80 ps target for routing. core_clk's registers get delay
-# buffers behind the gates up to a mean arrival of 250 ps, where the top's
-# registers are, and port_clk and ring_clk get them at their roots until
-# their mean arrival is within 4 ps of core_clk's.
+# room under the 80 ps target for routing. The registers behind each core
+# clock pin get delay buffers up to a mean arrival of PORT_CORE_LATENCY after
+# the pins, which centres them in the block's window. port_clk and ring_clk
+# keep the tree's own latency.
+PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
@@ -54,8 +55,7 @@ PORT_CTS_SETTINGS := \
   CTS_MAX_SLEW=60 \
   CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
   CTS_ROOT_TOLERANCE=4 \
-  CORE_GATES="u_core_gate_on.u_icg u_core_gate.u_icg" \
-  CORE_LATENCY=250 \
+  CORE_LATENCY=$(PORT_CORE_LATENCY) \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
@@ -85,7 +85,7 @@ PORT_RTL := $(RTL_FILES)
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
   tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
-  tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+  tsch_port-hold-report tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
@@ -93,10 +93,10 @@ place-port: tsch_port-place tsch_port-views tsch_port-image
 tsch_port-synth: $(PORT_NETLIST)
 
 $(PORT_BUILD)/keys/synth: $(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
 
 $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
-	$(call run-synth,tsch_port,$(PORT_RTL),,$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
+	$(call run-synth-root,tsch_port,$(PORT_RTL),$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
 	$(call run-counts,tsch_port,$(PORT_NETLIST),$(PORT_BUILD)/synth/cell_counts.txt)
 
 # Floorplan
@@ -208,6 +208,16 @@ $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/keys/final
 	@grep "^final:" $(PORT_BUILD)/logs/6_final.log
 	$(call port-stage-reports,6_final,extracted)
 
+# Hold buffers by class and by the stage that inserted them, on the final
+# database or on the one that PORT_HOLD_STAGE names
+PORT_HOLD_STAGE ?= 6_final
+PORT_HOLD_STAGES := cts $(PORT_BUILD)/5_cts_func.def shift $(PORT_BUILD)/5_cts.def grt $(PORT_BUILD)/5_1_grt.def \
+  eco $(PORT_BUILD)/5_3_eco.def
+
+tsch_port-hold-report: $(PORT_BUILD)/$(PORT_HOLD_STAGE).odb
+	$(call run-layout,$(PORT_ENV) STAGE=$(PORT_HOLD_STAGE) HOLD_STAGES="$(PORT_HOLD_STAGES)",flow/tsch_port/hold_report.tcl,$(PORT_BUILD)/logs/$(PORT_HOLD_STAGE)_hold_report.log)
+	@cat $(PORT_BUILD)/reports/$(PORT_HOLD_STAGE)_hold_buffers.txt
+
 # GDS: the routed DEF streamed by KLayout with the platform's layer map, the
 # kit's cells as instances
 tsch_port-gds: $(PORT_BUILD)/6_final.gds
@@ -292,7 +302,7 @@ $(PORT_BUILD)/keys/equivalence: $(PORT_PLACED).odb $(PORT_RTL) tools/tools.mk to
 	$(call stage-key,$@,$(filter-out FORCE,$^),)
 
 $(PORT_BUILD)/equivalence/passed: $(PORT_BUILD)/keys/equivalence
-	$(call run-equiv,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,core_clk port_clk ring_clk,scan_en=0,scan_out,$(PORT_BUILD)/synth/hints)
+	$(call run-equiv-root,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,scan_en=0,scan_out,$(PORT_BUILD)/synth)
 	@touch $@
 
 # Floorplan and scan targets of the placed partition. Port buffers and repair

@@ -4,7 +4,7 @@
 #
 # The chip's clock controllers drive scan_clk onto every clock port during
 # shift, so one clock covers all three trees and the chains of every domain.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk port_clk ring_clk}]
+create_clock -name scan_clk -period 10000 [get_ports {core_clk core_free_clk port_clk ring_clk}]
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -42,7 +42,7 @@ set_input_delay -clock scan_clk -min 60 [get_ports rx_*]
 set_output_delay -clock scan_clk -max 1120 [get_ports tx_*]
 set_output_delay -clock scan_clk -min 0 [get_ports tx_*]
 set core_inputs [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last ing_take}]
-set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_*}]
+set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_* core_wake}]
 set_input_delay {*}$scan_side -max 700 $core_inputs
 set_input_delay {*}$scan_side -min 0 $core_inputs
 set_output_delay {*}$scan_side -max 700 $core_outputs
@@ -61,3 +61,26 @@ set resets [get_ports {port_rst_n core_rst_n ring_rst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $resets
 # The synchronizer's two stages take the place of a hold check.
 set_false_path -hold -from $resets
+
+# Scan flop data pins
+#
+# The scan flops exist only from the scan swap on, so the synthesized netlist
+# finds none and sets nothing here.
+set scan_data {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend scan_data $pin
+    }
+}
+if {[llength $scan_data]} {
+    # scan_en selects SI in every scan flop for the whole of shift, so nothing
+    # at a D pin is captured. The kit's Liberty adds an unconditioned D hold
+    # check to those conditioned on SE low, which would hold the functional
+    # paths between the port_clk, core_clk and ring_clk trees to their skew
+    # here. The scan shift simulation of the final netlist shifts every chain
+    # through with scan_en high (Own sign-off checks, scan shift). Only paths
+    # between registers are cut, so that the ports keep their hold checks.
+    # Setup at D stays timed, as do SI, SE, the clock gates and the plain
+    # flops.
+    set_false_path -hold -from [all_registers] -to $scan_data
+}
