@@ -135,7 +135,7 @@ HANDOFF_UNANNOTATED := 0
 HANDOFF_READBACK := $(HANDOFF_WORK)/readback
 
 # $(call handoff-readback,SETTINGS,SCRIPT,LOG,MORE HARMLESS IDS)
-handoff-readback = mkdir -p $(dir $3) && { env $1 openroad -threads $(THREADS) -no_splash -no_init -exit $2 > $3 2>&1; \
+handoff-readback = rm -f $(HANDOFF_DIR)/MANIFEST.txt && mkdir -p $(dir $3) && { env $1 openroad -threads $(THREADS) -no_splash -no_init -exit $2 > $3 2>&1; \
   $(PYTHON) scripts/handoff_judge.py $3 --status $$? $(foreach id,$(HANDOFF_HARMLESS) $4,--harmless $(id)); }
 
 # $(call handoff-level,LEVEL,FOLDER,CORNER,LEFS,LIBS)
@@ -143,7 +143,8 @@ handoff-level = RB_TOP=$1 RB_CORNER=$3 RB_LEFS="$4" RB_LIBS="$5" RB_NETLIST=$2/$
   RB_LIB=$2/$1_$3.lib RB_SPEF=$2/$1_$3.spef RB_UNANNOTATED=$(HANDOFF_UNANNOTATED) \
   RB_SDCS="$(foreach mode,$(HANDOFF_MODES),$(mode)=$2/$1.$(mode).sdc)"
 
-# Each step leaves its log, and a stamp once it has passed
+# Each step leaves its log, and a stamp once it has passed. The manifest
+# goes first, and is written again only when every step has passed.
 $(HANDOFF_READBACK)/tsch_port_%.pass: $(call handoff-files,$(HANDOFF_PORT),tsch_port) scripts/handoff_readback.tcl scripts/handoff_judge.py
 	$(call handoff-readback,$(call handoff-level,tsch_port,$(HANDOFF_PORT),$*,$(HANDOFF_PORT_LEFS),$(LIBS_$*)),scripts/handoff_readback.tcl,$(@:.pass=.log))
 	@touch $@
@@ -161,7 +162,7 @@ $(HANDOFF_READBACK)/cresset_tsch_power.pass: $(HANDOFF_TOP)/cresset_tsch.pg.v $(
 	@touch $@
 
 # $(call handoff-gds,LEVEL,FOLDER,MORE OPTIONS,LOG)
-handoff-gds = mkdir -p $(dir $4) && { $(PYTHON_EXE) scripts/handoff_gds.py --gds $2/$1.gds --lef $2/$1.lef --netlist $2/$1.v \
+handoff-gds = rm -f $(HANDOFF_DIR)/MANIFEST.txt && mkdir -p $(dir $4) && { $(PYTHON_EXE) scripts/handoff_gds.py --gds $2/$1.gds --lef $2/$1.lef --netlist $2/$1.v \
   --top $1 $3 > $4 2>&1 || { cat $4; exit 1; }; } && tail -1 $4
 
 $(HANDOFF_READBACK)/tsch_port_gds.pass: $(addprefix $(HANDOFF_PORT)/tsch_port,.gds .lef .v) scripts/handoff_gds.py

@@ -48,8 +48,20 @@ foreach inst [get_cells *] {
         fail "[get_full_name $inst] ([get_property $inst ref_name]) has no Liberty cell"
     }
 }
+
+# Every input of a macro or hardened partition is driven
+set blocks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr blocks
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+        if {[$iterm getNet] eq "NULL"} { fail "[$inst getName]/[$mterm getName] is not connected" }
+    }
+}
 set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
-puts "netlist $top: [llength [get_cells *]] instances, [llength $ports] ports"
+puts "netlist $top: [llength [get_cells *]] instances, $blocks of them macros or partitions, [llength $ports] ports"
 
 # The level's own abstract and timing view must show exactly the netlist's ports
 read_lef [readable [setting RB_LEF]]
