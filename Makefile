@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/cresset_tsch.mk
 -include scripts/checks.mk
 -include scripts/own_checks.mk
+-include scripts/handoff.mk
 -include scripts/signoff.mk
 
 .PHONY: help place
@@ -31,6 +32,8 @@ help:
 	@echo "make model       Murphi models of the buffer protocol and pipeline"
 	@echo "make place       both levels through placement"
 	@echo "make gds-port    the partition to GDS, with its views"
-	@echo "make gds-top     the top to GDS, with its trunk report"
+	@echo "make gds-top     the top to GDS"
+	@echo "make handoff     the hand-off views of both levels, read back, with a manifest"
+	@echo "make trunk-report  trunk gate levels and arrivals, insertion and skew"
 	@echo "make own-checks  the project's own sign-off scripts"
 	@echo "make signoff     every level from a clean checkout to GDS and sign-off"
