@@ -93,10 +93,10 @@ place-port: tsch_port-place tsch_port-views tsch_port-image
 tsch_port-synth: $(PORT_NETLIST)
 
 $(PORT_BUILD)/keys/synth: $(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
 
 $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
-	$(call run-synth,tsch_port,$(PORT_RTL),,$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
+	$(call run-synth-root,tsch_port,$(PORT_RTL),$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
 	$(call run-counts,tsch_port,$(PORT_NETLIST),$(PORT_BUILD)/synth/cell_counts.txt)
 
 # Floorplan
@@ -302,7 +302,7 @@ $(PORT_BUILD)/keys/equivalence: $(PORT_PLACED).odb $(PORT_RTL) tools/tools.mk to
 	$(call stage-key,$@,$(filter-out FORCE,$^),)
 
 $(PORT_BUILD)/equivalence/passed: $(PORT_BUILD)/keys/equivalence
-	$(call run-equiv,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,core_clk core_free_clk port_clk ring_clk,scan_en=0,scan_out,$(PORT_BUILD)/synth/hints)
+	$(call run-equiv-root,tsch_port,$(addprefix $(PORT_BUILD)/synth/source/,$(PORT_RTL)),$(PORT_PLACED).v,$(PORT_BUILD)/equivalence,scan_en=0,scan_out,$(PORT_BUILD)/synth)
 	@touch $@
 
 # Floorplan and scan targets of the placed partition. Port buffers and repair
