@@ -47,3 +47,6 @@ port-cts-8,tsch_port,clock tree,119.2,0,6.2,,,,tsch_port_hold.rst
 port-route-6,tsch_port,detailed route,144.5,0,6.0,0,0,5595.2,tsch_port_hold.rst
 port-route-7,tsch_port,sign-off,113.5,0,7.2,0,0,6170.8,tsch_port_hold.rst
 port-route-8,tsch_port,sign-off,117.9,0,8.2,0,0,6170.3,tsch_port_hold.rst
+port-route-9,tsch_port,sign-off,151.4,0,5.3,0,0,5585.6,tsch_port_hold.rst
+port-route-10,tsch_port,detailed route,150.7,0,6.3,0,0,5601.4,tsch_port_hold.rst
+port-route-11,tsch_port,detailed route,175.3,0,9.5,0,0,5617.1,tsch_port_hold.rst

@@ -188,25 +188,26 @@ run again)::
 
     SIGNOFF PARTIAL tsch_port (not signed off): 21 passed; not run: bench, coverage, mutants, gatesim, ...
 
-=========================  ============  ============  ============
-Final figure               port-route-5  port-route-6  port-route-8
-=========================  ============  ============  ============
-RTL                        frozen        frozen        clock entry
-Setup WNS (SS)             +151.0 ps     +144.5 ps     +114.7 ps
-Hold (FF, both modes)      +9.1 ps       +6.0 ps       +7.6 ps
-Global route overflow      0             0             0
-Router markers             0             0             0
-Hold buffers               3,180         1,764         1,500
-Logic cells (um2)          5,229.9       5,229.8       5,767.0
-Repair buffers (um2)       121.6         121.1         180.7
-Port buffers (um2)         56.2          56.4          55.4
-Clock buffers (um2)        42.6          41.4          47.0
-Hold buffers (um2)         263.5         146.5         120.2
-Utilization                64.1%         62.8%         69.2%
-core_clk mean / spread     211.4 / 22.3  211.7 / 22.0  144.6 / 13.0
-port_clk max / spread      234.7 / 14.6  197.9 / 12.7  202.3 / 19.4
-ring_clk mean              223.5 ps      90.3 ps       91.1 ps
-=========================  ============  ============  ============
+=========================  ============  ============  ============  ============
+Final figure               port-route-5  port-route-6  port-route-8  port-route-9
+=========================  ============  ============  ============  ============
+RTL                        frozen        frozen        clock entry   clock entry
+Synthesis                  plain         plain         plain         wrapped
+Setup WNS (SS)             +151.0 ps     +144.5 ps     +114.7 ps     +149.8 ps
+Hold (FF, both modes)      +9.1 ps       +6.0 ps       +7.6 ps       +4.9 ps
+Global route overflow      0             0             0             0
+Router markers             0             0             0             0
+Hold buffers               3,180         1,764         1,500         1,658
+Logic cells (um2)          5,229.9       5,229.8       5,767.0       5,230.0
+Repair buffers (um2)       121.6         121.1         180.7         123.4
+Port buffers (um2)         56.2          56.4          55.4          56.2
+Clock buffers (um2)        42.6          41.4          47.0          43.3
+Hold buffers (um2)         263.5         146.5         120.2         132.6
+Utilization                64.1%         62.8%         69.2%         62.7%
+core_clk mean / spread     211.4 / 22.3  211.7 / 22.0  144.6 / 13.0  161.3 / 20.5
+port_clk max / spread      234.7 / 14.6  197.9 / 12.7  202.3 / 19.4  199.3 / 22.5
+ring_clk mean              223.5 ps      90.3 ps      91.1 ps       73.8 ps
+=========================  ============  ============  ============  ============
 
 Clock figures are arrivals at the registers from the pins, midway between
 early and late, on the flow's extracted wires. Utilization is
@@ -226,16 +227,68 @@ buffer at all. Timing-driven placement without kept repair
 1,341, and ``repair_design`` then added 816 for fanout and slew, 112 um2
 against 121, so that was not kept either.
 
+Port-route-9: wrapped synthesis
+-------------------------------
+
+Synthesis of the partition now runs inside a wrapper that makes both core
+clock pins from one port (tools notes), and gives 22,219 cells and 4,460.9
+um2 again, 58.0% of the frozen core with scan flops counted. With the gates
+back, core_clk's own tree reaches 194.1 ps at the tree stage, past the
+170 ps target, and only core_free_clk is padded::
+
+    core_clk: 4987 registers, mean arrival 194.1 to 194.1 ps with 0 delay buffers, against 170.0 ps
+    core_free_clk: 64 registers, mean arrival 137.0 to 173.9 ps with 1 delay buffers, against 170.0 ps
+
+Padding core_free_clk on to core_clk's 194 ps instead (port-route-10, two
+delay buffers, 191.3 ps) took the hold buffers from 1,658 to 1,879, the core inputs'
+from 528 to 717, and was dropped. In this run 1,658 hold buffers
+remain: rx inputs 537, core inputs 528, scan chains 487, within a domain 67,
+``ing_`` outputs in shift mode 26, ring inputs 8 and scan inputs 5. The
+ECO read hold at +4.9 ps, over its 4 ps trigger. Estimating the trees'
+wires from the extraction rules (``set_extraction_rules_file``) instead of
+M5 at the tree stage (port-route-11) gave 1,318 hold buffers there but 2,197 by the end,
+the ECO's round included, and was dropped as well.
+
+The rx inputs bind at SS, not at FF: before repair ``rx_data[0]`` misses
+hold by 148.8 ps at SS and by 65.9 ps at FF, because the 60 ps input delay
+does not scale with the corner while the tree does. On the final layout the
+hold buffers that remain carry more than they need. With extracted wires,
+537 of them sit on paths with over 40 ps of hold slack at every corner and
+mode (521 of those on ``rx_data`` into ``in_data``), and a count along each
+path puts 369 of the 1,658 above an 8 ps margin. The trees reach the
+registers 7 to 16 ps earlier once extracted than as estimated at the tree
+stage (port_clk 201.9 ps, then 189.6 ps).
+
+Sign-off without gatesim and mutants (``build/so_port9``) passed 25 checks
+and failed record alone, on figures that the layout moved (cell area
+5,585.6 against 5,713.9 um2) and on the new exception::
+
+    FAIL  record       20 of 23 items passed
+            fail cell_area_um2: 5585.6, recorded as 5713.9 (within 114)
+            fail excepted_endpoints: 12263, recorded as 2526 (within 0.02)
+            fail exceptions: 15, recorded as 14 (within 0.02)
+    SIGNOFF FAIL tsch_port (not signed off): 25 passed; failed: record; ...; not run: mutants, gatesim
+
+Setup is +151.4 ps and hold +5.3 ps (func, FF), power 1.15 mW and IR drop
+0.095%. Sign-off puts the registers' mean arrival at 161.1 ps for core_clk,
+189.5 ps for port_clk and 73.4 ps for ring_clk at SS, clock slew at 38.9 ps,
+and passes clocks 16 of 16. The own clock_tree check on the same parasitics
+gives core_clk 184.8 ps of insertion with 26.2 ps of skew and port_clk 218.1
+ps with 24.1 ps, and floorplan_targets 62.7%. The placed partition passes the
+floorplan check of ``make test``, and scan shift passes 6 of 6 chains.
+
 Open
 ----
 
-- The 58% target is out of reach on the frozen RTL (61.2% with no hold
-  buffer) and far out on the new one, whose synthesis lost 627 clock gates.
-  The floorplan check of ``make test`` fails for the same reason.
+- The 58% target is out of reach: the logic alone fills 58.3% of the core,
+  and port-route-9 ends at 62.7% (61.2% with no hold buffer at all).
 - The rx inputs keep about eight hold buffers each, set by the depth of the
-  port_clk tree.
+  port_clk tree at SS. About 370 hold buffers sit above the margin once the
+  wires are extracted, and nothing in the flow takes them out again.
 - The core inputs hold from 0 ps at the core_clk mean. Sign-off's limits
   allow up to 60 ps there, but the budget belongs to the top.
+- core_clk's own tree (194 ps at the tree stage, 161 ps at sign-off) is past
+  the 170 ps target, which only pads.
 - Not run: gatesim, mutants and a whole sign-off with ``--record`` on
-  port-route-8, idle power, flat timing with the top, and the top on these
+  port-route-9, idle power, flat timing with the top, and the top on these
   views.
