@@ -45,7 +45,9 @@ PORT_PLACE_SETTINGS := \
 # room under the 80 ps target for routing. The registers behind each core
 # clock pin get delay buffers up to a mean arrival of PORT_CORE_LATENCY after
 # the pins, which centres them in the block's window. port_clk and ring_clk
-# keep the tree's own latency.
+# keep the tree's own latency. Hold repair alone may use the kit's delay
+# cells, which the fractional-drive pattern of DONT_USE_CELLS bars: at SS an
+# HB4xp67 gives about twice the delay of a BUFx2 for its area.
 PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
@@ -57,6 +59,7 @@ PORT_CTS_SETTINGS := \
   CTS_ROOT_TOLERANCE=4 \
   CORE_LATENCY=$(PORT_CORE_LATENCY) \
   SETUP_MARGIN=0 \
+  HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R" \
   HOLD_MARGIN=6
 
 # Routing: clock trunks from M4 up, the platform's global-route derating

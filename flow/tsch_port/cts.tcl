@@ -159,7 +159,9 @@ close $misses
 # The hold margin is kept for the flat run at the top, where hold inside the
 # partition reads a few ps worse than here.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 # Legal placement
 detailed_placement

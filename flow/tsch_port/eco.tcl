@@ -30,7 +30,9 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET)} {
     if {$setup < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     }
+    unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     check_placement
     global_route -end_incremental

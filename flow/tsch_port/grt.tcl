@@ -29,7 +29,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
