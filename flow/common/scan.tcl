@@ -102,10 +102,10 @@ proc connect_scan_enable {port} {
     puts "scan: $port drives $pins enable pins"
 }
 
-# A net left with its driver alone goes, and a tie cell with it. A buffer
-# that drove it goes too, and its input net is looked at in turn, since the
-# net keeps its port's name and would meet the port again in a written
-# netlist.
+# A net left with its driver alone goes, and a tie cell with it. A buffer or
+# inverter that drove it goes too, and its input net is looked at in turn,
+# since such a net can keep a port's name and would meet the port again in a
+# written netlist.
 proc remove_dead_driver {net} {
     if {[llength [$net getBTerms]]} return
     set loads 0
@@ -130,7 +130,7 @@ proc remove_dead_driver {net} {
         set master [[$inst getMaster] getName]
         if {[string match TIE* $master]} {
             odb::dbInst_destroy $inst
-        } elseif {[string match BUF* $master]} {
+        } elseif {[regexp {^(BUF|INV)} $master]} {
             set input [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             if {$input ne "NULL"} {

@@ -1,6 +1,7 @@
 # tsch_port clock trees, then setup and hold repair at SS and FF together
 
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_DIR)/session.tcl
 
 read_corners
@@ -132,6 +133,90 @@ check_constraints
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# Chains by leaf
+#
+# The chains were stitched by location before the trees stood, so that
+# neighbours in a chain often hang on different leaves, and every hold
+# buffer on a scan link of port-route-9 sat on such a link (655 of 655, none
+# on the 3,124 links within a leaf). Each chain is ordered again so that the
+# flops of one leaf follow each other, the leaves in the order in which the
+# chain first reached them. SI pins behind buffers or inverters of the QN
+# net move onto the QN net itself.
+proc scan_source {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list port $net]
+        }
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list flop $inst]
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+set block [ord::get_db_block]
+set after {}
+set start {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set si_net [[$inst findITerm SI] getNet]
+    lassign [scan_source $si_net] kind source
+    if {$kind eq "port"} {
+        dict set start $inst $si_net
+    } elseif {$kind eq "flop"} {
+        dict set after $source $inst
+    } else {
+        error "scan: no chain reaches [$inst getName]/SI"
+    }
+}
+set ends {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set out_pin [[[[$bterm getNet] getFirstOutput] getInst] findITerm A]
+    lassign [scan_source [$out_pin getNet]] kind last
+    if {$kind ne "flop"} {
+        error "scan: [$bterm getName] is not driven from a chain"
+    }
+    dict set ends $last $out_pin
+}
+set idle {}
+dict for {first start_net} $start {
+    set chain [list $first]
+    while {[dict exists $after [lindex $chain end]]} {
+        lappend chain [dict get $after [lindex $chain end]]
+    }
+    set out_pin [dict get $ends [lindex $chain end]]
+    set groups {}
+    foreach inst $chain {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered [end_off_synchronizer [concat {*}[dict values $groups]] $::env(SCAN_SYNC_FIRST_STAGE)]
+    set previous $start_net
+    foreach inst $ordered {
+        set si [$inst findITerm SI]
+        lappend idle [[$si getNet] getName]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    lappend idle [[$out_pin getNet] getName]
+    $out_pin disconnect
+    $out_pin connect $previous
+    puts [format "scan: chain of %d flops over %d leaves, ends at %s" [llength $ordered] [dict size $groups] \
+        [[lindex $ordered end] getName]]
+}
+foreach name [lsort -unique $idle] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_dead_driver $net
+    }
+}
+estimate_parasitics -placement
 
 # Repair
 repair_design
