@@ -50,3 +50,5 @@ port-route-8,tsch_port,sign-off,117.9,0,8.2,0,0,6170.3,tsch_port_hold.rst
 port-route-9,tsch_port,sign-off,151.4,0,5.3,0,0,5585.6,tsch_port_hold.rst
 port-route-10,tsch_port,detailed route,150.7,0,6.3,0,0,5601.4,tsch_port_hold.rst
 port-route-11,tsch_port,detailed route,175.3,0,9.5,0,0,5617.1,tsch_port_hold.rst
+port-route-12,tsch_port,sign-off,174.2,0,5.7,0,0,5531.8,tsch_port_hold.rst
+port-route-13,tsch_port,sign-off,174.1,0,7.4,0,0,5514.9,tsch_port_hold.rst

@@ -277,18 +277,62 @@ gives core_clk 184.8 ps of insertion with 26.2 ps of skew and port_clk 218.1
 ps with 24.1 ps, and floorplan_targets 62.7%. The placed partition passes the
 floorplan check of ``make test``, and scan shift passes 6 of 6 chains.
 
+Delay cells and chains by leaf: port-route-12 and port-route-13
+---------------------------------------------------------------
+
+The rx chains were strings of BUFx2 and BUFx4, the cells that repair had.
+The kit's delay cells HB1xp67 to HB4xp67 fall under the fractional-drive
+pattern of ``DONT_USE_CELLS``, so hold repair alone now frees them. At SS an
+HB4xp67 delays about 67 ps for 0.102 um2, a BUFx2 about 24 ps for 0.073 um2.
+Repair also resized about 300 port buffers into HB1xp67 and HB2xp67 in
+place of new cells. Routing stayed clean, and sign-off passed DRC and the
+rest of the 23 checks run on port-route-12 (setup +174.2 ps, hold +5.7 ps,
+power 1.10 mW).
+
+On port-route-12, 655 hold buffers still sat on scan links, all of them
+between flops on different leaves, and none on the 3,124 links within a
+leaf. The chains are stitched by location before the trees stand. The tree
+stage now orders each chain again so that the flops of a leaf follow each
+other, the leaves in the order in which the chain first reached them, and
+moves SI pins that sat behind a buffer or inverter of the QN net onto the
+net itself. The six chains cross 10 to 327 leaves each. Scan shift passes 6
+of 6 chains on port-route-13, global routing uses 26.1% of the tracks
+instead of 23.9%, and sign-off counts 167,309 um of wire instead of 152,341.
+Sign-off passed all 21 checks run on port-route-13 (setup +174.1 ps, hold
++7.4 ps, clock slew 38.8 ps, mean arrival at SS 161.8 ps for core_clk and
+190.0 ps for port_clk). The own clock_tree check gives core_clk 185.9 ps of
+insertion with 27.1 ps of skew and port_clk 218.1 ps with 23.3 ps.
+
+=========================  ============  ============  ============
+Hold class                 port-route-9  port-route-12 port-route-13
+=========================  ============  ============  ============
+rx inputs                  537           180           244
+core inputs                528           299           374
+scan chains                487           655           170
+``ing_`` outputs, shift    26            64            102
+within a domain            67            66            83
+others                     13            12            23
+all                        1,658         1,276         996
+area                       132.6 um2     82.9 um2      66.2 um2
+Port buffers               56.2 um2      51.8 um2      51.5 um2
+Setup WNS (SS)             +149.8 ps     +171.2 ps     +172.1 ps
+Hold (FF)                  +4.9 ps       +6.6 ps       +7.2 ps
+Utilization                62.7%         62.1%         61.9%
+=========================  ============  ============  ============
+
 Open
 ----
 
 - The 58% target is out of reach: the logic alone fills 58.3% of the core,
-  and port-route-9 ends at 62.7% (61.2% with no hold buffer at all).
-- The rx inputs keep about eight hold buffers each, set by the depth of the
-  port_clk tree at SS. About 370 hold buffers sit above the margin once the
-  wires are extracted, and nothing in the flow takes them out again.
+  and port-route-13 ends at 61.9% (61.2% with no hold buffer at all).
+- The rx inputs still need about 150 ps of delay each at SS, set by the
+  depth of the port_clk tree. On port-route-9 about 370 hold buffers sat
+  above the margin once the wires were extracted, and nothing in the flow
+  takes them out again.
 - The core inputs hold from 0 ps at the core_clk mean. Sign-off's limits
   allow up to 60 ps there, but the budget belongs to the top.
 - core_clk's own tree (194 ps at the tree stage, 161 ps at sign-off) is past
   the 170 ps target, which only pads.
 - Not run: gatesim, mutants and a whole sign-off with ``--record`` on
-  port-route-9, idle power, flat timing with the top, and the top on these
-  views.
+  port-route-13 (its sign-off ran the checks that layout changes touch),
+  idle power, flat timing with the top, and the top on these views.
