@@ -20,6 +20,11 @@ def remove_ports(text, top, ports):
                                body, count=1)
         body, declared = re.subn(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*\n" % name, "", body, flags=re.M)
         body = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=\s*[^;]*;\s*\n" % name, "", body, flags=re.M)
+        # A port bit that only its driver's pin is on is cut from that pin
+        pins = re.findall(r"\.\w+\(\s*(%s(?:\[\d+\])?)\s*\)" % name, body)
+        for bit in set(pins):
+            if pins.count(bit) == 1:
+                body = re.sub(r"(\.\w+\()\s*%s\s*\)" % re.escape(bit), r"\1)", body)
         if not listed or not declared:
             sys.exit("remove_ports: %s is no output port of %s" % (port, top))
         if re.search(r"[(\s,]%s[\[\s,)]" % name, body):
