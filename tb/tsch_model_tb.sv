@@ -230,7 +230,7 @@ module tsch_model_tb;
   int request_node;
   int request_address;
   logic [31:0] request_data;
-  bit request_release;
+  int request_release;
   logic [31:0] answer_data;
   bit answer_done;
   bit answer_error;
@@ -248,13 +248,13 @@ module tsch_model_tb;
   task automatic ring_access(input bit write, input int node, input int address,
                              input logic [31:0] write_data, output logic [31:0] read_data,
                              output bit done, output bit error, output bit lost,
-                             input bit release_first = 1'b0);
+                             input int release_lead = -1);
     wait (ring_requests == ring_answers);
     request_write = write;
     request_node = node;
     request_address = address;
     request_data = write_data;
-    request_release = release_first;
+    request_release = release_lead;
     ring_requests++;
     wait (ring_requests == ring_answers);
     read_data = answer_data;

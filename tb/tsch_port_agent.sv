@@ -132,6 +132,9 @@ module tsch_port_agent #(
         if (in_packet && !tx_cut_allowed[PORT]) begin
           fail($sformatf("port %0d: tx_start before the end of the packet in progress", PORT));
         end
+        if (in_packet) begin
+          check_cut_header();
+        end
         tx_words.delete();
         in_packet = 1'b1;
       end
@@ -149,6 +152,7 @@ module tsch_port_agent #(
         fail($sformatf("port %0d: idle cycle inside a transmitted packet after %0d words",
                        PORT, tx_words.size()));
       end
+      check_cut_header();
       in_packet = 1'b0;
       tx_words.delete();
     end
@@ -156,6 +160,20 @@ module tsch_port_agent #(
 
     partner_step();
   end
+
+  // A packet cut by a reset still began with a header of one of the port's
+  // paths
+  function automatic void check_cut_header();
+    logic [31:0] header;
+    header = tx_words[0][31:0];
+    if (model.tx_path(PORT, int'(header[10:0])) < 0) begin
+      fail($sformatf("port %0d: a cut packet began with HopID %0d, which no path of this port uses (header %08h)",
+                     PORT, header[10:0], header));
+    end else if (header[31:24] !== header_check(header[23:0])) begin
+      fail($sformatf("port %0d: a cut packet began with check code %02h, expected %02h", PORT,
+                     header[31:24], header_check(header[23:0])));
+    end
+  endfunction
 
   // The partner's buffer must never overflow
   function automatic void packet_done();

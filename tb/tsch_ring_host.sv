@@ -70,8 +70,8 @@ module tsch_ring_host (
     repeat (count) @(posedge clk);
   endtask
 
-  // Reset of the ring alone. An access with release_first releases it at
-  // the edge that drives the frame's first byte.
+  // Reset of the ring alone. An access with release_lead N releases it and
+  // drives the frame's first byte N edges after the edge that raises the pin.
   task automatic assert_reset();
     @(negedge clk);
     reset_request = 1'b1;
@@ -86,7 +86,7 @@ module tsch_ring_host (
   task automatic access(input bit write, input int node, input int address,
                         input logic [31:0] write_data, output logic [31:0] read_data,
                         output bit done, output bit error, output bit lost,
-                        input bit release_first = 1'b0);
+                        input int release_lead = -1);
     logic [63:0] frame;
     logic [63:0] answer;
     int waited;
@@ -97,8 +97,9 @@ module tsch_ring_host (
     frame = {7'b0, write, 8'(node), 16'(address), write_data};
     returned.delete();
     @(negedge clk);
-    if (release_first) begin
+    if (release_lead >= 0) begin
       reset_request = 1'b0;
+      repeat (release_lead) @(negedge clk);
     end
     for (int b = 0; b < 8; b++) begin
       send_bytes.push_back(frame[63 - 8*b -: 8]);

@@ -229,7 +229,7 @@ module tsch_tb;
   int request_node;
   int request_address;
   logic [31:0] request_data;
-  bit request_release;
+  int request_release;
   logic [31:0] answer_data;
   bit answer_done;
   bit answer_error;
@@ -247,13 +247,13 @@ module tsch_tb;
   task automatic ring_access(input bit write, input int node, input int address,
                              input logic [31:0] write_data, output logic [31:0] read_data,
                              output bit done, output bit error, output bit lost,
-                             input bit release_first = 1'b0);
+                             input int release_lead = -1);
     wait (ring_requests == ring_answers);
     request_write = write;
     request_node = node;
     request_address = address;
     request_data = write_data;
-    request_release = release_first;
+    request_release = release_lead;
     ring_requests++;
     wait (ring_requests == ring_answers);
     read_data = answer_data;
@@ -946,7 +946,46 @@ module tsch_tb;
       queue_grant(other_ports[i], 4 + i, 18);
     end
     drain();
+    report_offsets();
     finish_checks(CHECK_EXACT, '1, 16'h03FF);
+  endtask
+
+  // Partition 0 reports its paths in round robin from the last path it
+  // reported. Path 4 leaves on port 0; a grant on port 0 for another path
+  // moves the round robin without giving the top a credit (that path leaves
+  // elsewhere or is disabled). Each step leaves path 4 the only path waiting,
+  // at offset 1 to 16 from the last one reported, and its one credit must
+  // come back for its one-cell packet to leave.
+  task automatic report_offsets();
+    longint left;
+    longint sent;
+    int cells;
+
+    // Path 4 spends the credits it still holds
+    left = credit_granted[0][4] - credit_received[0][4];
+    sent = scoreboard.path_sent[4];
+    while (left > 0) begin
+      cells = left > 9 ? 9 : int'(left);
+      send(make_data(7, 4, cells == 9 ? 256 : 32 * cells - 4));
+      left -= cells;
+      sent++;
+    end
+    wait_sent(4, sent, 3000.0);
+
+    for (int offset = 1; offset <= 16; offset++) begin
+      if (offset < 16) begin
+        queue_grant(0, (4 - offset) & 15, 1);
+        wait_ns(300.0);
+      end
+      send(make_data(7, 4, 28));
+      queue_grant(0, 4, 1);
+      sent++;
+      wait_sent(4, sent, 2000.0);
+      if (scoreboard.path_sent[4] != sent) begin
+        fail($sformatf("partition 0 never reported a credit of path 4 at offset %0d of its round robin", offset));
+        break;
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1161,18 +1200,18 @@ module tsch_tb;
     end
     drain();
 
-    // Two ingress ports on one path, and four ports into port 1 at once
+    // Two ingress ports on one path, and four ports into port 0 at once,
+    // beside the path of the two ingress ports
     setup_path(5, 5, 0);
     map_ingress(5, 6);
     set_credits(0, 512, 16, 0);
     queue_grant(0, 5, 512);
-    setup_path(6, 0, 1, 1'b0, 256, 40);
-    setup_path(7, 1, 1, 1'b0, 1024);
-    setup_path(8, 2, 1, 1'b0, 512);
-    setup_path(9, 3, 1, 1'b0, 128);
-    set_credits(1, 512, 16, 0);
+    setup_path(6, 0, 0, 1'b0, 256, 40);
+    setup_path(7, 1, 0, 1'b0, 1024);
+    setup_path(8, 2, 0, 1'b0, 512);
+    setup_path(9, 3, 0, 1'b0, 128);
     for (int p = 6; p <= 9; p++) begin
-      queue_grant(1, p, 512);
+      queue_grant(0, p, 512);
     end
     for (int i = 0; i < 40; i++) begin
       send(make_data(5, 5, random_range(100, 256)));
@@ -1264,98 +1303,134 @@ module tsch_tb;
     end
   endtask
 
-  // port_reset: port 5 resets while it receives and sends; the first word
-  // after the reset starts a packet that must arrive, and the partner's
-  // fresh grants bound what the port may send.
-  task automatic test_port_reset();
-    localparam int PORT = 5;
+  // port_reset: each port in turn resets while it receives and sends; the
+  // first word after its reset starts a packet that must arrive, a grant
+  // follows right behind it, and the partner's fresh grants bound what the
+  // port sends.
+  task automatic reset_one_port(input int port);
     realtime start;
     tsch_packet first;
     int release_gap;
+    int feeder;
 
+    // Long packets into and out of the port, so that both sides are busy
+    feeder = (port + 5) % PORTS;
+    for (int i = 0; i < 4; i++) begin
+      send(make_data(port, port, random_range(100, 256)));
+      send(make_data(feeder, feeder, random_range(100, 256)));
+    end
+    start = $realtime;
+    while (!(rx_busy[port] && tx_in_packet[port]) && $realtime - start < 3000.0) begin
+      #1.0;
+    end
+    if (!(rx_busy[port] && tx_in_packet[port])) begin
+      note($sformatf("port %0d was not receiving and sending at once; reset anyway", port));
+    end
+    tx_cut_allowed[port] = 1'b1;
+    scoreboard.port_reset(port);
+    egress_reset[port] = 1'b1;
+    partner_reset(port);
+    port_reset_request[port] = 1'b1;
+    wait_port_cycles(port, 30);
+
+    // The first rx word after the reset starts a packet of the port's own
+    // path. The reset ends when the port's reset synchronizer releases, two
+    // port_clk edges after the pin rises, so the word is driven in the first
+    // cycle after that. +release_gap=N moves it to N cycles after the pin
+    // rises.
+    release_gap = 2;
+    rx_pause[port] = 1'b1;
+    while (rx_busy[port]) #1.0;
+    wait_port_cycles(port, gap_between_max[port] + 2);
+    first = make_data(port, port, 100);
+    data_queue[port].push_front(first);
+    void'($value$plusargs("release_gap=%d", release_gap));
+    @(negedge port_clk[port]);
+    credit_delay[port] = 600;
+    port_reset_request[port] = 1'b0;
+    if (release_gap > 0) begin
+      wait_port_cycles(port, release_gap);
+      @(negedge port_clk[port]);
+    end
+    rx_pause[port] = 1'b0;
+    wait_port_cycles(port, 2);
+    partner_link_up(port);
+    if (first.first_time == 0.0 || first.in_reset) begin
+      fail($sformatf("the first packet after the reset of port %0d was not driven in the first cycle", port));
+    end
+    wait_port_cycles(port, 60);
+    tx_cut_allowed[port] = 1'b0;
+    wait_ns(500.0);
+    egress_reset[port] = 1'b0;
+    wait_ns(3000.0);
+    credit_delay[port] = 20;
+    if (!first.delivered) begin
+      wait_ns(2000.0);
+    end
+    if (!first.delivered) begin
+      fail($sformatf("the packet started in the first cycle after the reset of port %0d was not delivered", port));
+    end
+  endtask
+
+  task automatic test_port_reset();
     setup_ring_of_paths(24, 4, 20);
-    setup_path(8, PORT, 2);
-    setup_path(9, 1, PORT);
     link_up();
     for (int n = 0; n < PORTS; n++) begin
       gap_inside_percent[n] = 10;
       gap_between_max[n] = 2;
     end
-    send_mixed(80);
-    for (int i = 0; i < 40; i++) begin
-      send(make_data(1, 9, random_length()));
-    end
 
-    // Mid-traffic on both sides of the port
-    wait_ns(2000.0);
-    start = $realtime;
-    while (!(rx_busy[PORT] && tx_in_packet[PORT]) && $realtime - start < 3000.0) begin
-      #1.0;
+    // Every port in turn, starting with port 5, with traffic on all of them
+    for (int k = 0; k < PORTS; k++) begin
+      send_mixed(10);
+      reset_one_port((5 + 3 * k) % PORTS);
     end
-    if (!(rx_busy[PORT] && tx_in_packet[PORT])) begin
-      note("port 5 was not receiving and sending at once; reset anyway");
-    end
-    tx_cut_allowed[PORT] = 1'b1;
-    scoreboard.port_reset(PORT);
-    egress_reset[PORT] = 1'b1;
-    partner_reset(PORT);
-    port_reset_request[PORT] = 1'b1;
-    wait_port_cycles(PORT, 30);
-
-    // The first rx word after the reset is the start of a packet to port 2.
-    // The reset ends when the port's reset synchronizer releases, two
-    // port_clk edges after the pin rises, so the word is driven in the
-    // first cycle after that. +release_gap=N moves it to N cycles after
-    // the pin rises.
-    release_gap = 2;
-    rx_pause[PORT] = 1'b1;
-    while (rx_busy[PORT]) #1.0;
-    wait_port_cycles(PORT, gap_between_max[PORT] + 2);
-    first = make_data(PORT, 8, 100);
-    data_queue[PORT].push_front(first);
-    void'($value$plusargs("release_gap=%d", release_gap));
-    @(negedge port_clk[PORT]);
-    credit_delay[PORT] = 600;
-    port_reset_request[PORT] = 1'b0;
-    if (release_gap > 0) begin
-      wait_port_cycles(PORT, release_gap);
-      @(negedge port_clk[PORT]);
-    end
-    rx_pause[PORT] = 1'b0;
-    wait_port_cycles(PORT, 2);
-    partner_link_up(PORT);
-    if (first.first_time == 0.0 || first.in_reset) begin
-      fail("the first packet after the port reset was not driven in the first cycle");
-    end
-    wait_port_cycles(PORT, 60);
-    tx_cut_allowed[PORT] = 1'b0;
-    wait_ns(500.0);
-    egress_reset[PORT] = 1'b0;
-    wait_ns(3000.0);
-    credit_delay[PORT] = 20;
     drain();
-    if (!first.delivered) begin
-      fail("the packet started in the first cycle after the port reset was not delivered");
-    end
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
 
   // core_reset: the buffer, scheduler and registers reset under traffic; a
   // frame meets the reset; then a frame and an rx word in the first cycle
   // after it, and traffic again once the paths are set up anew.
+  // Paths p and p + 8 enter on port p and leave together on port p + 4, so
+  // that every partition holds the balances of two paths eight apart. Path
+  // p + 8 carries one-word packets of 4 payload bytes, which hold the whole
+  // tag, so that packets start often on tx when the reset comes.
+  task automatic setup_path_pairs(input int cap, input int chunk, input int delay);
+    for (int p = 0; p < PORTS; p++) begin
+      setup_path(p, p, (p + 4) % PORTS);
+      setup_path(p + 8, p, (p + 4) % PORTS);
+      set_credits(p, cap, chunk, delay);
+    end
+  endtask
+
+  task automatic send_pairs(input int count);
+    for (int i = 0; i < count; i++) begin
+      for (int n = 0; n < PORTS; n++) begin
+        send(make_data(n, n, random_length()));
+        send(make_data(n, n + 8, 4));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit done;
     bit error;
     bit lost;
     tsch_packet first;
+    realtime start;
+    longint sent_before[PATHS];
 
-    setup_ring_of_paths(32, 4, 10);
+    setup_path_pairs(32, 4, 10);
     link_up();
+    // The gaps keep each partition's cells within its share of the ingress
+    // arbiter, since one-word packets are not a carried size
     for (int n = 0; n < PORTS; n++) begin
       gap_inside_percent[n] = 5;
+      gap_between_max[n] = 3;
     end
-    send_mixed(60);
+    send_pairs(60);
     wait_ns(2500.0);
 
     // Reset asserted between clock edges
@@ -1416,18 +1491,34 @@ module tsch_tb;
     end
 
     // New set-up; the partners grant nothing more, so traffic needs the
-    // balances that the partitions report again
-    setup_ring_of_paths(32, 4, 10);
+    // balances that the partitions report again. A balance lost in a
+    // partition leaves its path with no credit, so each of the 16 paths must
+    // send again.
+    setup_path_pairs(32, 4, 10);
     for (int n = 0; n < PORTS; n++) begin
       rx_pause[n] = 1'b0;
     end
-    send_mixed(40);
+    for (int p = 0; p < PATHS; p++) begin
+      sent_before[p] = scoreboard.path_sent[p];
+    end
+    send_pairs(20);
+    start = $realtime;
+    for (int p = 0; p < PATHS; p++) begin
+      while (scoreboard.path_sent[p] == sent_before[p] && $realtime - start < 8000.0) begin
+        #50.0;
+      end
+      if (scoreboard.path_sent[p] == sent_before[p]) begin
+        fail($sformatf("path %0d to port %0d sent nothing on the balance reported after the core reset",
+                       p, model.path_egress(p)));
+      end
+    end
     drain();
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
 
   // ring_reset: a frame in flight is lost, registers keep their values and
-  // traffic does not notice
+  // traffic does not notice; frames at the last edge of a ring reset and at
+  // the first edge after it
   task automatic test_ring_reset();
     logic [31:0] value;
     bit done;
@@ -1453,15 +1544,23 @@ module tsch_tb;
       end
     join
 
-    // First frame at the release edge: handled, or lost whole
-    ring_access(1'b0, 4, REG_RX_MAP + 3, '0, value, done, error, lost, 1'b1);
-    if (!lost && (!done || error || value !== model.read(4, REG_RX_MAP + 3))) begin
-      fail($sformatf("first frame after the ring reset: data %08h done %0d error %0d", value, done, error));
+    // The reset ends two ring_clk edges after the pin rises, when the
+    // nodes' reset synchronizers release. A frame whose first byte reaches
+    // the top's node at the last edge of the reset is lost whole, and one
+    // whose first byte comes at the first edge after it is handled.
+    ring_access(1'b0, 4, REG_RX_MAP + 3, '0, value, done, error, lost, 1);
+    if (!lost) begin
+      fail($sformatf("a frame begun in the last ring cycle of the reset came back (done %0d error %0d)",
+                     done, error));
     end
-    if (lost) begin
-      note("the frame sent with the ring reset's release was lost");
-    end else begin
-      note("the frame sent with the ring reset's release was handled");
+    send_mixed(20);
+    wait_ns(500.0);
+    ring.assert_reset();
+    ring.wait_cycles(6);
+    ring_access(1'b0, 4, REG_RX_MAP + 3, '0, value, done, error, lost, 2);
+    if (lost || !done || error || value !== model.read(4, REG_RX_MAP + 3)) begin
+      fail($sformatf("frame in the first ring cycle after the reset: data %08h done %0d error %0d lost %0d",
+                     value, done, error, lost));
     end
     ring.wait_cycles(4);
     ring.cut_allowed = 1'b0;
@@ -1512,7 +1611,7 @@ module tsch_tb;
     real read_gbps;
 
     full_ns = 10000.0;
-    window_ns = 12000.0;
+    window_ns = 15000.0;
     idle_ns = 5000.0;
     for (int p = 0; p < PORTS; p++) begin
       setup_path(p, p, (p + 1) % PORTS, 1'b0, 1024, 512);
