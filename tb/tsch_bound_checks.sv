@@ -25,16 +25,23 @@ module tsch_rx_reset_check (
 
 endmodule
 
-// The rx FIFO commits nothing in a port-side reset, and the ing_ stage
+// The rx FIFO commits nothing in a port-side reset, its core side reads only
+// entries committed since the port side's last reset, and the ing_ stage
 // presents nothing in a core reset
 module tsch_rx_fifo_reset_check #(
-  parameter int POINTER_W = 5
+  parameter int POINTER_W = 5,
+  parameter int DEPTH = 13
 ) (
   input logic                 port_clk,
   input logic                 port_reset,
   input logic [POINTER_W-1:0] write_count,
+  input logic                 commit,
+  input logic [DEPTH-1:0]     write_select,
   input logic                 core_clk,
   input logic                 core_reset,
+  input logic                 read_clk,
+  input logic                 pop,
+  input logic [DEPTH-1:0]     read_select,
   input logic                 ing_valid,
   input logic                 ing_take
 );
@@ -43,12 +50,34 @@ module tsch_rx_fifo_reset_check #(
 
   logic [1:0] port_reset_seen = '0;
   logic [1:0] core_reset_seen = '0;
+  // An entry holds a commit while its two toggles differ; each side writes
+  // only its own
+  logic [DEPTH-1:0] commit_toggle = '0;
+  logic [DEPTH-1:0] read_toggle = '0;
+  logic [DEPTH-1:0] committed;
+
+  assign committed = commit_toggle ^ read_toggle;
 
   always @(posedge port_clk) begin
     if (port_reset_seen == 2'b11 && write_count !== '0) begin
       fail($sformatf("%m: the rx FIFO holds %0d entries in a port-side reset", write_count));
     end
     port_reset_seen <= {port_reset_seen[0], port_reset === 1'b1};
+    if (port_reset === 1'b1) begin
+      commit_toggle <= commit_toggle ^ committed;
+    end else if (commit === 1'b1) begin
+      commit_toggle <= commit_toggle ^ (write_select & ~committed);
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (pop === 1'b1) begin
+      if ((committed & read_select) == '0) begin
+        fail($sformatf("%m: the core side read rx FIFO entry %b, which the port side has not committed since its reset",
+                       read_select));
+      end
+      read_toggle <= read_toggle ^ (read_select & committed);
+    end
   end
 
   always @(posedge core_clk) begin
@@ -201,15 +230,21 @@ bind rx_parse tsch_rx_reset_check u_reset_check (
 );
 
 bind rx_fifo tsch_rx_fifo_reset_check #(
-  .POINTER_W(POINTER_W)
+  .POINTER_W(POINTER_W),
+  .DEPTH    (DEPTH)
 ) u_reset_check (
-  .port_clk   (port_clk_gated),
-  .port_reset (port_reset),
-  .write_count(write_count),
-  .core_clk   (core_clk),
-  .core_reset (core_reset),
-  .ing_valid  (ing_valid),
-  .ing_take   (ing_take)
+  .port_clk    (port_clk_gated),
+  .port_reset  (port_reset),
+  .write_count (write_count),
+  .commit      (commit),
+  .write_select(write_select),
+  .core_clk    (core_clk),
+  .core_reset  (core_reset),
+  .read_clk    (core_clk_gated),
+  .pop         (pop),
+  .read_select (read_select),
+  .ing_valid   (ing_valid),
+  .ing_take    (ing_take)
 );
 
 bind ing_select tsch_ing_reset_check #(
