@@ -41,10 +41,10 @@ Checks
      - core_clk 595 ps, skew 100 ps (block) and 80 ps (level); port_clk 350 ps, skew 80 ps
      - the partition alone and the flat run, ``func`` at SS
    * - Trunk report
-     - ``trunk_report``
-     - ``trunk_max_level``, ``trunk_gates``, ``trunk_level<n>_skew_ps``
-     - two buffers from the core_clk pin
-     - both netlists and the flat run, ``func`` at SS
+     - ``trunk_report`` (``make trunk-report``)
+     - ``trunk_max_level``, ``trunk_gates``, ``core_clk_block_skew_ps_<corner>``, ``core_clk_partition_skew_ps``, ``port_clk_skew_ps``
+     - two buffers from the core_clk pin, and the clock tree's limits
+     - hand-off netlists and SPEF, the top with the partitions' views and flat, ``func`` at SS and FF
    * - Floorplan
      - ``floorplan_targets``
      - ``partition_utilization_pct``, ``max_channel_um``
@@ -57,9 +57,16 @@ Checks
      - final netlists of both levels
    * - Idle power
      - ``idle_power``
-     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``
-     - idle 15% of full load
+     - ``full_load_power_mw``, ``idle_power_mw``, ``idle_ratio_pct``, and by level
+       ``power_mw_<window>_<level>_<group>`` and ``idle_ratio_pct_<level>``
+     - idle 15% of full load, at each level and for the block
      - workload windows of the bench, final netlists, TT parasitics
+   * - Cell counts
+     - ``cell_counts``
+     - ``cells_<stage>_<level>``, ``cells_<stage>_<level>_<class>``,
+       ``bus_hold_<stage>_<level>_<bus>``, ``bus_capture_later_ps_<bus>_<padded>``
+     - none
+     - placed and final DEFs of both levels, the flat run's clock arrivals
 
 ``make own-checks`` runs all of them and lists those that failed. Checks on
 two levels have a target for each (``scan_shift-port``, ``scan_shift-top``
@@ -72,6 +79,8 @@ Scan shift traces each chain in the netlist from ``scan_in[n]`` to
 ``scan_out[n]`` through buffers and inverters, and finds the clock port of its
 flops. The simulator then holds ``scan_en`` high, toggles one clock port at a
 time at 100 MHz and shifts a random pattern through every chain of that clock.
+Ports named together with ``--same-clock`` (the partition's ``core_clk`` and
+``core_free_clk``) count as one clock and toggle together.
 The pattern must come out after exactly the traced number of flops, with the
 polarity of the traced inversions (each SDFH stage inverts). The flops start
 unknown, so an output that is known too early also fails. The kit ships models
@@ -108,8 +117,9 @@ ring_clk tree and trunk ahead of the partition pins). In shift mode
 ``scripts/own_flat_shift.tcl`` therefore removes the hold checks at scan flop
 D pins, after printing the worst of them to the log (``SHIFT_D_HOLD``). The
 scan inputs, the scan enables, the clock gates, the plain flops of the reset
-synchronizers and every setup check stay timed. Each level's own sign-off
-still times the D pins in shift mode.
+synchronizers and every setup check stay timed. The partition's shift-mode
+constraints cut the same checks between its own registers, for the same
+reason, while the top's sign-off still times the D pins in shift mode.
 
 Every loaded net must carry parasitics, and the
 partition's count only if its final DEF still equals the one that sign-off
@@ -123,12 +133,19 @@ within each level. The partition's figures come from its own database and the
 block's from the flat run. ``port_clk0`` to ``port_clk7`` are held to the
 ``port_clk`` limits.
 
-The trunk report finds every clock gate instance named ``u_*gate*.u_icg``
-whose clock comes from core_clk, counts the buffers and inverters between it
-and the core_clk pin across the hierarchy, and lists its kind, level and
-arrival in a table. Regional and always-on gates are both listed. A clock net
-that drives more than 100 flip-flops means that no tree was built, and fails
-the report.
+The trunk report reads the hand-off netlists and SPEF. It finds every clock
+gate of the wrapper (``*.u_icg``) whose clock comes from the core_clk port,
+and every partition input on that clock, by tracing the netlists, counts the
+buffers and inverters between each and the pin, and gives its arrival at SS
+and FF. A gate whose enable is tied high is listed as always-on. Arrivals at
+objects in the top come from the top timed with the partitions' Liberty
+views, as the chip sees them, and those inside a partition from the flat
+run. Each flop is then traced back to the first regional gate and the
+partition pins it sits behind, and the report gives the insertion delay (min,
+mean and max) and skew of each group, the core_clk skew of the block, the
+top and each partition, and port_clk per partition, with the margin to each
+limit. A limit missed at either corner fails it, as does a clock net that
+drives more than 100 flip-flops, which means that no tree was built.
 
 Utilization counts cells and taps over the core rows of the partition's
 final DEF, without fill and decap. The 58% sized the outline, and the trees
@@ -144,12 +161,61 @@ tool then annotates the netlist with that activity and TT parasitics. The
 figures are standard-cell power (sequential, combinational and clock), and
 macro power is listed apart in the figure file.
 
+The power report is split by level in the same session. Every leaf cell
+belongs to the top or to the partition instance above it, and falls in the
+group that the power report gives it: macros, then clock network (a cell all
+of whose outputs carry a clock, as the tree buffers and clock gates), then
+registers, then logic. The levels must add up to the report's groups to
+within a millionth of the total, and the block must hold eight partitions.
+Figures are given in each window for the clock network, registers, logic,
+standard cells (the three together) and macros, for the partition run alone
+(``partition``), and in the block run for the top's own cells (``top``), the
+eight partitions together (``partitions``) and the block. Idle power is held
+to 15% of full load at each of them. Macros are left out of the ratio, as
+the requirement counts standard cells, and their figures are estimates,
+since the macros' Liberty has a typical corner only. ``make idle_power``
+also writes the whole table to ``build/own_checks/idle_power.rst``.
+
+An earlier run's workload log and activity can stand in for the bench and
+the simulator, and another build's layouts for this one's, so that the power
+of a layout is taken again without simulating it::
+
+    make idle_power OWN_INPUTS=OTHER/build OWN_BENCH_LOG=OTHER/build/bench/workload.log \
+      OWN_ACTIVITY=OTHER/build/own_checks/idle_power
+
 The netlist run must carry the workload: in its full-load window the
 partition's ``ing_valid`` and ``tx_valid`` (at the top ``p0_tx_valid`` and
 ``p7_tx_valid``) must toggle, and nets may be unknown for at most 2% of the
 window on average. Flops that hold FIFO words start unknown until they are
 first written, as in the RTL. At least 90% of the pins must have simulated
 activity, and each activity file must cover its window within 1%.
+
+The cell counts read the placed and final DEF of each level and count the
+cells that are neither physical (taps, fill, decap) nor blocks. Each cell
+falls in one class, in this order:
+
+* clock: buffers, inverters and clock gates reached from the clock ports
+  (every port named ``*_clk``) through buffers, inverters and gate clock
+  inputs, and every clock gate
+* hold: the cells that the hold repair names ``hold<n>`` and the ECO's
+  padding names ``*_hold<n>``
+* bus: the other buffers and inverters between a partition's ``ing_`` or
+  ``egr_`` pin and the first register or logic cell, at the top from the
+  partition pin and inside the partition from the port
+* logic: every other cell, registers included
+
+The hold buffers on the bus paths are counted apart. At the final top each
+bus bit is then followed to its register on each side, and the flat run's
+clock arrivals at those two registers give the launch and capture times of
+the bits with and without hold buffers. ``build/own_checks/cell_counts.rst``
+holds the table. The check has no limit. It fails on an input that it cannot
+read, a bus or clock port that it cannot find, a top without eight
+partitions, or a bus bit without an arrival at both ends.
+
+``make pin_map`` lists the signal pins of the top's final DEF and of the
+partition's LEF by edge and layer, for the tables of the integration notes
+(``build/own_checks/pin_map.rst``). It has no limit and fails on a DEF
+without a die area or pins.
 
 Failing inputs
 --------------
@@ -189,6 +255,26 @@ message. ``make own-checks-bad`` runs them all.
    * - ``idle_power-bad``
      - ``idle_power_bad_*.saif``, an idle window nearly as busy as full load
      - idle power is 87.7% of full load
+   * - ``idle_power-bad``
+     - ``idle_power_bad_levels_full.rpt`` with ``idle_power_bad_ratio_idle.rpt``,
+       the top's own cells at 20% of full load and the block at 11.1%
+     - idle power of the top is 20.0% of full load
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_split_idle.rpt``, a clock row missing
+       from one partition
+     - the levels fall short of the design's clock power
+   * - ``idle_power-bad``
+     - the same with ``idle_power_bad_count_idle.rpt``, seven partitions
+     - 7 instances of ``tsch_port``, 8 expected
+   * - ``cell_counts-bad``
+     - ``cell_counts_bad.def``, a DEF cut short inside its components
+     - the DEF is cut short
+   * - ``pin_map-bad``
+     - ``cell_counts_bad.def``, which ends before its pins
+     - no die area or no PINS section
+   * - ``handoff-bad``
+     - ``handoff_bad.*``, the views of a one-flop level whose SDC names a port it lacks
+     - the read-back of ``make handoff`` finds no port ``status_busy``
 
 The simulator's and layout tool's commands for these checks are in
 ``tools/own_checks_sim.mk``.

@@ -102,7 +102,10 @@ proc connect_scan_enable {port} {
     puts "scan: $port drives $pins enable pins"
 }
 
-# A net left with its driver alone goes, and a tie cell with it
+# A net left with its driver alone goes, and a tie cell with it. A buffer
+# that drove it goes too, and its input net is looked at in turn, since the
+# net keeps its port's name and would meet the port again in a written
+# netlist.
 proc remove_dead_driver {net} {
     if {[llength [$net getBTerms]]} return
     set loads 0
@@ -115,6 +118,7 @@ proc remove_dead_driver {net} {
         }
     }
     if {$loads} return
+    set inputs {}
     foreach inst $drivers {
         set only_output 1
         foreach other [$inst getITerms] {
@@ -122,12 +126,23 @@ proc remove_dead_driver {net} {
                 set only_output 0
             }
         }
-        if {$only_output && [string match TIE* [[$inst getMaster] getName]]} {
+        if {!$only_output} continue
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
             odb::dbInst_destroy $inst
+        } elseif {[string match BUF* $master]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$input ne "NULL"} {
+                lappend inputs $input
+            }
         }
     }
     if {[llength [$net getITerms]] == 0} {
         odb::dbNet_destroy $net
+    }
+    foreach input $inputs {
+        remove_dead_driver $input
     }
 }
 
@@ -167,7 +182,8 @@ proc serpentine {insts row_height} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# Stitch the chains: chains is a list of CLOCK_PORT:INDEX,INDEX words. The
+# Stitch the chains: chains is a list of CLOCK_PORT:INDEX,INDEX words, where
+# CLOCK_PORT may join ports of one clock with + (core_clk+core_free_clk). The
 # flops of each clock are cut into vertical strips of equal count, one strip a
 # chain, and each strip is ordered along its rows. No chain may end on a
 # synchronizer's first stage, which would then feed the scan output.
@@ -187,11 +203,14 @@ proc stitch_scan_chains {chains sync_first_stage scan_in scan_out} {
     foreach word $chains {
         lassign [split $word :] clock indexes
         set indexes [split $indexes ,]
-        if {![dict exists $domains $clock]} {
-            error "scan: no scan flop on clock $clock"
+        set flops {}
+        foreach port [split $clock +] {
+            if {![dict exists $domains $port]} {
+                error "scan: no scan flop on clock $port"
+            }
+            lappend flops {*}[dict get $domains $port]
+            set domains [dict remove $domains $port]
         }
-        set flops [dict get $domains $clock]
-        set domains [dict remove $domains $clock]
 
         set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops {
             list [lindex [$inst getLocation] 0] $inst

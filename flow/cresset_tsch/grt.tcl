@@ -19,7 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set trunk_nets [lmap net [get_nets core_clk_trunk*] { get_full_name $net }]
-set partition_branches [lmap n {0 1 2 3 4 5 6 7} { get_full_name [get_nets -of_objects [get_pins u_port$n/core_clk]] }]
+set partition_branches [lmap n {0 1 2 3 4 5 6 7} { get_full_name [get_nets -of_objects [get_pins u_port${n}_gate.u_icg/CLK]] }]
 set other_branches [lmap name {bank0 bank1 bank2 bank3 sched west} { get_full_name [get_nets core_clk_${name}*] }]
 route_clock_trunk $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) \
     [concat $trunk_nets $other_branches] $partition_branches $::env(BRANCH_MATCH)
@@ -39,9 +39,19 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Hold is repaired on the routes, at SS and FF in both modes. The partition
-# branches get their matched length only from the detailed router, so the
-# partitions' core-side paths are padded a little more than they need.
+# Hold is repaired on the routes, at SS and FF in both modes, except on the
+# paths into and out of the partitions. The partition branches get their
+# matched length only from the detailed router, so here the inner partitions
+# see the clock up to 80 ps early, and repairing against that filled the
+# ing_ and egr_ paths with hold buffers (16,129 in all, stopped at the
+# buffer limit). The ECO repairs those paths on extracted wires, with the
+# branches at their routed length. The exceptions live in this session only.
+foreach mode {func shift} {
+    set_mode $mode
+    set_false_path -hold -from [get_pins -of_objects [get_cells u_port?] -filter "direction == output"]
+    set_false_path -hold -to [get_pins -of_objects [get_cells u_port?] -filter "direction == input"]
+}
+set_mode func
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
