@@ -217,7 +217,7 @@ module tsch_partition_check (
 endmodule
 
 bind tsch_port tsch_partition_check u_boundary_check (
-  .core_clk (core_clk),
+  .core_clk (core_free_clk),
   .crd_valid(crd_valid),
   .crd_count(crd_count),
   .egr_ready(egr_ready)
