@@ -41,7 +41,8 @@ First review
      - serious
      - Packets are scheduled whole, and a cut packet ends with an abort that
        frees its cells unsent.
-     - errors, port_reset
+     - errors, port_reset (each port in turn); reset checks in ``rx_parse``
+       and ``rx_fifo``
      - ``buffer_protocol.m``: an abort frees every cell of its packet
      - yes
    * - 3
@@ -51,7 +52,8 @@ First review
      - While the port is in reset its lock is cleared, its space held at 0
        and its paths' complete packets dropped. ``egr_ready`` reloads the
        space.
-     - port_reset
+     - port_reset (each port in turn, tx monitor on cut packets); reset
+       check in ``tx_fifo``
      -
      - yes
    * - 4
@@ -60,7 +62,11 @@ First review
      - serious
      - Each asynchronous FIFO is reset as one unit, and the partitions report
        their balances again after the reset.
-     - core_reset
+     - core_reset (two paths eight apart per partition, each sending on its
+       reported balance); reset checks in ``rx_fifo``, ``ing_select``,
+       ``credit_return`` and ``ring_frame_node``. The ``rx_fifo`` check fails
+       port_reset: after a port reset the core side reads one uncommitted
+       entry (listed in ``signoff/pending``)
      -
      - yes
    * - 5
@@ -246,7 +252,8 @@ A second review, of the rules written for the units, found six more cases.
      - serious
      - The scheduler clears those credits and ignores returns until
        ``egr_ready`` rises, and the partition clears its balances.
-     - port_reset, credits
+     - port_reset (each port, a grant right behind the first packet),
+       credits; reset check in ``credit_return``
      -
      - yes
    * - S5

@@ -1144,11 +1144,14 @@ overload        path limits, a full buffer, two ports mapped to one path and
                 four ports into one
 nearfull        1,008 cells held while short packets pass through the last
                 16 cells, so that writes stall on the read's bank
-port_reset      a port reset alone in mid-traffic, the first rx word after it,
-                and fresh credit grants bounding what the port sends
-core_reset      the core reset in mid-traffic, a frame during it, and a frame
-                and rx word in the first cycle after it
-ring_reset      the ring reset during a frame, and the first frame after it
+port_reset      each port's reset alone in mid-traffic, in turn, the first rx
+                word after each, and fresh credit grants bounding what the
+                port sends
+core_reset      the core reset in mid-traffic, a frame during it, a frame and
+                rx word in the first cycle after it, and every path's balance
+                reported again
+ring_reset      the ring reset during a frame, a frame at its last edge (lost)
+                and one at the first edge after it (handled)
 workload        sustained full load, a saturated window and an idle window
 ==============  ==============================================================
 
