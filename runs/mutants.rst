@@ -154,13 +154,213 @@ bench change within the time that would catch 11, 26, 91 or 96: a run of over
 stopped, and delays in the simulation would each be needed.
 
 After the clock entry change
----------------------------
+----------------------------
 
 Moving the partition gates into the top changed ``tsch_port.sv`` and
 ``cresset_tsch.sv``, and the top's whole draw fell to 25 of 30 with a new
 survivor 21 (``egr_wake_held`` stuck at 1 in partition 5's ``core_wake``),
 below its bar. The partition's draw passes. See the run record Partition
 clock entry, section Mutants.
+
+Survivors of top-route-6 answered
+---------------------------------
+
+These runs answer the survivors of the frozen design's draws (the top's 0,
+9, 11, 26, 91, 96, 101 and 103, and the partition's 25) with the bench of
+this change, and where they differ from the notes above they replace them.
+We read each change in sign-off's ``mutated.v`` and ran the bench against
+that netlist before the full runs::
+
+    signoff run signoff/tsch_port.toml --only mutants --out build/so_mut_port
+    signoff run signoff/cresset_tsch.toml --only mutants --out build/so_mut_top
+
+=========================  ===============  ===============  ===============
+Level and draw             Frozen design,   Frozen design,   Clock entry,
+                           earlier bench    this bench       this bench
+=========================  ===============  ===============  ===============
+cresset_tsch, all          26 of 30         28 of 30         27 of 30
+cresset_tsch, control      16 of 20         17 of 20         17 of 20
+tsch_port, all             28 of 30         29 of 30         27 of 30
+tsch_port, control         18 of 20         18 of 20         18 of 20
+=========================  ===============  ===============  ===============
+
+The frozen design's columns come from the runs above (about 8 and 23
+minutes, with three cores, in ``build/so_mut_port`` and ``build/so_mut_top``),
+the clock entry's from the same commands after the change was merged (9 and
+27 minutes, ``build/so_mut_port2`` and ``build/so_mut_top2``). The top's
+result, 90% and 85%, clears its bars again, so the pending row of the clock
+entry's 25 of 30 is removed. Sign-off failed that run only because the row
+had nothing under it::
+
+    FAIL  mutants      2 of 3 items passed, 1604 s
+        fail pending/all: nothing fails under the pending row cresset_tsch:mutants:all: remove the row
+
+Four survivors are now caught, with the same numbers in both top draws:
+
+=================================  ===============  =====================================================
+Survivor                           Caught by        What the bench gained
+=================================  ===============  =====================================================
+port 25, write address bit 3 of    core_reset       paths p and p + 8 leave together on port p + 4, and
+the credit balances inverted                        each of the 16 must send on the balance its
+(path 4's balance stays 0,                          partition reports after the core reset; path 4 of
+path 12 takes its writes)                           port 0 stalls
+top 0, ``pick_port_hit`` of path   overload         four ports feed port 0 (paths 6 to 9) beside path
+9 on port 0 stuck at 0                              5 from two ports; path 9's grants neither lock
+                                                    port 0 nor take its space, and cells interleave
+top 11, bit 1 of the Gray step of  workload         the saturated window is 15 us, so every port sends
+partition 3's TX_PACKETS misses                     over 2,048 packets (2,165 to 2,203) and TX_PACKETS
+bit 11 of the code                                  reads 2,201 for 2,203
+top 103, offset 11 of partition    credits          grants on port 0 for paths that leave elsewhere
+0's report round robin skipped                      set the round robin, and path 4's one credit must
+                                                    come back from each offset 1 to 16
+=================================  ===============  =====================================================
+
+Port 98 (offset 14 read as 15) only sends one extra report of 0 credits for
+the wrong path before the right one. No block port shows that, but the
+partition check bound into ``tsch_port`` (``tb/tsch_bound_checks.sv``) fails
+a report of 0 credits, so ``make bench`` catches it in credits. Sign-off's
+bench has no bound checks, so it stays a survivor there.
+
+Survivors shown equivalent
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each proof is argued from the RTL. Each holds for any input sequence,
+under the one rule of the specification that it uses: a domain's clock runs
+while its reset is asserted.
+
+**Top 26**, ``u_port6.u_ring_reset_sync.meta`` never reset. The signal is
+partition 6's synchronized ring reset, which resets only the ring side of its
+frame node (``ring_frame_node``, with its acknowledge synchronizer). Its D
+input is the constant 1, so ``meta`` is 1 from the first ring_clk edge on,
+and the output releases at the first ring_clk edge after the pin rises
+instead of the second. Call that edge E1 and the next one E2. Both versions
+are in reset at E1, since the output is cleared at once when the pin falls.
+They differ at E2 only, where the mutant's node takes a normal step from its
+reset state. The only input that could move it is ``in_valid``, which is
+partition 5's registered ``ring_out_valid``. Partition 5's node is reset by
+the same pin through an unchanged synchronizer, so it sends nothing at E1 or
+E2. A normal step in RING_RECEIVE with ``in_valid`` low gives the reset
+values again: ``byte_count``, ``discard``, ``out_valid``, ``out_data`` and
+``ring_active`` go to 0, and ``ring_state``, ``timer`` and ``request`` keep
+theirs. The acknowledge synchronizer also leaves reset one edge early, so
+``acknowledge_ring`` may show the core side's acknowledge at E3 where the
+design shows 0. Both agree from E4 on, and ``acknowledge_ring`` is read only
+in RING_HANDLE, which needs eight bytes after E2. No output differs. The same
+holds in every partition, since each takes its ring input from the previous
+node. The top's node takes ``ring_in`` from the pins, and a fault there is
+caught by ring_reset's frame at the last edge of the reset.
+
+**Top 96**, ``core_state != CORE_IDLE`` stuck at 0 in ``core_busy`` of
+partition 2's frame node. The signal is the node's ``wake``
+(``ring_active_core`` or ``core_busy``), one term of the partition's gate
+enable. In the mutant ``core_busy`` is ``request_core`` alone. The core side
+leaves CORE_IDLE only on ``request_core``, and the ring side raises
+``request`` only in RING_HANDLE. ``ring_active`` is high from a frame's first
+byte until RING_SEND ends, eight ring cycles after ``request`` falls, while
+the core side is back in CORE_IDLE three gated edges after ``request_core``
+falls. So while the ring side runs, ``ring_active_core`` covers every cycle
+in which the core side is busy, and the gate sees the same enable. The two
+part only when a ring reset clears ``request`` and ``ring_active`` in the
+middle of an access. Then the design keeps the gate open until CORE_IDLE,
+and the mutant may close it with the core side in CORE_SAMPLE or CORE_HOLD.
+The register access itself is not moved: it happens at the edge after
+``reg_valid``, and ``request_core`` was high before the edge that set
+``reg_valid``, so the gate is open for it in both. What is left behind is
+``core_state``, ``acknowledge`` and the response registers, which only the
+ring side reads, in RING_HANDLE with ``request`` high. The next frame's first
+byte raises ``ring_active`` and opens the gate two to three core edges later.
+The stale access then ends within three more edges, since ``request_core``
+is low, and ``acknowledge`` falls. The node reaches RING_HANDLE at least nine
+ring cycles (about 60 core cycles) after that byte, and raises ``request``
+only with ``acknowledge_ring`` low. The other registers behind the gate have
+their own wake terms, and the counter synchronizers run for the whole frame
+before any read. No output differs.
+
+**Top 101**, the reset value of ``acknowledge`` in partition 2's credit
+return inverted (1 in ``core_side_reset``). The signal is the core side's
+answer to the port side's report request. ``crd_`` is unchanged, because
+``crd_valid`` is still cleared in reset and, when ``core_side_reset`` falls,
+``request_core`` is held at 0 for two more edges by its synchronizer's reset,
+so the mutant's ``acknowledge`` falls at the first edge and the core side is
+the design's from then on. The port side sees ``acknowledge`` through
+``acknowledge_port``, a synchronizer reset by the port reset only. It loses a
+report only if it raises ``request`` while ``acknowledge_port`` is low and
+then sees it high before the core side has answered. In a core reset,
+``core_flag`` rises one core edge before the mutant's ``acknowledge`` and
+crosses through a synchronizer of the same depth, so ``port_core_reset`` is
+high no later than ``acknowledge_port``. While it is high it clears
+``request`` and reloads each path's unreported credits from its balance, with
+priority over a finished report. When it ends, the stale 1 falls, and a
+report starts only once ``acknowledge_port`` reads 0. In a port reset,
+``request``, the balances and the unreported credits are cleared and
+``acknowledge_port`` is held at 0 up to the release (E2). The stale 1 can
+reach the port logic at E5 at the earliest (sampled at E3), and a rise from
+the held 0 to the stale 1 can only meet a report started at E3 or E4. That
+needs a grant counted by then, but the receive side is in reset up to E2, a
+grant word sampled at E3 is in ``grant_valid`` after E4, and in the
+unreported credits after E5. No report is lost or counted twice, for any
+ratio of the clocks. The port_reset run now resets partition 2 with a grant
+right behind its first packet, and the mutant passes it, as this predicts.
+
+Survivors that stay
+~~~~~~~~~~~~~~~~~~~
+
+**Top 9**, ``response_error`` of partition 3's frame node loaded in
+CORE_HOLD instead of CORE_SAMPLE. It is not equivalent, but the only input
+sequences that show it are timed to a core cycle inside the node's
+handshake. The register behind ``reg_error`` changes only on ``reg_valid``,
+so the mutant loads the same value one core edge later, and the ring side
+reads it at the third ring edge after it sampled the acknowledge high. A
+core reset placed between that sampling and the read, and released so that
+the repeated access reaches CORE_SAMPLE in the core cycle before the read,
+makes the mutant answer with error clear where the design sets it (for an
+address that names no register). With the same reset a little longer or
+shorter the design itself answers with the reset values (error clear) or
+with the frame's error, so no check written from the interface can tell the
+two apart, and a check of the exact cycle would hold the bench to the RTL's
+pipeline depth.
+
+**Top 91**, partition 6's ``port_config`` copying ``tx_hop`` on every rx
+gated edge instead of only when the synchronized update toggle has changed.
+In a simulation without delays the copy only comes earlier: one port edge
+after the core side's write, against two or three, and only while the
+receive side's gate is open. The one place where it shows on a pin is a core
+reset, which clears the core side's table at once while the port side is
+reset only at the third port edge, so a packet that starts on tx at the
+second edge carries HopID 0. core_reset now sends one-word packets on half
+of the paths and the tx monitor checks the header of every packet that a
+reset cuts, but no packet of this run starts on port 6 at that edge. Its
+other effect, sampling the table while it changes, needs delays to be seen.
+
+Partition survivors 8 and 104 are described above, unchanged.
+
+The clock entry's draws
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change rewrote parts of ``tsch_port.sv`` and ``cresset_tsch.sv``, so the
+draws moved there and nowhere else. The top's draw kept every mutant
+discussed above, and its draw 21 is now ``egr_wake_held`` stuck at 1 in
+partition 5's ``core_wake``, described in the
+run record Partition clock entry. It holds the gate open for good, so the rx
+FIFO's load no longer waits for the gate after an idle spell and a cell
+reaches ``ing_`` one core cycle sooner. Nothing else changes, and the
+specification bounds no latency from below, so it stays. The top's six
+survivors are 9, 21, 26, 91, 96 and 101.
+
+The partition's draw moved two draws into the new gate logic:
+
+============  ===================================================================
+Survivor      What it changes
+============  ===================================================================
+port 12       ``egr_wake_held`` stuck at 0 in the rx FIFO's copy of the gate
+              enable, so the FIFO loads only when ``core_wake`` opens the gate;
+              when only the top's held ``egr_wake`` opens it, a cell waits one
+              cycle more. Latency only, as with top 21.
+port 16       the receive side's port clock gate enable stuck at 1: the gate
+              never closes, which costs power only.
+============  ===================================================================
+
+Port 25 is still caught by core_reset, and 8, 98 and 104 stay.
 
 Latency assertions against injected registers
 ---------------------------------------------
@@ -175,10 +375,10 @@ Extra register                         Assertions that fired
 =====================================  =========================================================
 before sched's grant register          ``grant_one_cycle``, ``grant_was_eligible``,
                                        ``grant_to_egress``
-on the top's egr_ wires                ``grant_to_egress``, ``egress_from_grant``,
+on the top's ``egr_`` wires            ``grant_to_egress``, ``egress_from_grant``,
                                        ``egress_to_storage`` (the wake now leads the cell)
 in tx_fifo's input register            ``egress_to_storage``
-on the top's crd_ input register       ``credit_to_sched``
+on the top's ``crd_`` input register   ``credit_to_sched``
 before sched's credit add              ``credit_two_cycles``
 after credit_return's synchronizer     ``report_one_cycle``
 =====================================  =========================================================
