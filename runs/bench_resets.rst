@@ -66,11 +66,15 @@ committed (seed 1, partition 1)::
     36281.36 CORE csr 1 rcount 18 wgc 0 nonempty 1 pop 0 open 1
 
 The bound check of uncommitted reads fires on this in port_reset with every
-seed tried (1 to 4), at one to several of its eight resets. Most of the time
-the entry holds a
+seed tried (1 to 4) in Verilator, at one to several of its eight resets, and
+with seeds 2 to 4 in the simulator. Most of the time the entry holds a
 middle cell of the cut packet, and the abort that follows discards it. When
 it holds a stale first and last cell, a packet that was never received is
-sent. The RTL is frozen, so the run is listed in ``signoff/pending``
+sent. In the four-state simulator, with seed 2, the entry read had not been
+written since power-up, and its unknown fields reached the buffer manager::
+
+    ERROR 20227.8 ns: tsch_tb.dut.u_port5.u_rx_fifo.u_reset_check: the core side read rx FIFO entry 0000100000000, ...
+    ERROR 20241.9 ns: status outputs unknown (idle 0, free xxxxxxxxxxx) The RTL is frozen, so the run is listed in ``signoff/pending``
 (``bench_port_reset``). A fix would keep the core side from reading while the
 synchronized port flag is up, which closes the cycle. Sign-off's bench runs
 seed 1 without the checks and passes.
@@ -96,5 +100,6 @@ Run time
 
 On the same machine, loaded by other work, the twelve runs of
 ``make bench`` took 27.7 s from main's build and 30.8 s from this bench.
-Sign-off's bench check passes and notes that its runs took 49 s in all,
-over its guide of 40 s, on that machine.
+Sign-off's bench check passes and notes that its runs took 44 s in all
+after the clock entry merge (49 s before it), over its guide of 40 s, on
+that machine.
