@@ -329,8 +329,15 @@ reset, which clears the core side's table at once while the port side is
 reset only at the third port edge, so a packet that starts on tx at the
 second edge carries HopID 0. core_reset now sends one-word packets on half
 of the paths and the tx monitor checks the header of every packet that a
-reset cuts, but no packet of this run starts on port 6 at that edge. Its
-other effect, sampling the table while it changes, needs delays to be seen.
+reset cuts. Against sign-off's netlist of the mutant, core_reset fails with
+``+seed=4``, one of the eight seeds we tried::
+
+    ERROR 42572.8 ns: port 6: a cut packet began with HopID 0, which no path of this port uses (header 52f6e000)
+
+With seed 1, which sign-off runs, no packet starts on port 6 at that edge.
+A run that met the edge on every port would need a core reset, and a new
+set-up, for each port. Its other effect, sampling the table while it
+changes, needs delays to be seen.
 
 Partition survivors 8 and 104 are described above, unchanged.
 
