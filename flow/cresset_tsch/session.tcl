@@ -34,6 +34,11 @@ proc read_layout_settings {} {
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+    # Every data port keeps its one buffer. Left free, the ECO's setup repair
+    # split ring_in_data[0]'s net between its buffer and a gate, which
+    # sign-off's port buffer check fails.
+    set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 }
 
 proc microns {dbu} { ord::dbu_to_microns $dbu }
