@@ -12,6 +12,7 @@ module fifo_reset (
   output logic port_side_reset,
   output logic port_core_reset,
   output logic core_side_reset,
+  output logic core_reset_request,
   output logic link_ready
 );
 
@@ -89,6 +90,9 @@ module fifo_reset (
     end
   end
 
+  // The core side's reset one cycle ahead, for the rx FIFO's read
+  assign core_reset_request = core_flag || port_flag_core;
+
   // Ready after both sides run
   // core_ack falls one port cycle before port_held_core, so link_ready
   // cannot rise for a cycle between the two while the port side still holds.
@@ -97,7 +101,7 @@ module fifo_reset (
       core_side_reset <= 1'b1;
       link_ready      <= 1'b0;
     end else begin
-      core_side_reset <= core_flag || port_flag_core;
+      core_side_reset <= core_reset_request;
       link_ready      <= !core_side_reset && !core_flag && !port_flag_core && !core_ack && !port_held_core;
     end
   end

@@ -31,6 +31,7 @@ module rx_fifo #(
   input  logic                       core_clk_gated,
   input  logic                       core_reset,
   input  logic                       core_side_reset,
+  input  logic                       core_reset_request,
   input  logic                       gate_enable,
   output logic                       read_wake,
 
@@ -156,7 +157,21 @@ module rx_fifo #(
   logic                 pop;
   logic                 nonempty;
 
-  assign nonempty = read_gray != write_gray_core;
+  // A port reset clears the write pointer, and the core side would see the
+  // cleared pointer as new entries before its own reset rises. The pointer
+  // therefore passes one more register, and reads stop while the reset is
+  // requested, one cycle before core_side_reset.
+  logic [POINTER_W-1:0] write_gray_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (core_side_reset) begin
+      write_gray_seen <= '0;
+    end else begin
+      write_gray_seen <= write_gray_core;
+    end
+  end
+
+  assign nonempty = read_gray != write_gray_seen;
 
   always_ff @(posedge core_clk_gated) begin
     if (core_side_reset) begin
@@ -211,7 +226,7 @@ module rx_fifo #(
   logic       next_valid;
 
   assign flush_abort = (core_side_reset || flush_pending) && open;
-  assign fifo_ready = !core_side_reset && !flush_pending && nonempty && gate_enable;
+  assign fifo_ready = !core_side_reset && !core_reset_request && !flush_pending && nonempty && gate_enable;
   assign head_split = head_has_cell && head_abort && !split_done;
   assign load_valid = flush_abort || fifo_ready;
   assign load_abort = flush_abort || !head_has_cell || head_split;

@@ -104,6 +104,7 @@ module tsch_port #(
   logic port_side_reset;
   logic port_core_reset;
   logic core_side_reset;
+  logic core_reset_request;
   logic link_ready;
 
   fifo_reset u_fifo_reset (
@@ -114,6 +115,7 @@ module tsch_port #(
     .port_side_reset(port_side_reset),
     .port_core_reset(port_core_reset),
     .core_side_reset(core_side_reset),
+    .core_reset_request(core_reset_request),
     .link_ready     (link_ready)
   );
 
@@ -335,6 +337,7 @@ module tsch_port #(
     .core_clk_gated  (core_clk),
     .core_reset      (core_reset),
     .core_side_reset (core_side_reset),
+    .core_reset_request(core_reset_request),
     .gate_enable     (gate_enable),
     .read_wake       (read_wake),
     .ing_valid       (ing_valid),

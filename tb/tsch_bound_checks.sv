@@ -27,7 +27,10 @@ endmodule
 
 // The rx FIFO commits nothing in a port-side reset, its core side reads only
 // entries committed since the port side's last reset, and the ing_ stage
-// presents nothing in a core reset
+// presents nothing in a core reset. An entry committed before a port-side
+// reset may still be read until the core side's own reset has begun, since
+// the core side learns of the port reset through synchronizers; the packet
+// it belongs to then ends with an abort.
 module tsch_rx_fifo_reset_check #(
   parameter int POINTER_W = 5,
   parameter int DEPTH = 13
@@ -39,6 +42,7 @@ module tsch_rx_fifo_reset_check #(
   input logic [DEPTH-1:0]     write_select,
   input logic                 core_clk,
   input logic                 core_reset,
+  input logic                 core_side_reset,
   input logic                 read_clk,
   input logic                 pop,
   input logic [DEPTH-1:0]     read_select,
@@ -58,6 +62,13 @@ module tsch_rx_fifo_reset_check #(
 
   assign committed = commit_toggle ^ read_toggle;
 
+  // Entries committed before a port-side reset and not yet read
+  logic [DEPTH-1:0] stale_mark = '0;
+  logic [DEPTH-1:0] stale_drop = '0;
+  logic [DEPTH-1:0] stale;
+
+  assign stale = stale_mark ^ stale_drop;
+
   always @(posedge port_clk) begin
     if (port_reset_seen == 2'b11 && write_count !== '0) begin
       fail($sformatf("%m: the rx FIFO holds %0d entries in a port-side reset", write_count));
@@ -65,18 +76,22 @@ module tsch_rx_fifo_reset_check #(
     port_reset_seen <= {port_reset_seen[0], port_reset === 1'b1};
     if (port_reset === 1'b1) begin
       commit_toggle <= commit_toggle ^ committed;
+      stale_mark    <= stale_mark ^ (committed & ~stale);
     end else if (commit === 1'b1) begin
       commit_toggle <= commit_toggle ^ (write_select & ~committed);
     end
   end
 
   always @(posedge read_clk) begin
-    if (pop === 1'b1) begin
-      if ((committed & read_select) == '0) begin
+    if (core_side_reset === 1'b1) begin
+      stale_drop <= stale_drop ^ stale;
+    end else if (pop === 1'b1) begin
+      if (((committed | stale) & read_select) == '0) begin
         fail($sformatf("%m: the core side read rx FIFO entry %b, which the port side has not committed since its reset",
                        read_select));
       end
       read_toggle <= read_toggle ^ (read_select & committed);
+      stale_drop  <= stale_drop ^ (read_select & stale);
     end
   end
 
@@ -240,6 +255,7 @@ bind rx_fifo tsch_rx_fifo_reset_check #(
   .write_select(write_select),
   .core_clk    (core_clk),
   .core_reset  (core_reset),
+  .core_side_reset(core_side_reset),
   .read_clk    (core_clk_gated),
   .pop         (pop),
   .read_select (read_select),
