@@ -74,6 +74,21 @@ so the cell counts measured at the freeze (under Floorplan) are now slightly
 off.
 
 
+Port reset and the rx FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second change after the freeze came from a failing test. A port reset
+clears the rx FIFO's write pointer at once, and the core side saw the cleared
+pointer through its synchronizer one cycle before its own FIFO reset rose,
+took the jump for new entries and read one entry that had not been written
+since the reset (the bench's bound check of rx FIFO reads failed
+``port_reset`` at every seed, and with two seeds port 6 sent a stale packet).
+The write pointer now passes one more register on the core side, and reads
+stop while the core side's reset is requested, one cycle before it takes
+effect. A cell committed before the port reset can still be read in the few
+cycles that the core side needs to see the reset, and its packet then ends
+with an abort, as the interface states. The rx path is one core cycle longer.
+
 Throughput
 ----------
 
