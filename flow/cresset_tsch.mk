@@ -269,7 +269,7 @@ cresset_tsch-routed-image: $(TOP_ROUTED_IMAGE)
 $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/cresset_tsch/image_routed.tcl
 	@mkdir -p $(dir $@) $(TOP_BUILD)/reports
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS) $(TOP_PORT_LEF)" \
-	  DEF_FILE=$(TOP_BUILD)/6_final.def LAYERS="M4 M5 M6 M7" IMAGE=$(abspath $(TOP_BUILD)/reports/routed_full.png) \
+	  DEF_FILE=$(TOP_BUILD)/6_final.def LAYERS="M2 M3" IMAGE=$(abspath $(TOP_BUILD)/reports/routed_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/cresset_tsch/image_routed.tcl \
 	  > $(TOP_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TOP_BUILD)/reports/routed_full.png -colors 32 PNG8:$@

@@ -7,8 +7,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF_FILE)
 
 # The supply mesh is taken off this copy: M8 and M9 cover the whole die and
-# would hide the wiring below. The clock trunk and branches on M6 and M7 are
-# drawn over the signal layers.
+# would hide the wiring below. Only the lower signal layers are drawn, which
+# the macros block, so the macros stand out as plain blocks between the
+# band's wiring; above M4 the wires cross the macros and hide them.
 foreach net {VDD VSS} {
     foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         odb::dbSWire_destroy $wire
