@@ -18,11 +18,17 @@ def remove_ports(text, top, ports):
         body, listed = re.subn(r"(\(\s*|,\s*)%s(\s*(?=[,)]))" % name,
                                lambda match: match.group(1) if match.group(1).startswith("(") else "",
                                body, count=1)
-        body, declared = re.subn(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*\n" % name, "", body, flags=re.M)
-        body = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=\s*[^;]*;\s*\n" % name, "", body, flags=re.M)
-        if not listed or not declared:
+        declaration = re.search(r"^\s*output\s+(\[[^\]]*\]\s*)?%s\s*;\s*\n" % name, body, flags=re.M)
+        if not listed or not declaration:
             sys.exit("remove_ports: %s is no output port of %s" % (port, top))
-        if re.search(r"[(\s,]%s[\[\s,)]" % name, body):
+        body = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=\s*[^;]*;\s*\n" % name, "", body, flags=re.M)
+
+        # Cells that drove the port keep driving a wire of its own name
+        width = declaration.group(1) or ""
+        wire = "%s_removed" % port
+        body = body.replace(declaration.group(0), "  wire %s%s;\n" % (width, wire), 1)
+        body = re.sub(r"(?<=[(\s,])%s(?=[\[\s,)])" % name, wire, body)
+        if re.search(r"^\s*assign\s+\S+\s*=\s*%s\b" % re.escape(wire), body, flags=re.M):
             sys.exit("remove_ports: %s is still read in %s" % (port, top))
 
     body = re.sub(r"\(\s*,", "(", body)
