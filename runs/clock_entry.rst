@@ -80,3 +80,69 @@ latency, and the proof did not finish in its time. It is the same kind as
 the frozen design's survivor 21. The other four survivors (0, 9, 11, 26) are
 those described in the mutant record. The miss is listed in
 ``signoff/pending``.
+
+Synthesis inside a clock-root wrapper
+-------------------------------------
+
+The synthesis grew because it takes each clock port for a clock of its own
+and gates no enable that crosses between them (3,740 bits "with a late or
+untimed enable"). Defining the second pin's clock differently did not help:
+a generated clock, a second clock of the same period, a different port order
+and a network latency of zero all left 3,484 to 3,740 bits ungated. With both
+pins made from one port by two clock gates in a wrapper, as the top makes
+them, every enable was gated again:
+
+==================================  =========  ===========  ==============
+Synthesis of tsch_port              cells      area (um2)   ungated bits
+==================================  =========  ===========  ==============
+frozen RTL                          22,224     4,461.8      0
+clock entry, as it stands           29,455     5,009.0      3,740
+clock entry, in the wrapper         22,221     4,461.4      0
+==================================  =========  ===========  ==============
+
+The flow now synthesizes the partition that way and takes the wrapper off
+the netlist (tools/README.rst gives the steps). The equivalence check puts
+the placed netlist back into the wrapper and proves it against the RTL in
+the same wrapper, in under a minute. With the synthesis hints rewritten
+for the bare partition instead, the check found no relation between the
+registers and gave up after 16 minutes (exit 2).
+
+Top layout after the change
+---------------------------
+
+The top was laid out on the partition of this change (first version of the
+partition's pin buffers, 63.1% final utilization) in the working build
+before the closing run. The tree step placed each partition's two gates
+beside its clock pins and took out the 8 balancing buffers that the tree
+builder had hung between gates and pins, with the partition registers'
+target at the pins' arrival plus 170 ps.
+
+Global routing first repaired hold on every path and stopped at the buffer
+limit (16,129 buffers, -189.0 ps left), because the partition branches are
+length-matched only by the detailed router and the inner partitions see the
+clock up to 80 ps early before that. Excepting the partitions' pins from
+that repair alone left the top's own paths with the same count, so the
+16,000 buffers are the top's own, and the partition boundary was then
+repaired by the ECO on extracted wires::
+
+    eco: round 1, routed setup -237.3 ps, hold -178.0 ps
+    eco: round 2, routed setup -261.5 ps, hold 7.0 ps
+    eco: round 3, routed setup -261.5 ps, hold 8.3 ps
+    eco: final setup 0.9 ps, hold 8.3 ps
+
+The rounds before the last hold the resets to a bound 280 ps tighter than
+the constraints' (u_port7's core_rst_n and ring_rst_n end there), and the
+last round times the real bound. Sign-off's slack, electrical and clocks
+checks on that layout::
+
+    PASS  slack        42 of 42 items passed, 946 s
+    FAIL  electrical   12 of 14 items passed, 945 s
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_data[0]
+        fail pending/slew/*: nothing fails under the pending row cresset_tsch:electrical:slew/*: remove the row
+
+The worst clock slew is now 0.278 ns at a level-2 buffer's input
+(core_clk_west), against 0.320 ns, so every gate's clock pin and partition
+pin is within its limit and the row for the outer partitions' edges went.
+The ECO's setup repair had split ``ring_in_data[0]``'s net between its port
+buffer and a gate. Every data port's net is now kept as placed in the stages
+after placement.

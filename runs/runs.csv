@@ -41,3 +41,4 @@ port-route-5,tsch_port,sign-off,158.2,0,5.6,0,0,5713.9,cresset_tsch_closure.rst
 top-route-5,cresset_tsch,sign-off slack and electrical,,0,,0,0,,cresset_tsch_closure.rst
 top-route-6,cresset_tsch,sign-off,15.1,0,6.5,0,0,12333.5,cresset_tsch_closure.rst
 port-place-3,tsch_port,placement,60.1,0,36.5,0.0997,,5981.3,clock_entry.rst
+top-route-7,cresset_tsch,sign-off slack electrical clocks,0.9,0,8.3,0,0,,clock_entry.rst
