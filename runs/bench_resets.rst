@@ -74,10 +74,16 @@ sent. In the four-state simulator, with seed 2, the entry read had not been
 written since power-up, and its unknown fields reached the buffer manager::
 
     ERROR 20227.8 ns: tsch_tb.dut.u_port5.u_rx_fifo.u_reset_check: the core side read rx FIFO entry 0000100000000, ...
-    ERROR 20241.9 ns: status outputs unknown (idle 0, free xxxxxxxxxxx) The RTL is frozen, so the run is listed in ``signoff/pending``
-(``bench_port_reset``). A fix would keep the core side from reading while the
-synchronized port flag is up, which closes the cycle. Sign-off's bench runs
-seed 1 without the checks and passes.
+    ERROR 20241.9 ns: status outputs unknown (idle 0, free xxxxxxxxxxx)
+
+Sign-off's bench runs seed 1 without the checks, and passed. The rx FIFO was
+then changed after the freeze (specification, section Port reset and the rx
+FIFO). The write pointer passes one more register on the core side, and
+reads stop while the core side's reset is requested. An entry committed
+before the port reset may still be read in the cycles the core side needs to
+see the reset, and its packet ends with an abort, so the check now allows
+that, and it still fails the old RTL at seed 1. With the fix all twelve runs
+pass, and port_reset passes with seeds 1 to 4.
 
 A credit report of 0 after a port reset
 ---------------------------------------
