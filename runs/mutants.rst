@@ -174,20 +174,23 @@ that netlist before the full runs::
     signoff run signoff/tsch_port.toml --only mutants --out build/so_mut_port
     signoff run signoff/cresset_tsch.toml --only mutants --out build/so_mut_top
 
-=========================  ===============  ===============  ===============
-Level and draw             Frozen design,   Frozen design,   Clock entry,
-                           earlier bench    this bench       this bench
-=========================  ===============  ===============  ===============
-cresset_tsch, all          26 of 30         28 of 30         27 of 30
-cresset_tsch, control      16 of 20         17 of 20         17 of 20
-tsch_port, all             28 of 30         29 of 30         27 of 30
-tsch_port, control         18 of 20         18 of 20         18 of 20
-=========================  ===============  ===============  ===============
+=========================  ==============  ==============  ==============  ==============
+Level and draw             Frozen design,  Frozen design,  Clock entry,    rx FIFO fix,
+                           earlier bench   this bench      this bench      this bench
+=========================  ==============  ==============  ==============  ==============
+cresset_tsch, all          26 of 30        28 of 30        27 of 30        27 of 30
+cresset_tsch, control      16 of 20        17 of 20        17 of 20        17 of 20
+tsch_port, all             28 of 30        29 of 30        27 of 30        27 of 30
+tsch_port, control         18 of 20        18 of 20        18 of 20        18 of 20
+=========================  ==============  ==============  ==============  ==============
 
 The frozen design's columns come from the runs above (about 8 and 23
 minutes, with three cores, in ``build/so_mut_port`` and ``build/so_mut_top``),
 the clock entry's from the same commands after the change was merged (9 and
-27 minutes, ``build/so_mut_port2`` and ``build/so_mut_top2``). The top's
+27 minutes, ``build/so_mut_port2`` and ``build/so_mut_top2``), and the last
+column after the rx FIFO's port reset fix was merged as well (9 and 28
+minutes, ``build/so_mut_port3`` and ``build/so_mut_top3``). The fix moved no
+survivor: the partition's 104 is now numbered 105. The top's
 result, 90% and 85%, clears its bars again, so the pending row of the clock
 entry's 25 of 30 is removed. Sign-off failed that run only because the row
 had nothing under it::
@@ -367,7 +370,8 @@ port 16       the receive side's port clock gate enable stuck at 1: the gate
               never closes, which costs power only.
 ============  ===================================================================
 
-Port 25 is still caught by core_reset, and 8, 98 and 104 stay.
+Port 25 is still caught by core_reset, and 8, 98 and 104 (105 after the
+rx FIFO fix) stay.
 
 Latency assertions against injected registers
 ---------------------------------------------
