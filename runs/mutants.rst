@@ -250,8 +250,10 @@ theirs. The acknowledge synchronizer also leaves reset one edge early, so
 design shows 0. Both agree from E4 on, and ``acknowledge_ring`` is read only
 in RING_HANDLE, which needs eight bytes after E2. No output differs. The same
 holds in every partition, since each takes its ring input from the previous
-node. The top's node takes ``ring_in`` from the pins, and a fault there is
-caught by ring_reset's frame at the last edge of the reset.
+node. The top's node takes ``ring_in`` from the pins. The same fault there
+would let it take the first byte of ring_reset's frame at the last edge of
+the reset, which that run requires to be lost (not tried, since the draw
+holds no such mutant).
 
 **Top 96**, ``core_state != CORE_IDLE`` stuck at 0 in ``core_busy`` of
 partition 2's frame node. The signal is the node's ``wake``
