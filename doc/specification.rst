@@ -74,6 +74,21 @@ so the cell counts measured at the freeze (under Floorplan) are now slightly
 off.
 
 
+Port reset and the rx FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second change after the freeze came from a failing test. A port reset
+clears the rx FIFO's write pointer at once, and the core side saw the cleared
+pointer through its synchronizer one cycle before its own FIFO reset rose,
+took the jump for new entries and read one entry that had not been written
+since the reset (the bench's bound check of rx FIFO reads failed
+``port_reset`` at every seed, and with two seeds port 6 sent a stale packet).
+The write pointer now passes one more register on the core side, and reads
+stop while the core side's reset is requested, one cycle before it takes
+effect. A cell committed before the port reset can still be read in the few
+cycles that the core side needs to see the reset, and its packet then ends
+with an abort, as the interface states. The rx path is one core cycle longer.
+
 Throughput
 ----------
 
@@ -1164,11 +1179,14 @@ overload        path limits, a full buffer, two ports mapped to one path and
                 four ports into one
 nearfull        1,008 cells held while short packets pass through the last
                 16 cells, so that writes stall on the read's bank
-port_reset      a port reset alone in mid-traffic, the first rx word after it,
-                and fresh credit grants bounding what the port sends
-core_reset      the core reset in mid-traffic, a frame during it, and a frame
-                and rx word in the first cycle after it
-ring_reset      the ring reset during a frame, and the first frame after it
+port_reset      each port's reset alone in mid-traffic, in turn, the first rx
+                word after each, and fresh credit grants bounding what the
+                port sends
+core_reset      the core reset in mid-traffic, a frame during it, a frame and
+                rx word in the first cycle after it, and every path's balance
+                reported again
+ring_reset      the ring reset during a frame, a frame at its last edge (lost)
+                and one at the first edge after it (handled)
 workload        sustained full load, a saturated window and an idle window
 ==============  ==============================================================
 
