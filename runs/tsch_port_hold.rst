@@ -320,11 +320,57 @@ Hold (FF)                  +4.9 ps       +6.6 ps       +7.2 ps
 Utilization                62.7%         62.1%         61.9%
 =========================  ============  ============  ============
 
+Port-route-14: current RTL
+--------------------------
+
+After the rx FIFO's port reset fix the partition synthesizes to 21,877
+cells and 4,451.2 um2. The same flow takes it to GDS with no router marker
+and no overflow, and ends at 62.1% (floorplan_targets) with 945 hold
+buffers in 64.2 um2: rx inputs 355, core inputs 261, scan chains 152,
+``ing_`` outputs in shift mode 126, within a domain 25, and 26 others.
+Repair buffers of placement take 157.7 um2 here, 34 more than in
+port-route-13. The core_clk pin's registers reach 187.6 ps at the tree stage
+with no delay buffer, core_free_clk's 69 are padded from 107.3 to 167.0 ps
+with two.
+
+Sign-off without gatesim, mutants, bench and coverage passed 23 checks and
+failed record, on the figures that the flow moved and the new exception::
+
+    FAIL  record       10 of 14 items passed
+            fail cell_area_um2: 5538, recorded as 5713.9 (within 114)
+            fail excepted_endpoints: 12268, recorded as 2526 (within 0.02)
+            fail exceptions: 15, recorded as 14 (within 0.02)
+            fail wire_length_um: 1.682e+05, recorded as 1.5432e+05 (within 3.09e+03)
+
+==============================  ============  ============
+Figure                          port-route-5  port-route-14
+==============================  ============  ============
+Setup WNS, sign-off             +158.2 ps     +150.2 ps
+Hold, sign-off                  +5.6 ps       +7.5 ps
+Hold buffers                    3,180         945
+Hold buffer area                263.5 um2     64.2 um2
+Utilization (floorplan_targets) 64.1%         62.1%
+core_clk mean arrival, SS       210.9 ps      155.7 ps
+port_clk mean arrival, SS       225.3 ps      190.9 ps
+ring_clk mean arrival, SS       222.6 ps      84.0 ps
+Clock slew, TT                  39.5 ps       38.7 ps
+core_clk insertion / skew       ..            181.4 / 31.6 ps
+port_clk insertion / skew       ..            218.0 / 17.3 ps
+Power                           1.15 mW       1.14 mW
+IR drop                         0.144%        0.118%
+==============================  ============  ============
+
+Arrivals, slew, power and IR drop are sign-off's figures, insertion and skew
+the own clock_tree check's on sign-off's parasitics (not run on
+port-route-5). The ``ing_`` outputs bind in shift mode because the core_clk
+registers (about 156 ps) sit below the mean of all registers there, which
+port_clk's (about 191 ps) lift.
+
 Open
 ----
 
 - The 58% target is out of reach: the logic alone fills 58.3% of the core,
-  and port-route-13 ends at 61.9% (61.2% with no hold buffer at all).
+  and port-route-14 ends at 62.1% (61.4% with no hold buffer at all).
 - The rx inputs still need about 150 ps of delay each at SS, set by the
   depth of the port_clk tree. On port-route-9 about 370 hold buffers sat
   above the margin once the wires were extracted, and nothing in the flow
@@ -333,6 +379,6 @@ Open
   allow up to 60 ps there, but the budget belongs to the top.
 - core_clk's own tree (194 ps at the tree stage, 161 ps at sign-off) is past
   the 170 ps target, which only pads.
-- Not run: gatesim, mutants and a whole sign-off with ``--record`` on
-  port-route-13 (its sign-off ran the checks that layout changes touch),
-  idle power, flat timing with the top, and the top on these views.
+- Not run: gatesim, mutants, bench, coverage and a whole sign-off with
+  ``--record`` on port-route-14, idle power, flat timing with the top, and
+  the top on these views.
