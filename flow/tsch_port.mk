@@ -67,9 +67,10 @@ PORT_ROUTE_SETTINGS := \
   MIN_CLOCK_LAYER=M4 \
   ROUTING_ADJUSTMENT=0.25
 
-# ECO: hold is repaired again once the routed wires take it under 4 ps
+# ECO: hold is repaired again once the routed wires take it under the
+# repair margin
 PORT_ECO_SETTINGS := \
-  ECO_HOLD_TARGET=4
+  ECO_HOLD_TARGET=6
 
 PORT_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PORT_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -29,8 +29,12 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold repair pads only the ends that miss the margin. By default it also
+# keeps slack in hand at ends that meet it, which added 560 hold cells here
+# in port-route-14 and left the rx inputs 60 to 80 ps over hold at the end.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
