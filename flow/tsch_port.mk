@@ -67,10 +67,12 @@ PORT_ROUTE_SETTINGS := \
   MIN_CLOCK_LAYER=M4 \
   ROUTING_ADJUSTMENT=0.25
 
-# ECO: hold is repaired again once the routed wires take it under the
-# repair margin
+# ECO: hold is repaired again, up to this target, once the routed wires take
+# it under. Sign-off read hold 2 ps below the ECO's extraction in
+# port-route-15 (4.0 against 6.2 ps), and the flat run at the top reads a
+# few ps less again.
 PORT_ECO_SETTINGS := \
-  ECO_HOLD_TARGET=6
+  ECO_HOLD_TARGET=8
 
 PORT_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PORT_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -30,9 +30,10 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET)} {
     if {$setup < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
     }
-    # As at global route, only the ends that miss the margin are padded
+    # As at global route, only the ends that miss are padded, here up to the
+    # ECO's own target
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -hold_missed_only
     set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     check_placement
