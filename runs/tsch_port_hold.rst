@@ -240,14 +240,14 @@ back, core_clk's own tree reaches 194.1 ps at the tree stage, past the
     core_free_clk: 64 registers, mean arrival 137.0 to 173.9 ps with 1 delay buffers, against 170.0 ps
 
 Padding core_free_clk on to core_clk's 194 ps instead (port-route-10, two
-delay buffers, 191.3 ps) took the hold buffers from 1,658 to 1,879, the core inputs'
-from 528 to 717, and was dropped. In this run 1,658 hold buffers
+delay buffers, 191.3 ps) took the hold buffers from 1,658 to 1,879, the core
+inputs' from 528 to 717, and was dropped. In this run 1,658 hold buffers
 remain: rx inputs 537, core inputs 528, scan chains 487, within a domain 67,
-``ing_`` outputs in shift mode 26, ring inputs 8 and scan inputs 5. The
-ECO read hold at +4.9 ps, over its 4 ps trigger. Estimating the trees'
-wires from the extraction rules (``set_extraction_rules_file``) instead of
-M5 at the tree stage (port-route-11) gave 1,318 hold buffers there but 2,197 by the end,
-the ECO's round included, and was dropped as well.
+``ing_`` outputs in shift mode 26, ring inputs 8 and scan inputs 5. The ECO
+read hold at +4.9 ps, over its 4 ps trigger. Estimating the trees' wires
+from the extraction rules (``set_extraction_rules_file``) instead of M5 at
+the tree stage (port-route-11) gave 1,318 hold buffers there but 2,197 by
+the end, the ECO's round included, and was dropped as well.
 
 The rx inputs bind at SS, not at FF: before repair ``rx_data[0]`` misses
 hold by 148.8 ps at SS and by 65.9 ps at FF, because the 60 ps input delay
@@ -342,23 +342,23 @@ failed record, on the figures that the flow moved and the new exception::
             fail exceptions: 15, recorded as 14 (within 0.02)
             fail wire_length_um: 1.682e+05, recorded as 1.5432e+05 (within 3.09e+03)
 
-==============================  ============  ============
-Figure                          port-route-5  port-route-14
-==============================  ============  ============
-Setup WNS, sign-off             +158.2 ps     +150.2 ps
-Hold, sign-off                  +5.6 ps       +7.5 ps
-Hold buffers                    3,180         945
-Hold buffer area                263.5 um2     64.2 um2
-Utilization (floorplan_targets) 64.1%         62.1%
-core_clk mean arrival, SS       210.9 ps      155.7 ps
-port_clk mean arrival, SS       225.3 ps      190.9 ps
-ring_clk mean arrival, SS       222.6 ps      84.0 ps
-Clock slew, TT                  39.5 ps       38.7 ps
-core_clk insertion / skew       ..            181.4 / 31.6 ps
-port_clk insertion / skew       ..            218.0 / 17.3 ps
-Power                           1.15 mW       1.14 mW
-IR drop                         0.144%        0.118%
-==============================  ============  ============
+==============================  ============  =============  =============
+Figure                          port-route-5  port-route-14  port-route-16
+==============================  ============  =============  =============
+Setup WNS, sign-off             +158.2 ps     +150.2 ps      +149.4 ps
+Hold, sign-off                  +5.6 ps       +7.5 ps        +4.8 ps
+Hold buffers                    3,180         945            417
+Hold buffer area                263.5 um2     64.2 um2       32.7 um2
+Utilization (floorplan_targets) 64.1%         62.1%          61.8%
+core_clk mean arrival, SS       210.9 ps      155.7 ps       155.8 ps
+port_clk mean arrival, SS       225.3 ps      190.9 ps       190.7 ps
+ring_clk mean arrival, SS       222.6 ps      84.0 ps        84.1 ps
+Clock slew, TT                  39.5 ps       38.7 ps        38.7 ps
+core_clk insertion / skew       ..            181.4 / 31.6   181.4 / 31.2
+port_clk insertion / skew       ..            218.0 / 17.3   217.7 / 16.8
+Power                           1.15 mW       1.14 mW        1.13 mW
+IR drop                         0.144%        0.118%         0.119%
+==============================  ============  =============  =============
 
 Arrivals, slew, power and IR drop are sign-off's figures, insertion and skew
 the own clock_tree check's on sign-off's parasitics (not run on
@@ -366,19 +366,50 @@ port-route-5). The ``ing_`` outputs bind in shift mode because the core_clk
 registers (about 156 ps) sit below the mean of all registers there, which
 port_clk's (about 191 ps) lift.
 
+Hold that is met stays: port-route-15 and port-route-16
+-------------------------------------------------------
+
+On port-route-14 the global-route stage added 565 hold cells, 180 of them on
+rx inputs that already met hold. ``rx_data[20]`` into ``in_data[20]``, for
+one, had +67.8 ps at FF and +151.6 ps at SS on the global routes, and took
+three more cells there. The repair found 3 ends under its margin, but by
+default it also keeps slack in hand at ends that meet it::
+
+    final |      80 |     560 |            0 |    +0.6% |   7.532 |   0.000 | u_rx_fifo.ing_data\[34\]$_DFFE_PP_/SI
+
+On the final layout 341 hold cells sat on ``rx_data`` paths with over 40 ps
+of hold slack at every corner and mode, most with 60 to 80 ps. Repair at
+global route and in the ECO now pads only the ends that miss
+(``-hold_missed_only``), and global route added 11 cells in port-route-15.
+The tree stage keeps its default: with the option there too, hold came out
+of detailed routing at +2.8 ps, and the ECO then added 575 cells (921 in
+all).
+
+Port-route-15 left hold at +6.2 ps after the ECO (5 cells), and sign-off
+read +4.0 ps at FF, 2 ps under the ECO's own extraction. The ECO now pads
+the ends under 8 ps up to 8 ps, and port-route-16 ends at +8.1 ps with 26
+cells from the ECO, 417 in all (32.7 um2): rx inputs 175, core inputs 140,
+scan chains 70, and 32 others. Scan shift passes 6 of 6 chains. Sign-off
+(the same 24 checks as on port-route-14) passed 23 and failed record on the
+same four figures, and read hold at +4.8 ps, on ``egr_data[26]`` into
+``u_tx_fifo.input_data[26]``: the core inputs count from the register
+nearest the mean, which sign-off picks at each corner and our session for
+all corners at once. Utilization is 61.8% (floorplan_targets); the table in
+the section before compares the run with port-route-5.
+
 Open
 ----
 
 - The 58% target is out of reach: the logic alone fills 58.3% of the core,
-  and port-route-14 ends at 62.1% (61.4% with no hold buffer at all).
-- The rx inputs still need about 150 ps of delay each at SS, set by the
-  depth of the port_clk tree. On port-route-9 about 370 hold buffers sat
-  above the margin once the wires were extracted, and nothing in the flow
-  takes them out again.
-- The core inputs hold from 0 ps at the core_clk mean. Sign-off's limits
-  allow up to 60 ps there, but the budget belongs to the top.
-- core_clk's own tree (194 ps at the tree stage, 161 ps at sign-off) is past
+  and port-route-16 ends at 61.8% (61.4% with no hold buffer at all). The
+  repair buffers of timing-driven placement (157.7 um2, 1.8 points) are the
+  largest share after the logic.
+- The rx inputs still need about 150 ps of delay each at SS (175 delay cells
+  in port-route-16), set by the depth of the port_clk tree.
+- The core inputs hold from 0 ps at the core_clk mean (140 cells). Sign-off's
+  limits allow up to 60 ps there, but the budget belongs to the top.
+- core_clk's own tree (188 ps at the tree stage, 156 ps at sign-off) is past
   the 170 ps target, which only pads.
-- Not run: gatesim, mutants, bench, coverage and a whole sign-off with
-  ``--record`` on port-route-14, idle power, flat timing with the top, and
-  the top on these views.
+- record fails until a whole sign-off with ``--record`` renews the figures.
+- Not run: gatesim, mutants, bench and coverage on these layouts, idle power,
+  flat timing with the top, and the top on these views.
