@@ -1095,15 +1095,15 @@ module cresset_tsch
   // the partition stores it two edges later (tx_fifo), seven edges in all
   // against a limit of eight.
   for (genvar n = 0; n < PORTS; n++) begin : g_latency_check
-    grant_to_egress: assert property (@(posedge sched_clk) disable iff (!core_reset_n)
+    grant_to_egress: assert property (@(posedge sched_clk) disable iff (!core_reset_n || !core_rst_n)
       $past(core_reset_n, 5) && $past(grant_valid && !grant_drop && grant_port == PORT_W'(n), 5)
       |-> egr_valid[n] && egr_path[n % COLUMNS] == $past(grant_path, 5));
 
-    egress_from_grant: assert property (@(posedge sched_clk) disable iff (!core_reset_n)
+    egress_from_grant: assert property (@(posedge sched_clk) disable iff (!core_reset_n || !core_rst_n)
       egr_valid[n] |-> $past(grant_valid && !grant_drop && grant_port == PORT_W'(n), 5));
 
     // Credit input register
-    credit_to_sched: assert property (@(posedge always_clk) disable iff (!core_reset_n)
+    credit_to_sched: assert property (@(posedge always_clk) disable iff (!core_reset_n || !core_rst_n)
       crd_valid[n] |=> crd_valid_q[n] && crd_path_q[n] == $past(crd_path[n])
                        && crd_count_q[n] == $past(crd_count[n]));
   end
@@ -1111,9 +1111,12 @@ module cresset_tsch
   // Partition gates against egress
   // Partition n loads its egr_ input register at the edge that samples
   // egr_valid[n] and writes its tx FIFO at the next one. Its regional gate
-  // must be open for both.
+  // must be open for both. The check also rests while the reset pin is low:
+  // at power-up the synchronized reset holds whatever value the flop starts
+  // with until the first clock edge, and a start at 1 made the check fire
+  // on random start values in gate-level runs.
   for (genvar n = 0; n < PORTS; n++) begin : g_gate_check
-    egress_gate_open: assert property (@(posedge always_clk) disable iff (!core_reset_n)
+    egress_gate_open: assert property (@(posedge always_clk) disable iff (!core_reset_n || !core_rst_n)
       egr_valid[n] || $past(egr_valid[n]) |-> partition_enable[n]);
   end
 
