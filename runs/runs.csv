@@ -42,3 +42,14 @@ top-route-5,cresset_tsch,sign-off slack and electrical,,0,,0,0,,cresset_tsch_clo
 top-route-6,cresset_tsch,sign-off,15.1,0,6.5,0,0,12333.5,cresset_tsch_closure.rst
 port-place-3,tsch_port,placement,60.1,0,36.5,0.0997,,5981.3,clock_entry.rst
 top-route-7,cresset_tsch,sign-off slack electrical clocks,0.9,0,8.3,0,0,,clock_entry.rst
+port-cts-6,tsch_port,clock tree,119.2,0,6.2,,,5593.8,tsch_port_hold.rst
+port-cts-7,tsch_port,clock tree,119.2,0,6.2,,,5561.3,tsch_port_hold.rst
+port-cts-8,tsch_port,clock tree,119.2,0,6.2,,,,tsch_port_hold.rst
+port-route-6,tsch_port,detailed route,144.5,0,6.0,0,0,5595.2,tsch_port_hold.rst
+port-route-7,tsch_port,sign-off,113.5,0,7.2,0,0,6170.8,tsch_port_hold.rst
+port-route-8,tsch_port,sign-off,117.9,0,8.2,0,0,6170.3,tsch_port_hold.rst
+port-route-9,tsch_port,sign-off,151.4,0,5.3,0,0,5585.6,tsch_port_hold.rst
+port-route-10,tsch_port,detailed route,150.7,0,6.3,0,0,5601.4,tsch_port_hold.rst
+port-route-11,tsch_port,detailed route,175.3,0,9.5,0,0,5617.1,tsch_port_hold.rst
+port-route-12,tsch_port,sign-off,174.2,0,5.7,0,0,5531.8,tsch_port_hold.rst
+port-route-13,tsch_port,sign-off,174.1,0,7.4,0,0,5514.9,tsch_port_hold.rst
