@@ -435,11 +435,15 @@ ones.
        gates' clock pins, against the cell's 320 ps limit. The slower edge
        also slows the gate by about 23 ps.
      - minor
-     - The gates' clock pins are held to the cell's limit at sign-off's
-       extraction; see the run record Closing the top for the branch
-       layout and the margin.
+     - The gates now stand at the ends of the length-matched branches and
+       load them with two clock pins each, less than the partition pin did.
+       Sign-off's worst clock slew on top-route-7 is 0.278 ns, at a level-2
+       buffer's input, against 0.320 ns, so every gate's clock pin has at
+       least 42 ps of margin (run record Partition clock entry, section Top
+       layout after the change).
      - none
-     - sign-off electrical (slew) of the top
+     - sign-off electrical (slew) of the top, top-route-7 and the closing
+       run
      - no
    * - K4
      - If ``core_wake`` took an already delayed copy of ``egr_wake`` for
