@@ -439,7 +439,7 @@ ones.
        load them with two clock pins each, less than the partition pin did.
        Sign-off's worst clock slew on top-route-7 is 0.278 ns, at a level-2
        buffer's input, against 0.320 ns, so every gate's clock pin has at
-       least 42 ps of margin (run record Partition clock entry, section Top
+       least 42 ps of margin (run record Partition clock entry: benches, placement and mutants, section Top
        layout after the change).
      - none
      - sign-off electrical (slew) of the top, top-route-7 and the closing
