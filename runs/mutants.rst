@@ -67,9 +67,11 @@ stopped, exactly as many 9-cell packets leave as the partners' grants still
 cover), and its one-credit returns now run on all six other ports. These
 were added for port mutant 8, which they do not catch (see below).
 
-The runs stay short. The twelve runs take about 10 s in Verilator with
+The runs stay short. The twelve runs took about 10 s in Verilator with
 assertions on (18 s while a mutant run shared the machine), and 11 s in the
-simulator.
+simulator. With the longer saturated window and the reset runs added since,
+they took 28 to 31 s on a loaded machine, and sign-off's bench check noted
+47 s in the closing run, over its guide of 40 s.
 
 Remaining survivors
 -------------------
