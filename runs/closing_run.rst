@@ -14,9 +14,9 @@ Layouts
 ========================  ====================  ====================
 Figure                    tsch_port             cresset_tsch
 ========================  ====================  ====================
-synthesized cells         21,877                @TOP_SYNTH@
+synthesized cells         21,877                see the cell counts
 flow setup / hold, final  +148.7 / +10.4 ps     +13.5 / +6.6 ps
-hold buffers              2,233                 @TOP_HOLD@
+hold buffers              2,233                 about 16,000
 ========================  ====================  ====================
 
 The partition took about 8 minutes from synthesis to GDS and the top about 30, on 8
@@ -49,10 +49,68 @@ unbuffered core_clk pin since the first layouts, now passes with a
 BUFx16f at each clock pin.
 
 Every gate-level run stopped at the first clock edge (1 ns) on the top's
-new assertion that each partition's gate is open at its egr_ loads. The
+new assertion that each partition's gate is open at its ``egr_`` loads. The
 bench drives core_rst_n low from time 0, but the top's reset synchronizer,
 whose flops start at random values in these runs, holds its start value
 until the first edge, and the assertion was disabled only by the
 synchronized reset. The assertions now also rest while the reset pin is
 low (commit ``18a70ae``); they are not synthesized, so the netlists do not
-change. @GATESIM_RERUN@
+change.
+
+The same partition flow with the fix, and with the partition's later hold
+and scan-order changes, ran again from a clean clone of ``a4b185e``
+(``18a70ae`` and the partition flow of the run record tsch_port hold
+buffers, clock entry and utilization) as run final-1: it reached GDS at
+62.1% utilization with +147.7 ps setup and +8.1 ps hold in the flow's
+report, and its sign-off had passed every check up to gate-level
+simulation when these records were written, with none of the gate-level
+runs stopping at the first edge any more.
+
+Top sign-off
+------------
+
+The top's sign-off on the partition of the same run passed every check it
+had finished when these records were written, among them::
+
+    PASS  bench        24 of 24 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  macros       15 of 15 items passed
+
+The electrical check, which had failed on the outer partitions' edges and
+then on a split port net, passes. Its levels check cannot pass while the
+partition's sign-off says FAIL.
+
+Own checks
+----------
+
+=========================  ==============================  ======================================
+Check                      Result                          Figures
+=========================  ==============================  ======================================
+scan_shift                 pass                            6 of 6 chains (partition), 54 of 54
+                                                           (top)
+reset_x                    pass                            154 control signals known after every
+                                                           one of 10 resets
+flat_timing                fail on hold                    setup +13.5 ps (func SS); hold -4.1 ps
+                                                           (func SS), -9.5 ps (func FF), -20.0 ps
+                                                           (shift FF)
+clock_tree                 fail on skew                    core_clk insertion 558.1 ps, block
+                                                           skew 112.7 ps, top 84.6 ps,
+                                                           partitions 22.5 to 25.1 ps; port_clk
+                                                           283.9 ps and 17.2 ps
+floorplan_targets          fail                            63.3% (62.1% in final-1, which passes)
+=========================  ==============================  ======================================
+
+The skew is the top's own. Its registers span 473.6 to 558.1 ps, the
+latest behind a bank gate (``u_bank2.read_data``), while the partitions'
+registers span 445.4 to 496.7 ps: on the earlier layout top-route-6 the
+top spanned 435 to 504 ps. The bank gates' padding is set at the tree
+stage, by the placement estimate, to the scheduler tree's mean of 453.7 ps,
+and the routed trees came out later. The partitions moved earlier as
+planned, so the block's skew now runs from an early partition register to a
+late bank register. Setting the bank gates' padding from the extracted
+trees, in the ECO, is the next step; the specification's skew budget
+stands. The flat hold misses lie on 42 core_clk endpoints in functional
+mode and 54 scan_clk endpoints in shift mode; their paths were not yet
+examined.

@@ -53,3 +53,6 @@ port-route-10,tsch_port,detailed route,150.7,0,6.3,0,0,5601.4,tsch_port_hold.rst
 port-route-11,tsch_port,detailed route,175.3,0,9.5,0,0,5617.1,tsch_port_hold.rst
 port-route-12,tsch_port,sign-off,174.2,0,5.7,0,0,5531.8,tsch_port_hold.rst
 port-route-13,tsch_port,sign-off,174.1,0,7.4,0,0,5514.9,tsch_port_hold.rst
+closing-1-port,tsch_port,sign-off,151.8,0,8.5,0,0,5642.3,closing_run.rst
+closing-1-top,cresset_tsch,sign-off (partial when recorded),,0,,0,0,,closing_run.rst
+final-1-port,tsch_port,GDS and sign-off,147.7,0,8.1,0,0,,closing_run.rst
