@@ -9,7 +9,10 @@ module cresset_tsch
   import tsch_pkg::*;
 (
   input  logic        core_clk,
+  // The assertions at the end also sample the reset pin
+  // verilator lint_off SYNCASYNCNET
   input  logic        core_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic [7:0]  ring_in_data,
