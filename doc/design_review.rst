@@ -417,7 +417,10 @@ ones.
        two pins see the same load. The flat run times every path between
        the two pins' registers with the arrivals of the layout.
      - none
-     - flat_timing at SS and FF, both modes
+     - flat_timing at SS and FF, both modes; in the closing run the
+       free pin still saw the clock 19 to 21 ps after the gated one at SS
+       and the flat run missed hold by up to 20 ps, so the finding stays
+       open (run record Closing run from a clean checkout)
      - no
    * - K2
      - With one clock on two pins, the partition's view relates every

@@ -77,6 +77,8 @@ had finished when these records were written, among them::
     PASS  electrical   13 of 13 items passed
     PASS  slack        42 of 42 items passed
     PASS  macros       15 of 15 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        12 of 12 items passed
 
 The electrical check, which had failed on the outer partitions' edges and
 then on a split port net, passes. Its levels check cannot pass while the
@@ -100,7 +102,18 @@ clock_tree                 fail on skew                    core_clk insertion 55
                                                            partitions 22.5 to 25.1 ps; port_clk
                                                            283.9 ps and 17.2 ps
 floorplan_targets          fail                            63.3% (62.1% in final-1, which passes)
+slvt_share                 pass                            0% at both levels
+trunk_report               fail on skew                    all 26 gates at level 2, the 16
+                                                           partition pins behind their gates;
+                                                           skew as in clock_tree
 =========================  ==============================  ======================================
+
+The trunk report also shows the offset that the clock entry's review
+warned of (finding K1). Each partition's ``core_free_clk`` pin sees the
+clock 19 to 21 ps after its ``core_clk`` pin at SS (for example 318.0
+against 296.7 ps at ``u_port0``) and about 9 ps after it at FF, although
+both gates stand side by side and see the edge within 0.2 ps of each other.
+The two gates' outputs differ, not the trunk.
 
 The skew is the top's own. Its registers span 473.6 to 558.1 ps, the
 latest behind a bank gate (``u_bank2.read_data``), while the partitions'
