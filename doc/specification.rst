@@ -868,7 +868,7 @@ are the same in both modes and the block has no clock multiplexer.
 In a partition, port_clk and ring_clk keep the latency of their own trees,
 and each tree's root buffer stands at its pin as the pin buffer. The three
 trees then reach their registers at different times (port_clk about 190 ps
-after its pin at SS, ring_clk about 75 ps, core_clk about 160 ps), which
+after its pin at SS, ring_clk about 85 ps, core_clk about 155 ps), which
 shift mode tolerates because nothing is captured at a scan flop's D pin
 while ``scan_en`` is high (see Scan). Earlier layouts delayed the port_clk
 and ring_clk roots to core_clk's mean arrival so that shift mode saw one
