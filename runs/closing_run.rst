@@ -62,9 +62,21 @@ and scan-order changes, ran again from a clean clone of ``a4b185e``
 (``18a70ae`` and the partition flow of the run record tsch_port hold
 buffers, clock entry and utilization) as run final-1: it reached GDS at
 62.1% utilization with +147.7 ps setup and +8.1 ps hold in the flow's
-report, and its sign-off had passed every check up to gate-level
-simulation when these records were written, with none of the gate-level
-runs stopping at the first edge any more.
+report. Its sign-off passed 25 checks and failed gate-level simulation
+on time alone::
+
+    FAIL  gatesim      18 of 24 items passed, 6375 s
+        fail final/test=random: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+        fail final/test=nearfull: fails from seed1, seed2, seed3, ones: not run, since test=random.seed3 had timed out
+    SIGNOFF FAIL tsch_port (not signed off): 25 passed; failed: gatesim
+
+No run stopped at the first edge any more, and every run of the
+synthesized netlist passed. The random run of the routed netlist found no
+fault but ran past sign-off's 20 minutes a run: on the synthesized netlist
+the same run took 1,304 s of wall time for 556 s of processor time, with
+three sign-off runs and a test run sharing the machine. The bench's longer
+saturated window and reset runs took it there (sign-off's bench check
+notes 44 to 47 s for the twelve runs, over its guide of 40 s).
 
 Top sign-off
 ------------
