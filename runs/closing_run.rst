@@ -81,20 +81,27 @@ notes 44 to 47 s for the twelve runs, over its guide of 40 s).
 Top sign-off
 ------------
 
-The top's sign-off on the partition of the same run passed every check it
-had finished when these records were written, among them::
+The top's sign-off on the partition of the same run passed 27 checks and
+failed only levels, which follows the partition's verdict::
 
     PASS  bench        24 of 24 items passed
     PASS  lvs          7 of 7 items passed
     PASS  electrical   13 of 13 items passed
     PASS  slack        42 of 42 items passed
-    PASS  macros       15 of 15 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  power        12 of 12 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  levels       0 of 1 items passed
+        fail tsch_port: build/signoff/port_full/report.json says FAIL
+    SIGNOFF FAIL cresset_tsch (not signed off): 27 passed; failed: levels
 
-The electrical check, which had failed on the outer partitions' edges and
-then on a split port net, passes. Its levels check cannot pass while the
-partition's sign-off says FAIL.
+Its figures: setup +13.9 ps, hold +11.3 ps, 46,912 synthesized cells,
+55.85 mW on the workload at TT, and static drop 1.50% on VDD and 1.34% on
+VSS against the top's 2%. The electrical check, which had failed on the
+outer partitions' edges and then on a split port net, passes. Both levels'
+figures are recorded in ``runs/signoff.csv``.
 
 Own checks
 ----------

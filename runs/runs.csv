@@ -54,7 +54,7 @@ port-route-11,tsch_port,detailed route,175.3,0,9.5,0,0,5617.1,tsch_port_hold.rst
 port-route-12,tsch_port,sign-off,174.2,0,5.7,0,0,5531.8,tsch_port_hold.rst
 port-route-13,tsch_port,sign-off,174.1,0,7.4,0,0,5514.9,tsch_port_hold.rst
 closing-1-port,tsch_port,sign-off,151.8,0,8.5,0,0,5642.3,closing_run.rst
-closing-1-top,cresset_tsch,sign-off (partial when recorded),,0,,0,0,,closing_run.rst
+closing-1-top,cresset_tsch,sign-off,13.9,0,11.3,0,0,,closing_run.rst
 final-1-port,tsch_port,sign-off (gatesim timed out),147.7,0,8.1,0,0,,closing_run.rst
 port-route-14,tsch_port,sign-off,150.2,0,7.5,0,0,5538.0,tsch_port_hold.rst
 port-route-15,tsch_port,sign-off,149.4,0,4.0,0,0,5506.1,tsch_port_hold.rst
