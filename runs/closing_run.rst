@@ -31,7 +31,7 @@ bound in its first three rounds and met the real bound in the last::
 Partition sign-off
 ------------------
 
-The partition passed 28 checks and failed one::
+The partition passed 25 checks and failed one::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
