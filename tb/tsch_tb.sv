@@ -634,10 +634,6 @@ module tsch_tb;
     end
     set_slots(3, 0, 2);
     set_slots(12, 3, 2);
-    for (int p = 0; p < PATHS; p++) begin
-      check_config(p % PORTS + 1, REG_RX_MAP + p);
-      check_config(egress[p] + 1, REG_TX_HOP + p);
-    end
     for (int n = 0; n < PORTS; n++) begin
       set_credits(n, random_range(24, 256), random_range(1, 16), random_range(0, 40));
       gap_inside_percent[n] = random_range(0, 20);
@@ -653,11 +649,19 @@ module tsch_tb;
         send(make_data(n, random_chance(50) ? n : n + 8, random_length()));
       end
     end
+
+    // The ring carries one frame at a time and sets the length of the run,
+    // so the readback goes out while the packets above are in flight.
+    for (int p = 0; p < PATHS; p++) begin
+      check_config(p % PORTS + 1, REG_RX_MAP + p);
+      check_config(egress[p] + 1, REG_TX_HOP + p);
+    end
     drain();
 
     // Map sweep: each path is mapped on every other port in turn and sends
     // three packets from there, so that every map entry of every port
-    // carries packets at several distances from the last map update
+    // carries packets at several distances from the last map update. The
+    // next round's map writes go out while these packets are in flight.
     loss_allowed = 1'b0;
     for (int k = 1; k < PORTS; k++) begin
       for (int p = 0; p < PATHS; p++) begin
@@ -668,8 +672,8 @@ module tsch_tb;
           send(make_data((p + k) % PORTS, p, random_length()));
         end
       end
-      drain();
     end
+    drain();
     finish_checks(CHECK_EXACT, '1, '1);
   endtask
 
