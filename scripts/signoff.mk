@@ -1,7 +1,8 @@
 # Whole sign-off: both levels to GDS, the sign-off command on the partition
 # and then on the top, then the own checks. The top's levels check reads the
-# partition's report, so the partition runs first. Every step runs even when
-# one before it fails; the target fails if any did.
+# partition's report, so the partition runs first. Its sign-off only reads
+# the partition's layout, so it runs beside the top's layout. Every step runs
+# even when one before it fails; the target fails if any did.
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := tsch_port cresset_tsch
@@ -10,9 +11,13 @@ signoff-out = $(BUILD)/signoff/$(if $(filter tsch_port,$1),port_full,top_full)
 .PHONY: signoff signoff-layouts signoff-tsch_port signoff-cresset_tsch
 
 signoff:
-	@failed=""; \
-	  for step in signoff-layouts $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)) own-checks; do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	@failed=""; submake="$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory"; \
+	  $$submake gds-port || failed="$$failed gds-port"; \
+	  $$submake signoff-tsch_port & port=$$!; \
+	  $$submake gds-top || failed="$$failed gds-top"; \
+	  wait $$port || failed="$$failed signoff-tsch_port"; \
+	  for step in signoff-cresset_tsch own-checks; do \
+	  $$submake $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-layouts: gds-port

@@ -3,8 +3,10 @@ include = "signoff/tsch_port.limits.toml"
 design = "designs/tsch_port.json"
 
 # The final netlist runs as eight copies inside the top's bench. One random
-# run took 18 of its 20 minutes beside other runs, and another none in time.
-patience = 2
+# run took 18 of its 20 minutes beside other runs, and another gave no
+# verdict within 20 minutes beside three other sign-off runs. The partition's
+# sign-off now runs beside the top's layout.
+patience = 3
 
 [files]
 synth = "build/tsch_port/synth/tsch_port.v"
