@@ -71,18 +71,21 @@ TOP_CTS_SETTINGS := \
   PARTITION_LATENCY=$(PORT_CORE_LATENCY) \
   PAD_BUFFER=BUFx4_ASAP7_75t_L \
   PAD_TOLERANCE=10 \
+  PARTITION_GATE_CELL=ICGx2_ASAP7_75t_L \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
 # ECO: up to four rounds of repair and rerouting on the extracted wires,
-# setup aimed 10 ps past zero and the resets 290 ps, the partitions' scan
-# inputs padded to 30 ps of hold (the flat run reads them about 21 ps worse
-# than the top's own run) and the ring_clk crossings into core_clk to 20 ps
+# setup aimed 10 ps past zero and the resets 290 ps, the scan inputs padded
+# to 100 ps of hold and the ring_clk crossings into core_clk to 20 ps. The
+# scan inputs count from the mean arrival of scan_clk, which the flat run
+# takes over the partitions' registers too: 85 ps earlier at FF than the top
+# sees through the views, so pads to 80 ps here still missed by 9.6 ps flat.
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=4 \
   ECO_SETUP_MARGIN=10 \
   RESET_MARGIN=280 \
-  SCAN_INPUT_HOLD=30 \
+  SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \
   HOLD_PAD_STEP=10 \
   HOLD_PAD_BUFFER=BUFx2_ASAP7_75t_L

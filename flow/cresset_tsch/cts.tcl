@@ -74,6 +74,7 @@ for {set n 0} {$n < 8} {incr n} {
         puts [format "gates: %s beside u_port%d/%s at %.1f %.1f" $gate $n $pin [microns [$pin_box xCenter]] [microns $y]]
     }
 }
+
 detailed_placement
 
 set memory_clocks {}
@@ -284,6 +285,22 @@ dict for {name choice} $choices {
         -location [list [microns [$pin_box xCenter]] [microns [$pin_box yCenter]]] \
         -buffer_name memory_clock -net_name memory_clock
     puts [format "memories: %s on %s, %.1f um from its driver" $name [$net getName] [microns $distance]]
+}
+
+# Partition gate cells
+#
+# Both gates of a partition take one cell and keep it. The tree builder and
+# the repairs left the regional gate in LVT and the always-on one in RVT,
+# and core_free_clk then reached the pin 20 ps after core_clk at SS (9 ps at
+# FF), which the partition, closed with one arrival on both pins, cannot
+# see: the flat run missed hold by 9.5 ps from core_clk into core_free_clk
+# registers.
+set gate_master [[ord::get_db] findMaster $::env(PARTITION_GATE_CELL)]
+for {set n 0} {$n < 8} {incr n} {
+    foreach gate [list u_port${n}_gate.u_icg u_port${n}_gate_on.u_icg] {
+        [$block findInst $gate] swapMaster $gate_master
+        set_dont_touch [get_cells $gate]
+    }
 }
 
 # Padding below the top's gates

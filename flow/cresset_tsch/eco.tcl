@@ -88,6 +88,33 @@ proc pad_hold {pins margin name} {
     return $padded
 }
 
+# Scan inputs: the partitions' pins and the first scan flops behind the
+# top's own scan_in ports
+proc loads_past_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[loads_past_buffers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc scan_input_pins {} {
+    set block [ord::get_db_block]
+    set firsts {}
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_in*} [$bterm getName]]} {
+            lappend firsts {*}[loads_past_buffers [$bterm getNet]]
+        }
+    }
+    return [concat [get_pins u_port*/scan_in*] [get_pins $firsts]]
+}
+
 # Data pins of the registers that take a ring_clk register's output, found
 # by the functional clocks. In shift mode scan_clk drives both trees, and
 # the chains' own paths, which stay within ring_clk, are left out.
@@ -109,6 +136,75 @@ proc ring_crossing_pins {} {
     }]
     set_mode func
     return [get_pins $pins]
+}
+
+# Padding below the top's gates, from the extracted trees
+#
+# The tree stage pads each gate's registers to a target from placement
+# estimates. Extracted as sign-off reads them, the bank gates' read
+# registers came out up to 29 ps after the latest register of the scheduler
+# gate, whose tree is the deepest and has no padding, and they set the top's
+# skew (84.6 ps against 80). Pad buffers come out, one delay at a time, until
+# each gate's latest register is within PAD_TOLERANCE of the scheduler's.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$output getNet]]
+                }
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc latest_below {gate} {
+    set net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+    tcl::mathfunc::max {*}[lmap pin [registers_below $net] { get_property [get_pins $pin] arrival_max_rise }]
+}
+
+proc pads_to_remove {} {
+    set block [ord::get_db_block]
+    set reference [latest_below u_sched_gate.u_icg]
+    set removed {}
+    foreach inst [$block getInsts] {
+        set gate [$inst getName]
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match *_pad* $gate]} continue
+        set chain {}
+        set net [[$inst findITerm GCLK] getNet]
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match "${gate}_pad*" [[$iterm getInst] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            lappend chain $next
+            set net [[$next findITerm Y] getNet]
+        }
+        if {![llength $chain]} continue
+        set latest [latest_below $gate]
+        set excess [expr {$latest - $reference}]
+        set count 0
+        foreach buffer $chain {
+            if {$excess <= $::env(PAD_TOLERANCE)} break
+            set name [$buffer getName]
+            set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+            lappend removed $name
+            set excess [expr {$excess - $delay}]
+            incr count
+        }
+        puts [format "eco: %s latest %.1f ps against %.1f, %d of %d pad buffers out" $gate $latest $reference $count [llength $chain]]
+    }
+    return $removed
 }
 
 # Rounds of repair on the routed wires
@@ -139,13 +235,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set_mode func
     }
 
+    if {$round == 1} {
+        set pads [pads_to_remove]
+    }
     global_route -start_incremental
     if {$round == 1} {
+        if {[llength $pads]} {
+            remove_buffers {*}$pads
+        }
         repair_design
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    set padded [pad_hold [get_pins u_port*/scan_in*] $::env(SCAN_INPUT_HOLD) scan_input_hold]
+    set padded [pad_hold [scan_input_pins] $::env(SCAN_INPUT_HOLD) scan_input_hold]
     puts "eco: $padded delay buffers at the partitions' scan inputs"
     set padded [pad_hold [ring_crossing_pins] $::env(CROSSING_HOLD) crossing_hold]
     puts "eco: $padded delay buffers at data pins behind ring_clk registers"

@@ -36,6 +36,16 @@ report_worst_slack -min -digits 1
 # the partitions and macros and buffered them for sharper edges (24,900
 # buffers), which no limit of ours asks for. The placement's and the trees'
 # repairs already hold the slew and load limits.
+# The resets are repaired against their bound tightened by RESET_MARGIN,
+# as in the ECO, while buffers may still be added. Left at their own bound
+# here, core_rst_n reached u_port3 through weak buffers that met it in the
+# top's timing alone, and the ECO's resizing, which may not buffer, then
+# left the flat run 87 ps short. The bound lives in this session only.
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_delay [expr {1176 - $::env(RESET_MARGIN)}] -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n p*_rst_n}]
+}
+set_mode func
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
