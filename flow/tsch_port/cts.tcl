@@ -106,6 +106,12 @@ proc mean_arrival {pins} {
     }
     expr {$total / [llength $pins]}
 }
+
+# The free pin's target is the core_clk registers' mean once that is above
+# CORE_LATENCY. Padded to CORE_LATENCY alone, the free registers stood 20 ps
+# ahead of the core_clk tree (167 against 188 ps), and with both pins driven
+# alike from the top they became the block's earliest registers.
+set target $::env(CORE_LATENCY)
 foreach clock {core_clk core_free_clk} {
     set inst [dict get $pin_buffers $clock]
     set box [$inst getBBox]
@@ -113,16 +119,17 @@ foreach clock {core_clk core_free_clk} {
     set pins [registers_below [[$inst findITerm Y] getNet]]
     set before [mean_arrival $pins]
     set added 0
-    while {[mean_arrival $pins] < $::env(CORE_LATENCY) - $::env(CTS_ROOT_TOLERANCE)} {
+    while {[mean_arrival $pins] < $target - $::env(CTS_ROOT_TOLERANCE)} {
         if {[incr added] > 12} {
-            error "$clock: 12 delay buffers leave its registers short of $::env(CORE_LATENCY) ps"
+            error "$clock: 12 delay buffers leave its registers short of $target ps"
         }
         insert_buffer -buffer_cell $::env(CTS_ROOT_DELAY) -net [[[$inst findITerm Y] getNet] getName] \
             -buffer_name ${clock}_delay -net_name ${clock}_delay -location $location
         estimate_parasitics -placement
     }
     puts [format "%s: %d registers, mean arrival %.1f to %.1f ps with %d delay buffers, against %.1f ps" \
-        $clock [llength $pins] $before [mean_arrival $pins] $added $::env(CORE_LATENCY)]
+        $clock [llength $pins] $before [mean_arrival $pins] $added $target]
+    set target [expr {max($target, [mean_arrival $pins])}]
 }
 
 read_sdc $::env(SDC_FILE)
