@@ -4,6 +4,8 @@
 // core_clk through a four-phase request and acknowledge, and leave on crd_ as
 // a one-cycle pulse. A core reset makes the whole balance unreported again,
 // and a port reset clears both, because the partner grants afresh after it.
+// A reset drops the request but leaves the report's path and count, which the
+// core side may still send while its synchronizer shows the request.
 module credit_return (
   input  logic       port_clk,
   input  logic       port_reset,
@@ -31,6 +33,7 @@ module credit_return (
   logic       request;
   logic       acknowledge;
   logic       acknowledge_port;
+  logic [3:0] last_path;
   logic [3:0] report_path;
   logic [7:0] report_count;
 
@@ -49,9 +52,9 @@ module credit_return (
     pick_valid = 1'b0;
     pick_path = '0;
     for (int i = PATHS; i >= 1; i--) begin
-      if (unreported[4'(report_path + 4'(i))] != '0) begin
+      if (unreported[4'(last_path + 4'(i))] != '0) begin
         pick_valid = 1'b1;
-        pick_path = 4'(report_path + 4'(i));
+        pick_path = 4'(last_path + 4'(i));
       end
     end
   end
@@ -59,18 +62,28 @@ module credit_return (
   logic start_report;
   logic finish_report;
 
-  assign start_report = !request && !acknowledge_port && pick_valid;
+  assign start_report = !port_reset && !port_core_reset && !request && !acknowledge_port && pick_valid;
   assign finish_report = request && acknowledge_port;
 
   always_ff @(posedge port_clk) begin
     if (port_reset || port_core_reset) begin
-      request      <= 1'b0;
-      report_path  <= '0;
-      report_count <= '0;
+      request   <= 1'b0;
+      last_path <= '0;
     end else if (finish_report) begin
       request <= 1'b0;
     end else if (start_report) begin
-      request      <= 1'b1;
+      request   <= 1'b1;
+      last_path <= pick_path;
+    end
+  end
+
+  // Report held for the core side
+  // No reset here. After a reset drops the request, the core side still sees
+  // it for two or three core cycles and can send the report then, so path and
+  // count must hold. The next load comes after the core side has seen the
+  // request fall, because a port reset outlasts the synchronizer.
+  always_ff @(posedge port_clk) begin
+    if (start_report) begin
       report_path  <= pick_path;
       report_count <= unreported[pick_path] > CREDIT_W'(255) ? 8'd255 : 8'(unreported[pick_path]);
     end
