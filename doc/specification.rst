@@ -89,6 +89,19 @@ effect. A cell committed before the port reset can still be read in the few
 cycles that the core side needs to see the reset, and its packet then ends
 with an abort, as the interface states. The rx path is one core cycle longer.
 
+Credit report at a port reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third change after the freeze also came from a failing test. A port reset
+cleared the credit report's path and count at the edge that dropped its
+request, while the core side still saw the request through its synchronizer
+for two or three core cycles. With ``egr_ready`` still high it could send
+the cleared values as a report of 0 credits (the partition's bound check on
+``crd_`` failed the model bench's ``reset_credits``), and in silicon it could
+catch a count while it changed. The path and count now load only when a
+report starts and have no reset, so a reset drops only the request. The
+round robin takes its own 4-bit pointer, which the resets clear as before.
+
 Throughput
 ----------
 
@@ -577,12 +590,32 @@ with a 312.5 MHz port clock. No cell can then land in the tx FIFO after
 the ratio of the clocks. With a core_clk period of 1.7 ns the low time fell
 to 6 cycles in simulation, and stale cells then reached the refilled FIFO.
 
-A port reset also clears the credit report in flight. The port side drops
-its request with its balances, and the core side reports only while its
-``egr_ready`` is high. The top registers ``crd_`` and ``egr_ready`` in the
-same stage and ``sched`` ignores returns while it sees ``egr_ready`` low, so
-a report made before a reset is never counted after it, and the scheduler
-never holds more credits than the link partner has granted since the reset.
+A port reset also ends the credit report in flight. The port side drops its
+request with its balances but keeps the report's path and count, because the
+core side sees the request for two or three more core cycles and can still
+send the report in them. Such a late report carries the 1 to 255 credits it
+was started with, which the partner granted before the reset, and it leaves
+while ``egr_ready`` is still high. The core side sends a report in the cycle
+after it sees the request with ``egr_ready`` high and its own reset low, and
+``egr_ready`` follows ``link_ready`` by one cycle. ``link_ready`` falls one
+cycle after the core side sees the port flag or the held port reset. The
+request, the port flag and the held port reset change at the same port edge
+and cross in two-stage synchronizers on the same core clock, so the request
+could outlast ``link_ready`` only with a skew of two edges between the
+synchronizers, where metastability gives at most one. For the same reason
+``egr_ready`` falls at most three core cycles after the late report.
+
+The top registers ``crd_`` and ``egr_ready`` in the same stage, adds a return
+to the path's count two edges later, and clears the counts of the port's
+paths in every cycle it sees ``egr_ready`` low, ignoring returns until it
+rises. A late report therefore reaches a count for at most two cycles, only
+one of them with ``egr_ready`` high, as a report sent just before the reset
+would. A cell granted on it is discarded with the other cells in
+flight. No report from before the reset is counted after it: the core
+side's reset holds the request synchronizer clear, and the port side starts
+a new report, with its path and count loaded afresh, only after the reset,
+which lasts longer than the synchronizer's delay. The scheduler thus never
+holds more credits than the link partner has granted since the reset.
 
 A core reset alone empties the buffer, the scheduler and the partitions'
 core sides, and sets every register to its reset value, so the host must
