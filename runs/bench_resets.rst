@@ -88,18 +88,38 @@ pass, and port_reset passes with seeds 1 to 4.
 A credit report of 0 after a port reset
 ---------------------------------------
 
-With the partition check bound in the model bench, reset_credits fails in
+With the partition check bound in the model bench, reset_credits failed in
 round 3 (the second reset three port cycles after a grant word)::
 
     ERROR 10200.0 ns: tsch_model_tb.dut.u_port5.u_boundary_check: a credit report of 0 credits on crd_
 
-A port reset clears ``report_path`` and ``report_count`` at the edge that
-drops ``request``, while the core side still sees the request through its
-synchronizer with egr_ready high, so it reports the cleared values, which the
-interface gives as 1 to 255. The report lands before egr_ready falls, and the
-scheduler then clears the port's credits, so no credit survives it, but the
-qualified crossing of ``report_path`` and ``report_count`` is broken in that
-cycle. The model bench binds no checks, so CI's model bench still passes.
+A port reset cleared ``report_path`` and ``report_count`` at the edge that
+dropped ``request``. The core side still saw the request through its
+synchronizer with egr_ready high, so it reported the cleared values, which
+the interface gives as 1 to 255, and the qualified crossing of the two
+registers was broken in that cycle.
+
+The path and count now load only when a report starts and have no reset, and
+the round robin runs from a pointer of its own that the resets clear. The
+same report now leaves with the count that it was started with. A probe bound
+into ``credit_return`` in a scratch build (not kept) printed it::
+
+    PROBE 10200000 crd path 3 count 8 request(port) 0 csr 0 egr_ready 1
+
+The port side had already dropped the request and egr_ready was still high.
+Path 3 still sent exactly 8 of its 40 waiting packets on the fresh grant of
+8, so the scheduler had cleared the stale 8 credits when egr_ready fell. The
+bound checks are back in the model bench.
+
+=================================  ==================  ==================
+Model bench, bound checks on       Before (bb47dbe)    After
+=================================  ==================  ==================
+reset_credits, seed 1              FAIL, 1 error       pass
+reset_credits, seeds 2 to 4        not run             pass
+reset_locked, reset_in_flight,     pass                pass
+seeds 2 to 4                                           
+all ten runs, seed 1               9 pass, 1 FAIL      10 pass
+=================================  ==================  ==================
 
 Run time
 --------
