@@ -947,7 +947,8 @@ module tsch_tb;
     end
     drain();
     report_offsets();
-    finish_checks(CHECK_EXACT, '1, 16'h03FF);
+    report_order();
+    finish_checks(CHECK_EXACT, '1, 16'h17FF);
   endtask
 
   // Partition 0 reports its paths in round robin from the last path it
@@ -985,6 +986,45 @@ module tsch_tb;
         fail($sformatf("partition 0 never reported a credit of path 4 at offset %0d of its round robin", offset));
         break;
       end
+    end
+  endtask
+
+  // Two paths wait in partition 0 while it reports path 11, and the round
+  // robin must take path 12, one step on, before path 10, fifteen steps on.
+  // Paths 10 to 12 were disabled during report_offsets and took one credit
+  // each from its grants, so paths 10 and 12 first spend theirs.
+  task automatic report_order();
+    tsch_packet ahead;
+    tsch_packet behind;
+
+    setup_path(10, 7, 0);
+    setup_path(12, 7, 0);
+    send(make_data(7, 10, 28));
+    send(make_data(7, 12, 28));
+    wait_sent(10, 1, 2000.0);
+    wait_sent(12, 1, 2000.0);
+
+    behind = make_data(7, 10, 28);
+    ahead = make_data(7, 12, 28);
+    send(behind);
+    send(ahead);
+    wait_ns(1000.0);
+    if (scoreboard.path_sent[10] != 1 || scoreboard.path_sent[12] != 1) begin
+      fail($sformatf("paths 10 and 12 sent %0d and %0d packets before their grants",
+                     scoreboard.path_sent[10], scoreboard.path_sent[12]));
+    end
+
+    queue_grant(0, 11, 1);
+    queue_grant(0, 12, 1);
+    queue_grant(0, 10, 1);
+    wait_sent(10, 2, 2000.0);
+    wait_sent(12, 2, 2000.0);
+    if (scoreboard.path_sent[10] != 2 || scoreboard.path_sent[12] != 2) begin
+      fail($sformatf("paths 10 and 12 sent %0d and %0d packets after their grants",
+                     scoreboard.path_sent[10], scoreboard.path_sent[12]));
+    end else if (ahead.deliver_time >= behind.deliver_time) begin
+      fail($sformatf("partition 0 reported path 10 before path 12 after path 11 (tx at %0.1f and %0.1f ns)",
+                     behind.deliver_time, ahead.deliver_time));
     end
   endtask
 
