@@ -116,8 +116,8 @@ Model bench, bound checks on       Before (bb47dbe)    After
 =================================  ==================  ==================
 reset_credits, seed 1              FAIL, 1 error       pass
 reset_credits, seeds 2 to 4        not run             pass
-reset_locked, reset_in_flight,     pass                pass
-seeds 2 to 4                                           
+reset_locked, reset_in_flight,     not run             pass
+seeds 2 to 4
 all ten runs, seed 1               9 pass, 1 FAIL      10 pass
 =================================  ==================  ==================
 
