@@ -948,7 +948,8 @@ module tsch_tb;
     drain();
     report_offsets();
     report_order();
-    finish_checks(CHECK_EXACT, '1, 16'h17FF);
+    report_even_paths();
+    finish_checks(CHECK_EXACT, '1, 16'h57FF);
   endtask
 
   // Partition 0 reports its paths in round robin from the last path it
@@ -1025,6 +1026,36 @@ module tsch_tb;
     end else if (ahead.deliver_time >= behind.deliver_time) begin
       fail($sformatf("partition 0 reported path 10 before path 12 after path 11 (tx at %0.1f and %0.1f ns)",
                      behind.deliver_time, ahead.deliver_time));
+    end
+  endtask
+
+  // Partitions 1, 5 and 7 report only odd paths above. Each now reports one
+  // credit of an even path, which that path's one-cell packet needs. Path 14
+  // first spends on port 0 the credit that port 0 granted it in
+  // report_offsets.
+  task automatic report_even_paths();
+    int ports[3] = '{1, 5, 7};
+    int paths[3] = '{10, 14, 12};
+    longint sent_before[3];
+
+    setup_path(14, 7, 0);
+    send(make_data(7, 14, 28));
+    wait_sent(14, 1, 2000.0);
+    setup_path(14, 7, 5);
+    setup_path(10, 7, 1);
+    setup_path(12, 7, 7);
+
+    foreach (ports[i]) begin
+      sent_before[i] = scoreboard.path_sent[paths[i]];
+      send(make_data(7, paths[i], 28));
+      queue_grant(ports[i], paths[i], 1);
+    end
+    foreach (ports[i]) begin
+      wait_sent(paths[i], sent_before[i] + 1, 2000.0);
+      if (scoreboard.path_sent[paths[i]] != sent_before[i] + 1) begin
+        fail($sformatf("path %0d sent %0d packets on one credit reported by partition %0d",
+                       paths[i], scoreboard.path_sent[paths[i]] - sent_before[i], ports[i]));
+      end
     end
   endtask
 
