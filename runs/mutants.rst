@@ -377,6 +377,75 @@ port 16       the receive side's port clock gate enable stuck at 1: the gate
 Port 25 is still caught by core_reset, and 8, 98 and 104 (105 after the
 rx FIFO fix) stay.
 
+After the credit report fix
+---------------------------
+
+The credit return change (specification, section Credit report at a port
+reset) rewrote the report and round robin registers of ``credit_return.sv``,
+so the partition's draw moved there. Runs from the project's root::
+
+    signoff run signoff/tsch_port.toml -j 4 --only design,bench,coverage,mutants --out build/so-port
+
+=====================  ==============  ==============  ==============
+Partition draw         rx FIFO fix     Credit fix,     Credit fix,
+                                       earlier bench   this bench
+=====================  ==============  ==============  ==============
+all                    27 of 30        28 of 30        28 of 30
+control                18 of 20        18 of 20        19 of 20
+=====================  ==============  ==============  ==============
+
+The first column is the last one of the table above, the second the fix
+with the bench as it was (``so-port``, 497 s), and the last
+the fix with the credits run's new step (``so-port2``, 443 s). Survivors 8
+(a report started while the old acknowledge is still high) and 98 (offset 14
+of the round robin read as 15) left the draw, and the rx FIFO's survivor 105
+is now numbered 107. Survivors 12 and 16 are unchanged.
+
+Survivor 105 of the fix's draw was new. It clears bit 1 of the round robin
+pointer in every port cycle without a finished report, so after a path with
+that bit set the search starts two paths back. Every report still carries
+the right path and count, but the order changes: after path 11 the
+partition takes path 10 before path 12, and a path can wait behind its
+neighbour for as long as the neighbour is granted a credit in every
+handshake, which a partner that returns one credit per cell can do. The
+credits run now ends with that case. Paths 10 and 12 wait on port 0 while
+partition 0 reports path 11, and path 12's packet must leave first. Before
+the full run we built an RTL copy with this change in a scratch folder and
+ran credits::
+
+    ERROR 57220.0 ns: partition 0 reported path 10 before path 12 after path 11 (tx at 57192.1 and 57211.3 ns)
+
+In ``so-port2`` the credits run catches mutant 105. With the even path step
+described below as well (``so-port3``, 426 s) the partition keeps 28 of 30
+and 19 of 20, with survivors 12, 16 and 107.
+
+The top's draw moved in the same file of every partition::
+
+    signoff run signoff/cresset_tsch.toml -j 4 --only design,bench,coverage,mutants --out build/so-top
+
+=====================  ==============  ==============
+Top draw               rx FIFO fix     Credit fix,
+                                       order step
+=====================  ==============  ==============
+all                    27 of 30        26 of 30
+control                17 of 20        17 of 20
+=====================  ==============  ==============
+
+The run took 1,345 s for its mutants and passed both bars, the whole draw
+exactly at its bar of 26. Survivors 9, 21, 26, 91, 95 (the earlier 96) and
+101 are those described above. Survivor 19 is new: partition 5 reads the
+count of a report from the balance of ``pick_path`` with bit 0 set, so an
+even path reports its odd neighbour's credits, usually 0, and never gets
+its own. In the credits run partitions 1, 5 and 7 report only odd paths, so
+the run now ends with each of them reporting one credit of an even path
+(10, 14 and 12), whose one-cell packet must leave. An RTL copy with this
+change in partition 5 alone fails credits without the bound checks::
+
+    ERROR 69364.0 ns: path 14 sent 0 packets on one credit reported by partition 5
+
+The top's mutants were not run again with this step, so 19 still counts as
+a survivor in ``so-top``.
+
 Latency assertions against injected registers
 ---------------------------------------------
 
