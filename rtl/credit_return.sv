@@ -4,8 +4,6 @@
 // core_clk through a four-phase request and acknowledge, and leave on crd_ as
 // a one-cycle pulse. A core reset makes the whole balance unreported again,
 // and a port reset clears both, because the partner grants afresh after it.
-// A reset drops the request but leaves the report's path and count, which the
-// core side may still send while its synchronizer shows the request.
 module credit_return (
   input  logic       port_clk,
   input  logic       port_reset,
