@@ -951,7 +951,9 @@ module tsch_tb;
     end
     drain();
     report_offsets();
-    finish_checks(CHECK_EXACT, '1, 16'h03FF);
+    report_order();
+    report_even_paths();
+    finish_checks(CHECK_EXACT, '1, 16'h57FF);
   endtask
 
   // Partition 0 reports its paths in round robin from the last path it
@@ -988,6 +990,75 @@ module tsch_tb;
       if (scoreboard.path_sent[4] != sent) begin
         fail($sformatf("partition 0 never reported a credit of path 4 at offset %0d of its round robin", offset));
         break;
+      end
+    end
+  endtask
+
+  // Two paths wait in partition 0 while it reports path 11, and the round
+  // robin must take path 12, one step on, before path 10, fifteen steps on.
+  // Paths 10 to 12 were disabled during report_offsets and took one credit
+  // each from its grants, so paths 10 and 12 first spend theirs.
+  task automatic report_order();
+    tsch_packet ahead;
+    tsch_packet behind;
+
+    setup_path(10, 7, 0);
+    setup_path(12, 7, 0);
+    send(make_data(7, 10, 28));
+    send(make_data(7, 12, 28));
+    wait_sent(10, 1, 2000.0);
+    wait_sent(12, 1, 2000.0);
+
+    behind = make_data(7, 10, 28);
+    ahead = make_data(7, 12, 28);
+    send(behind);
+    send(ahead);
+    wait_ns(1000.0);
+    if (scoreboard.path_sent[10] != 1 || scoreboard.path_sent[12] != 1) begin
+      fail($sformatf("paths 10 and 12 sent %0d and %0d packets before their grants",
+                     scoreboard.path_sent[10], scoreboard.path_sent[12]));
+    end
+
+    queue_grant(0, 11, 1);
+    queue_grant(0, 12, 1);
+    queue_grant(0, 10, 1);
+    wait_sent(10, 2, 2000.0);
+    wait_sent(12, 2, 2000.0);
+    if (scoreboard.path_sent[10] != 2 || scoreboard.path_sent[12] != 2) begin
+      fail($sformatf("paths 10 and 12 sent %0d and %0d packets after their grants",
+                     scoreboard.path_sent[10], scoreboard.path_sent[12]));
+    end else if (ahead.deliver_time >= behind.deliver_time) begin
+      fail($sformatf("partition 0 reported path 10 before path 12 after path 11 (tx at %0.1f and %0.1f ns)",
+                     behind.deliver_time, ahead.deliver_time));
+    end
+  endtask
+
+  // Partitions 1, 5 and 7 report only odd paths above. Each now reports one
+  // credit of an even path, which that path's one-cell packet needs. Path 14
+  // first spends on port 0 the credit that port 0 granted it in
+  // report_offsets.
+  task automatic report_even_paths();
+    int ports[3] = '{1, 5, 7};
+    int paths[3] = '{10, 14, 12};
+    longint sent_before[3];
+
+    setup_path(14, 7, 0);
+    send(make_data(7, 14, 28));
+    wait_sent(14, 1, 2000.0);
+    setup_path(14, 7, 5);
+    setup_path(10, 7, 1);
+    setup_path(12, 7, 7);
+
+    foreach (ports[i]) begin
+      sent_before[i] = scoreboard.path_sent[paths[i]];
+      send(make_data(7, paths[i], 28));
+      queue_grant(ports[i], paths[i], 1);
+    end
+    foreach (ports[i]) begin
+      wait_sent(paths[i], sent_before[i] + 1, 2000.0);
+      if (scoreboard.path_sent[paths[i]] != sent_before[i] + 1) begin
+        fail($sformatf("path %0d sent %0d packets on one credit reported by partition %0d",
+                       paths[i], scoreboard.path_sent[paths[i]] - sent_before[i], ports[i]));
       end
     end
   endtask
