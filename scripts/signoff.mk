@@ -5,6 +5,10 @@
 # even when one before it fails; the target fails if any did.
 
 SIGNOFF_FLAGS ?=
+# Cores for each level's sign-off. The partition's runs beside the top's
+# layout, which takes THREADS of them.
+SIGNOFF_CORES_tsch_port ?= 6
+SIGNOFF_CORES_cresset_tsch ?= 14
 SIGNOFF_LEVELS := tsch_port cresset_tsch
 signoff-out = $(BUILD)/signoff/$(if $(filter tsch_port,$1),port_full,top_full)
 
@@ -27,5 +31,5 @@ signoff-layouts: gds-port
 # open rows and fail the step.
 $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(call signoff-out,$*) | tee $(call signoff-out,$*).log
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) --out $(call signoff-out,$*) | tee $(call signoff-out,$*).log
 	@tail -n 1 $(call signoff-out,$*).log | grep -q '^SIGNOFF PASS' || { echo "$*: not signed off"; exit 1; }
