@@ -75,15 +75,16 @@ TOP_CTS_SETTINGS := \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
-# ECO: up to four rounds of repair and rerouting on the extracted wires,
-# setup aimed 10 ps past zero and the resets 290 ps, the scan inputs padded
+# ECO: up to five rounds of repair and rerouting on the extracted wires,
+# setup aimed 25 ps past zero, since rerouting the repaired nets took back
+# up to 28 ps, and the resets 280 ps in the first three, the scan inputs padded
 # to 100 ps of hold and the ring_clk crossings into core_clk to 20 ps. The
 # scan inputs count from the mean arrival of scan_clk, which the flat run
 # takes over the partitions' registers too: 85 ps earlier at FF than the top
 # sees through the views, so pads to 80 ps here still missed by 9.6 ps flat.
 TOP_ECO_SETTINGS := \
-  ECO_ROUNDS=4 \
-  ECO_SETUP_MARGIN=10 \
+  ECO_ROUNDS=5 \
+  ECO_SETUP_MARGIN=25 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \

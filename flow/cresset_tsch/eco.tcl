@@ -224,10 +224,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
     if {$round > 1 && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
 
-    # The last round repairs against the resets' own bound, so that the
+    # The last two rounds repair against the resets' own bound, so that the
     # tightened one, which the rounds before have met as far as they could,
-    # no longer hides the worst functional ends from the repair.
-    if {$round == $::env(ECO_ROUNDS)} {
+    # no longer hides the worst functional ends from the repair. With one
+    # such round, the functional ends went from -111 ps to +11.8 ps in the
+    # repair's timing and came back at -16.9 ps once rerouted.
+    if {$round == $::env(ECO_ROUNDS) - 1} {
         foreach mode {func shift} {
             set_mode $mode
             set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n p*_rst_n}]
