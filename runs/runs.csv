@@ -59,3 +59,8 @@ final-1-port,tsch_port,sign-off (gatesim timed out),147.7,0,8.1,0,0,,closing_run
 port-route-14,tsch_port,sign-off,150.2,0,7.5,0,0,5538.0,tsch_port_hold.rst
 port-route-15,tsch_port,sign-off,149.4,0,4.0,0,0,5506.1,tsch_port_hold.rst
 port-route-16,tsch_port,sign-off,149.4,0,4.8,0,0,5507.3,tsch_port_hold.rst
+top-route-8,cresset_tsch,eco (flow timing),10.5,,8.0,,0,,flat_hold_and_skew.rst
+top-route-9,cresset_tsch,eco (flow timing),6.5,,10.2,,0,,flat_hold_and_skew.rst
+both-route-10,cresset_tsch,eco (flow timing),-16.9,,6.0,,0,,flat_hold_and_skew.rst
+top-route-11,cresset_tsch,eco (flow timing),26.7,,6.0,,0,,flat_hold_and_skew.rst
+port-route-17,tsch_port,eco (flow timing),153.5,,8.1,,0,,flat_hold_and_skew.rst
