@@ -216,7 +216,8 @@ core_wake          out  1     the core side needs the next edge of core_clk
 =================  ===  ====  ===================================================
 
 Both pins carry the same clock, one from each of the two gates that the top
-places beside them at the end of the partition's clock branch. The registers
+places beside them at the end of the partition's clock branch. The two edges
+must reach the pins within 10 ps of each other at every corner. The registers
 behind core_free_clk are the wake flops, the synchronizers and the handshake
 registers of the ``egr_`` and ``crd_`` returns, and everything else on the
 core side runs on core_clk.
