@@ -9,15 +9,6 @@ create_clock -name core_clk -period 1176 [get_ports {core_clk core_free_clk}]
 create_clock -name port_clk -period 3200 [get_ports port_clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 
-# The two core pins are driven by separate gates in the top, each on its own
-# wire from the branch buffer, and the flat run cannot take back the
-# variation on those wires: paths from core_clk registers into core_free_clk
-# registers read up to 10 ps less hold there than here. Each pin's edge is
-# taken anywhere in a window of 10 ps either side, so that the paths between
-# the two trees are repaired for it.
-set_clock_latency -source -early -10 -clock [get_clocks core_clk] [get_ports core_free_clk]
-set_clock_latency -source -late 10 -clock [get_clocks core_clk] [get_ports core_free_clk]
-
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -setup 96 [get_clocks port_clk]
 set_clock_uncertainty -setup 240 [get_clocks ring_clk]

@@ -6,15 +6,6 @@
 # shift, so one clock covers all three trees and the chains of every domain.
 create_clock -name scan_clk -period 10000 [get_ports {core_clk core_free_clk port_clk ring_clk}]
 
-# The two core pins are driven by separate gates in the top, each on its own
-# wire from the branch buffer, and the flat run cannot take back the
-# variation on those wires: paths from core_clk registers into core_free_clk
-# registers read up to 10 ps less hold there than here. Each pin's edge is
-# taken anywhere in a window of 10 ps either side, so that the paths between
-# the two trees are repaired for it.
-set_clock_latency -source -early -10 -clock [get_clocks scan_clk] [get_ports core_free_clk]
-set_clock_latency -source -late 10 -clock [get_clocks scan_clk] [get_ports core_free_clk]
-
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 

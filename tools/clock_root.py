@@ -81,10 +81,6 @@ def wrap(options):
     if sdc.count(clock) != 1:
         raise Failed("%s defines the core clock on both pins %d times, not once" % (options.sdc, sdc.count(clock)))
     sdc = sdc.replace(clock, "[get_ports %s]" % ROOT)
-    # The wrapper has no core_free_clk port, and the window on its edge is
-    # for layout alone
-    sdc = "\n".join(line for line in sdc.split("\n")
-                    if not (line.startswith("set_clock_latency") and "core_free_clk" in line))
     sdc += "\nset_input_delay 0 -clock core_clk [get_ports %s]\n" % OPEN
     with open(options.out_sdc, "w") as out:
         out.write(sdc)
