@@ -72,7 +72,10 @@ PORT_ROUTE_SETTINGS := \
 # port-route-15 (4.0 against 6.2 ps), and the flat run at the top reads a
 # few ps less again.
 PORT_ECO_SETTINGS := \
-  ECO_HOLD_TARGET=8
+  ECO_HOLD_TARGET=8 \
+  CORE_PIN_WINDOW=10 \
+  WINDOW_PAD_CELL=HB1xp67_ASAP7_75t_R \
+  WINDOW_PAD_STEP=10
 
 PORT_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PORT_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -23,9 +23,65 @@ set setup [worst max]
 set hold [worst min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 
+# Paths between the two core trees
+#
+# The top drives core_clk and core_free_clk from two gates of one cell, each
+# on its own wire from the branch buffer, and the flat run cannot take back
+# the variation on those two wires. A path from a core_clk register into a
+# core_free_clk register that met hold by 8.1 ps here read -0.1 ps flat.
+# The ends of paths between the two trees are padded to CORE_PIN_WINDOW past
+# the ECO's hold target. Sign-off's constraint check takes a source latency
+# only on a clock, so the window cannot stand in the constraints.
+proc clock_pins_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[clock_pins_below [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend found "[$inst getName]/CLK"
+        }
+    }
+    return $found
+}
+
+proc cross_tree_ends {margin} {
+    set block [ord::get_db_block]
+    set core [clock_pins_below [[$block findBTerm core_clk] getNet]]
+    set free [clock_pins_below [[$block findBTerm core_free_clk] getNet]]
+    set free_cells [lmap pin $free { file dirname $pin }]
+    set ends {}
+    foreach scene {fast shift_fast slow shift_slow} {
+        foreach {from into_free} [list $core 1 $free 0] {
+            foreach path [find_timing_paths -path_delay min -scenes $scene -from [get_pins $from] \
+                    -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                set end [string map {\\ {}} [get_full_name $pin]]
+                if {([file dirname $end] in $free_cells) != $into_free} continue
+                set slack [get_property $path slack]
+                if {[dict exists $ends $end]} {
+                    set slack [expr {min($slack, [lindex [dict get $ends $end] 1])}]
+                }
+                dict set ends $end [list $pin $slack]
+            }
+        }
+    }
+    return $ends
+}
+
+set window_target [expr {$::env(ECO_HOLD_TARGET) + $::env(CORE_PIN_WINDOW)}]
+set cross [cross_tree_ends $window_target]
+puts "eco: [dict size $cross] ends between the two core trees under $window_target ps of hold"
+
 # Repair where either misses. Only the nets of new or changed cells lose
 # their wires, and the router takes them up from the standing routes.
-if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET)} {
+if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET) || [dict size $cross] > 0} {
     global_route -start_incremental
     if {$setup < 0} {
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -34,6 +90,14 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_TARGET)} {
     # ECO's own target
     unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_TARGET) -hold_missed_only
+    dict for {end entry} $cross {
+        lassign $entry pin slack
+        set count [expr {int(ceil(($window_target - $slack) / $::env(WINDOW_PAD_STEP)))}]
+        for {set n 0} {$n < $count} {incr n} {
+            insert_buffer -load_pins $pin -buffer_cell $::env(WINDOW_PAD_CELL) \
+                -buffer_name window_hold -net_name window_hold
+        }
+    }
     set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     check_placement
