@@ -315,9 +315,8 @@ inside the partition. A top that places the abstract must drive both pins
 from such gates and take ``core_wake`` into the regional gate's enable
 (:doc:`interface`, section Clock entry). Both gates must be the same cell,
 fed from one branch buffer, so that the two pins see the clock within
-10 ps of each other at every corner: the partition's constraints take the
-core_free_clk edge anywhere in that window, and paths between the two trees
-are repaired for it. Our top uses ICGx2 in LVT for both and keeps them from
+10 ps of each other at every corner: the partition's ECO pads the paths
+between its two trees for that window. Our top uses ICGx2 in LVT for both and keeps them from
 resizing.
 
 The Liberty views are written from the functional constraints without their

@@ -58,12 +58,18 @@ Fixes
   setup aimed 25 ps past zero. With one such round the functional ends
   went from -111 ps to +11.8 ps in the repair's timing and came back at
   -16.9 ps once the repaired nets were rerouted.
-- Partition constraints: core_free_clk's edge is taken anywhere within
-  10 ps either side of core_clk's. Even with matched gates, each gate has
-  its own wire from the branch buffer, and the flat run cannot take back
-  the variation on those wires (53.4 ps early against 63.7 ps late at FF),
-  so a core_clk to core_free_clk path that met hold by 8.1 ps in the
-  partition read -0.1 ps flat.
+- Partition ECO: the ends of paths between the core_clk and core_free_clk
+  trees are padded to 10 ps past the ECO's hold target. Even with matched
+  gates, each gate has its own wire from the branch buffer, and the flat run
+  cannot take back the variation on those wires (53.4 ps early against
+  63.7 ps late at FF), so a core_clk to core_free_clk path that met hold by
+  8.1 ps in the partition read -0.1 ps flat. A window on the free pin's
+  edge in the partition's constraints (a source latency on the port) was
+  tried first, and sign-off's constraint check refused it::
+
+      fail read/shift: core_free_clk: set a source latency on the clock, not on a pin or port
+
+  The trial partition layout padded 15 such ends.
 
 Runs
 ----
@@ -104,7 +110,7 @@ top-route-9 was the first flop of the top's own chain 0 behind the
 ``scan_in[0]`` port, which the ECO had not padded; the two misses of
 -0.1 ps in the last two runs are ``u_fifo_reset.link_ready`` in
 ``u_port5`` and ``u_port7``, paths from core_clk registers into the free
-clock's registers, which the partition's latency window now covers (the
-partition flow with the window closed at +153.5 ps setup and +8.1 ps hold).
+clock's registers, which the partition's ECO now pads (the trial partition
+layout with the pads closed at +129.9 ps setup and +8.1 ps hold).
 The closing run lays both levels out again from a clean checkout with all
 of these changes.

@@ -63,4 +63,4 @@ top-route-8,cresset_tsch,eco (flow timing),10.5,,8.0,,0,,flat_hold_and_skew.rst
 top-route-9,cresset_tsch,eco (flow timing),6.5,,10.2,,0,,flat_hold_and_skew.rst
 both-route-10,cresset_tsch,eco (flow timing),-16.9,,6.0,,0,,flat_hold_and_skew.rst
 top-route-11,cresset_tsch,eco (flow timing),26.7,,6.0,,0,,flat_hold_and_skew.rst
-port-route-17,tsch_port,eco (flow timing),153.5,,8.1,,0,,flat_hold_and_skew.rst
+port-route-17,tsch_port,eco (flow timing),129.9,,8.1,,0,,flat_hold_and_skew.rst
