@@ -1,17 +1,67 @@
-Trunk report of top-route-6 and port-route-5
-============================================
+Trunk report
+============
 
 The trunk report now runs on the hand-off views (``make handoff``, then
 ``make trunk-report``). It reads both levels' final netlists and the SPEF of
 the open extractor, times the top with the partitions' Liberty views for the
 gates and pins that stand in the top, and times both levels flat for the
-registers inside the partitions, at SS and FF in the functional mode. This
-record is its first run, on the routed layouts of top-route-6 and
-port-route-5. Both predate the revision of the partition clock entry: the
+registers inside the partitions, at SS and FF in the functional mode. The
+closing run's report comes first below. The report's first run, on the
+routed layouts of top-route-6 and port-route-5, follows it. Both of those
+layouts predate the revision of the partition clock entry: the
 partition's core-side gates still stand inside it, right behind its
 unbuffered core_clk pin, so they appear here as ``u_port<n>/u_core_gate``
 and ``u_port<n>/u_core_gate_on`` at level 2, and each partition has one
 core_clk pin.
+
+Closing run closing-2
+---------------------
+
+The trunk report of the closing run's layouts (commit ``620a967``), built
+with ``make handoff`` and ``make trunk-report`` in a copy of that run's
+build. All 26 gates stand at level 2, and each partition's two core clock
+pins now see the clock within 0.2 ps of each other at SS (19 to 21 ps in
+closing-1), since both gates are one cell. Every target is met: block skew
+93.6 ps at SS against 100, the top's own 47.1 ps (56.5 ps at FF) against 80,
+each partition's 24.5 ps at most, and an insertion of 510.5 ps against 595.
+The earliest registers are ``u_port2``'s, whose pins see the clock about
+30 ps before the other partitions' (249.9 ps at SS). Excerpts::
+
+    u_bank3.u_gate.u_icg                 regional          2    244.3     200.2   core_clk_root49179 core_clk_bank349191
+    u_port0/core_clk                     partition pin     2    299.8     235.6   core_clk_root_1 core_clk_port049180 (behind u_port0_gate.u_icg)
+    u_port0/core_free_clk                partition pin     2    299.6     235.5   core_clk_root_1 core_clk_port049180 (behind u_port0_gate_on.u_icg)
+    u_port0_gate.u_icg                   regional          2    262.4     216.4   core_clk_root_1 core_clk_port049180
+    u_port0_gate_on.u_icg                always-on         2    262.3     216.3   core_clk_root_1 core_clk_port049180
+    u_sched_gate.u_icg                   regional          2    185.8     144.8   core_clk_root49179 core_clk_sched49192
+
+    core_clk insertion and skew (ps)
+    The max is the insertion delay, with its margin to 595 ps; the skew has its margin to the limit.
+    level      corner   flops      min     mean      max   margin     skew  limit   margin
+    block      SS       52450    416.9    465.1    510.5     84.5     93.6    100      6.4
+    block      FF       52450    292.8    331.5    359.1    235.9     66.2    100     33.8
+    top        SS       12002    463.4    483.5    510.5     84.5     47.1     80     32.9
+    top        FF       12002    302.5    335.2    359.1    235.9     56.5     80     23.5
+    u_port0    SS        5056    467.5    474.6    491.5    103.5     24.1     80     55.9
+    u_port0    FF        5056    337.4    343.5    348.8    246.2     11.4     80     68.6
+    u_port1    SS        5056    446.6    453.7    470.7    124.3     24.1     80     55.9
+    u_port1    FF        5056    319.3    325.4    330.7    264.3     11.4     80     68.6
+    u_port2    SS        5056    416.9    424.0    441.0    154.0     24.1     80     55.9
+    u_port2    FF        5056    292.8    298.9    304.2    290.8     11.4     80     68.6
+    u_port3    SS        5056    464.8    471.9    489.3    105.7     24.5     80     55.5
+    u_port3    FF        5056    335.2    341.3    346.6    248.4     11.4     80     68.6
+    u_port4    SS        5056    447.3    454.5    471.5    123.5     24.1     80     55.9
+    u_port4    FF        5056    318.4    324.5    329.8    265.2     11.4     80     68.6
+    u_port5    SS        5056    449.1    456.2    473.4    121.6     24.3     80     55.7
+    u_port5    FF        5056    322.8    328.9    334.2    260.8     11.4     80     68.6
+    u_port6    SS        5056    464.7    471.8    488.7    106.3     24.0     80     56.0
+    u_port6    FF        5056    336.8    342.9    348.3    246.7     11.4     80     68.6
+    u_port7    SS        5056    463.2    470.4    487.4    107.6     24.2     80     55.8
+    u_port7    FF        5056    332.1    338.2    343.5    251.5     11.4     80     68.6
+
+    Gate arrivals by level (ps)
+    level corner gates  earliest    latest    spread
+        2 SS        26     185.8     262.4      76.6
+        2 FF        26     144.8     216.4      71.6
 
 Why the report was replaced
 ---------------------------
