@@ -417,10 +417,13 @@ ones.
        two pins see the same load. The flat run times every path between
        the two pins' registers with the arrivals of the layout.
      - none
-     - flat_timing at SS and FF, both modes; in the closing run the
-       free pin still saw the clock 19 to 21 ps after the gated one at SS
-       and the flat run missed hold by up to 20 ps, so the finding stays
-       open (run record Closing run from a clean checkout)
+     - flat_timing at SS and FF, both modes. In closing-1 the free pin
+       still saw the clock 19 to 21 ps after the gated one at SS, because
+       repair had left the two gates in different cells, and the flat run
+       missed hold by up to 20 ps. The gates are now one cell and kept so,
+       and the partition's ECO pads the paths between its two trees for
+       the 10 ps that the two gate wires can differ by (run record Flat
+       hold, block skew and the partition pins)
      - no
    * - K2
      - With one clock on two pins, the partition's view relates every
