@@ -283,7 +283,7 @@ endif
 
 # $(call own-power,REPORT,SAIF,NETLISTS,TOP,SPEFS,SDC,SCOPE,LEVEL MODULES)
 own-power = { $(call own-layout,OWN_LIBS="$(call own-libs,TT)" OWN_NETLISTS="$3" OWN_TOP=$4 OWN_SPEFS="$5" OWN_SDC=$6 \
-  OWN_SAIF=$2 OWN_SCOPE=$7 OWN_LEVELS="$8" OWN_REPORT=$1,scripts/own_power.tcl,$(basename $1).power.log) \
+  OWN_SAIF=$2 OWN_SCOPE=$7 OWN_LEVELS="$8" OWN_GATED_PORTS="$9" OWN_REPORT=$1,scripts/own_power.tcl,$(basename $1).power.log) \
   || { tail -20 $(basename $1).power.log; exit 1; }; }
 
 # Partition: u_port0's activity on its netlist, which all eight copies run.
@@ -314,7 +314,7 @@ $(foreach window,full idle,$(OWN_PORT_POWER)/$(window).pins.saif): $(OWN_PORT_PO
 	  --scope $(BENCH_TOP)/dut/u_port0 --out $@
 
 $(foreach window,full idle,$(OWN_PORT_POWER)/$(window).rpt): %.rpt: %.pins.saif scripts/own_power.tcl $(call own-seq-libs,TT)
-	$(call own-power,$@,$<,$(OWN_PORT_POWER_NETLIST),tsch_port,top=$(PORT_SIGNOFF)/parasitics/TT.spef,sdc/tsch_port.func.sdc,$(BENCH_TOP)/dut/u_port0)
+	$(call own-power,$@,$<,$(OWN_PORT_POWER_NETLIST),tsch_port,top=$(PORT_SIGNOFF)/parasitics/TT.spef,sdc/tsch_port.func.sdc,$(BENCH_TOP)/dut/u_port0,,core_clk)
 
 idle_power-port: $(OWN_PORT_POWER)/full.rpt $(OWN_PORT_POWER)/idle.rpt $(OWN_WINDOWS)
 	$(OWN_PY)/idle_power.py judge --windows $(OWN_WINDOWS) --full $(OWN_PORT_POWER)/full.rpt --idle $(OWN_PORT_POWER)/idle.rpt \

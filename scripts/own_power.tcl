@@ -33,6 +33,32 @@ foreach entry $::env(OWN_SPEFS) {
 
 set ::clock_tree_built 1
 source $::env(OWN_SDC)
+
+# Clock ports behind a gate outside this level (the partition's core_clk,
+# gated in the top) toggle only when the gate opens. The timer gives a
+# clock's port the clock's full activity and ignores any other, so each
+# clock loses those ports here and their trees take the simulator's
+# activity instead. Left as clocks, the partition's core_clk tree ran at
+# full rate through the idle window (51.1% of full load in closing-1).
+if {[info exists ::env(OWN_GATED_PORTS)] && $::env(OWN_GATED_PORTS) ne ""} {
+    set gated [get_ports $::env(OWN_GATED_PORTS)]
+    if {[llength $gated] != [llength $::env(OWN_GATED_PORTS)]} {
+        puts "FAIL gated clock ports not all found: $::env(OWN_GATED_PORTS)"
+        exit 1
+    }
+    set gated_names [lmap port $gated { get_full_name $port }]
+    foreach clock [all_clocks] {
+        set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+        set kept [lmap source $sources { expr {$source in $gated_names ? [continue] : $source} }]
+        if {[llength $kept] == [llength $sources]} continue
+        if {![llength $kept]} {
+            puts "FAIL clock [get_name $clock] would keep no port"
+            exit 1
+        }
+        create_clock -name [get_name $clock] -period [get_property $clock period] [get_ports $kept]
+        puts "power: [get_name $clock] now on [join $kept { }], [join [lmap name $sources { expr {$name in $kept ? [continue] : $name} }] { }] from the simulator"
+    }
+}
 read_saif -scope $::env(OWN_SCOPE) $::env(OWN_SAIF)
 
 set report [open $::env(OWN_REPORT) w]
