@@ -63,6 +63,35 @@ chains (see the run record Cell counts at the first synthesis). The macros
 take 29.1 mW at full load, of which 2.58 mW is leakage that stays at idle.
 The IR analysis takes them at 27.2 mW, as the specification gives.
 
+After the clock entry change
+---------------------------
+
+In closing-1 the partition's idle power read 51.1% of full load (1.968
+against 3.849 mW), 80% of it in the clock network. The simulator had the
+partition's core_clk pin still through the idle window (no toggle in
+5,000 ns, and open for about half of the full-load window), but the timer
+gives a clock's port the clock's full rate and takes no other activity on
+it::
+
+    [WARNING STA-0310] core_clk is a clock's port and has that activity.
+
+Before the change the regional gate stood inside the partition, and the
+timer scaled the tree behind it by the gate's enable. The power session now
+takes the partition's core_clk port out of the clock's sources, so that its
+tree takes the simulator's activity, and fails if a port named for this is
+missing (seen with a wrong name). On closing-1's own activity files the
+partition then reads:
+
+=========  =========  =============  =======
+Window     Total      Clock network  Ratio
+=========  =========  =============  =======
+full load  3.086 mW   0.671 mW
+idle       0.352 mW   0.175 mW       11.4%
+=========  =========  =============  =======
+
+The top's session simulates the whole block, with the gates inside it, and
+needs no such change.
+
 Not checked
 -----------
 
