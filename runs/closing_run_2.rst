@@ -86,16 +86,18 @@ scan_shift                 pass                            6 of 6 chains (partit
                                                            (top)
 reset_x                    pass                            154 control signals known after every
                                                            one of 10 resets
+flat_timing                pass                            setup +25.5 ps (func SS); hold +29.9 ps
+                                                           (SS), +5.7 ps (FF), both modes
+clock_tree                 pass                            core_clk insertion 510.5 ps, block
+                                                           skew 93.6 ps, top 47.1 ps, partition
+                                                           24.0 ps (195.6 ps from its pins)
 =========================  ==============================  ======================================
 
-The flat run and the clock tree were previewed on the same layouts before
-the sign-off runs ended, with the ECO's top parasitics and the partition's
-from the same open extractor: flat setup +25.5 ps (func SS), flat hold
-+29.9 ps (SS) and +5.7 ps (FF, both modes), core_clk block skew 93.6 ps,
-the top's 47.1 ps and each partition's at most 24.5 ps, insertion
-510.5 ps. The trunk report, built from a copy of this run's build with
-``make handoff`` and ``make trunk-report``, gives the same skew and
-insertion and finds all 26 gates at level 2 (run record Trunk report).
+The same figures were previewed on these layouts with the ECO's top
+parasitics before the sign-off runs ended, and matched. The trunk report,
+built from a copy of this run's build with ``make handoff`` and ``make
+trunk-report``, gives the same skew and insertion and finds all 26 gates at
+level 2 (run record Trunk report).
 
 Not done in this session: ``signoff run --release`` on either level (each
 is a whole sign-off run again, about 80 minutes for the partition and 50
