@@ -159,7 +159,10 @@ activity of that window. It records nets and the power tool reads pins, so
 the activity of each net is first copied onto every cell pin on it. The power
 tool then annotates the netlist with that activity and TT parasitics. The
 figures are standard-cell power (sequential, combinational and clock), and
-macro power is listed apart in the figure file.
+macro power is listed apart in the figure file. The power tool gives a
+clock's port the clock's full rate and takes no other activity on it, so in
+the partition's run its core_clk port, which the top's gate drives, is
+taken out of the clock's sources and its tree takes the simulated activity.
 
 The power report is split by level in the same session. Every leaf cell
 belongs to the top or to the partition instance above it, and falls in the
