@@ -91,6 +91,11 @@ flat_timing                pass                            setup +25.5 ps (func 
 clock_tree                 pass                            core_clk insertion 510.5 ps, block
                                                            skew 93.6 ps, top 47.1 ps, partition
                                                            24.0 ps (195.6 ps from its pins)
+trunk_report               pass                            26 gates within 2 buffer levels
+floorplan_targets          pass                            partition utilization 61.5% (58%
+                                                           target, 5 points allowed), widest
+                                                           channel 9.99 um
+slvt_share                 pass                            0% at both levels
 =========================  ==============================  ======================================
 
 The same figures were previewed on these layouts with the ECO's top
