@@ -104,6 +104,9 @@ built from a copy of this run's build with ``make handoff`` and ``make
 trunk-report``, gives the same skew and insertion and finds all 26 gates at
 level 2 (run record Trunk report).
 
-Not done in this session: ``signoff run --release`` on either level (each
-is a whole sign-off run again, about 80 minutes for the partition and 50
-for the top), so no release was tagged.
+Not done: ``signoff run --release`` on either level, each a whole sign-off
+run again (about 80 minutes for the partition and 50 for the top). Both
+were started on this run's layouts once the verdicts were in and stopped
+after about 20 minutes, beside the own checks and a test run, since they
+could not end in the time left; the checks they had finished (the top's
+bench, coverage, rtl and lvs among them) all passed. No release was tagged.
