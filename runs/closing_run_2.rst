@@ -96,6 +96,11 @@ floorplan_targets          pass                            partition utilization
                                                            target, 5 points allowed), widest
                                                            channel 9.99 um
 slvt_share                 pass                            0% at both levels
+idle_power                 fail (partition)                50.2% of full load with the scripts
+                                                           of ``620a967``; 10.7% with the
+                                                           corrected check (run record Idle and
+                                                           full-load power by level); the
+                                                           block's run had not ended
 =========================  ==============================  ======================================
 
 The same figures were previewed on these layouts with the ECO's top

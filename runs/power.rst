@@ -92,6 +92,22 @@ idle       0.352 mW   0.175 mW       11.4%
 The top's session simulates the whole block, with the gates inside it, and
 needs no such change.
 
+The closing run closing-2 ran its own checks with the scripts of its commit,
+before the correction, and read 50.2%. The corrected power sessions on that
+run's own activity files (``make idle_power-port`` with ``OWN_INPUTS`` and
+``OWN_ACTIVITY`` naming its build) give:
+
+=========  ==============  =========  =========  =======  =======
+Window     Clock network   Registers  Logic      Total    Ratio
+=========  ==============  =========  =========  =======  =======
+full load  0.678 mW        1.137 mW   1.135 mW   2.951 mW
+idle       0.198 mW        0.094 mW   0.024 mW   0.317 mW 10.7%
+=========  ==============  =========  =========  =======  =======
+
+The block's session of closing-2 had not ended when these figures were
+written, so the top's and the block's ratios are not yet taken on the new
+layouts.
+
 Not checked
 -----------
 
