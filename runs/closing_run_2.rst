@@ -97,10 +97,15 @@ floorplan_targets          pass                            partition utilization
                                                            channel 9.99 um
 slvt_share                 pass                            0% at both levels
 idle_power                 fail (partition)                50.2% of full load with the scripts
-                                                           of ``620a967``; 10.7% with the
+                                                           of ``620a967``, 10.7% with the
                                                            corrected check (run record Idle and
-                                                           full-load power by level); the
-                                                           block's run had not ended
+                                                           full-load power by level); in the
+                                                           block's session 7.4% (top 5.0%,
+                                                           partitions 10.8%)
+cell_counts                fail                            422 of 2,267 ``ing_`` bus bits found
+                                                           no clock arrival at both ends in the
+                                                           flat run's report; cause not yet
+                                                           examined
 =========================  ==============================  ======================================
 
 The same figures were previewed on these layouts with the ECO's top
@@ -108,6 +113,12 @@ parasitics before the sign-off runs ended, and matched. The trunk report,
 built from a copy of this run's build with ``make handoff`` and ``make
 trunk-report``, gives the same skew and insertion and finds all 26 gates at
 level 2 (run record Trunk report).
+
+``make signoff`` therefore ended in failure, on these two own checks
+alone, after 193 minutes::
+
+    own checks failed: idle_power cell_counts
+    signoff failed: own-checks
 
 Not done: ``signoff run --release`` on either level, each a whole sign-off
 run again (about 80 minutes for the partition and 50 for the top). Both

@@ -104,9 +104,11 @@ full load  0.678 mW        1.137 mW   1.135 mW   2.951 mW
 idle       0.198 mW        0.094 mW   0.024 mW   0.317 mW 10.7%
 =========  ==============  =========  =========  =======  =======
 
-The block's session of closing-2 had not ended when these figures were
-written, so the top's and the block's ratios are not yet taken on the new
-layouts.
+The block's session of closing-2, which needs no correction, reads 7.4%
+for the block (4.160 against 56.048 mW of standard cells), 5.0% for the
+top's own cells and 10.8% for the eight partitions together, each of them
+between 10.7% and 11.0%. The macros' estimate is 29.13 mW at full load and
+2.58 mW at idle.
 
 Not checked
 -----------
