@@ -103,9 +103,9 @@ idle_power                 fail (partition)                50.2% of full load wi
                                                            block's session 7.4% (top 5.0%,
                                                            partitions 10.8%)
 cell_counts                fail                            422 of 2,267 ``ing_`` bus bits found
-                                                           no clock arrival at both ends in the
-                                                           flat run's report; cause not yet
-                                                           examined
+                                                           no clock arrival at both ends: the
+                                                           trace finds no top register ahead
+                                                           of them; cause not yet settled
 =========================  ==============================  ======================================
 
 The same figures were previewed on these layouts with the ECO's top
