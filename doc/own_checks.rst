@@ -208,9 +208,14 @@ falls in one class, in this order:
 * logic: every other cell, registers included
 
 The hold buffers on the bus paths are counted apart. At the final top each
-bus bit is then followed to its register on each side, and the flat run's
-clock arrivals at those two registers give the launch and capture times of
-the bits with and without hold buffers. ``build/own_checks/cell_counts.rst``
+bus bit is then followed to its register on each side, through at most
+eight levels of logic; buffers and inverters on the way (repair and hold
+buffers) do not count as levels. A bit is padded when a hold cell stands
+anywhere between its two registers: inside the partition, on the
+repeaters at the pin, or in the top's logic up to its register (a select
+mux and the hold chain after it). The flat run's clock arrivals at the two
+registers give the launch and capture times of the padded and unpadded
+bits. ``build/own_checks/cell_counts.rst``
 holds the table. The check has no limit. It fails on an input that it cannot
 read, a bus or clock port that it cannot find, a top without eight
 partitions, or a bus bit without an arrival at both ends.

@@ -201,46 +201,81 @@ class Level:
             net = inputs[0]
 
     def flops_ahead(self, ends, depth=8):
-        """The nearest flops whose data input the given pins reach through logic."""
+        """The nearest flops whose data input the given pins reach, and the cells passed on the way.
+
+        Repeaters (repair and hold buffers) are passed without using up the
+        depth, which counts logic levels only: a hold chain after a select
+        mux is as long as the hold repair made it."""
         frontier = set(ends)
+        passed = set()
         for _ in range(depth + 1):
+            closed = set()
+            work = list(frontier)
+            while work:
+                inst, pin = work.pop()
+                if (inst, pin) in closed:
+                    continue
+                closed.add((inst, pin))
+                if inst != "PIN" and not self.is_block(inst) and self.is_repeater(inst):
+                    passed.add(inst)
+                    for net in self.outputs(inst):
+                        work.extend(self.loads(net))
             flops = set()
             following = set()
-            for inst, pin in frontier:
-                if inst == "PIN" or self.is_block(inst):
+            for inst, pin in closed:
+                if inst == "PIN" or self.is_block(inst) or self.is_repeater(inst):
                     continue
                 if self.is_flop(inst):
                     if pin.startswith("D"):
                         flops.add(inst)
                     continue
+                passed.add(inst)
                 for net in self.outputs(inst):
                     following.update(self.loads(net))
             if flops:
-                return flops
+                return flops, passed
             frontier = following
-        return set()
+        return set(), passed
 
     def flops_behind(self, source, depth=8):
-        """The nearest flops that drive the given cell output through logic."""
+        """The nearest flops that drive the given cell output, and the cells passed on the way.
+
+        As in flops_ahead, repeaters do not use up the depth."""
         frontier = {source}
+        passed = set()
         for _ in range(depth + 1):
+            closed = set()
+            work = list(frontier)
+            while work:
+                inst, pin = work.pop()
+                if (inst, pin) in closed:
+                    continue
+                closed.add((inst, pin))
+                if inst != "PIN" and not self.is_block(inst) and self.is_repeater(inst):
+                    passed.add(inst)
+                    for input_pin, net in self.layout.pins[inst].items():
+                        if self.direction(inst, input_pin) == "INPUT":
+                            driver = self.driver(net)
+                            if driver:
+                                work.append(driver)
             flops = set()
             preceding = set()
-            for inst, pin in frontier:
-                if inst == "PIN" or self.is_block(inst):
+            for inst, pin in closed:
+                if inst == "PIN" or self.is_block(inst) or self.is_repeater(inst):
                     continue
                 if self.is_flop(inst):
                     flops.add(inst)
                     continue
+                passed.add(inst)
                 for input_pin, net in self.layout.pins[inst].items():
                     if self.direction(inst, input_pin) == "INPUT":
                         driver = self.driver(net)
                         if driver:
                             preceding.add(driver)
             if flops:
-                return flops
+                return flops, passed
             frontier = preceding
-        return set()
+        return set(), passed
 
 
 def padded_ends(level, holds):
@@ -374,26 +409,37 @@ def read_arrivals(path):
 
 
 def boundary_arrivals(top, port, top_counts, port_counts, arrivals, clock_pin):
-    """Clock arrival at the partition's and the top's register of every bus bit, split by hold pads."""
+    """Clock arrival at the partition's and the top's register of every bus bit, split by hold pads.
+
+    A bit counts as padded when a hold cell stands anywhere between its two
+    registers: on the partition's side, on the repeaters at the pin, or in
+    the top's logic up to its register (a select mux and the chain after it)."""
     partition_side = {}
+    port_holds = set(port_counts["classes"]["hold"])
     for path in port_counts["paths"]:
         if path["forward"]:
-            partition_side[path["pin"]] = port.flops_ahead(path["ends"])
+            flops, passed = port.flops_ahead(path["ends"])
         elif path["start"]:
-            partition_side[path["pin"]] = port.flops_behind(path["start"])
+            flops, passed = port.flops_behind(path["start"])
+        else:
+            flops, passed = set(), set()
+        partition_side[path["pin"]] = (flops, (path["repeaters"] | passed) & port_holds)
     holds = set(top_counts["classes"]["hold"])
     groups = defaultdict(list)
     for path in top_counts["paths"]:
         if path["forward"]:
-            top_side = top.flops_ahead(path["ends"])
+            top_side, passed = top.flops_ahead(path["ends"])
+        elif path["start"]:
+            top_side, passed = top.flops_behind(path["start"])
         else:
-            top_side = top.flops_behind(path["start"]) if path["start"] else set()
-        inside = partition_side.get(path["pin"], set())
+            top_side, passed = set(), set()
+        inside, inside_pads = partition_side.get(path["pin"], (set(), set()))
         top_times = [arrivals.get("%s/%s" % (plain(inst), clock_pin)) for inst in top_side]
         port_times = [arrivals.get("%s/%s/%s" % (plain(path["inst"]), plain(inst), clock_pin)) for inst in inside]
         top_times = [time for time in top_times if time is not None]
         port_times = [time for time in port_times if time is not None]
-        pads = path["repeaters"] & holds
+        pads = (path["repeaters"] | passed) & holds
+        pads |= set("%s/%s" % (path["inst"], inst) for inst in inside_pads)
         key = (path["prefix"], bool(pads))
         if not top_times or not port_times:
             groups[key].append((path["inst"], pads, None, None))
