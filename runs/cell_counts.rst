@@ -173,3 +173,58 @@ arrivals at SS only, so the figures above are the SS ones. The clock entry
 change moves the partition's gates to the top and its registers to a
 common latency after the pins, so this table will be taken again on the
 first layouts with it.
+
+Hold cells between the bus registers, closing-2
+-----------------------------------------------
+
+In the closing run closing-2 (commit ``620a967``) the check failed: 422 of
+2,267 ``ing_`` bits found no top register ahead of them. Traced by hand,
+``u_port0/ing_data[132]`` reaches ``u_ing_select.w1_data[132]`` through two
+repair buffers, the select mux (an AO32 that takes ``u_port0`` and
+``u_port4``) and eight hold buffers, nine cells after the mux input. The
+check's trace took every cell as a level of logic and gave up after eight.
+It also counted as padded only the hold cells on the repeaters at the pin,
+so the chains after the select mux were left out of the bus figures, and
+the earlier statement that the bus carried few hold pads (16 on ``ing_``,
+38 on ``egr_`` at the top) was wrong.
+
+The trace now passes buffers and inverters without counting them as
+levels and counts a bit as padded for a hold cell anywhere between its two
+registers (commit ``ad85480``). Run on closing-2's layouts and its flat
+arrivals at SS, every bit has both arrivals:
+
+========  =====  ======  ==================  ===================  ===========  ============  ==================
+Bus       Bits   Padded  Hold cells, top     Hold cells, in the   Launch (ps)  Capture (ps)  Capture later (ps)
+                                             partition copies
+========  =====  ======  ==================  ===================  ===========  ============  ==================
+``ing_``  2,272  2,174   5,913               0                    458.7        485.1         26.4 (1.9 to 71.4)
+``egr_``  2,176  1,774   47                  1,792 (224 a copy)   484.6        459.5         -25.2 (-76.3 to 23.0)
+========  =====  ======  ==================  ===================  ===========  ============  ==================
+
+(the launch and capture columns are the padded bits'; the 98 unpadded
+``ing_`` bits see 17.4 ps and the 402 unpadded ``egr_`` bits -24.0 ps.)
+
+Since the clock entry change, the partitions' registers are the block's
+earlier ones on this bus: ``u_ing_select``'s w1 registers see the clock
+26.4 ps after the partition registers that launch into them, and the
+hold repair puts a chain of about eight BUFx2 after each select mux (5,505
+hold cells end at ``w1_data`` D pins and 392 at ``w1_head``). The skew
+follows the partition: 13.1 ps for ``u_port0``'s padded bits, 61.4 ps for
+``u_port2``'s. This padding sits at the top, not in the ECO, and is not
+fixed at its cause. In the same flat run the partitions' core_clk
+registers see the clock at 459.6 ps on average (416.9 to 491.5) and the
+top's at 483.6 ps (463.4 to 552.7): after the clock entry change the
+partitions sit 24 ps early against the top rather than centred on it.
+Re-centring them (a later target for the partition's tree, or more delay
+on its two branches at the top) would bring both buses' skew near zero;
+clocking only the w1 registers earlier would move the same margin onto
+their setup paths to the w2 stage. Neither has been tried.
+
+``egr_`` runs the other way and its real capture is 25.2 ps earlier than
+its launch, so its bits need no pad at the top (47 there). The 224 hold
+cells in each partition copy sit on its ``egr_`` inputs and come from the
+partition's own budget: its constraints give those inputs a minimum delay
+of zero after the core_clk tree's mean arrival, while the top's launching
+register and wire give them more. A minimum input delay taken from the
+top's fastest ``egr_`` path would remove them; it has not been tried
+either. Both stay open in the pending list (``bus_hold_pads``).
