@@ -183,13 +183,13 @@ new core_clk chains and the moved ring_clk chain had no port delays. With
 the constraints listing chains 0 to 4 on core_clk and 5 on ring_clk, the run
 completes:
 
-============  ============  ============
-Figure        top-place-8   top-place-9
-============  ============  ============
-core_clk WNS  +76.9 ps      +71.2 ps
-core_clk hold +54.7 ps      +56.4 ps
-Chains        3 x 3,996     5 x 2,398-2,399
-Cells         82,464        82,630
-Cell area     12,062 um2    11,293 um2
-GR usage      19.7%         18.4%, no overflow
-============  ============  ============
+=============  ===========  ==================
+Figure         top-place-8  top-place-9
+=============  ===========  ==================
+core_clk WNS   +76.9 ps     +71.2 ps
+core_clk hold  +54.7 ps     +56.4 ps
+Chains         3 x 3,996    5 x 2,398-2,399
+Cells          82,464       82,630
+Cell area      12,062 um2   11,293 um2
+GR usage       19.7%        18.4%, no overflow
+=============  ===========  ==================

@@ -188,26 +188,26 @@ run again)::
 
     SIGNOFF PARTIAL tsch_port (not signed off): 21 passed; not run: bench, coverage, mutants, gatesim, ...
 
-=========================  ============  ============  ============  ============
-Final figure               port-route-5  port-route-6  port-route-8  port-route-9
-=========================  ============  ============  ============  ============
-RTL                        frozen        frozen        clock entry   clock entry
-Synthesis                  plain         plain         plain         wrapped
-Setup WNS (SS)             +151.0 ps     +144.5 ps     +114.7 ps     +149.8 ps
-Hold (FF, both modes)      +9.1 ps       +6.0 ps       +7.6 ps       +4.9 ps
-Global route overflow      0             0             0             0
-Router markers             0             0             0             0
-Hold buffers               3,180         1,764         1,500         1,658
-Logic cells (um2)          5,229.9       5,229.8       5,767.0       5,230.0
-Repair buffers (um2)       121.6         121.1         180.7         123.4
-Port buffers (um2)         56.2          56.4          55.4          56.2
-Clock buffers (um2)        42.6          41.4          47.0          43.3
-Hold buffers (um2)         263.5         146.5         120.2         132.6
-Utilization                64.1%         62.8%         69.2%         62.7%
-core_clk mean / spread     211.4 / 22.3  211.7 / 22.0  144.6 / 13.0  161.3 / 20.5
-port_clk max / spread      234.7 / 14.6  197.9 / 12.7  202.3 / 19.4  199.3 / 22.5
-ring_clk mean              223.5 ps      90.3 ps      91.1 ps       73.8 ps
-=========================  ============  ============  ============  ============
+======================  ============  ============  ============  ============
+Final figure            port-route-5  port-route-6  port-route-8  port-route-9
+======================  ============  ============  ============  ============
+RTL                     frozen        frozen        clock entry   clock entry
+Synthesis               plain         plain         plain         wrapped
+Setup WNS (SS)          +151.0 ps     +144.5 ps     +114.7 ps     +149.8 ps
+Hold (FF, both modes)   +9.1 ps       +6.0 ps       +7.6 ps       +4.9 ps
+Global route overflow   0             0             0             0
+Router markers          0             0             0             0
+Hold buffers            3,180         1,764         1,500         1,658
+Logic cells (um2)       5,229.9       5,229.8       5,767.0       5,230.0
+Repair buffers (um2)    121.6         121.1         180.7         123.4
+Port buffers (um2)      56.2          56.4          55.4          56.2
+Clock buffers (um2)     42.6          41.4          47.0          43.3
+Hold buffers (um2)      263.5         146.5         120.2         132.6
+Utilization             64.1%         62.8%         69.2%         62.7%
+core_clk mean / spread  211.4 / 22.3  211.7 / 22.0  144.6 / 13.0  161.3 / 20.5
+port_clk max / spread   234.7 / 14.6  197.9 / 12.7  202.3 / 19.4  199.3 / 22.5
+ring_clk mean           223.5 ps      90.3 ps       91.1 ps       73.8 ps
+======================  ============  ============  ============  ============
 
 Clock figures are arrivals at the registers from the pins, midway between
 early and late, on the flow's extracted wires. Utilization is
@@ -303,22 +303,22 @@ Sign-off passed all 21 checks run on port-route-13 (setup +174.1 ps, hold
 190.0 ps for port_clk). The own clock_tree check gives core_clk 185.9 ps of
 insertion with 27.1 ps of skew and port_clk 218.1 ps with 23.3 ps.
 
-=========================  ============  ============  ============
-Hold class                 port-route-9  port-route-12 port-route-13
-=========================  ============  ============  ============
-rx inputs                  537           180           244
-core inputs                528           299           374
-scan chains                487           655           170
-``ing_`` outputs, shift    26            64            102
-within a domain            67            66            83
-others                     13            12            23
-all                        1,658         1,276         996
-area                       132.6 um2     82.9 um2      66.2 um2
-Port buffers               56.2 um2      51.8 um2      51.5 um2
-Setup WNS (SS)             +149.8 ps     +171.2 ps     +172.1 ps
-Hold (FF)                  +4.9 ps       +6.6 ps       +7.2 ps
-Utilization                62.7%         62.1%         61.9%
-=========================  ============  ============  ============
+=======================  ============  =============  =============
+Hold class               port-route-9  port-route-12  port-route-13
+=======================  ============  =============  =============
+rx inputs                537           180            244
+core inputs              528           299            374
+scan chains              487           655            170
+``ing_`` outputs, shift  26            64             102
+within a domain          67            66             83
+others                   13            12             23
+all                      1,658         1,276          996
+area                     132.6 um2     82.9 um2       66.2 um2
+Port buffers             56.2 um2      51.8 um2       51.5 um2
+Setup WNS (SS)           +149.8 ps     +171.2 ps      +172.1 ps
+Hold (FF)                +4.9 ps       +6.6 ps        +7.2 ps
+Utilization              62.7%         62.1%          61.9%
+=======================  ============  =============  =============
 
 Port-route-14: current RTL
 --------------------------
@@ -342,23 +342,23 @@ failed record, on the figures that the flow moved and the new exception::
             fail exceptions: 15, recorded as 14 (within 0.02)
             fail wire_length_um: 1.682e+05, recorded as 1.5432e+05 (within 3.09e+03)
 
-==============================  ============  =============  =============
-Figure                          port-route-5  port-route-14  port-route-16
-==============================  ============  =============  =============
-Setup WNS, sign-off             +158.2 ps     +150.2 ps      +149.4 ps
-Hold, sign-off                  +5.6 ps       +7.5 ps        +4.8 ps
-Hold buffers                    3,180         945            417
-Hold buffer area                263.5 um2     64.2 um2       32.7 um2
-Utilization (floorplan_targets) 64.1%         62.1%          61.8%
-core_clk mean arrival, SS       210.9 ps      155.7 ps       155.8 ps
-port_clk mean arrival, SS       225.3 ps      190.9 ps       190.7 ps
-ring_clk mean arrival, SS       222.6 ps      84.0 ps        84.1 ps
-Clock slew, TT                  39.5 ps       38.7 ps        38.7 ps
-core_clk insertion / skew       ..            181.4 / 31.6   181.4 / 31.2
-port_clk insertion / skew       ..            218.0 / 17.3   217.7 / 16.8
-Power                           1.15 mW       1.14 mW        1.13 mW
-IR drop                         0.144%        0.118%         0.119%
-==============================  ============  =============  =============
+===============================  ============  =============  =============
+Figure                           port-route-5  port-route-14  port-route-16
+===============================  ============  =============  =============
+Setup WNS, sign-off              +158.2 ps     +150.2 ps      +149.4 ps
+Hold, sign-off                   +5.6 ps       +7.5 ps        +4.8 ps
+Hold buffers                     3,180         945            417
+Hold buffer area                 263.5 um2     64.2 um2       32.7 um2
+Utilization (floorplan_targets)  64.1%         62.1%          61.8%
+core_clk mean arrival, SS        210.9 ps      155.7 ps       155.8 ps
+port_clk mean arrival, SS        225.3 ps      190.9 ps       190.7 ps
+ring_clk mean arrival, SS        222.6 ps      84.0 ps        84.1 ps
+Clock slew, TT                   39.5 ps       38.7 ps        38.7 ps
+core_clk insertion / skew        ..            181.4 / 31.6   181.4 / 31.2
+port_clk insertion / skew        ..            218.0 / 17.3   217.7 / 16.8
+Power                            1.15 mW       1.14 mW        1.13 mW
+IR drop                          0.144%        0.118%         0.119%
+===============================  ============  =============  =============
 
 Arrivals, slew, power and IR drop are sign-off's figures, insertion and skew
 the own clock_tree check's on sign-off's parasitics (not run on

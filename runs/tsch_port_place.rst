@@ -23,21 +23,21 @@ placed cells fill 60.1% of the core (taps left out).
 Results
 -------
 
-=================  ======================  ======================
-Figure             first placement (05:42)  RTL of 06:22
-=================  ======================  ======================
-Core (um)          143.046 x 72.360         132.948 x 67.500
-Placed cells       27,376                   24,135
-Scan flops         11,858                   10,175
-Clock gates        1,430                    1,216
-Utilization        60.2%                    60.1%
-core_clk WNS       +111.2 ps                +151.4 ps
-core_clk hold      +18.3 ps                 +20.2 ps
-port_clk WNS       +1,608.6 ps              +1,527.2 ps
-ring_clk WNS       +3,338.5 ps              +3,318.7 ps
-TNS (all clocks)   0                        0
-Placement overflow 0.098                    0.099
-=================  ======================  ======================
+==================  =======================  ================
+Figure              first placement (05:42)  RTL of 06:22
+==================  =======================  ================
+Core (um)           143.046 x 72.360         132.948 x 67.500
+Placed cells        27,376                   24,135
+Scan flops          11,858                   10,175
+Clock gates         1,430                    1,216
+Utilization         60.2%                    60.1%
+core_clk WNS        +111.2 ps                +151.4 ps
+core_clk hold       +18.3 ps                 +20.2 ps
+port_clk WNS        +1,608.6 ps              +1,527.2 ps
+ring_clk WNS        +3,338.5 ps              +3,318.7 ps
+TNS (all clocks)    0                        0
+Placement overflow  0.098                    0.099
+==================  =======================  ================
 
 The worst core_clk paths start at ``ing_take``, which the rx FIFO reads
 without a register at the boundary::

@@ -24,16 +24,16 @@ A later RTL drop grew the rx FIFO storage to 5,120 bits, over the default
 memory limit of synthesis, which stopped the run. FIFOs and path state are
 built from flops on purpose, so the limit was raised.
 
-=======================  ==============  ==============  =================
-Figure                   first run       eight-bit gates  RTL of 06:22
-=======================  ==============  ==============  =================
-Cells                    25,341          25,179          21,986
-Registers                11,864          11,864          10,181
-Clock gates              1,901           1,428           1,216
-Area (um2)               5,260.2         5,148.6         4,461.4
-Estimated core_clk slack +1 ps           +3 ps           +4 ps
-SLVT share               0%              0%              0%
-=======================  ==============  ==============  =================
+========================  =========  ===============  ============
+Figure                    first run  eight-bit gates  RTL of 06:22
+========================  =========  ===============  ============
+Cells                     25,341     25,179           21,986
+Registers                 11,864     11,864           10,181
+Clock gates               1,901      1,428            1,216
+Area (um2)                5,260.2    5,148.6          4,461.4
+Estimated core_clk slack  +1 ps      +3 ps            +4 ps
+SLVT share                0%         0%               0%
+========================  =========  ===============  ============
 
 The slack is the synthesis estimate with an estimated clock tree. The cell
 count of the latest RTL is within the planned 22,000, and 10,175 of its
