@@ -208,7 +208,9 @@ Since the clock entry change, the partitions' registers are the block's
 earlier ones on this bus: ``u_ing_select``'s w1 registers see the clock
 26.4 ps after the partition registers that launch into them, and the
 hold repair puts a chain of about eight BUFx2 after each select mux (5,505
-hold cells end at ``w1_data`` D pins and 392 at ``w1_head``). The skew
+hold cells end at ``w1_data`` D pins and 392 at ``w1_head``). Another
+5,414 hold cells of the final top end at the ``p<n>_tx_data`` ports, on the
+paths from the partitions' ``tx_data`` outputs through the top. The skew
 follows the partition: 13.1 ps for ``u_port0``'s padded bits, 61.4 ps for
 ``u_port2``'s. This padding sits at the top, not in the ECO, and is not
 fixed at its cause. In the same flat run the partitions' core_clk

@@ -64,7 +64,7 @@ take 29.1 mW at full load, of which 2.58 mW is leakage that stays at idle.
 The IR analysis takes them at 27.2 mW, as the specification gives.
 
 After the clock entry change
----------------------------
+----------------------------
 
 In closing-1 the partition's idle power read 51.1% of full load (1.968
 against 3.849 mW), 80% of it in the clock network. The simulator had the
@@ -97,18 +97,24 @@ before the correction, and read 50.2%. The corrected power sessions on that
 run's own activity files (``make idle_power-port`` with ``OWN_INPUTS`` and
 ``OWN_ACTIVITY`` naming its build) give:
 
-=========  ==============  =========  =========  =======  =======
-Window     Clock network   Registers  Logic      Total    Ratio
-=========  ==============  =========  =========  =======  =======
+=========  ==============  =========  =========  ========  =======
+Window     Clock network   Registers  Logic      Total     Ratio
+=========  ==============  =========  =========  ========  =======
 full load  0.678 mW        1.137 mW   1.135 mW   2.951 mW
-idle       0.198 mW        0.094 mW   0.024 mW   0.317 mW 10.7%
-=========  ==============  =========  =========  =======  =======
+idle       0.198 mW        0.094 mW   0.024 mW   0.317 mW  10.7%
+=========  ==============  =========  =========  ========  =======
 
 The block's session of closing-2, which needs no correction, reads 7.4%
 for the block (4.160 against 56.048 mW of standard cells), 5.0% for the
 top's own cells and 10.8% for the eight partitions together, each of them
 between 10.7% and 11.0%. The macros' estimate is 29.13 mW at full load and
 2.58 mW at idle.
+
+In the closing run closing-3 (commit ``ad85480``), the first whole ``make
+signoff`` with the corrected check, idle power passed at every level with
+the same figures: partition 10.74% (0.317 of 2.951 mW), block 7.42% (4.160
+of 56.048 mW of standard cells), top 4.98%, partitions together 10.81%; the
+macros' estimate 29.13 mW at full load and 2.58 mW at idle.
 
 Not checked
 -----------

@@ -66,3 +66,5 @@ top-route-11,cresset_tsch,eco (flow timing),26.7,,6.0,,0,,flat_hold_and_skew.rst
 port-route-17,tsch_port,eco (flow timing),129.9,,8.1,,0,,flat_hold_and_skew.rst
 closing-2-port,tsch_port,sign-off,130.5,0,7.3,0,0,5480.2,closing_run_2.rst
 closing-2-top,cresset_tsch,sign-off,25.5,0,6.0,0,0,12671.2,closing_run_2.rst
+closing-3-port,tsch_port,sign-off,130.5,0,7.3,0,0,5480.2,closing_run_3.rst
+closing-3-top,cresset_tsch,sign-off,25.5,0,6.0,0,0,12671.2,closing_run_3.rst

@@ -14,6 +14,18 @@ unbuffered core_clk pin, so they appear here as ``u_port<n>/u_core_gate``
 and ``u_port<n>/u_core_gate_on`` at level 2, and each partition has one
 core_clk pin.
 
+Release 1.0, closing run closing-3
+-----------------------------------
+
+``make handoff`` and ``make trunk-report`` ran in closing-3's own build
+(commit ``ad85480``) after both sign-off verdicts. Its layouts are closing-2's
+to the cell, and the report's text is the same as closing-2's below, line
+for line apart from the build paths: 26 regional gates and 16 partition
+pins, all at level 2; block skew 93.6 ps at SS (66.2 at FF) against 100;
+the top's own 47.1 ps (56.5 at FF) and each partition's 24.5 ps at most
+against 80; insertion 510.5 ps against 595; port_clk at most 300.0 ps of
+insertion and 22.3 ps of skew in every partition.
+
 Closing run closing-2
 ---------------------
 
