@@ -7,3 +7,11 @@ proc route_clock_trunk {layers trunk_nets matched_nets slack} {
     set_net_routing -layers $layers $trunk_nets
     set_net_routing -layers $layers -match_length $slack $matched_nets
 }
+
+# Hold repair that pads only the ends missing the margin. Left to its
+# default, the router also keeps slack in hand at ends that already meet
+# it, which on the top's routed database took a select-mux path from -4.7
+# to +86.3 ps at FF (run record Top hold repair).
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
