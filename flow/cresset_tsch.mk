@@ -228,7 +228,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/keys/route
 # ECO on extracted wires: hold at SS and FF, router markers
 cresset_tsch-eco: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl FORCE
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(LIBS_FF))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco

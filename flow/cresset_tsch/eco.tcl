@@ -3,6 +3,7 @@
 
 source $::env(FLOW_COMMON)/checks.tcl
 source flow/cresset_tsch/session.tcl
+source tools/layout_hooks.tcl
 
 read_corners
 read_db $::env(OUT)/5_2_route.odb
@@ -248,7 +249,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         repair_design
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    # Only the ends that miss the margin are padded (the router's hook in
+    # tools/). Left to keep slack in hand at ends that already meet it, the
+    # first round added 13,272 hold buffers on one layout and took
+    # u_ing_select.w1_data[132] from -4.7 to +86.3 ps at FF; padding only
+    # the misses added 6,823 and ended that pin at +12.7 ps.
+    repair_hold_missed $::env(HOLD_MARGIN)
     set padded [pad_hold [scan_input_pins] $::env(SCAN_INPUT_HOLD) scan_input_hold]
     puts "eco: $padded delay buffers at the partitions' scan inputs"
     set padded [pad_hold [ring_crossing_pins] $::env(CROSSING_HOLD) crossing_hold]

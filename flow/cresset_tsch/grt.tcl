@@ -56,13 +56,17 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # ing_ and egr_ paths with hold buffers (16,129 in all, stopped at the
 # buffer limit). The ECO repairs those paths on extracted wires, with the
 # branches at their routed length. The exceptions live in this session only.
+# A partition's output pin is no startpoint (the path starts at its clock
+# pin), so the paths leaving it are named -through: given -from, the timer
+# matched none of them and this repair padded the ing_ and p<n>_tx_ paths
+# with about 11,000 buffers.
 foreach mode {func shift} {
     set_mode $mode
-    set_false_path -hold -from [get_pins -of_objects [get_cells u_port?] -filter "direction == output"]
+    set_false_path -hold -through [get_pins -of_objects [get_cells u_port?] -filter "direction == output"]
     set_false_path -hold -to [get_pins -of_objects [get_cells u_port?] -filter "direction == input"]
 }
 set_mode func
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold_missed $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
