@@ -68,3 +68,7 @@ closing-2-port,tsch_port,sign-off,130.5,0,7.3,0,0,5480.2,closing_run_2.rst
 closing-2-top,cresset_tsch,sign-off,25.5,0,6.0,0,0,12671.2,closing_run_2.rst
 closing-3-port,tsch_port,sign-off,130.5,0,7.3,0,0,5480.2,closing_run_3.rst
 closing-3-top,cresset_tsch,sign-off,25.5,0,6.0,0,0,12671.2,closing_run_3.rst
+hold-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst
+hold-2,cresset_tsch,eco (flow timing),24.9,,6.1,,0,,top_hold_repair.rst
+hold-3,cresset_tsch,eco (flow timing),25.9,,4.9,,0,,top_hold_repair.rst
+hold-4,cresset_tsch,eco (flow timing),25.9,,4.9,,0,,top_hold_repair.rst

@@ -1,0 +1,88 @@
+Top hold repair: the buffers between the partitions and the band
+================================================================
+
+The corrected cell count of closing-2 (run record Cell counts, section
+Hold cells between the bus registers) put 5,913 hold cells on the ``ing_``
+bits between the band's select muxes and ``u_ing_select``'s w1 registers,
+and 5,414 more on the paths from the partitions' ``tx_data`` to the
+``p<n>_tx_data`` ports: about 11,000 of the top's 20,721 hold cells. The
+runs below look for the cause. Each starts from closing-2's builds (commit
+``620a967``) in a scratch folder, 4 threads, and is judged at the end of
+the top's ECO, whose timing uses sign-off's extractor.
+
+What the paths need
+-------------------
+
+Timed alone at FF (one corner loaded) on closing-2's final database with
+sign-off's FF parasitics, ``u_port4/ing_data[132]`` reaches
+``u_ing_select.w1_data[132]`` through the select mux and eight BUFx2 hold
+buffers, 98 ps of them, and meets hold by 88.8 ps, in both modes::
+
+    0.3  184.1 ^ u_port4/core_clk (tsch_port)
+  144.8  328.9 v u_port4/ing_data[132] (tsch_port)
+   20.8  349.7 v _082983_/Y (AO32x1_ASAP7_75t_R)
+   ...   447.8 v u_ing_select.w1_data[132]$_DFFE_PP_/D    (eight hold buffers)
+         343.2 ^ u_ing_select.w1_data[132]$_DFFE_PP_/CLK
+         88.8   slack (MET)
+
+On the routed database ahead of the ECO, with the parasitics of the ECO's
+first round, the same end missed hold by only 4.7 ps at FF and met it by
+34.6 ps at SS; the worst of the ``ing_`` ends, from ``u_port2``, missed by
+32.5 ps at FF. The same figures came out of a session with both corners
+loaded, so the corner trap of the sign-off notes is not the cause here.
+
+Two causes
+----------
+
+1. At global route the flow leaves the paths into and out of the
+   partitions to the ECO, because the partition branches reach their
+   matched length only in detailed routing. The exception named the
+   partitions' output pins with ``-from``, and a block's output pin is no
+   startpoint: the timer warned that no path can start at
+   ``u_port0/core_wake`` or at 3,047 more of the list, and the repair
+   padded those paths anyway, against inner partitions that see the clock
+   up to 80 ps early there. Named with ``-through``, the exception holds.
+2. The router's hold repair, given a margin of 0 or more, also keeps slack
+   in hand at ends that already meet it. On the routed database above, the
+   ECO's first round alone gave:
+
+   ===============================  ============  ======================  ======================
+   Hold repair                      Hold buffers  w1_data[132] at FF      w1_data[575] at FF
+   ===============================  ============  ======================  ======================
+   none                             0             -4.7 ps                 -32.5 ps
+   margin 6 ps (the flow's)         13,272        +86.3 ps                +76.1 ps
+   margin 6 ps, missed ends only    6,823         +12.7 ps                +11.8 ps
+   margin just under 0              5,969         +7.4 ps                 +6.2 ps
+   ===============================  ============  ======================  ======================
+
+   The flow now pads only the ends that miss its margin, at global route
+   and in every ECO round (the router's hook in tools/).
+
+Layouts
+-------
+
+==========  ========================================  ==========  =========  ==============  ===========
+Run         Change against closing-2                  Top cells   Hold       Hold into w1    ECO setup /
+                                                                  cells      / p<n>_tx_data  hold (ps)
+==========  ========================================  ==========  =========  ==============  ===========
+closing-2   none                                      97,444      20,721     5,505 / 5,414   +25.5 / +6.0
+hold-1      partition registers 32 ps later           107,768     22,202     5,485 / 6,431   +24.8 / +6.1
+            (delay buffer behind the core pins)
+hold-2      exception with ``-through``               97,518      20,823     4,253 / 5,516   +24.9 / +6.1
+hold-3      hold-2, and only missed ends padded       89,508      12,842     2,636 / 4,433   +25.9 / +4.9
+==========  ========================================  ==========  =========  ==============  ===========
+
+hold-1 tested the first guess, that the partitions' registers, 24 ps
+early against the top's on average after the clock entry change, caused
+the padding. One BUFx8 behind each core clock pin moved them 32 ps later
+(the kit's buffers step in 18, 32 and 45 ps here); the ``ing_`` padding
+did not fall and the ``egr_`` and tx padding rose, so that change was
+dropped. hold-2 alone moved the padding from global route (15,744 to 6,274
+buffers) into the ECO, which then added it back on the extracted wires.
+hold-3 cut the top by 7,936 cells and its hold cells by 7,879, at the same
+setup and with hold still met in the flow's timing. In hold-3 the repair
+was called with its options in the flow script; the committed flow calls
+it through the hook, and hold-4 repeated hold-3 with the committed scripts: the same five rounds, the same final setup +25.9 ps and hold +4.9 ps, and the same 89,508 cells.
+
+Neither change has been through sign-off: the release runs of v1.0 use
+closing-3, whose flow has neither. The next closing run carries them.
