@@ -84,5 +84,9 @@ setup and with hold still met in the flow's timing. In hold-3 the repair
 was called with its options in the flow script; the committed flow calls
 it through the hook, and hold-4 repeated hold-3 with the committed scripts: the same five rounds, the same final setup +25.9 ps and hold +4.9 ps, and the same 89,508 cells.
 
-Neither change has been through sign-off: the release runs of v1.0 use
-closing-3, whose flow has neither. The next closing run carries them.
+On hold-4's top, with closing-2's partition, ``signoff run
+signoff/cresset_tsch.toml --only slack,electrical`` passed both checks (42
+and 13 items): setup +26.0 ps (func SS) and hold +6.0 ps (func and shift
+FF), against +25.5 and +6.0 ps for closing-3's top. The other checks of
+sign-off and the own checks have not run on it, and v1.0 (closing-3) keeps
+the old flow. The next closing run carries both changes.
