@@ -325,7 +325,14 @@ tree path arcs, so a top timed with them sees each of the partition's
 registers late by that latency. The partition's own constraints count the
 ``rx_`` and ``tx_`` budgets from the clock at its ``port_clk`` pin, give the
 core-side interfaces (``core_wake`` among them) 700 ps on each side of the
-pins, and give the ring half its period on each side.
+pins, and give the ring half its period on each side. Their minimum delays
+are 0 ps after the mean arrival of the partition's registers, except on the
+``egr_`` inputs, which take 10 ps. Those come from the top's column-stage
+registers, which see the clock after the partition's: at FF the earliest
+``egr_`` bit of the closing-3 layouts reached a partition pin 16.8 ps after
+that partition's mean register arrival in functional mode and 93.6 ps
+after it in shift mode. A top that places the partition otherwise keeps
+its ``egr_`` launch at least 10 ps after the partition's registers.
 
 Hand-off files
 --------------

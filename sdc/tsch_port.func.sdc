@@ -52,7 +52,12 @@ set core_side [at_mean_arrival core_clk]
 set core_inputs [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last ing_take}]
 set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_* core_wake}]
 set_input_delay {*}$core_side -max 700 $core_inputs
-set_input_delay {*}$core_side -min 0 $core_inputs
+set_input_delay {*}$core_side -min 0 [get_ports ing_take]
+# The egr_ words come from the top's column-stage registers, which see the
+# clock after the partition's: at FF the earliest egr_ bit reaches a
+# partition pin 16.8 ps after that partition's mean register clock arrival
+# (closing-3, flat timing). The minimum keeps 6.8 ps of that for the top.
+set_input_delay {*}$core_side -min 10 [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last}]
 set_output_delay {*}$core_side -max 700 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 

@@ -44,7 +44,9 @@ set_output_delay -clock scan_clk -min 0 [get_ports tx_*]
 set core_inputs [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last ing_take}]
 set core_outputs [get_ports {ing_valid ing_data* ing_path* ing_bytes* ing_first ing_last ing_abort ing_cells* ing_pkt_bytes* egr_free egr_ready crd_* core_wake}]
 set_input_delay {*}$scan_side -max 700 $core_inputs
-set_input_delay {*}$scan_side -min 0 $core_inputs
+set_input_delay {*}$scan_side -min 0 [get_ports ing_take]
+# The egr_ minimum of the functional mode (same registers at the top)
+set_input_delay {*}$scan_side -min 10 [get_ports {egr_wake egr_valid egr_data* egr_path* egr_bytes* egr_first egr_last}]
 set_output_delay {*}$scan_side -max 700 $core_outputs
 set_output_delay {*}$scan_side -min 0 $core_outputs
 set_input_delay {*}$scan_side -max 4000 [get_ports ring_in_*]
