@@ -397,6 +397,54 @@ nearest the mean, which sign-off picks at each corner and our session for
 all corners at once. Utilization is 61.8% (floorplan_targets); the table in
 the section before compares the run with port-route-5.
 
+The egr_ minimum from the top: egr-1
+-----------------------------------
+
+The core inputs kept 224 hold cells in closing-3's partition (``make
+tsch_port-hold-report`` on its final layout), on the ``egr_`` words into
+the tx FIFO's input registers. The constraints gave those inputs a minimum
+delay of 0 ps after the partition's mean core_clk arrival, as if the top
+launched them with no clock-to-output and no wire at the partition's own
+edge. The top launches them from its column-stage registers, which see the
+clock later than the partition's (run record Cell counts, section Hold
+cells between the bus registers). Timed flat at FF on closing-3's layouts
+with sign-off's parasitics, the earliest ``egr_`` bit reaches each
+partition's pin this long after that partition's mean register arrival:
+
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+Mode       u_port0     u_port1    u_port2    u_port3    u_port4    u_port5    u_port6    u_port7
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+func       34.8 ps     36.8 ps    81.6 ps    37.5 ps    37.0 ps    22.1 ps    16.8 ps    22.1 ps
+shift      113.9 ps    106.5 ps   139.0 ps   114.6 ps   108.2 ps   93.6 ps    96.4 ps    98.8 ps
+=========  ==========  =========  =========  =========  =========  =========  =========  =========
+
+The ``egr_`` inputs now take a minimum delay of 10 ps in both modes, which
+leaves the top 6.8 ps of the worst figure (commit ``b595cde``); ``ing_take``
+keeps 0 ps. The partition's layout (run egr-1, 8 threads, from closing-3's
+stages) then reads:
+
+================================  ================  ================
+Figure                            closing-3         egr-1
+================================  ================  ================
+Core-input hold cells             224               96
+All hold cells (hold report)      537               407
+Hold cell area                    42.2 um2          31.5 um2
+Placed cells                      24,711            24,581
+ECO setup / hold                  +129.9 / +8.1 ps  +133.6 / +8.1 ps
+Utilization (floorplan_targets)   61.5%             61.4%
+================================  ================  ================
+
+96 hold cells stay on the core inputs; they were not traced further. The
+top built on egr-1's views
+had no hold cell ending at a partition's ``egr_`` pin, as before; it came
+out with 15,118 hold cells against hold-4's 12,842. Traced from each hold
+cell to the register pin its chain ends at, the difference sits on scan
+links inside the band's units (``u_buf_mgr``, ``u_sched`` and
+``u_ring_node`` SI pins, 620 more together) and on ``u_sched`` and
+``u_ring_node`` D pins (273 more), paths that the ``egr_`` budget does not
+touch: the top's placement and its scan order follow the partition's
+views, and its hold padding moved with them.
+
 Open
 ----
 
@@ -406,8 +454,8 @@ Open
   largest share after the logic.
 - The rx inputs still need about 150 ps of delay each at SS (175 delay cells
   in port-route-16), set by the depth of the port_clk tree.
-- The core inputs hold from 0 ps at the core_clk mean (140 cells). Sign-off's
-  limits allow up to 60 ps there, but the budget belongs to the top.
+- The core inputs other than ``egr_`` hold from 0 ps at the core_clk mean;
+  the ``egr_`` inputs hold from 10 ps (egr-1), and 96 cells stay on them.
 - core_clk's own tree (188 ps at the tree stage, 156 ps at sign-off) is past
   the 170 ps target, which only pads.
 - record fails until a whole sign-off with ``--record`` renews the figures.
