@@ -75,3 +75,4 @@ hold-4,cresset_tsch,eco (flow timing),25.9,,4.9,,0,,top_hold_repair.rst
 hold-4-signoff,cresset_tsch,sign-off (slack and electrical only),26.0,0,6.0,,,,top_hold_repair.rst
 egr-1,tsch_port,eco (flow timing),133.6,,8.1,,0,,tsch_port_hold.rst
 egr-1-top,cresset_tsch,eco (flow timing),25.3,,6.1,,0,,tsch_port_hold.rst
+scan-order-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst

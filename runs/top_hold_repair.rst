@@ -90,3 +90,43 @@ and 13 items): setup +26.0 ps (func SS) and hold +6.0 ps (func and shift
 FF), against +25.5 and +6.0 ps for closing-3's top. The other checks of
 sign-off and the own checks have not run on it, and v1.0 (closing-3) keeps
 the old flow. The next closing run carries both changes.
+
+Scan chains by leaf at the top: scan-order-1 (tried, not kept)
+--------------------------------------------------------------
+
+On egr-1's top (commit ``b595cde``; the same layout, cell for cell, as the
+closing run closing-4) 3,164 of the 15,118 hold cells end at scan flops' SI
+pins, traced from each hold cell to the pin its chain ends at. The top's
+six chains are stitched by location before the trees stand, like the
+partition's, and only 6,287 of their 12,083 links join two flops on one
+clock leaf. The partition orders its chains by leaf after the tree
+(port-route-13: 655 to 170 hold cells on scan links), and scan-order-1
+ran the same ordering at the top, as a procedure that both levels share,
+at the start of the top's repair stage after the tree. The partition's
+layout came out identical to the byte. Scan links in the top's own chains
+then ran between flops of one leaf 10,801 times; their length rose from
+51,797 um to 61,730 um in all (links over 50 um: 97 to 175).
+
+==============================  ===============  ===============
+Top figure                      egr-1            scan-order-1
+==============================  ===============  ===============
+Cells after the tree stage      75,647           81,792
+Cells after global route        81,271           84,758
+Final cells                     92,547           102,211
+Hold cells                      15,118           15,908
+on scan links (SI)              3,164            780
+on ``u_ing_select`` D pins      2,838            5,262
+ECO round 1 setup / hold        -37.1 / -164.5   -112.9 / -162.1
+ECO final setup / hold          +25.3 / +6.1 ps  +24.8 / +6.1 ps
+==============================  ===============  ===============
+
+The scan links lost 2,384 hold cells, but the top gained 9,664 cells,
+6,145 of them in the tree stage's repair, mostly ``rebuffer`` and
+``load_slew`` buffers, and the ``ing_`` select-mux ends took 2,424 more
+hold cells. Why the new links cost so many repair buffers was not found
+in this session; the ordering is therefore not in the flow. A top's
+ordering would need to keep each link short as well as within a leaf.
+The trace of an SI pin back to its flop also had to pass more than 16
+buffers at the top (``u_bank0.link_wd[6]``), where the partition's never
+passed that many.
+
