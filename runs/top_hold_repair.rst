@@ -120,12 +120,15 @@ ECO round 1 setup / hold        -37.1 / -164.5   -112.9 / -162.1
 ECO final setup / hold          +25.3 / +6.1 ps  +24.8 / +6.1 ps
 ==============================  ===============  ===============
 
-The scan links lost 2,384 hold cells, but the top gained 9,664 cells,
-6,145 of them in the tree stage's repair, mostly ``rebuffer`` and
-``load_slew`` buffers, and the ``ing_`` select-mux ends took 2,424 more
-hold cells. Why the new links cost so many repair buffers was not found
-in this session; the ordering is therefore not in the flow. A top's
-ordering would need to keep each link short as well as within a leaf.
+The scan links lost 2,384 hold cells, but the top gained 9,664 cells, and
+the ``ing_`` select-mux ends took 2,424 more hold cells. The tree stage
+accounts for 6,145 of the cells, few of them on the new links: its
+repair_design added 300 buffers on 151 nets (22 on 13 in egr-1), while its
+setup repair, which in egr-1 started from -212.6 ps, removed 10,955 of
+placement's buffers, inserted 5,246 and ended at +22.4 ps, in
+scan-order-1 started from -276.3 ps, removed none, inserted one and ended
+at +48.4 ps. The ordering is therefore not in the flow; with it, the top
+would need the setup repair to shed placement's buffers as it did before.
 The trace of an SI pin back to its flop also had to pass more than 16
 buffers at the top (``u_bank0.link_wd[6]``), where the partition's never
 passed that many.
