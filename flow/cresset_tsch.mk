@@ -265,7 +265,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/keys/gds
 
 gds-top: cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image
 
-# Picture of the routed top, cut to 32 colors to stay small
+# Picture of the routed top, cut to 32 colors to stay small and stripped of
+# its time stamps, so that a layout gives the same file in every run
 TOP_ROUTED_IMAGE := doc/images/cresset_tsch_routed.png
 
 cresset_tsch-routed-image: $(TOP_ROUTED_IMAGE)
@@ -276,4 +277,4 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/cresset_tsch/image_routed.tcl
 	  DEF_FILE=$(TOP_BUILD)/6_final.def LAYERS="M2 M3" IMAGE=$(abspath $(TOP_BUILD)/reports/routed_full.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/cresset_tsch/image_routed.tcl \
 	  > $(TOP_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
-	magick $(TOP_BUILD)/reports/routed_full.png -colors 32 PNG8:$@
+	magick $(TOP_BUILD)/reports/routed_full.png -strip -colors 32 PNG8:$@

@@ -275,6 +275,8 @@ $(PORT_VIEWS)/tsch_port_%.lib: $(PORT_BUILD)/keys/final_views
 	  SDC_FILE=$(PORT_VIEWS)/tsch_port.views.sdc LIB_FILES="$(LIBS_$*)",flow/tsch_port/views.tcl,$(PORT_BUILD)/logs/6_views_$*.log)
 
 # Pictures of the placed and routed partition, cut to 32 colors to stay small
+# and stripped of their time stamps, so that a layout gives the same file in
+# every run
 tsch_port-image: doc/images/tsch_port_placed.png
 tsch_port-routed-image: doc/images/tsch_port_routed.png
 
@@ -291,7 +293,7 @@ define port-image
 	  IMAGE=$(abspath $3) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/tsch_port/image.tcl \
 	  > $(PORT_BUILD)/logs/image.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/image.log; exit 1; }
-	magick $3 -colors 32 PNG8:$4
+	magick $3 -strip -colors 32 PNG8:$4
 endef
 
 doc/images/tsch_port_placed.png: $(PORT_BUILD)/keys/image
