@@ -140,7 +140,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/keys/floorplan
 cresset_tsch-pdn: $(TOP_BUILD)/2_pdn.odb
 
 $(TOP_BUILD)/keys/pdn: $(TOP_BUILD)/1_floorplan.odb FORCE
-	$(call stage-key,$@,$(TOP_BUILD)/1_floorplan.odb flow/cresset_tsch/pdn.tcl $(wildcard flow/common/checks.tcl),$(TOP_PDN_SETTINGS))
+	$(call stage-key,$@,$(TOP_BUILD)/1_floorplan.odb flow/cresset_tsch/pdn.tcl flow/common/checks.tcl,$(TOP_PDN_SETTINGS))
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/keys/pdn
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/pdn.tcl,$(TOP_BUILD)/logs/2_pdn.log)
@@ -149,7 +149,7 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/keys/pdn
 cresset_tsch-scan: $(TOP_BUILD)/3_scan.odb
 
 $(TOP_BUILD)/keys/scan: $(TOP_BUILD)/2_pdn.odb FORCE
-	$(call stage-key,$@,$(TOP_BUILD)/2_pdn.odb flow/cresset_tsch/scan.tcl $(wildcard flow/common/scan.tcl),$(TOP_SCAN_SETTINGS))
+	$(call stage-key,$@,$(TOP_BUILD)/2_pdn.odb flow/cresset_tsch/scan.tcl flow/common/scan.tcl flow/common/checks.tcl,$(TOP_SCAN_SETTINGS))
 
 $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/keys/scan
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/scan.tcl,$(TOP_BUILD)/logs/3_scan.log)
@@ -158,7 +158,7 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/keys/scan
 cresset_tsch-place: $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/keys/place: $(TOP_BUILD)/3_scan.odb FORCE
-	$(call stage-key,$@,$(TOP_BUILD)/3_scan.odb $(TOP_SDC_FUNC) $(TOP_PORT_LIB) flow/cresset_tsch/place.tcl flow/cresset_tsch/read.tcl $(wildcard flow/common/scan.tcl),$(TOP_PLACE_SETTINGS))
+	$(call stage-key,$@,$(TOP_BUILD)/3_scan.odb $(TOP_SDC_FUNC) $(TOP_PORT_LIB) flow/cresset_tsch/place.tcl flow/cresset_tsch/read.tcl flow/common/scan.tcl flow/common/checks.tcl,$(TOP_PLACE_SETTINGS))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/keys/place
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/place.tcl,$(TOP_BUILD)/logs/4_place.log)
@@ -209,7 +209,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/keys/cts
 # Global route and repair on the routes
 cresset_tsch-grt: $(TOP_BUILD)/5_1_grt.odb
 
-$(TOP_BUILD)/keys/grt: $(TOP_BUILD)/5_cts.odb flow/cresset_tsch/grt.tcl flow/cresset_tsch/session.tcl tools/layout_hooks.tcl FORCE
+$(TOP_BUILD)/keys/grt: $(TOP_BUILD)/5_cts.odb flow/cresset_tsch/grt.tcl flow/cresset_tsch/session.tcl flow/common/checks.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/keys/grt
@@ -218,7 +218,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/keys/grt
 # Detailed route
 cresset_tsch-detail-route: $(TOP_BUILD)/5_2_route.odb
 
-$(TOP_BUILD)/keys/route: $(TOP_BUILD)/5_1_grt.odb flow/cresset_tsch/route.tcl tools/layout_hooks.tcl FORCE
+$(TOP_BUILD)/keys/route: $(TOP_BUILD)/5_1_grt.odb flow/cresset_tsch/route.tcl flow/cresset_tsch/session.tcl flow/common/checks.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/keys/route
@@ -228,7 +228,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/keys/route
 # ECO on extracted wires: hold at SS and FF, router markers
 cresset_tsch-eco: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl tools/layout_hooks.tcl FORCE
+$(TOP_BUILD)/keys/eco: $(TOP_BUILD)/5_2_route.odb flow/cresset_tsch/eco.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl flow/common/checks.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_ECO_SETTINGS) $(LIBS_FF))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco
@@ -238,7 +238,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco
 # Fill and the final database
 cresset_tsch-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl FORCE
+$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_FILL_CELLS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/keys/final

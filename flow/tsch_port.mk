@@ -124,7 +124,7 @@ $(PORT_BUILD)/1_floorplan.odb: $(PORT_BUILD)/keys/floorplan
 # Power grid
 tsch_port-pdn: $(PORT_BUILD)/2_pdn.odb
 
-$(PORT_BUILD)/keys/pdn: $(PORT_BUILD)/1_floorplan.odb flow/tsch_port/pdn.tcl FORCE
+$(PORT_BUILD)/keys/pdn: $(PORT_BUILD)/1_floorplan.odb flow/tsch_port/pdn.tcl flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_PDN_SETTINGS))
 
 $(PORT_BUILD)/2_pdn.odb: $(PORT_BUILD)/keys/pdn
@@ -133,7 +133,7 @@ $(PORT_BUILD)/2_pdn.odb: $(PORT_BUILD)/keys/pdn
 # Scan flop swap
 tsch_port-scan: $(PORT_BUILD)/3_scan.odb
 
-$(PORT_BUILD)/keys/scan: $(PORT_BUILD)/2_pdn.odb flow/tsch_port/scan.tcl flow/common/scan.tcl FORCE
+$(PORT_BUILD)/keys/scan: $(PORT_BUILD)/2_pdn.odb flow/tsch_port/scan.tcl flow/common/scan.tcl flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_SCAN_SETTINGS))
 
 $(PORT_BUILD)/3_scan.odb: $(PORT_BUILD)/keys/scan
@@ -164,7 +164,8 @@ endef
 tsch_port-cts: $(PORT_BUILD)/5_cts.odb
 
 $(PORT_BUILD)/keys/cts: $(PORT_PLACED).odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/cts.tcl flow/tsch_port/cts_shift.tcl \
-  flow/tsch_port/session.tcl flow/tsch_port/report_stage.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
+  flow/tsch_port/session.tcl flow/tsch_port/report_stage.tcl flow/common/checks.tcl flow/common/report.tcl \
+  flow/common/scan.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(LIBS_FF))
 
 $(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/keys/cts
