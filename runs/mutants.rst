@@ -470,3 +470,38 @@ after credit_return's synchronizer     ``report_one_cycle``
 In the three credit copies smoke still ends with BENCH PASS in the
 simulator, so only the assertions see a credit that arrives a cycle late. On the real RTL all twelve runs
 pass in both simulators.
+
+Survivor 19 in the closing run
+------------------------------
+
+In the closing run closing-5 (commit ``5b741c6``) the top's survivors
+were the same seven as in the section above (26 of 30 and 17 of 20), and
+survivor 19 survived the credits run's step for even paths. It was run again from that run's own mutant bench
+(the mutated netlist with the bench, built by sign-off in its mutants
+folder): with ``+test=credits +signoff_mutant=19`` the run ends in ``BENCH
+PASS`` with the same output as with no mutant. A copy of the bench that
+prints partition 5's balances at the step (a scratch build outside the
+repository, not committed) shows path 14 with no packet sent before the
+step, and ``unreported[14]`` and ``unreported[15]`` at 0 before the grant
+and again 200 ns after it, with or without the mutant: the credit was
+reported in full.
+
+The mutated netlist explains it. The credit report reads ``unreported``
+twice, once for the value and once for the test against 255 that
+saturates the count, and the mutant holds bit 0 of the address of the
+second read only::
+
+    assign _27921_ = \u_port5.u_credit_return.unreported [{ _19703_[3:1], _28234_ }];
+    assign _27933_ = _27921_ > 8'hff;
+    assign _28234_ = _19703_[0] | _28380_[19];
+
+So the mutant changes a report only when one path of the pair (14 and 15
+here) holds more than 255 unreported credits and the other does not: path
+14 alone over 255 would report its count's low byte instead of 255, and
+path 15 over 255 would make path 14 report 255. No run of the bench holds
+more than 255 unreported credits on a path of partition 5, so the mutant
+is not equivalent; the saturation itself is the gap. A run that builds
+such a backlog (grants of more than 255 credits in all on one path while
+the core side cannot take a report, or across a core-side reset, where
+``unreported`` takes the balance) and checks that every credit reaches
+the scheduler is still to be written; until then 19 stays a survivor.

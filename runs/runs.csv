@@ -76,3 +76,6 @@ hold-4-signoff,cresset_tsch,sign-off (slack and electrical only),26.0,0,6.0,,,,t
 egr-1,tsch_port,eco (flow timing),133.6,,8.1,,0,,tsch_port_hold.rst
 egr-1-top,cresset_tsch,eco (flow timing),25.3,,6.1,,0,,tsch_port_hold.rst
 scan-order-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst
+closing-4-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
+closing-5-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
+closing-5-top,cresset_tsch,sign-off,25.7,0,6.1,0,0,12442.5,closing_run_4.rst

@@ -8,19 +8,19 @@ cresset_tsch,bench_read_gbps,217.69
 cresset_tsch,bench_window_end_ns,69556
 cresset_tsch,bench_window_start_ns,53716
 cresset_tsch,bench_write_gbps,217.69
-cresset_tsch,cell_area_um2,12671.2
+cresset_tsch,cell_area_um2,12442.5
 cresset_tsch,core_area_um2,132837
 cresset_tsch,die_area_um2,134589
 cresset_tsch,excepted_endpoints,278
 cresset_tsch,exceptions,10
-cresset_tsch,hold_slack_ns,0.006003
+cresset_tsch,hold_slack_ns,0.006068
 cresset_tsch,max_delays_ns,1.176
 cresset_tsch,period_ns,1.176
-cresset_tsch,power_mw,55.2653
-cresset_tsch,setup_slack_ns,0.025467
+cresset_tsch,power_mw,55.1809
+cresset_tsch,setup_slack_ns,0.025718
 cresset_tsch,synth_cells,46912
 cresset_tsch,timed_endpoints,59998
-cresset_tsch,wire_length_um,1.3819e+06
+cresset_tsch,wire_length_um,1.34079e+06
 tsch_port,bench_cycles,116187
 tsch_port,bench_full_end_ns,51060
 tsch_port,bench_full_start_ns,40560
@@ -30,16 +30,16 @@ tsch_port,bench_read_gbps,217.69
 tsch_port,bench_window_end_ns,69556
 tsch_port,bench_window_start_ns,53716
 tsch_port,bench_write_gbps,217.69
-tsch_port,cell_area_um2,5480.2
+tsch_port,cell_area_um2,5469.09
 tsch_port,core_area_um2,8963.67
 tsch_port,die_area_um2,9402.12
 tsch_port,excepted_endpoints,12272
 tsch_port,exceptions,15
-tsch_port,hold_slack_ns,0.007253
+tsch_port,hold_slack_ns,0.007516
 tsch_port,max_delays_ns,1.176
 tsch_port,period_ns,1.176
-tsch_port,power_mw,1.12274
-tsch_port,setup_slack_ns,0.130472
+tsch_port,power_mw,1.12188
+tsch_port,setup_slack_ns,0.134148
 tsch_port,synth_cells,21893
 tsch_port,timed_endpoints,43688
-tsch_port,wire_length_um,168428
+tsch_port,wire_length_um,168387
