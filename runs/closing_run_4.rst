@@ -5,7 +5,7 @@ Both runs are ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
 clone with an empty build folder. Against closing-3 (commit ``ad85480``,
 release 1.0) they carry the top's corrected hold repair (run record Top
 hold repair, hold-2 to hold-4), the ``egr_`` minimum input delay of the
-partition (run record tsch_port hold buffers, section The egr_ minimum from
+partition (run record tsch_port hold buffers, section The ``egr_`` minimum from
 the top) and picture files without time stamps. The RTL, the bench and the
 sign-off configuration are unchanged.
 
@@ -18,8 +18,8 @@ levels. The partition's sign-off ended::
 
     SIGNOFF PASS tsch_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The machine was shut down about 20 minutes into the top's sign-off, and
-the run, its build folder and its logs were lost. It decided nothing that
+The machine was shut down shortly after the top's sign-off had started,
+and the run, its build folder and its logs were lost. It decided nothing that
 closing-5 does not repeat.
 
 Closing-5
@@ -27,8 +27,8 @@ Closing-5
 
 Closing-5 ran in a clone of commit ``5b741c6``, which differs from
 ``b595cde`` only in run records and in the picture rule. It started at
-13:22 and ended at 17:14 (3 h 52 min): the partition was at GDS in under two minutes
-and the top about 18 minutes later; the partition's sign-off (six cores,
+13:22 and ended at 17:14 (3 h 52 min): the partition was at GDS in under
+two minutes and the top about 18 minutes later; the partition's sign-off (six cores,
 beside the top's layout) took 107 minutes, the top's (14 cores) 59, and the
 own checks 63, the last 50 of them beside the release runs below.
 
@@ -46,8 +46,9 @@ of comparing them. The layout pictures came out byte for byte as committed.
 Layouts
 -------
 
-The flow's figures at the end of the ECO, with egr-1 (the same layouts) and
-closing-3::
+Closing-3's figures follow in brackets. Placed cells are sign-off's count,
+the slacks the flow's own at the end of its ECO; egr-1 gave the same
+layouts.
 
 =================================  =====================  =====================
 Figure                             tsch_port              cresset_tsch
@@ -81,9 +82,10 @@ hold, worst corner/mode   +7.5 ps (+7.3), FF, a tx    +6.1 ps (+6.0), FF, a scan
 power on the workload     1.122 mW (1.123)            55.18 mW (55.27)
 static IR drop            0.123% (0.122%), 1% share   1.49% on VDD (1.49%), 2%
                                                       share
-worst clock slew          within limits               273.6 ps of 320 at SS,
-                                                      286.5 at FF
-                                                      (``core_clk_west49118/A``)
+worst slew, any pin       204.2 ps of 320 at SS       273.6 ps of 320 at SS,
+                          (``rebuffer818/A``)         286.5 at FF
+                                                      (``core_clk_west49118/A``,
+                                                      a trunk buffer)
 mutants                   28 of 30, 19 of 20          26 of 30, 17 of 20
                           (the same)                  (the same)
 cell area                 5,469.1 um2 (5,480.2)       12,442.5 um2 (12,671.2)
@@ -133,8 +135,8 @@ cell_counts        pass    every bus bit timed at both ends: ``ing_`` 1,975 of
 Against closing-3 the block's core_clk skew rose from 93.6 to 96.2 ps and
 its insertion from 510.5 to 542.4 ps, both within the specification's
 limits; the top's skew within its level rose from 47.1 to 57.1 ps (80
-allowed). The top's repair and hold changes moved its tree (run record Top
-hold repair). Flat hold at FF fell from +5.7 to +4.9 ps, with the top's
+allowed); the top's layout, tree included, differs from closing-3's
+through the hold repair changes. Flat hold at FF fell from +5.7 to +4.9 ps, with the top's
 +6.1 ps alone.
 
 Release
