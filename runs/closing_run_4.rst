@@ -142,11 +142,23 @@ through the hold repair changes. Flat hold at FF fell from +5.7 to +4.9 ps, with
 Release
 -------
 
-``signoff run signoff/NAME.toml --release`` started on each level in the
-same clone after the top's verdict, each with its own output folder: the
-partition's on five cores and the top's on seven, from 16:23. They had not
-ended when this record was written, and ``make handoff`` has not run on
-this build; release 1.0 (closing-3) stays the release.
+After the top's verdict, ``signoff run signoff/NAME.toml --release`` ran on
+each level in the same clone, each with its own output folder, from 16:23:
+the partition's on five cores and the top's on seven, beside the own
+checks and then beside each other. Both passed, with record comparing
+closing-5's recorded figures (24 of 24 at each level; sign-off 1.6d)::
+
+    SIGNOFF PASS tsch_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cresset_tsch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release took 107 minutes (mutants at 6,420 s) and the
+partition's 135 (mutants at 8,109 s), with the same survivors as the
+sign-off runs. ``make handoff`` (two threads) then ran in the same build
+and ended without error: 24 files, 12 a level, written and read back, with
+a manifest that names commit ``5b741c6`` and the two routed DEFs by
+checksum, and lists ``runs/signoff.csv`` as changed in the checkout (the
+figures that closing-5 recorded, committed with this record). This is
+release 1.1.
 
 Open
 ----
