@@ -89,7 +89,8 @@ signoff/cresset_tsch.toml --only slack,electrical`` passed both checks (42
 and 13 items): setup +26.0 ps (func SS) and hold +6.0 ps (func and shift
 FF), against +25.5 and +6.0 ps for closing-3's top. The other checks of
 sign-off and the own checks have not run on it, and v1.0 (closing-3) keeps
-the old flow. The next closing run carries both changes.
+the old flow. The closing run closing-5 carries both changes and passed the
+whole sign-off and the own checks (run record Fourth and fifth closing runs).
 
 Scan chains by leaf at the top: scan-order-1 (tried, not kept)
 --------------------------------------------------------------

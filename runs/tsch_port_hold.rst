@@ -458,6 +458,7 @@ Open
   the ``egr_`` inputs hold from 10 ps (egr-1), and 96 cells stay on them.
 - core_clk's own tree (188 ps at the tree stage, 156 ps at sign-off) is past
   the 170 ps target, which only pads.
-- record fails until a whole sign-off with ``--record`` renews the figures.
-- Not run: gatesim, mutants, bench and coverage on these layouts, idle power,
-  flat timing with the top, and the top on these views.
+- The whole sign-off, the own checks and the release runs have since run on
+  egr-1's layouts in the closing run closing-5, which renewed the recorded
+  figures and passed at both levels (run record Fourth and fifth closing
+  runs).
