@@ -397,8 +397,8 @@ nearest the mean, which sign-off picks at each corner and our session for
 all corners at once. Utilization is 61.8% (floorplan_targets); the table in
 the section before compares the run with port-route-5.
 
-The egr_ minimum from the top: egr-1
------------------------------------
+The ``egr_`` minimum from the top: egr-1
+----------------------------------------
 
 The core inputs kept 224 hold cells in closing-3's partition (``make
 tsch_port-hold-report`` on its final layout), on the ``egr_`` words into
