@@ -48,7 +48,7 @@ Checks
    * - Floorplan
      - ``floorplan_targets``
      - ``partition_utilization_pct``, ``max_channel_um``
-     - 58% within 5 points, channels 12 um
+     - 58.0% at most and 53.0% at least, channels 12 um
      - partition's final DEF, top's newest DEF
    * - SLVT share
      - ``slvt_share``
@@ -148,9 +148,17 @@ limit. A limit missed at either corner fails it, as does a clock net that
 drives more than 100 flip-flops, which means that no tree was built.
 
 Utilization counts cells and taps over the core rows of the partition's
-final DEF, without fill and decap. The 58% sized the outline, and the trees
-and repair add cells afterwards, so the final layout is held within 5 points
-of it. Channels are the gaps between neighbouring partitions in each row.
+final DEF, without fill and decap, so clock trees, repair buffers and hold
+cells count as well. The check fails above 58.0%. It passes down to 53.0%,
+because a partition that fills less of its outline only wastes area. Five
+points is about 450 um2 of the partition's 8,964 um2 core, and a layout
+below that would mean the outline itself should shrink. Channels are the
+gaps between neighbouring partitions in each row.
+
+On closing-5's layout, rebuilt from commit ``05eee28``, the check fails::
+
+    build/tsch_port/6_final.def: 5501.8 um2 of cells and taps in 8963.7 um2 of core, 61.38% (target 58.0%, at least 53.0%)
+    FAIL partition utilization 61.38% is above the 58.0% target by 302.9 um2 of cells
 
 For power, the bench's workload run prints its full-load and idle windows.
 The same run is repeated on the final netlist in place of the level's RTL,
@@ -257,6 +265,12 @@ message. ``make own-checks-bad`` runs them all.
    * - ``floorplan_targets-bad``
      - ``floorplan_targets_bad_*.def``, a 20 um channel
      - the channel between ``u_port1`` and ``u_port2``
+   * - ``floorplan_targets-bad``
+     - ``floorplan_targets_bad_port.def``, 16 flops and 4 taps in 5.8 um2
+     - utilization 82.00% is above the 58.0% target
+   * - ``floorplan_targets-bad``
+     - ``floorplan_targets_low_port.def``, 10 flops and 4 taps in the same rows
+     - utilization 52.00% is under 53.0%
    * - ``slvt_share-bad``
      - ``slvt_share_bad.v``, three of five cells SLVT
      - 60% SLVT

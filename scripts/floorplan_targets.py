@@ -65,19 +65,23 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition LEFs")
     parser.add_argument("--partition", default="tsch_port")
-    parser.add_argument("--utilization", type=float, required=True, help="target in percent")
-    parser.add_argument("--tolerance", type=float, required=True, help="allowed distance in points")
+    parser.add_argument("--utilization", type=float, required=True, help="highest utilization in percent")
+    parser.add_argument("--below", type=float, required=True, help="points allowed under the target")
     parser.add_argument("--max-channel", type=float, required=True, help="widest channel in um")
     parser.add_argument("--figures", required=True)
     options = parser.parse_args()
 
     failures = []
     percent, cell_area, core_area = utilization(options.partition_def, options.lef)
-    lines = ["# %s: %.1f um2 of cells and taps in %.1f um2 of core, %.1f%% (target %.0f%% within %.1f points)"
-             % (options.partition_def, cell_area, core_area, percent, options.utilization, options.tolerance)]
-    if abs(percent - options.utilization) > options.tolerance:
-        failures.append("partition utilization %.1f%% is more than %.1f points from %.0f%%"
-                        % (percent, options.tolerance, options.utilization))
+    lowest = options.utilization - options.below
+    lines = ["# %s: %.1f um2 of cells and taps in %.1f um2 of core, %.2f%% (target %.1f%%, at least %.1f%%)"
+             % (options.partition_def, cell_area, core_area, percent, options.utilization, lowest)]
+    if percent > options.utilization:
+        failures.append("partition utilization %.2f%% is above the %.1f%% target by %.1f um2 of cells"
+                        % (percent, options.utilization, cell_area - core_area * options.utilization / 100.0))
+    elif percent < lowest:
+        failures.append("partition utilization %.2f%% is under %.1f%%, so the outline wastes area"
+                        % (percent, lowest))
 
     gaps, count = channels(options.top_def, options.lef, options.partition)
     if count < 2:
@@ -90,7 +94,7 @@ def main():
             failures.append("channel of %.3f um between %s and %s, limit %.1f" % (gap, west, east, options.max_channel))
 
     widest = max((gap for _, _, gap in gaps), default=0.0)
-    figures = [("partition_utilization_pct", "%.1f" % percent), ("max_channel_um", "%.3f" % widest)]
+    figures = [("partition_utilization_pct", "%.2f" % percent), ("max_channel_um", "%.3f" % widest)]
     lines += ["# FAIL " + failure for failure in failures]
     netlist.write_figures(options.figures, figures, lines)
     for line in lines:

@@ -29,10 +29,10 @@ OWN_TOP_LAYOUT ?= $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.def $(TOP_F
   $(foreach stage,$(OWN_TOP_STAGES),$(OWN_INPUTS)/cresset_tsch/$(stage).def)))
 
 # Limits from the requirements. Utilization is measured on the final
-# layout, where the trees and repair have added cells to the 58% that sized
-# the outline.
+# layout, trees, repair and hold cells included. Up to 5 points under the
+# target pass, since an emptier outline only wastes area.
 OWN_UTILIZATION := 58
-OWN_UTILIZATION_TOLERANCE := 5
+OWN_UTILIZATION_BELOW := 5
 OWN_MAX_CHANNEL := 12
 OWN_SLVT_LIMIT := 28
 OWN_IDLE_LIMIT := 15
@@ -199,10 +199,18 @@ trunk_report-bad:
 floorplan_targets:
 	$(OWN_PY)/floorplan_targets.py --partition-def $(PORT_FINAL_DEF) --top-def $(or $(OWN_TOP_LAYOUT),$(TOP_FINAL_DEF)) \
 	  $(foreach lef,$(OWN_LEFS) $(OWN_PORT_LEF),--lef $(lef)) --utilization $(OWN_UTILIZATION) \
-	  --tolerance $(OWN_UTILIZATION_TOLERANCE) --max-channel $(OWN_MAX_CHANNEL) --figures $(OWN_DIR)/floorplan_targets.txt
+	  --below $(OWN_UTILIZATION_BELOW) --max-channel $(OWN_MAX_CHANNEL) --figures $(OWN_DIR)/floorplan_targets.txt
+
+# $(call own-floorplan-bad,CASE)
+own-floorplan-bad = $(OWN_PY)/floorplan_targets.py --partition-def $(OWN_CASES)/floorplan_targets_$1_port.def \
+  --top-def $(OWN_CASES)/floorplan_targets_bad_top.def $(foreach lef,$(OWN_LEFS) $(OWN_CASES)/floorplan_targets_bad.lef,--lef $(lef)) \
+  --utilization $(OWN_UTILIZATION) --below $(OWN_UTILIZATION_BELOW) --max-channel $(OWN_MAX_CHANNEL) \
+  --figures $(OWN_DIR)/bad/floorplan_targets_$1.txt
 
 floorplan_targets-bad:
-	$(call own-expect-failure,floorplan_targets,$(OWN_PY)/floorplan_targets.py --partition-def $(OWN_CASES)/floorplan_targets_bad_port.def --top-def $(OWN_CASES)/floorplan_targets_bad_top.def $(foreach lef,$(OWN_LEFS) $(OWN_CASES)/floorplan_targets_bad.lef,--lef $(lef)) --utilization $(OWN_UTILIZATION) --tolerance $(OWN_UTILIZATION_TOLERANCE) --max-channel $(OWN_MAX_CHANNEL) --figures $(OWN_DIR)/bad/floorplan_targets.txt,channel of 20.000 um between u_port1 and u_port2)
+	$(call own-expect-failure,floorplan_targets,$(call own-floorplan-bad,bad),channel of 20.000 um between u_port1 and u_port2)
+	$(call own-expect-failure,floorplan_targets_full,$(call own-floorplan-bad,bad),partition utilization 82.00% is above the 58.0% target)
+	$(call own-expect-failure,floorplan_targets_empty,$(call own-floorplan-bad,low),partition utilization 52.00% is under 53.0%)
 
 # Placed and final cells of each level and of the block, by class: bus
 # repeaters between the partitions and the band, hold buffers, clock tree
