@@ -33,11 +33,11 @@ Neither break is committed.
 Synthesis and placement
 -----------------------
 
-``make test`` took the partition through synthesis, placement and
-equivalence (proved, eqcheck exit 0 with core_clk and core_free_clk listed
-as clocks). The floorplan check passes, with 574 pins on the inner edge and
-chains 3 and 4 (2,524 and 2,525 flops) taking the flops of both core clock
-pins. The partition's synthesis grew, though:
+``make test`` took the partition through synthesis, placement and the
+equivalence check, which proved the placed netlist equal to its RTL with
+core_clk and core_free_clk listed as clocks. The floorplan check passes,
+with 574 pins on the inner edge and chains 3 and 4 (2,524 and 2,525 flops)
+taking the flops of both core clock pins. The partition's synthesis grew, though:
 
 ========================  ==================  ==================
 Synthesis of tsch_port    frozen RTL          clock entry
