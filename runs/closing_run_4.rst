@@ -100,6 +100,103 @@ was expected to fall to the credits run's last step and did not; the run
 record Mutant runs, section Survivor 19 in the closing run, gives the
 cause.
 
+Worst paths at sign-off
+-----------------------
+
+The sign-off figures above give each level's worst slack only. For the
+paths behind them we ran sign-off's slack check again on a rebuild of
+closing-5's layouts by the flow of commit ``05eee28`` (runs so-port-slack
+and so-top-slack, three cores each)::
+
+    signoff run signoff/tsch_port.toml --only slack -j 3 --out build/so-port-slack
+    signoff run signoff/cresset_tsch.toml --only slack -j 3 --out build/so-top-slack
+
+Both passed (36 of 36 items in the partition, 42 of 42 in the top), and
+their worst slacks equal closing-5's recorded figures in every digit that
+sign-off writes to ``runs/signoff.csv``::
+
+    figures: period_ns=1.176 setup_slack_ns=0.13415 hold_slack_ns=0.007516
+    figures: period_ns=1.176 setup_slack_ns=0.025718 hold_slack_ns=0.006068
+
+The tables list the five worst ends of each kind over both modes and the
+three corners that the check times (SS, TT and FF), from each run's
+``timing/MODE/CORNER/sta.tsv``. A path that is timed alike in both modes is
+listed once. Register names are given without the suffixes that synthesis
+adds (``$_DFFE_PP_`` and the like).
+
+tsch_port, setup (all func at SS):
+
+==========  ============================  ======================================
+Slack (ps)  Startpoint                    Endpoint
+==========  ============================  ======================================
++134.15     ``ing_take`` (input)          ``clockgate$_66/ENA``
++142.13     ``ing_take`` (input)          ``clockgate$_63/ENA``
++142.16     ``ing_take`` (input)          ``clockgate$_61/ENA``
++142.40     ``ing_take`` (input)          ``clockgate$_64/ENA``
++142.57     ``ing_take`` (input)          ``clockgate$_62/ENA``
+==========  ============================  ======================================
+
+tsch_port, hold (all at FF):
+
+==========  ============================  ==========================================  ===========
+Slack (ps)  Startpoint                    Endpoint                                    Mode
+==========  ============================  ==========================================  ===========
++7.52       ``u_tx_fifo.data[1465]``      ``u_tx_fifo.data[1652]/SI``                 func, shift
++7.82       ``scan_in[5]`` (input)        ``u_ring_node.u_frame_node.timer[2]/SI``    func
++7.85       ``u_tx_fifo.data[348]``       ``u_tx_fifo.data[1570]/SI``                 func, shift
++7.92       ``u_rx_fifo.ing_data[194]``   ``u_rx_fifo.ing_data[183]/SI``              func, shift
++8.00       ``u_config.tx_hop[4]``        ``u_config.tx_hop[81]/SI``                  func, shift
+==========  ============================  ==========================================  ===========
+
+cresset_tsch, setup (all func at SS):
+
+==========  ======================================  ======================================
+Slack (ps)  Startpoint                              Endpoint
+==========  ======================================  ======================================
++25.72      ``u_buf_mgr.read_bank[1]``              ``u_egr_path.cast_data[81]/D``
++26.11      ``u_ring_node.u_frame.reg_addr[3]``     ``u_ring_node.reg_rdata[24]/D``
++26.44      ``egr_ready_q[4]``                      ``u_sched.grant_port_hit[3]/D``
++26.65      ``u_buf_mgr.read_bank[0]``              ``u_egr_path.cast_data[181]/D``
++26.86      ``u_buf_mgr.read_bank[1]``              ``u_egr_path.cast_data[102]/D``
+==========  ======================================  ======================================
+
+cresset_tsch, hold (all at FF):
+
+==========  ===========================================  ====================================  ===========
+Slack (ps)  Startpoint                                   Endpoint                              Mode
+==========  ===========================================  ====================================  ===========
++6.07       ``u_buf_mgr.tail[117]``                      ``u_buf_mgr.tail[112]/SI``            func, shift
++6.08       ``u_ing_select.w1_data[146]``                ``u_bank1.read_data[126]/SI``         func, shift
++6.12       ``p2_rx_data[16]`` (input)                   ``u_port2/rx_data[16]``               func
++6.14       ``p6_rx_data[19]`` (input)                   ``u_port6/rx_data[19]``               func
++6.15       ``u_buf_mgr.record[270]``                    ``u_buf_mgr.record[200]/SI``          func, shift
+==========  ===========================================  ====================================  ===========
+
+The partition's setup margin is set by ``ing_take``, which arrives 0.7 ns
+after the clock (the partition's share of the period) and drives the
+enables of core clock gates. Every one of the worst hold ends is a scan
+link (an ``SI`` pin) or a port bit. The top times the partitions by their
+Liberty views, so ``u_port2/rx_data[16]`` is the partition's input pin
+with the hold time that its view gives.
+
+The top's worst setup path carries three hold cells just before its end,
+which take 112 ps of a path that meets setup by 25.7 ps (from
+``so-top-slack/timing/func/SS/setup.rpt``)::
+
+    Startpoint: u_buf_mgr.read_bank[1]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_egr_path.cast_data[81]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by core_clk)
+         1    0.6088    0.0151    0.0412    1.5072 v hold61545/Y (BUFx4_ASAP7_75t_R)
+         1    0.6006    0.0150    0.0407    1.5479 v hold61546/Y (BUFx4_ASAP7_75t_R)
+         1    0.6799    0.0111    0.0302    1.5781 v hold61547/Y (BUFx2_ASAP7_75t_R)
+                        0.0111    0.0000    1.5782 v u_egr_path.cast_data[81]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                            1.6039   data required time
+                                           -1.5782   data arrival time
+                                            0.0257   slack (MET)
+
+We have not traced which short path into ``cast_data[81]`` asked for them.
+
 Own checks
 ----------
 

@@ -79,3 +79,5 @@ scan-order-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst
 closing-4-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-top,cresset_tsch,sign-off,25.7,0,6.1,0,0,12442.5,closing_run_4.rst
+so-port-slack,tsch_port,sign-off slack,134.1,0,7.5,,,,closing_run_4.rst
+so-top-slack,cresset_tsch,sign-off slack,25.7,0,6.1,,,,closing_run_4.rst
