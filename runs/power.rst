@@ -1,8 +1,90 @@
 Idle and full-load power by level
 =================================
 
-The idle power check now splits each window's power by level and by the
-power report's groups. We ran it on the routed layouts of port-route-5 and
+The idle power check runs the bench's workload test on the final netlists
+in the simulator, once up to the end of each window, and takes the power
+of each window at TT with TT parasitics. It splits the power by level (the
+top's own cells and the eight partitions) and by the groups of the power
+report. Macro figures are estimates, because the macros' Liberty has a
+typical corner only, and they stay out of the ratio, which counts standard
+cells.
+
+Closing-5
+---------
+
+Run power-1 took closing-5's layouts from the rebuild behind runs
+so-port-slack and so-top-slack (run record Fourth and fifth closing runs,
+section Worst paths at sign-off), with the TT parasitics that those two
+runs extracted. The workload test (seed 1) placed the full-load window at
+40,560 to 51,060 ns and the idle window at 70,900 to 75,900 ns. The run
+took 21 minutes on three cores. Power is in mW. The partition row is
+u_port0's activity on the partition alone, and the other rows come from
+one session of the whole block. The table is the check's own output
+(``own_checks/idle_power.rst``):
+
+=====================  =========  =============  =========  =======  ==============  =================
+Level                  Window     Clock network  Registers  Logic    Standard cells  Macros (estimate)
+=====================  =========  =============  =========  =======  ==============  =================
+Partition, alone       full       0.6787         1.1373     1.1306   2.9466          0.0000
+                       idle       0.1986         0.0944     0.0243   0.3172          0.0000
+                       idle/full  29.3%          8.3%       2.1%     10.8%
+Top, own cells         full       8.0317         8.2528     16.1668  32.4513         29.1284
+                       idle       1.0962         0.1971     0.2933   1.5865          2.5780
+                       idle/full  13.6%          2.4%       1.8%     4.9%            8.9%
+Partitions, all eight  full       11.3208        7.5913     4.4814   23.3935         0.0000
+                       idle       1.6087         0.7388     0.1891   2.5365          0.0000
+                       idle/full  14.2%          9.7%       4.2%     10.8%
+Block                  full       19.3524        15.8441    20.6483  55.8448         29.1284
+                       idle       2.7048         0.9358     0.4824   4.1230          2.5780
+                       idle/full  14.0%          5.9%       2.3%     7.4%            8.9%
+=====================  =========  =============  =========  =======  ==============  =================
+
+Every level is under the specification's 15%: the block at 7.38%, the
+top's own cells at 4.89%, the eight partitions at 10.84% (10.7% to 11.0%
+each) and the partition alone at 10.77%. These equal the figures of
+closing-5's own idle power check (0.317 of 2.947 mW for the partition,
+4.123 of 55.845 mW for the block). In the block's session 99.8% of the
+1,196,685 cell pins have simulated activity, and nets are unknown for
+0.93% of the full-load window on average.
+
+At idle the clock network takes 66% of the block's standard-cell power
+(2.70 of 4.12 mW), and at full load the top's logic is again the largest
+group (16.2 mW). The macros' estimate is 29.13 mW at full load and 2.58 mW
+at idle.
+
+The partition alone books less to the clock network and more to logic
+than each partition in the block's session (0.68 against about 1.42 mW of
+clock network at full load), while its total matches theirs (2.947 mW
+against 2.888 to 2.957 mW). Its session takes the partition's core_clk
+port out of the clock's sources (section After the clock entry change),
+and we expect that the power report then counts the core_clk tree as
+logic. We have not checked this, so the partition row's split between
+clock network and logic should not be compared with the block's rows.
+
+Repeating the measurement
+-------------------------
+
+The check needs the final layouts of both levels and, for each, a sign-off
+run on exactly that layout that kept its parasitics. A ``--only slack`` run
+is enough, since it extracts all three corners and exports the layout that
+the check compares. Power-1 was::
+
+    make -j3 idle_power THREADS=3 BUILD=build/power-1 OWN_INPUTS=build \
+      PORT_SIGNOFF=build/so-port-slack TOP_SIGNOFF=build/so-top-slack
+
+``OWN_INPUTS`` names the build that holds ``tsch_port/`` and
+``cresset_tsch/`` with their ``6_final.v`` and ``6_final.def``.
+``PORT_SIGNOFF`` and ``TOP_SIGNOFF`` name the sign-off output folders, and
+the check fails if a layout differs from the one that its parasitics came
+from. ``BUILD`` takes the bench, the activity files, the reports and the
+table, so the layouts' own build is only read. Within a whole ``make
+signoff`` the same check runs as ``make idle_power`` on the build's own
+sign-off folders.
+
+Before the clock entry change
+-----------------------------
+
+We first ran the split on the routed layouts of port-route-5 and
 top-route-6, with the workload activity that the own checks of those runs
 had already simulated (bench seed 1, full load from 40,560 to 51,060 ns,
 idle from 67,900 to 72,900 ns), so only the power sessions were repeated::
@@ -12,18 +94,7 @@ idle from 67,900 to 72,900 ns), so only the power sessions were repeated::
 
 These layouts predate the change of the partition's core clock entry, in
 which each partition's regional and always-on core_clk gates move to the
-top. That change moves clock-network cells and their power from the
-partitions to the top, so the split below will be taken again on the first
-layouts built with it.
-
-Figures
--------
-
-Power is in mW at TT with TT parasitics. The partition row is u_port0's
-activity on the partition alone. The other rows come from one session of
-the whole block, split into the top's own cells and the eight partitions.
-Macro figures are estimates, because the macros' Liberty has a typical
-corner only, and they stay out of the ratio, which counts standard cells.
+top. Power is in mW, with the rows as above.
 
 =====================  =========  =============  =========  =======  ==============  =================
 Level                  Window     Clock network  Registers  Logic    Standard cells  Macros (estimate)
@@ -121,4 +192,5 @@ Not checked
 
 Only the TT corner is taken. The partition's row runs one copy's activity,
 and the block's partitions each carry their own. The macros' power rests on
-the typical-only model named above.
+the typical-only model named above. The split of the partition-alone row
+between clock network and logic is not explained (section Closing-5).

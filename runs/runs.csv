@@ -81,3 +81,4 @@ closing-5-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-top,cresset_tsch,sign-off,25.7,0,6.1,0,0,12442.5,closing_run_4.rst
 so-port-slack,tsch_port,sign-off slack,134.1,0,7.5,,,,closing_run_4.rst
 so-top-slack,cresset_tsch,sign-off slack,25.7,0,6.1,,,,closing_run_4.rst
+power-1,cresset_tsch,idle power,,,,,,,power.rst
