@@ -55,11 +55,13 @@ at idle.
 The partition alone books less to the clock network and more to logic
 than each partition in the block's session (0.68 against about 1.42 mW of
 clock network at full load), while its total matches theirs (2.947 mW
-against 2.888 to 2.957 mW). Its session takes the partition's core_clk
-port out of the clock's sources (section After the clock entry change),
-and we expect that the power report then counts the core_clk tree as
-logic. We have not checked this, so the partition row's split between
-clock network and logic should not be compared with the block's rows.
+against 2.888 to 2.957 mW). On the layouts of port-route-5 and top-route-6
+(below) the two clock figures agreed, at 1.449 and 1.452 mW. Since then the
+partition's session takes its core_clk port out of the clock's sources
+(section After the clock entry change), and we expect that the power
+report now counts the core_clk tree as logic. We have not checked this, so
+the partition row's split between clock network and logic should not be
+compared with the block's rows.
 
 Repeating the measurement
 -------------------------
