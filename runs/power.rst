@@ -52,16 +52,19 @@ At idle the clock network takes 66% of the block's standard-cell power
 group (16.2 mW). The macros' estimate is 29.13 mW at full load and 2.58 mW
 at idle.
 
-The partition alone books less to the clock network and more to logic
-than each partition in the block's session (0.68 against about 1.42 mW of
-clock network at full load), while its total matches theirs (2.947 mW
-against 2.888 to 2.957 mW). On the layouts of port-route-5 and top-route-6
-(below) the two clock figures agreed, at 1.449 and 1.452 mW. Since then the
-partition's session takes its core_clk port out of the clock's sources
-(section After the clock entry change), and we expect that the power
-report now counts the core_clk tree as logic. We have not checked this, so
-the partition row's split between clock network and logic should not be
-compared with the block's rows.
+The partition alone books less to the clock network and more to
+registers and logic than each partition in the block's session (0.68
+against about 1.42 mW of clock network at full load), while its total
+matches theirs (2.947 mW against 2.888 to 2.957 mW). The session counts a
+cell as clock network only when every output carries a clock, and it takes
+the partition's core_clk port out of the clock's sources (section After
+the clock entry change), so the core_clk tree falls out of that group. The
+power reports show it: 760 clock-network cells in the partition alone
+against 1,435 in u_port0 of the block, with 627 more registers and 48 more
+logic cells. On the layouts of port-route-5 and top-route-6 (below), before
+the port was taken out, the two clock figures agreed at 1.449 and
+1.452 mW. The block's rows give the split of the partitions' power, and
+the partition-alone row gives its total and ratio.
 
 Repeating the measurement
 -------------------------
@@ -194,5 +197,4 @@ Not checked
 
 Only the TT corner is taken. The partition's row runs one copy's activity,
 and the block's partitions each carry their own. The macros' power rests on
-the typical-only model named above. The split of the partition-alone row
-between clock network and logic is not explained (section Closing-5).
+the typical-only model named above.
