@@ -94,7 +94,7 @@ PORT_RTL := $(RTL_FILES)
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
   tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
-  tsch_port-hold-report tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+  tsch_port-hold-report tsch_port-area tsch_port-area-bad tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
@@ -336,6 +336,19 @@ tsch_port-check-floorplan-bad:
 	  "layers: pin scan_out\[0\] on M7" "chain 0 ends on a synchronizer's first stage"; do \
 	  grep -q "FAIL $$line" $(PORT_BUILD)/reports/check_floorplan_bad.txt || { echo "not caught: $$line"; exit 1; }; done
 	@echo "check_floorplan caught every fault of tests/cases/check_floorplan_bad.def"
+
+# Cell area by class of the routed partition, fill and decap left out
+PORT_AREA_CLASSES = $(PYTHON) scripts/area_classes.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+tsch_port-area: $(PORT_BUILD)/6_final.odb
+	$(PORT_AREA_CLASSES) --layout final=$(PORT_BUILD)/6_final.def --masters 6 | tee $(PORT_BUILD)/reports/area_classes.txt
+
+# The class table must fail on a cell that no class takes
+tsch_port-area-bad:
+	@mkdir -p $(PORT_BUILD)/reports
+	! $(PORT_AREA_CLASSES) --layout bad=tests/cases/area_classes_bad.def 2> $(PORT_BUILD)/reports/area_classes_bad.txt
+	grep -q "FAIL no class for spare_buffer" $(PORT_BUILD)/reports/area_classes_bad.txt
+	@echo "area_classes refused the unknown cell of tests/cases/area_classes_bad.def"
 
 tsch_port-clean:
 	rm -rf $(PORT_BUILD)
