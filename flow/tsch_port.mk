@@ -34,12 +34,18 @@ PORT_SCAN_SETTINGS := \
   SCAN_ENABLE=scan_en \
   SCAN_KEEP_PLAIN=u_*_reset_sync.*
 
+# Port buffers are the smallest buffer. scan_en is buffered in groups of
+# loads by location, each group's cell about 200 ps of slew at SS with its
+# 96 pins and wire, against the library's limit of 320 ps.
 PORT_PLACE_SETTINGS := \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=$(PORT_TOP_LAYER) \
   PLACE_DENSITY=0.66 \
   SCAN_CHAINS="$(PORT_SCAN_CHAINS)" \
-  SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
+  SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE) \
+  PORT_BUFFER=BUFx2_ASAP7_75t_R \
+  SCAN_ENABLE_CELL=BUFx8_ASAP7_75t_R \
+  SCAN_ENABLE_LOADS=96
 
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
 # room under the 80 ps target for routing. The registers behind each core

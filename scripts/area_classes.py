@@ -21,15 +21,17 @@ CLASSES = [
 ]
 EXCLUDED = re.compile(r"^(FILLER|DECAP)")
 
-BUFFER = re.compile(r"^(BUF|INV|HB\d)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 SYNTHESIZED = re.compile(r"^_\d+_$|\$")
+# Logic that setup repair rebuilt or copied
+REBUILT = re.compile(r"^(remap|clone)\d+$")
 
 # Names given by the layout steps
 LAYOUT_NAMES = [
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("clock-tree cells", re.compile(r"^(clkbuf_|clkload\d|core_clk_delay\d|core_free_clk_delay\d|\w+_clk_pin$)")),
     ("hold cells", re.compile(r"^(hold|window_hold)\d+$")),
-    ("repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)\d+$")),
+    ("repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|scan_enable_leaf)\d+$")),
 ]
 
 
@@ -51,7 +53,7 @@ def classify(name, master):
         return "other registers"
     if master.startswith("ICG"):
         return "clock gates"
-    if SYNTHESIZED.search(name):
+    if SYNTHESIZED.search(name) or REBUILT.match(name):
         return "combinational logic"
     raise Unknown("no class for %s (%s)" % (name, master))
 

@@ -35,14 +35,68 @@ check_constraints
 # Every signal port gets a buffer at its pin, so the top sees the same small
 # pin load on every copy and the partition's own hold repair can pad the rx
 # inputs behind it.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # Timing-driven placement
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+#
+# The placer's own buffering passes are not kept. They had buffered scan_en
+# for delay before the tree below could group its loads, and repair_design
+# fixes the slew and capacitance limits afterwards.
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+
+# Scan enable tree
+#
+# scan_en reaches every scan flop and clock gate, about 10,700 pins. Left to
+# repair, it took 531 buffers (58.6 um2) sized for delay, though sign-off
+# holds scan_en constant and only the slew and capacitance limits bind. Its
+# loads are split by location into groups of at most SCAN_ENABLE_LOADS, each
+# driven by one SCAN_ENABLE_CELL at its centre, and repair buffers the few
+# nets above them.
+proc split_by_location {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $pins]
+    set count [llength $sorted]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    set first [expr {$count * ($parts / 2) / $parts}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+                   [split_by_location [lrange $sorted $first end] $limit]]
+}
+
+set enable_buffer [[lindex [[[[ord::get_db_block] findBTerm $::env(SCAN_ENABLE)] getNet] getITerms] 0] getInst]
+set enable_net [[$enable_buffer findITerm Y] getNet]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set groups [split_by_location $loads $::env(SCAN_ENABLE_LOADS)]
+foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group]}]
+    insert_buffer -load_pins [get_pins [lmap pin $group { lindex $pin 0 }]] \
+        -buffer_cell $::env(SCAN_ENABLE_CELL) -location [list $x $y] \
+        -buffer_name scan_enable_leaf -net_name scan_enable_leaf
+}
+puts "scan_en: [llength $loads] pins in [llength $groups] groups of $::env(SCAN_ENABLE_CELL)"
 
 # Repair
+#
+# The group buffers and their nets are held while repair buffers the net
+# above them. Repair would otherwise size them down to lighten that net and
+# then buffer each group again below them.
 estimate_parasitics -placement
+set enable_leaves [concat [get_cells scan_enable_leaf*] [get_nets scan_enable_leaf*]]
+set_dont_touch $enable_leaves
 repair_design
+unset_dont_touch $enable_leaves
 
 # Legal placement
 detailed_placement
