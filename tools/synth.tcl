@@ -26,7 +26,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates on register groups with an enable
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_GATE_MIN_BITS)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_GATE_MIN_BITS) \
+    -max_bits $::env(SYNTH_GATE_MAX_BITS)
 
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

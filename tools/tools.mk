@@ -39,6 +39,8 @@ CELL_LEFS := $(call asap7-lefs,$(ASAP7_VTS))
 DONT_USE_CELLS ?= DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS ?= 8
+# 0 leaves the count behind one gate to synthesis
+CLOCK_GATE_MAX_BITS ?= 0
 
 # Stage keys
 #
@@ -66,7 +68,8 @@ define run-synth
 	cp --parents $2 $5/source/
 	SYNTH_TOP=$1 SYNTH_FILES="$(addprefix $5/source/,$2)" SYNTH_BLACKBOXES="$3" SYNTH_SDC=$4 SYNTH_OUT=$5 \
 	SYNTH_LIBS="$(LIBS_SS) $(SYNTH_MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) TECH_LEF=$(TECH_LEF) \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	SYNTH_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) TECH_LEF=$(TECH_LEF) \
 	$(SYNTH_EXE) --run-record $5/run_record.json tools/synth.tcl > $5/synth.log 2>&1 \
 	  || { tail -30 $5/synth.log; exit 1; }
 	@grep -E "FLOW-040|FLOW-041|FLOW-042" $5/synth.log || true
