@@ -54,11 +54,16 @@ PORT_PLACE_SETTINGS := \
 # keep the tree's own latency. Hold repair alone may use the kit's delay
 # cells, which the fractional-drive pattern of DONT_USE_CELLS bars: at SS an
 # HB4xp67 gives about twice the delay of a BUFx2 for its area.
+#
+# The DC clock gates (0.70 um2 against 0.29 for an ICGx3) are kept from every
+# stage after placement. The tree builder took them for 290 of the 16-bit
+# gates, where x3 to x5 meet the same slew.
 PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
+  CTS_GATE_DONT_USE="ICGx*DC_ASAP7*" \
   CTS_MAX_SKEW=50 \
   CTS_MAX_SLEW=60 \
   CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
@@ -105,11 +110,19 @@ PORT_RTL := $(RTL_FILES)
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
 # Synthesis
+#
+# A clock gate takes at most 16 registers. Left to itself, synthesis split
+# the enables into about 1,250 gates of 8 bits, which the tree stage then
+# sized up. At 16 bits half as many gates of x3 and x4 drive their registers
+# alone, and at 24 bits the tree builder put buffers behind them.
+PORT_GATE_MAX_BITS := 16
+
 tsch_port-synth: $(PORT_NETLIST)
 
 $(PORT_BUILD)/keys/synth: $(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(PORT_GATE_MAX_BITS))
 
+$(PORT_NETLIST): CLOCK_GATE_MAX_BITS = $(PORT_GATE_MAX_BITS)
 $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
 	$(call run-synth-root,tsch_port,$(PORT_RTL),$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
 	$(call run-counts,tsch_port,$(PORT_NETLIST),$(PORT_BUILD)/synth/cell_counts.txt)

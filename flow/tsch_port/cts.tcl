@@ -11,6 +11,7 @@ free_scan_enable $::env(SCAN_ENABLE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(CTS_GATE_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Trees

@@ -8,6 +8,7 @@ read_db $::env(OUT)/5_2_route.odb
 read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(CTS_GATE_DONT_USE)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc worst {delay} {

@@ -9,6 +9,7 @@ read_modes $::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(CTS_GATE_DONT_USE)
 
 # Layers
 #
