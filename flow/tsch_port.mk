@@ -103,7 +103,7 @@ PORT_ENV = \
 PORT_RTL := $(RTL_FILES)
 
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
-  tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
+  tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-downsize tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
   tsch_port-hold-report tsch_port-area tsch_port-area-bad tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
@@ -225,10 +225,30 @@ $(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/keys/eco
 	$(call run-layout,$(PORT_ENV),flow/tsch_port/eco.tcl,$(PORT_BUILD)/logs/5_3_eco.log)
 	@grep "^eco:" $(PORT_BUILD)/logs/5_3_eco.log
 
+# Downsizing on the routed database: smaller cells of the same function and
+# Vt where every scene keeps DOWNSIZE_SETUP_MARGIN of setup, then an
+# incremental route. The margin is 10 ps over the 25 ps that must stay at
+# SS, for the wires that the router lays again. The limits are read in
+# flow/tsch_port/downsize.tcl.
+PORT_DOWNSIZE_SETTINGS := \
+  DOWNSIZE_SETUP_MARGIN=35 \
+  DOWNSIZE_SLEW_SHARE=0.9 \
+  DOWNSIZE_GATE_SLEW=75
+
+tsch_port-downsize: $(PORT_BUILD)/5_4_downsize.odb
+
+$(PORT_BUILD)/keys/downsize: $(PORT_BUILD)/5_3_eco.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/downsize.tcl \
+  flow/tsch_port/session.tcl flow/common/checks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(PORT_ROUTE_SETTINGS) $(PORT_ECO_SETTINGS) $(PORT_DOWNSIZE_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_4_downsize.odb: $(PORT_BUILD)/keys/downsize
+	$(call run-layout,$(PORT_ENV) $(PORT_DOWNSIZE_SETTINGS),flow/tsch_port/downsize.tcl,$(PORT_BUILD)/logs/5_4_downsize.log)
+	@grep "^downsize:" $(PORT_BUILD)/logs/5_4_downsize.log
+
 # Fill, final database and its timing from extracted wires
 tsch_port-route: $(PORT_BUILD)/6_final.odb
 
-$(PORT_BUILD)/keys/final: $(PORT_BUILD)/5_3_eco.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/final.tcl \
+$(PORT_BUILD)/keys/final: $(PORT_BUILD)/5_4_downsize.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/final.tcl \
   flow/tsch_port/report_stage.tcl flow/tsch_port/session.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_FILL_CELLS) $(LIBS_FF))
 
