@@ -79,3 +79,7 @@ scan-order-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst
 closing-4-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-top,cresset_tsch,sign-off,25.7,0,6.1,0,0,12442.5,closing_run_4.rst
+area-1a,tsch_port,sign-off,36.5,0,7.8,0,0,5411.2,tsch_port_area.rst
+area-1,tsch_port,sign-off,166.8,0,7.3,0,0,5457.8,tsch_port_area.rst
+area-2,tsch_port,sign-off,169.3,0,7.4,0,0,5261.9,tsch_port_area.rst
+area-3,tsch_port,sign-off,61.9,0,7.8,0,0,5200.8,tsch_port_area.rst
