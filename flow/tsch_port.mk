@@ -34,12 +34,18 @@ PORT_SCAN_SETTINGS := \
   SCAN_ENABLE=scan_en \
   SCAN_KEEP_PLAIN=u_*_reset_sync.*
 
+# Port buffers are the smallest buffer. scan_en is buffered in groups of
+# loads by location, each group's cell about 200 ps of slew at SS with its
+# 96 pins and wire, against the library's limit of 320 ps.
 PORT_PLACE_SETTINGS := \
   MIN_ROUTING_LAYER=M2 \
   MAX_ROUTING_LAYER=$(PORT_TOP_LAYER) \
   PLACE_DENSITY=0.66 \
   SCAN_CHAINS="$(PORT_SCAN_CHAINS)" \
-  SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE)
+  SCAN_SYNC_FIRST_STAGE=$(PORT_SYNC_FIRST_STAGE) \
+  PORT_BUFFER=BUFx2_ASAP7_75t_R \
+  SCAN_ENABLE_CELL=BUFx8_ASAP7_75t_R \
+  SCAN_ENABLE_LOADS=96
 
 # Clock trees: LVT buffers, wires estimated on M5. The skew bound leaves
 # room under the 80 ps target for routing. The registers behind each core
@@ -48,11 +54,16 @@ PORT_PLACE_SETTINGS := \
 # keep the tree's own latency. Hold repair alone may use the kit's delay
 # cells, which the fractional-drive pattern of DONT_USE_CELLS bars: at SS an
 # HB4xp67 gives about twice the delay of a BUFx2 for its area.
+#
+# The DC clock gates (0.70 um2 against 0.29 for an ICGx3) are kept from every
+# stage after placement. The tree builder took them for 290 of the 16-bit
+# gates, where x3 to x5 meet the same slew.
 PORT_CORE_LATENCY ?= 170
 PORT_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
+  CTS_GATE_DONT_USE="ICGx*DC_ASAP7*" \
   CTS_MAX_SKEW=50 \
   CTS_MAX_SLEW=60 \
   CTS_ROOT_DELAY=BUFx4f_ASAP7_75t_L \
@@ -92,18 +103,26 @@ PORT_ENV = \
 PORT_RTL := $(RTL_FILES)
 
 .PHONY: place-port gds-port tsch_port-synth tsch_port-floorplan tsch_port-pdn tsch_port-scan \
-  tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-route \
+  tsch_port-place tsch_port-cts tsch_port-grt tsch_port-detail-route tsch_port-eco tsch_port-downsize tsch_port-route \
   tsch_port-gds tsch_port-views tsch_port-final-views tsch_port-image tsch_port-routed-image \
-  tsch_port-hold-report tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
+  tsch_port-hold-report tsch_port-area tsch_port-area-bad tsch_port-early tsch_port-equivalence tsch_port-check-floorplan tsch_port-check-floorplan-bad tsch_port-clean
 
 place-port: tsch_port-place tsch_port-views tsch_port-image
 
 # Synthesis
+#
+# A clock gate takes at most 16 registers. Left to itself, synthesis split
+# the enables into about 1,250 gates of 8 bits, which the tree stage then
+# sized up. At 16 bits half as many gates of x3 and x4 drive their registers
+# alone, and at 24 bits the tree builder put buffers behind them.
+PORT_GATE_MAX_BITS := 16
+
 tsch_port-synth: $(PORT_NETLIST)
 
 $(PORT_BUILD)/keys/synth: $(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS))
+	$(call stage-key,$@,$(PORT_RTL) $(PORT_SDC_FUNC) tools/synth.tcl tools/clock_root.py,$(LIBS_SS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(PORT_GATE_MAX_BITS))
 
+$(PORT_NETLIST): CLOCK_GATE_MAX_BITS = $(PORT_GATE_MAX_BITS)
 $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
 	$(call run-synth-root,tsch_port,$(PORT_RTL),$(PORT_SDC_FUNC),$(PORT_BUILD)/synth)
 	$(call run-counts,tsch_port,$(PORT_NETLIST),$(PORT_BUILD)/synth/cell_counts.txt)
@@ -206,10 +225,30 @@ $(PORT_BUILD)/5_3_eco.odb: $(PORT_BUILD)/keys/eco
 	$(call run-layout,$(PORT_ENV),flow/tsch_port/eco.tcl,$(PORT_BUILD)/logs/5_3_eco.log)
 	@grep "^eco:" $(PORT_BUILD)/logs/5_3_eco.log
 
+# Downsizing on the routed database: smaller cells of the same function and
+# Vt where every scene keeps DOWNSIZE_SETUP_MARGIN of setup, then an
+# incremental route. The margin is 10 ps over the 25 ps that must stay at
+# SS, for the wires that the router lays again. The limits are read in
+# flow/tsch_port/downsize.tcl.
+PORT_DOWNSIZE_SETTINGS := \
+  DOWNSIZE_SETUP_MARGIN=35 \
+  DOWNSIZE_SLEW_SHARE=0.9 \
+  DOWNSIZE_GATE_SLEW=75
+
+tsch_port-downsize: $(PORT_BUILD)/5_4_downsize.odb
+
+$(PORT_BUILD)/keys/downsize: $(PORT_BUILD)/5_3_eco.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/downsize.tcl \
+  flow/tsch_port/session.tcl flow/common/checks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(PORT_ROUTE_SETTINGS) $(PORT_ECO_SETTINGS) $(PORT_DOWNSIZE_SETTINGS) $(LIBS_FF))
+
+$(PORT_BUILD)/5_4_downsize.odb: $(PORT_BUILD)/keys/downsize
+	$(call run-layout,$(PORT_ENV) $(PORT_DOWNSIZE_SETTINGS),flow/tsch_port/downsize.tcl,$(PORT_BUILD)/logs/5_4_downsize.log)
+	@grep "^downsize:" $(PORT_BUILD)/logs/5_4_downsize.log
+
 # Fill, final database and its timing from extracted wires
 tsch_port-route: $(PORT_BUILD)/6_final.odb
 
-$(PORT_BUILD)/keys/final: $(PORT_BUILD)/5_3_eco.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/final.tcl \
+$(PORT_BUILD)/keys/final: $(PORT_BUILD)/5_4_downsize.odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/final.tcl \
   flow/tsch_port/report_stage.tcl flow/tsch_port/session.tcl flow/common/checks.tcl flow/common/report.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_FILL_CELLS) $(LIBS_FF))
 
@@ -336,6 +375,19 @@ tsch_port-check-floorplan-bad:
 	  "layers: pin scan_out\[0\] on M7" "chain 0 ends on a synchronizer's first stage"; do \
 	  grep -q "FAIL $$line" $(PORT_BUILD)/reports/check_floorplan_bad.txt || { echo "not caught: $$line"; exit 1; }; done
 	@echo "check_floorplan caught every fault of tests/cases/check_floorplan_bad.def"
+
+# Cell area by class of the routed partition, fill and decap left out
+PORT_AREA_CLASSES = $(PYTHON) scripts/area_classes.py $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+tsch_port-area: $(PORT_BUILD)/6_final.odb
+	$(PORT_AREA_CLASSES) --layout final=$(PORT_BUILD)/6_final.def --masters 6 | tee $(PORT_BUILD)/reports/area_classes.txt
+
+# The class table must fail on a cell that no class takes
+tsch_port-area-bad:
+	@mkdir -p $(PORT_BUILD)/reports
+	! $(PORT_AREA_CLASSES) --layout bad=tests/cases/area_classes_bad.def 2> $(PORT_BUILD)/reports/area_classes_bad.txt
+	grep -q "FAIL no class for spare_buffer" $(PORT_BUILD)/reports/area_classes_bad.txt
+	@echo "area_classes refused the unknown cell of tests/cases/area_classes_bad.def"
 
 tsch_port-clean:
 	rm -rf $(PORT_BUILD)
