@@ -82,21 +82,25 @@ TOP_CTS_SETTINGS := \
 # scan inputs count from the mean arrival of scan_clk, which the flat run
 # takes over the partitions' registers too: 85 ps earlier at FF than the top
 # sees through the views, so pads to 80 ps here still missed by 9.6 ps flat.
+# Those pads are the kit's delay cells, each given with its delay in ps at
+# FF, the corner where hold binds.
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=5 \
   ECO_SETUP_MARGIN=25 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \
-  HOLD_PAD_STEP=10 \
-  HOLD_PAD_BUFFER=BUFx2_ASAP7_75t_L
+  HOLD_PAD_CELLS="HB1xp67_ASAP7_75t_R:12 HB2xp67_ASAP7_75t_R:18 HB3xp67_ASAP7_75t_R:25 HB4xp67_ASAP7_75t_R:32"
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
-# partition branches matched to 5 um
+# partition branches matched to 5 um. Hold repair on the routes and in the
+# ECO alone may use the kit's delay cells, as in the partition: at FF an
+# HB4xp67 gives 35 ps for the area of a BUFx4, which gives 15 ps in place.
 TOP_ROUTE_SETTINGS := \
   MIN_CLOCK_LAYER=M4 \
   ROUTING_ADJUSTMENT=0 \
-  BRANCH_MATCH=5
+  BRANCH_MATCH=5 \
+  HOLD_CELLS="HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R"
 
 TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_GDS_CELLS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -55,10 +55,29 @@ proc worst {delay} {
 # Hold pads
 #
 # Pins where hold comes from another clock's tree into core_clk registers
-# get delay buffers up to a margin of their own: the partitions' scan inputs
+# get delay cells up to a margin of their own: the partitions' scan inputs
 # and the ring frame node's crossings into core_clk, which missed hold at
-# sign-off by 19 and 12 ps on earlier layouts. Each buffer joins the group
-# of the cell that it drives, or for a partition's pin the edge strip.
+# sign-off by 19 and 12 ps on earlier layouts. Each pin takes the fewest
+# cells of HOLD_PAD_CELLS that cover its shortfall, each counted at its
+# delay at FF. Each cell joins the group of the cell that it drives, or for
+# a partition's pin the edge strip.
+proc pad_cells {shortfall} {
+    set cells {}
+    set table [lsort -real -decreasing -index 1 [lmap entry $::env(HOLD_PAD_CELLS) { split $entry : }]]
+    while {$shortfall > 0} {
+        set pick [lindex $table end]
+        foreach entry $table {
+            if {[lindex $entry 1] <= $shortfall} {
+                set pick $entry
+                break
+            }
+        }
+        lappend cells [lindex $pick 0]
+        set shortfall [expr {$shortfall - [lindex $pick 1]}]
+    }
+    return $cells
+}
+
 proc pad_hold {pins margin name} {
     set block [ord::get_db_block]
     set die_middle [expr {[[$block getDieArea] yCenter]}]
@@ -67,8 +86,7 @@ proc pad_hold {pins margin name} {
         set slack [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
             get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes $scene] 0] slack
         }]]
-        set count [expr {int(ceil(($margin - $slack) / $::env(HOLD_PAD_STEP)))}]
-        if {$count <= 0} continue
+        if {$slack >= $margin} continue
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set box [$iterm getBBox]
@@ -77,8 +95,8 @@ proc pad_hold {pins margin name} {
             set group [$block findGroup [expr {[$box yCenter] > $die_middle ? "north_strip" : "south_strip"}]]
         }
         set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
-        for {set n 0} {$n < $count} {incr n} {
-            set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_PAD_BUFFER) -location $location \
+        foreach cell [pad_cells [expr {$margin - $slack}]] {
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
                 -buffer_name $name -net_name $name]
             if {$group ne "NULL"} {
                 $group addInst [$block findInst [get_name $buffer]]
@@ -90,13 +108,13 @@ proc pad_hold {pins margin name} {
 }
 
 # Scan inputs: the partitions' pins and the first scan flops behind the
-# top's own scan_in ports
+# top's own scan_in ports, past port buffers and earlier delay cells
 proc loads_past_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend found {*}[loads_past_buffers [[$inst findITerm Y] getNet]]
         } else {
             lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -254,11 +272,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # first round added 13,272 hold buffers on one layout and took
     # u_ing_select.w1_data[132] from -4.7 to +86.3 ps at FF; padding only
     # the misses added 6,823 and ended that pin at +12.7 ps.
+    unset_dont_use $::env(HOLD_CELLS)
     repair_hold_missed $::env(HOLD_MARGIN)
     set padded [pad_hold [scan_input_pins] $::env(SCAN_INPUT_HOLD) scan_input_hold]
-    puts "eco: $padded delay buffers at the partitions' scan inputs"
+    puts "eco: $padded delay cells at the partitions' scan inputs"
     set padded [pad_hold [ring_crossing_pins] $::env(CROSSING_HOLD) crossing_hold]
-    puts "eco: $padded delay buffers at data pins behind ring_clk registers"
+    puts "eco: $padded delay cells at data pins behind ring_clk registers"
+    set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -66,7 +66,9 @@ foreach mode {func shift} {
     set_false_path -hold -to [get_pins -of_objects [get_cells u_port?] -filter "direction == input"]
 }
 set_mode func
+unset_dont_use $::env(HOLD_CELLS)
 repair_hold_missed $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
