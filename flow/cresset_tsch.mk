@@ -73,9 +73,7 @@ TOP_CTS_SETTINGS := \
   PAD_TOLERANCE=10 \
   PARTITION_GATE_CELL=ICGx2_ASAP7_75t_L \
   SETUP_MARGIN=0 \
-  HOLD_MARGIN=6 \
-  EARLY_CAPTURE_REGISTERS=u_ing_select.w1_* \
-  EARLY_CAPTURE_LEAD=60
+  HOLD_MARGIN=6
 
 # ECO: up to five rounds of repair and rerouting on the extracted wires,
 # setup aimed 25 ps past zero, since rerouting the repaired nets took back

@@ -360,55 +360,6 @@ foreach name $gates {
         $name [llength $pins] $before [mean_arrival $sample] $target $added]
 }
 
-# Early capture of the ing_ words
-#
-# The w1 registers of u_ing_select take the ing_ words from the partitions,
-# whose registers see the clock 30 to 60 ps before the top's at SS, since
-# the top's gates are padded to the scheduler tree, the deepest. Each
-# inferred gate that clocks only such registers takes its clock from higher
-# up the scheduler tree, at least EARLY_CAPTURE_LEAD earlier, so that the
-# ing_ paths meet hold without delay cells. Most of their scan links run
-# between w1 registers and move with them.
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-set early_gates {}
-set early_pins {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set pins [registers_below [[$inst findITerm GCLK] getNet]]
-    if {![llength $pins] || [llength [lsearch -all -inline -not -glob $pins $::env(EARLY_CAPTURE_REGISTERS)]]} continue
-    lappend early_gates $inst
-    lappend early_pins {*}$pins
-}
-set before [mean_arrival $early_pins]
-set moved 0
-foreach inst $early_gates {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set start [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    while {1} {
-        set driver [clock_driver $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-        if {$start - [get_property [get_pins [$driver getName]/A] arrival_max_rise] >= $::env(EARLY_CAPTURE_LEAD)} break
-    }
-    if {$net ne [$clock_pin getNet]} {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        incr moved
-    }
-}
-estimate_parasitics -placement
-puts [format "early capture: %d of %d gates moved up, %d registers, mean arrival %.1f to %.1f ps" \
-    $moved [llength $early_gates] [llength $early_pins] $before [mean_arrival $early_pins]]
-
 # The trunk stays as built through the repairs that follow
 set_dont_touch [concat [lmap inst $roots { $inst getName }] [lmap net [dict values $taps] { get_name [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]] }]]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
