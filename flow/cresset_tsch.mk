@@ -83,13 +83,16 @@ TOP_CTS_SETTINGS := \
 # takes over the partitions' registers too: 85 ps earlier at FF than the top
 # sees through the views, so pads to 80 ps here still missed by 9.6 ps flat.
 # Those pads are the kit's delay cells, each given with its delay in ps at
-# FF, the corner where hold binds.
+# FF, the corner where hold binds. Partition pins that the clock reaches
+# early are delayed to the latest one in steps of one PAD_BUFFER, about
+# 22 ps at SS.
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=5 \
   ECO_SETUP_MARGIN=25 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \
+  PARTITION_PAD_STEP=22 \
   HOLD_PAD_CELLS="HB1xp67_ASAP7_75t_R:12 HB2xp67_ASAP7_75t_R:18 HB3xp67_ASAP7_75t_R:25 HB4xp67_ASAP7_75t_R:32"
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the

@@ -226,6 +226,40 @@ proc pads_to_remove {} {
     return $removed
 }
 
+# Partition pins to one arrival
+#
+# Routed, the inner partitions' core_clk pins see the clock up to 45 ps
+# before the outer ones at SS. Their registers then launch the ing_ words
+# that much earlier into the top's w1 registers, and set the block's skew.
+# Each partition pin more than half a PARTITION_PAD_STEP ahead of the
+# latest gets delay buffers behind both of its gates, so that core_clk and
+# core_free_clk keep one arrival.
+proc partition_pads {} {
+    set arrivals {}
+    for {set n 0} {$n < 8} {incr n} {
+        dict set arrivals $n [get_property [get_pins u_port$n/core_clk] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set pads {}
+    dict for {n arrival} $arrivals {
+        dict set pads $n [expr {int(round(($latest - $arrival) / $::env(PARTITION_PAD_STEP)))}]
+        puts [format "eco: u_port%d/core_clk at %.1f ps against %.1f, %d pad buffers" $n $arrival $latest [dict get $pads $n]]
+    }
+    return $pads
+}
+
+proc pad_partition {n count} {
+    set block [ord::get_db_block]
+    foreach {gate pin} [list u_port${n}_gate.u_icg core_clk u_port${n}_gate_on.u_icg core_free_clk] {
+        set box [[$block findInst $gate] getBBox]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -load_pins [get_pins u_port$n/$pin] -buffer_cell $::env(PAD_BUFFER) \
+                -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+                -buffer_name u_port${n}_${pin}_pad -net_name u_port${n}_${pin}_pad
+        }
+    }
+}
+
 # Rounds of repair on the routed wires
 #
 # Slew and load are repaired in the first round, on the extracted wires,
@@ -241,7 +275,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set setup [worst max]
     set hold [worst min]
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$round > 1 && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
+
+    # The partition branches take their final routes in the first round, so
+    # their pins are balanced from the second round's extraction.
+    set partition_delays {}
+    if {$round == 2} {
+        set partition_delays [partition_pads]
+    }
+    set pending [tcl::mathop::+ 0 {*}[dict values $partition_delays]]
+    if {$round > 1 && !$pending && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
 
     # The last two rounds repair against the resets' own bound, so that the
     # tightened one, which the rounds before have met as far as they could,
@@ -265,6 +307,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             remove_buffers {*}$pads
         }
         repair_design
+    }
+    dict for {n count} $partition_delays {
+        pad_partition $n $count
     }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     # Only the ends that miss the margin are padded (the router's hook in
