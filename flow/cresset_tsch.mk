@@ -83,9 +83,9 @@ TOP_CTS_SETTINGS := \
 # takes over the partitions' registers too: 85 ps earlier at FF than the top
 # sees through the views, so pads to 80 ps here still missed by 9.6 ps flat.
 # Those pads are the kit's delay cells, each given with its delay in ps at
-# FF, the corner where hold binds. Partition pins that the clock reaches
-# early are delayed to the latest one in steps of one PAD_BUFFER, about
-# 22 ps at SS.
+# FF, the corner where hold binds. Partition pins are delayed to the
+# scheduler tree's registers less the partition's latency, in steps of one
+# PAD_BUFFER, about 22 ps at SS.
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=5 \
   ECO_SETUP_MARGIN=25 \

@@ -226,24 +226,33 @@ proc pads_to_remove {} {
     return $removed
 }
 
-# Partition pins to one arrival
+# Partition pins to the top's target
 #
-# Routed, the inner partitions' core_clk pins see the clock up to 45 ps
-# before the outer ones at SS. Their registers then launch the ing_ words
-# that much earlier into the top's w1 registers, and set the block's skew.
-# Each partition pin more than half a PARTITION_PAD_STEP ahead of the
-# latest gets delay buffers behind both of its gates, so that core_clk and
-# core_free_clk keep one arrival.
+# The top's gates are padded to the scheduler tree, the deepest, and their
+# registers see the clock 30 to 60 ps after the partitions' at SS, which
+# launch the ing_ words that much early into the w1 registers. Routed, the
+# inner partitions' pins also come up to 45 ps before the outer ones, which
+# sets the block's skew. Each partition's pins get delay buffers behind both
+# gates until they are within half a PARTITION_PAD_STEP of the scheduler
+# registers' mean arrival less PARTITION_LATENCY and PAD_TOLERANCE, and no
+# earlier than the latest partition pin. The same count behind both gates
+# keeps core_clk and core_free_clk on one arrival.
 proc partition_pads {} {
     set arrivals {}
     for {set n 0} {$n < 8} {incr n} {
         dict set arrivals $n [get_property [get_pins u_port$n/core_clk] arrival_max_rise]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set sched [registers_below [[[[ord::get_db_block] findInst u_sched_gate.u_icg] findITerm GCLK] getNet]]
+    set total 0.0
+    foreach pin $sched {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set target [expr {$total / [llength $sched] - $::env(PARTITION_LATENCY) - $::env(PAD_TOLERANCE)}]
+    set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
     set pads {}
     dict for {n arrival} $arrivals {
-        dict set pads $n [expr {int(round(($latest - $arrival) / $::env(PARTITION_PAD_STEP)))}]
-        puts [format "eco: u_port%d/core_clk at %.1f ps against %.1f, %d pad buffers" $n $arrival $latest [dict get $pads $n]]
+        dict set pads $n [expr {max(0, int(round(($target - $arrival) / $::env(PARTITION_PAD_STEP))))}]
+        puts [format "eco: u_port%d/core_clk at %.1f ps against %.1f, %d pad buffers" $n $arrival $target [dict get $pads $n]]
     }
     return $pads
 }
