@@ -269,6 +269,29 @@ proc pad_partition {n count} {
     }
 }
 
+# The first round pads the ing_ words against partition pins that are not
+# balanced yet, and repair never takes a hold cell out again. Once the pins
+# move, the hold cells before the w1 registers come out, so that the repair
+# pads only what the balanced pins still need.
+proc ing_hold_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_ing_select.w1_* [$inst getName]]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set net [$data getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![regexp {hold\d+$} [$cell getName]]} break
+            lappend found [$cell getName]
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # Rounds of repair on the routed wires
 #
 # Slew and load are repaired in the first round, on the extracted wires,
@@ -316,6 +339,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             remove_buffers {*}$pads
         }
         repair_design
+    }
+    if {$pending} {
+        set cells [ing_hold_cells]
+        puts "eco: [llength $cells] hold cells before the w1 registers come out"
+        if {[llength $cells]} {
+            remove_buffers {*}$cells
+        }
     }
     dict for {n count} $partition_delays {
         pad_partition $n $count
