@@ -85,14 +85,14 @@ TOP_CTS_SETTINGS := \
 # Those pads are the kit's delay cells, each given with its delay in ps at
 # FF, the corner where hold binds. Partition pins are delayed to the
 # scheduler tree's registers less the partition's latency, in steps of one
-# PAD_BUFFER, about 22 ps at SS.
+# PAD_BUFFER behind the gates, 24.5 ps at SS as routed in cause-4.
 TOP_ECO_SETTINGS := \
   ECO_ROUNDS=5 \
   ECO_SETUP_MARGIN=25 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \
-  PARTITION_PAD_STEP=22 \
+  PARTITION_PAD_STEP=24 \
   HOLD_PAD_CELLS="HB1xp67_ASAP7_75t_R:12 HB2xp67_ASAP7_75t_R:18 HB3xp67_ASAP7_75t_R:25 HB4xp67_ASAP7_75t_R:32"
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
