@@ -55,10 +55,29 @@ proc worst {delay} {
 # Hold pads
 #
 # Pins where hold comes from another clock's tree into core_clk registers
-# get delay buffers up to a margin of their own: the partitions' scan inputs
+# get delay cells up to a margin of their own: the partitions' scan inputs
 # and the ring frame node's crossings into core_clk, which missed hold at
-# sign-off by 19 and 12 ps on earlier layouts. Each buffer joins the group
-# of the cell that it drives, or for a partition's pin the edge strip.
+# sign-off by 19 and 12 ps on earlier layouts. Each pin takes the fewest
+# cells of HOLD_PAD_CELLS that cover its shortfall, each counted at its
+# delay at FF. Each cell joins the group of the cell that it drives, or for
+# a partition's pin the edge strip.
+proc pad_cells {shortfall} {
+    set cells {}
+    set table [lsort -real -decreasing -index 1 [lmap entry $::env(HOLD_PAD_CELLS) { split $entry : }]]
+    while {$shortfall > 0} {
+        set pick [lindex $table end]
+        foreach entry $table {
+            if {[lindex $entry 1] <= $shortfall} {
+                set pick $entry
+                break
+            }
+        }
+        lappend cells [lindex $pick 0]
+        set shortfall [expr {$shortfall - [lindex $pick 1]}]
+    }
+    return $cells
+}
+
 proc pad_hold {pins margin name} {
     set block [ord::get_db_block]
     set die_middle [expr {[[$block getDieArea] yCenter]}]
@@ -67,8 +86,7 @@ proc pad_hold {pins margin name} {
         set slack [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
             get_property [lindex [find_timing_paths -path_delay min -to $pin -scenes $scene] 0] slack
         }]]
-        set count [expr {int(ceil(($margin - $slack) / $::env(HOLD_PAD_STEP)))}]
-        if {$count <= 0} continue
+        if {$slack >= $margin} continue
         set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set box [$iterm getBBox]
@@ -77,8 +95,8 @@ proc pad_hold {pins margin name} {
             set group [$block findGroup [expr {[$box yCenter] > $die_middle ? "north_strip" : "south_strip"}]]
         }
         set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
-        for {set n 0} {$n < $count} {incr n} {
-            set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(HOLD_PAD_BUFFER) -location $location \
+        foreach cell [pad_cells [expr {$margin - $slack}]] {
+            set buffer [insert_buffer -load_pins $pin -buffer_cell $cell -location $location \
                 -buffer_name $name -net_name $name]
             if {$group ne "NULL"} {
                 $group addInst [$block findInst [get_name $buffer]]
@@ -90,13 +108,13 @@ proc pad_hold {pins margin name} {
 }
 
 # Scan inputs: the partitions' pins and the first scan flops behind the
-# top's own scan_in ports
+# top's own scan_in ports, past port buffers and earlier delay cells
 proc loads_past_buffers {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             lappend found {*}[loads_past_buffers [[$inst findITerm Y] getNet]]
         } else {
             lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -208,6 +226,72 @@ proc pads_to_remove {} {
     return $removed
 }
 
+# Partition pins to the top's target
+#
+# The top's gates are padded to the scheduler tree, the deepest, and their
+# registers see the clock 30 to 60 ps after the partitions' at SS, which
+# launch the ing_ words that much early into the w1 registers. Routed, the
+# inner partitions' pins also come up to 45 ps before the outer ones, which
+# sets the block's skew. Each partition's pins get delay buffers behind both
+# gates until they are within half a PARTITION_PAD_STEP of the scheduler
+# registers' mean arrival less PARTITION_LATENCY and PAD_TOLERANCE, and no
+# earlier than the latest partition pin. The same count behind both gates
+# keeps core_clk and core_free_clk on one arrival.
+proc partition_pads {} {
+    set arrivals {}
+    for {set n 0} {$n < 8} {incr n} {
+        dict set arrivals $n [get_property [get_pins u_port$n/core_clk] arrival_max_rise]
+    }
+    set sched [registers_below [[[[ord::get_db_block] findInst u_sched_gate.u_icg] findITerm GCLK] getNet]]
+    set total 0.0
+    foreach pin $sched {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set target [expr {$total / [llength $sched] - $::env(PARTITION_LATENCY) - $::env(PAD_TOLERANCE)}]
+    set target [expr {max($target, [tcl::mathfunc::max {*}[dict values $arrivals]])}]
+    set pads {}
+    dict for {n arrival} $arrivals {
+        dict set pads $n [expr {max(0, int(round(($target - $arrival) / $::env(PARTITION_PAD_STEP))))}]
+        puts [format "eco: u_port%d/core_clk at %.1f ps against %.1f, %d pad buffers" $n $arrival $target [dict get $pads $n]]
+    }
+    return $pads
+}
+
+proc pad_partition {n count} {
+    set block [ord::get_db_block]
+    foreach {gate pin} [list u_port${n}_gate.u_icg core_clk u_port${n}_gate_on.u_icg core_free_clk] {
+        set box [[$block findInst $gate] getBBox]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_buffer -load_pins [get_pins u_port$n/$pin] -buffer_cell $::env(PAD_BUFFER) \
+                -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+                -buffer_name u_port${n}_${pin}_pad -net_name u_port${n}_${pin}_pad
+        }
+    }
+}
+
+# The first round pads the ing_ words against partition pins that are not
+# balanced yet, and repair never takes a hold cell out again. Once the pins
+# move, the hold cells before the w1 registers come out, so that the repair
+# pads only what the balanced pins still need.
+proc ing_hold_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_ing_select.w1_* [$inst getName]]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set net [$data getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![regexp {hold\d+$} [$cell getName]]} break
+            lappend found [$cell getName]
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # Rounds of repair on the routed wires
 #
 # Slew and load are repaired in the first round, on the extracted wires,
@@ -223,7 +307,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set setup [worst max]
     set hold [worst min]
     puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
-    if {$round > 1 && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
+
+    # The partition branches take their final routes in the first round, so
+    # their pins are balanced from the second round's extraction.
+    set partition_delays {}
+    if {$round == 2} {
+        set partition_delays [partition_pads]
+    }
+    set pending [tcl::mathop::+ 0 {*}[dict values $partition_delays]]
+    if {$round > 1 && !$pending && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
 
     # The last two rounds repair against the resets' own bound, so that the
     # tightened one, which the rounds before have met as far as they could,
@@ -248,17 +340,29 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         }
         repair_design
     }
+    if {$pending} {
+        set cells [ing_hold_cells]
+        puts "eco: [llength $cells] hold cells before the w1 registers come out"
+        if {[llength $cells]} {
+            remove_buffers {*}$cells
+        }
+    }
+    dict for {n count} $partition_delays {
+        pad_partition $n $count
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     # Only the ends that miss the margin are padded (the router's hook in
     # tools/). Left to keep slack in hand at ends that already meet it, the
     # first round added 13,272 hold buffers on one layout and took
     # u_ing_select.w1_data[132] from -4.7 to +86.3 ps at FF; padding only
     # the misses added 6,823 and ended that pin at +12.7 ps.
+    unset_dont_use $::env(HOLD_CELLS)
     repair_hold_missed $::env(HOLD_MARGIN)
     set padded [pad_hold [scan_input_pins] $::env(SCAN_INPUT_HOLD) scan_input_hold]
-    puts "eco: $padded delay buffers at the partitions' scan inputs"
+    puts "eco: $padded delay cells at the partitions' scan inputs"
     set padded [pad_hold [ring_crossing_pins] $::env(CROSSING_HOLD) crossing_hold]
-    puts "eco: $padded delay buffers at data pins behind ring_clk registers"
+    puts "eco: $padded delay cells at data pins behind ring_clk registers"
+    set_dont_use $::env(HOLD_CELLS)
     detailed_placement
     check_placement
     global_route -end_incremental
