@@ -120,7 +120,7 @@ TOP_ENV = \
 .PHONY: place-top cresset_tsch-synth cresset_tsch-floorplan cresset_tsch-pdn cresset_tsch-scan \
   cresset_tsch-place cresset_tsch-early cresset_tsch-check cresset_tsch-image cresset_tsch-clean \
   gds-top cresset_tsch-cts cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final \
-  cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-hold-ends cresset_tsch-hold-ends-bad
+  cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-area cresset_tsch-hold-ends cresset_tsch-hold-ends-bad
 
 place-top: cresset_tsch-early cresset_tsch-check cresset_tsch-image
 
@@ -285,6 +285,11 @@ $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/cresset_tsch/image_routed.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/cresset_tsch/image_routed.tcl \
 	  > $(TOP_BUILD)/logs/image_routed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TOP_BUILD)/reports/routed_full.png -strip -colors 32 PNG8:$@
+
+# Cell area by class, partitions and macros in rows of their own
+cresset_tsch-area: $(TOP_BUILD)/6_final.odb
+	$(PYTHON) scripts/area_classes.py $(foreach lef,$(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PORT_LEF),--lef $(lef)) \
+	  --layout final=$(TOP_BUILD)/6_final.def --masters 4 | tee $(TOP_BUILD)/reports/area_classes.txt
 
 # Hold cells by the pin that each one ends at
 TOP_HOLD_ENDS = $(PYTHON) scripts/hold_ends.py $(foreach lef,$(CELL_LEFS),--lef $(lef))

@@ -18,6 +18,8 @@ CLASSES = [
     "clock-tree cells",
     "repair buffers",
     "hold cells",
+    "partitions",
+    "macros",
 ]
 EXCLUDED = re.compile(r"^(FILLER|DECAP)")
 
@@ -29,8 +31,10 @@ REBUILT = re.compile(r"^(remap|clone)\d+$")
 # Names given by the layout steps
 LAYOUT_NAMES = [
     ("port buffers", re.compile(r"^(input|output)\d+$")),
-    ("clock-tree cells", re.compile(r"^(clkbuf_|clkload\d|core_clk_delay\d|core_free_clk_delay\d|\w+_clk_pin$)")),
-    ("hold cells", re.compile(r"^(hold|window_hold)\d+$")),
+    ("clock-tree cells", re.compile(r"^(clkbuf_|clkload\d|core_clk_delay\d|core_free_clk_delay\d|\w+_clk_pin$"
+                                    r"|core_clk_(root|bank|port|sched|west|east)_?\d*$|memory_clock\d+$"
+                                    r"|u_port\d+_core(_free)?_clk_pad\d+$|\S+\.u_icg_pad\d+$)")),
+    ("hold cells", re.compile(r"^(hold|window_hold|crossing_hold|scan_input_hold)\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|scan_enable_leaf)\d+$")),
 ]
 
@@ -42,6 +46,13 @@ class Unknown(Exception):
 def classify(name, master):
     if master.startswith("TAPCELL"):
         return "taps"
+    if master == "tsch_port":
+        return "partitions"
+    if master.startswith("fakeram"):
+        return "macros"
+    # Ties of the top's clock gates
+    if master.startswith("TIE") and re.match(r"^\S+\.u_icg_\d+$", name):
+        return "clock gates"
     for kind, pattern in LAYOUT_NAMES:
         if pattern.match(name):
             if not BUFFER.match(master):
@@ -153,7 +164,8 @@ def main():
     heading = ["Class"] + ["%s cells" % name for name, _ in results] + \
         ["%s um2" % name for name, _ in results] + ["%s %%" % name for name, _ in results]
     lines = []
-    for kind in CLASSES + ["total"]:
+    shown = [kind for kind in CLASSES if any(result[1][kind] for _, result in results)]
+    for kind in shown + ["total"]:
         cells, areas, points = [], [], []
         for _, (area, count, _, _) in results:
             value = sum(area.values()) if kind == "total" else area[kind]
