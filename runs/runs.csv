@@ -86,3 +86,4 @@ area-1a,tsch_port,sign-off,36.5,0,7.8,0,0,5411.2,tsch_port_area.rst
 area-1,tsch_port,sign-off,166.8,0,7.3,0,0,5457.8,tsch_port_area.rst
 area-2,tsch_port,sign-off,169.3,0,7.4,0,0,5261.9,tsch_port_area.rst
 area-3,tsch_port,sign-off,61.9,0,7.8,0,0,5200.8,tsch_port_area.rst
+area-4,tsch_port,sign-off slack,46.7,0,5.9,,0,5203.3,tsch_port_area.rst

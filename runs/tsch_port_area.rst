@@ -276,6 +276,35 @@ hold cells           27.7     rx and core input hold from the constraints
 clock-tree cells     27.4     60 ps slew at the registers
 ===================  =======  ========================================================
 
+Output registers at their pins (not kept)
+-----------------------------------------
+
+To win back the ``ing_`` outputs, run area-4 held every output register
+that drives an ``ing_``, ``crd_`` or ``core_wake`` pin through at most two
+buffers at its pin while the placer ran (297 chains). It also read the
+constraints again once the wires were estimated, in every stage from the
+tree on, and let downsizing take the clock buffers behind which no port
+register stands. The routed area came to 5,236.0 um2, 2.5 um2 above
+area-3, and sign-off's slack check passed at +46.7 ps of setup and +5.9 ps
+of hold. The views moved as follows, worst first entry at SS in ps:
+
+==============================  =========  ======  ======
+Arc                             Closing-5  area-3  area-4
+==============================  =========  ======  ======
+``ing_`` clock to output        330.4      351.0   337.8
+``crd_`` clock to output        355.8      361.6   318.6
+``core_rst_n`` setup            -86.9      -46.8   -94.5
+``egr_ready`` clock to output   381.7      337.9   395.2
+``ring_out_data`` clock to out  345.5      350.6   399.2
+``ring_rst_n`` setup            -60.3      -52.0   -15.7
+==============================  =========  ======  ======
+
+With these views the top's ECO stood at -62.9 ps of setup after its third
+round, at ``u_port3/ring_rst_n``, against -32.7 ps with area-3's views,
+and the run was stopped. The registers held at the core side pushed the
+ring and egress logic away from their own pins. The flow keeps area-3's
+placement.
+
 Not checked
 -----------
 
