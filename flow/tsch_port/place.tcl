@@ -44,6 +44,31 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 # fixes the slew and capacitance limits afterwards.
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
 
+# Input buffers at their pins
+#
+# The placer draws each input buffer toward its loads, and the wire that it
+# leaves between pin and buffer is then driven from the top. In area-3 that
+# put 17 fF on scan_in[3], and the top's last delay cell before it reached
+# 390 ps of slew. Each input buffer goes back to its pin before the repair,
+# which then sees the long wire behind the buffer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^input\d+$} [$inst getName]]} continue
+        set box [$bterm getBBox]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {max([$core xMin], min([$core xMax] - $width, [$box xCenter] - $width / 2))}] \
+            [expr {max([$core yMin], min([$core yMax] - $height, [$box yCenter] - $height / 2))}]
+        incr moved
+    }
+}
+puts "inputs: $moved port buffers at their pins"
+
 # Scan enable tree
 #
 # scan_en reaches every scan flop and clock gate, about 10,700 pins. Left to
