@@ -93,6 +93,9 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 # every scan flop and clock gate from its pin.
 estimate_parasitics -placement
 repair_design -case_ports
+# Port nets are held from here on, as in the later stages. With area-3's
+# views, setup repair took the buffers off ring_in_data[2], [3] and [5].
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_timing -setup
 
 # Legal placement
