@@ -45,6 +45,17 @@ foreach mode {func shift} {
 }
 set_mode func
 
+# Pins over their slew or capacitance limit on the round's wires
+proc limit_violations {} {
+    set path $::env(OUT)/reports/eco_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $path
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s.*VIOLATED} [read [open $path]]] {
+        dict set pins $pin 1
+    }
+    return [dict size $pins]
+}
+
 proc worst {delay} {
     set slacks [lmap scene {slow fast shift_slow shift_fast} {
         get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
@@ -306,7 +317,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     read_extracted 5_3_eco_round$round
     set setup [worst max]
     set hold [worst min]
-    puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    set limits [limit_violations]
+    puts [format "eco: round %d, routed setup %.1f ps, hold %.1f ps, %d limit violations" $round $setup $hold $limits]
 
     # The partition branches take their final routes in the first round, so
     # their pins are balanced from the second round's extraction.
@@ -315,7 +327,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set partition_delays [partition_pads]
     }
     set pending [tcl::mathop::+ 0 {*}[dict values $partition_delays]]
-    if {$round > 1 && !$pending && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} break
+    if {$round > 1 && !$pending && $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && !$limits} break
 
     # The last two rounds repair against the resets' own bound, so that the
     # tightened one, which the rounds before have met as far as they could,
@@ -334,12 +346,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         set pads [pads_to_remove]
     }
     global_route -start_incremental
-    if {$round == 1} {
-        if {[llength $pads]} {
-            remove_buffers {*}$pads
-        }
-        repair_design
+    if {$round == 1 && [llength $pads]} {
+        remove_buffers {*}$pads
     }
+    # Every round, since a round's hold cells and new routes can break what
+    # the one before repaired: in recover-2 three scan_en pins behind the
+    # first round's slew buffers ended at up to 387 ps against 320.
+    repair_design
     if {$pending} {
         set cells [ing_hold_cells]
         puts "eco: [llength $cells] hold cells before the w1 registers come out"
@@ -396,4 +409,4 @@ check_supplies VDD VSS
 # Checkpoint, ahead of the extraction that judges it
 write_db $::env(OUT)/5_3_eco.odb
 read_extracted 5_3_eco
-puts [format "eco: final setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+puts [format "eco: final setup %.1f ps, hold %.1f ps, %d limit violations" [worst max] [worst min] [limit_violations]]
