@@ -79,3 +79,10 @@ scan-order-1,cresset_tsch,eco (flow timing),24.8,,6.1,,0,,top_hold_repair.rst
 closing-4-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-port,tsch_port,sign-off,134.1,0,7.5,0,0,5469.1,closing_run_4.rst
 closing-5-top,cresset_tsch,sign-off,25.7,0,6.1,0,0,12442.5,closing_run_4.rst
+cause-1,cresset_tsch,sign-off slack,25.1,0,6.1,,0,11809.3,top_hold_causes.rst
+cause-2,cresset_tsch,eco (flow timing),26.6,,6.0,,0,12171.7,top_hold_causes.rst
+cause-3,cresset_tsch,eco (flow timing),3.9,,6.0,,0,13245.2,top_hold_causes.rst
+cause-4,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11809.5,top_hold_causes.rst
+cause-5,cresset_tsch,sign-off slack,24.8,0,6.0,,0,11811.7,top_hold_causes.rst
+cause-6,cresset_tsch,sign-off slack,26.6,0,6.1,,0,11690.9,top_hold_causes.rst
+cause-7,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11694.9,top_hold_causes.rst

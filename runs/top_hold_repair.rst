@@ -134,3 +134,7 @@ The trace of an SI pin back to its flop also had to pass more than 16
 buffers at the top (``u_bank0.link_wd[6]``), where the partition's never
 passed that many.
 
+
+Why the tree stage's repair kept placement's buffers on the reordered
+chains, and a second try that ordered them after that repair (cause-3), are
+in run record Top hold cells at their causes, section Scan links.
