@@ -87,3 +87,10 @@ area-1,tsch_port,sign-off,166.8,0,7.3,0,0,5457.8,tsch_port_area.rst
 area-2,tsch_port,sign-off,169.3,0,7.4,0,0,5261.9,tsch_port_area.rst
 area-3,tsch_port,sign-off,61.9,0,7.8,0,0,5200.8,tsch_port_area.rst
 area-4,tsch_port,sign-off slack,46.7,0,5.9,,0,5203.3,tsch_port_area.rst
+cause-1,cresset_tsch,sign-off slack,25.1,0,6.1,,0,11809.3,top_hold_causes.rst
+cause-2,cresset_tsch,eco (flow timing),26.6,,6.0,,0,12171.7,top_hold_causes.rst
+cause-3,cresset_tsch,eco (flow timing),3.9,,6.0,,0,13245.2,top_hold_causes.rst
+cause-4,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11809.5,top_hold_causes.rst
+cause-5,cresset_tsch,sign-off slack,24.8,0,6.0,,0,11811.7,top_hold_causes.rst
+cause-6,cresset_tsch,sign-off slack,26.6,0,6.1,,0,11690.9,top_hold_causes.rst
+cause-7,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11694.9,top_hold_causes.rst
