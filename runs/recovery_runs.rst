@@ -1,0 +1,172 @@
+Recovery runs
+=============
+
+The partition's area pass (run record tsch_port area recovery, area-3) and
+the top's hold work (run record Top hold cells at their causes, cause-7)
+were each judged against closing-5's other level. The recovery runs put
+them together, which took three runs. Each went to GDS with ``make gds-port``
+and ``make gds-top`` and was judged by ``signoff run --only`` with the slack,
+electrical, size, placement, routing, power and constraint checks at both
+levels, ``--record`` among them, and by the flat timing check.
+
+===========  ==========================================================  ==================================
+Run          Change                                                      Sign-off
+===========  ==========================================================  ==================================
+recover-1    area-3's partition flow with cause-7's top flow             partition passes; top electrical
+                                                                         fails (16 slews, 3 port buffers)
+recover-2    partition input buffers at their pins, top port nets held   partition passes; top electrical
+             from placement's setup repair                               fails (3 slews on scan_en)
+recover-3    top ECO repairs slew and capacitance in every round         both pass
+===========  ==========================================================  ==================================
+
+What recover-1 broke
+--------------------
+
+Two of the top's electrical items failed on recover-1, and neither had
+failed with closing-5's partition::
+
+    fail slew/func/SS: 16 pins over; worst u_port2/scan_in[3] 0.3901 ns (at most 0.2778)
+    fail port_buffers: 3 ports meet logic with no buffer or pad between: ring_in_data[2], ring_in_data[3], ring_in_data[5]
+
+Without the placer's buffering passes, the partition's input buffers drift
+toward their loads. ``scan_in[3]``'s buffer stood next to its one flop,
+far from the pin, so the partition's view gave that pin 17.1 fF and a
+limit of 277.8 ps (1.4 fF and 319.5 ps in closing-5). The top's last
+delay cell before the pin, an HB1xp67, then drove the whole wire at
+390 ps. The partition now puts each input buffer back at its pin after
+timing-driven placement, ahead of the repair, and the largest input pin
+load in the view is 6.6 fF. The outputs keep their buffers where the
+placer put them, since moving them had pushed the registers away in area-4.
+
+The second failure came from the top's placement. With area-3's views, its
+setup repair left 58 ends failing after sizing, ran its buffering steps and
+took out 6,068 buffers, among them the port buffers of three
+``ring_in_data`` bits. The later stages already hold the port nets, and
+placement now holds them too once ``repair_design`` has buffered scan_en.
+
+In recover-2 three pins on scan_en nets were over the slew limit at sign-off
+(``load_slew72290/A`` at 386.9 ps). The ECO had run ``repair_design``
+in its first round only, and the later rounds' hold cells and routes broke
+those nets again. It now runs in every round, and a round may end the ECO
+early only with no pin over a limit. On recover-3 the ECO's own count read
+13 pins over a limit after the first round and none after the others.
+
+Recover-3's ECO ended at a flow setup of +5.2 ps and hold of +6.1 ps,
+against +25.3 and +6.1 ps in closing-5. Sign-off's slack check, with its own
+extraction, gave RECOVER3_SETUP.
+
+Partition area by class
+-----------------------
+
+From ``make tsch_port-area`` (um2). The input buffers at their pins cost
+2.4 um2 of repair and hold cells and gave back 2.2 um2 of clock tree.
+
+===================  =========  =======  =========
+Class                Closing-5  area-3   recover-3
+===================  =========  =======  =========
+scan flops           3,684.8    3,684.8  3,684.8
+other registers      2.3        2.3      2.3
+clock gates          351.6      180.8    180.9
+combinational logic  1,185.5    1,168.9  1,168.7
+taps                 32.7       32.7     32.7
+port buffers         52.7       53.0     53.0
+clock-tree cells     37.6       27.4     25.2
+repair buffers       122.3      55.9     56.8
+hold cells           32.3       27.7     29.2
+total                5,501.8    5,233.5  5,233.4
+utilization          61.38%     58.39%   58.39%
+===================  =========  =======  =========
+
+The floorplan check fails recover-3 by 34.4 um2 of cells above 58.0%.
+What limits each class, and the 9,023 um2 core that 58% would need with
+this logic, are in run record tsch_port area recovery.
+
+Top cells by class
+------------------
+
+From ``make cresset_tsch-area`` on each final DEF, taps, partitions and
+macros left out (cells / um2):
+
+====================  ================  ================  ================
+Class                 closing-5         cause-7           recover-3
+====================  ================  ================  ================
+scan flops            12,089 / 4,406.6  12,089 / 4,406.6  12,089 / 4,406.6
+other registers       4 / 1.5           4 / 1.5           4 / 1.5
+clock gates           1,037 / 433.4     1,037 / 433.4     1,037 / 438.9
+combinational logic   33,863 / 3,381.4  33,863 / 3,381.4  33,979 / 3,403.5
+port buffers          1,197 / 93.1      1,197 / 88.4      1,212 / 88.1
+clock-tree cells      675 / 157.1       707 / 160.4       869 / 198.6
+repair buffers        28,536 / 2,629.6  28,498 / 2,629.3  36,357 / 3,560.1
+hold cells            15,118 / 1,339.9  7,124 / 593.9     6,486 / 567.9
+all                   92,519 / 12,442.6 84,519 / 11,694.9 92,033 / 12,665.3
+====================  ================  ================  ================
+
+The hold cells fell from 15,118 to 6,486, but the repair buffers rose by
+7,821 and took back more area than the hold cells gave. The cause is in
+the tree stage's setup repair. In closing-5 and cause-7, sizing alone left
+a few ends failing, so the repair ran its buffering step, which rebuilt the
+buffer trees and took out 10,955 of placement's buffers. In recover-3 the
+worst end after sizing was ``u_port7/core_rst_n`` at -42.9 ps against the
+reset bound that the stages before the ECO tighten by ``RESET_MARGIN``, which
+no buffering can mend, so the buffering step was taken back and
+placement's buffers stayed::
+
+    closing-5     1s |     0 | 17104 |    0 | ... |  14.095 |  -12.9 |  5
+                  2b |  7009 | 37621 | 4588 | ... |  -4.567 | -140.1 | 17
+    recover-3     1s |     0 | 17020 |    0 | ... | -54.951 |  -72.6 |  1 | u_port7/core_rst_n
+                 2bx |     0 | 17020 |    0 | ... | -42.947 |  -62.7 |  2 | u_port7/core_rst_n
+
+The partition's view gives ``core_rst_n`` a setup time of -5.4 ps in
+recover-3, against -86.9 ps in closing-5, because its buffer now stands at
+the pin and a chain of slew buffers carries the reset to the
+synchronizer. Run recover-4 kept the reset inputs' buffers near their loads and
+still had ``u_port7/core_rst_n`` at -62.2 ps after sizing, so the reset
+bound at the tree stage, not the partition, is what stops the buffering
+step. This is open. Recover-4's ECO ended at a flow setup of +26.0 ps, but
+with five trunk buffer inputs over 320 ps in the flow's own count, and it
+was not taken further, since its partition would have needed its sign-off
+figures again.
+
+Top hold cells by end
+---------------------
+
+From ``make cresset_tsch-hold-ends`` (cells / um2). The partitions' pins
+move with each layout, so the ECO pads against different arrivals each
+time.
+
+===================================  ================  ==============  ==============  ==============
+Hold cells end at                    closing-5         cause-7         recover-1       recover-3
+===================================  ================  ==============  ==============  ==============
+``p<n>_tx_data`` ports               5,307 / 519.3     2,460 / 233.6   1,944 / 186.1   2,162 / 208.9
+``u_ing_select`` w1 D pins           2,819 / 227.6     1,057 / 66.8    569 / 33.7      587 / 34.4
+partitions' ``scan_in`` pins         522 / 43.0        247 / 19.7      203 / 17.3      222 / 18.9
+scan links (SI pins)                 3,167 / 265.7     1,729 / 136.6   1,165 / 91.6    1,433 / 122.5
+other register D pins                1,083 / 89.1      636 / 50.4      421 / 32.4      882 / 77.1
+other partition inputs, other ports  2,220 / 195.2     995 / 86.7      778 / 66.6      1,200 / 106.1
+all                                  15,118 / 1,339.9  7,124 / 593.9   5,080 / 427.7   6,486 / 567.9
+===================================  ================  ==============  ==============  ==============
+
+The table's script sorts a little differently from the scratch count of
+the cause runs (1,729 scan-link cells in cause-7 against 1,722), so its own
+figures are used here throughout. In recover-3, 219 of the 6,486 are
+buffers (BUFx2 and BUFx4), the rest HB1xp67 to HB4xp67.
+
+Slack at sign-off
+-----------------
+
+Setup / hold in ps, worst over each mode and corner, from the slack check
+(closing-5 from a rebuild of its layouts):
+
+=========  ==================  ==================  ==================  ==================
+Scene      tsch_port           tsch_port           cresset_tsch        cresset_tsch
+           closing-5           recover-3           closing-5           recover-3
+=========  ==================  ==================  ==================  ==================
+func, SS   +134.1 / +20.2      +97.7 / +19.9       +25.7 / +8.1        RECOVER3_FSS
+func, TT   +228.5 / +13.5      +246.7 / +14.3      +296.4 / +6.3       RECOVER3_FTT
+func, FF   +278.7 / +7.5       +288.8 / +7.6       +430.1 / +6.1       RECOVER3_FFF
+shift, SS  +1,099.2 / +30.0    +1,044.6 / +27.3    +268.2 / +8.1       RECOVER3_SSS
+shift, TT  +1,122.3 / +15.5    +1,090.2 / +16.7    +448.0 / +6.3       RECOVER3_STT
+shift, FF  +1,136.6 / +7.5     +1,112.8 / +6.4     +548.7 / +6.1       RECOVER3_SFF
+=========  ==================  ==================  ==================  ==================
+
+RECOVER3_WORST
