@@ -30,16 +30,16 @@ tsch_port,bench_read_gbps,217.69
 tsch_port,bench_window_end_ns,69556
 tsch_port,bench_window_start_ns,53716
 tsch_port,bench_write_gbps,217.69
-tsch_port,cell_area_um2,5469.09
+tsch_port,cell_area_um2,5200.76
 tsch_port,core_area_um2,8963.67
 tsch_port,die_area_um2,9402.12
 tsch_port,excepted_endpoints,12272
 tsch_port,exceptions,15
-tsch_port,hold_slack_ns,0.007516
+tsch_port,hold_slack_ns,0.006383
 tsch_port,max_delays_ns,1.176
 tsch_port,period_ns,1.176
-tsch_port,power_mw,1.12188
-tsch_port,setup_slack_ns,0.134148
-tsch_port,synth_cells,21893
-tsch_port,timed_endpoints,43688
-tsch_port,wire_length_um,168387
+tsch_port,power_mw,0.843205
+tsch_port,setup_slack_ns,0.097715
+tsch_port,synth_cells,21314
+tsch_port,timed_endpoints,42454
+tsch_port,wire_length_um,186779
