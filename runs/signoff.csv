@@ -8,19 +8,19 @@ cresset_tsch,bench_read_gbps,217.69
 cresset_tsch,bench_window_end_ns,69556
 cresset_tsch,bench_window_start_ns,53716
 cresset_tsch,bench_write_gbps,217.69
-cresset_tsch,cell_area_um2,12442.5
+cresset_tsch,cell_area_um2,12665.2
 cresset_tsch,core_area_um2,132837
 cresset_tsch,die_area_um2,134589
 cresset_tsch,excepted_endpoints,278
 cresset_tsch,exceptions,10
-cresset_tsch,hold_slack_ns,0.006068
+cresset_tsch,hold_slack_ns,0.006047
 cresset_tsch,max_delays_ns,1.176
 cresset_tsch,period_ns,1.176
-cresset_tsch,power_mw,55.1809
-cresset_tsch,setup_slack_ns,0.025718
+cresset_tsch,power_mw,46.5331
+cresset_tsch,setup_slack_ns,0.005735
 cresset_tsch,synth_cells,46912
 cresset_tsch,timed_endpoints,59998
-cresset_tsch,wire_length_um,1.34079e+06
+cresset_tsch,wire_length_um,1.32709e+06
 tsch_port,bench_cycles,116187
 tsch_port,bench_full_end_ns,51060
 tsch_port,bench_full_start_ns,40560
