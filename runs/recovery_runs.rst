@@ -53,7 +53,11 @@ early only with no pin over a limit. On recover-3 the ECO's own count read
 
 Recover-3's ECO ended at a flow setup of +5.2 ps and hold of +6.1 ps,
 against +25.3 and +6.1 ps in closing-5. Sign-off's slack check, with its own
-extraction, gave RECOVER3_SETUP.
+extraction, gave +5.7 ps and +6.0 ps, where recover-1 and recover-2 had
++26.3 and +26.8 ps of setup. The rounds of recover-3 took a different
+course from the second round's repair on, and the worst end is a single reset path
+into a ring_clk crossing register whose D pin carries the crossing's delay
+cells (section Slack at sign-off). The next worst end is at +22.7 ps.
 
 Partition area by class
 -----------------------
@@ -161,12 +165,95 @@ Setup / hold in ps, worst over each mode and corner, from the slack check
 Scene      tsch_port           tsch_port           cresset_tsch        cresset_tsch
            closing-5           recover-3           closing-5           recover-3
 =========  ==================  ==================  ==================  ==================
-func, SS   +134.1 / +20.2      +97.7 / +19.9       +25.7 / +8.1        RECOVER3_FSS
-func, TT   +228.5 / +13.5      +246.7 / +14.3      +296.4 / +6.3       RECOVER3_FTT
-func, FF   +278.7 / +7.5       +288.8 / +7.6       +430.1 / +6.1       RECOVER3_FFF
-shift, SS  +1,099.2 / +30.0    +1,044.6 / +27.3    +268.2 / +8.1       RECOVER3_SSS
-shift, TT  +1,122.3 / +15.5    +1,090.2 / +16.7    +448.0 / +6.3       RECOVER3_STT
-shift, FF  +1,136.6 / +7.5     +1,112.8 / +6.4     +548.7 / +6.1       RECOVER3_SFF
+func, SS   +134.1 / +20.2      +97.7 / +19.9       +25.7 / +8.1        +5.7 / +6.1
+func, TT   +228.5 / +13.5      +246.7 / +14.3      +296.4 / +6.3       +283.6 / +6.3
+func, FF   +278.7 / +7.5       +288.8 / +7.6       +430.1 / +6.1       +410.4 / +6.0
+shift, SS  +1,099.2 / +30.0    +1,044.6 / +27.3    +268.2 / +8.1       +194.4 / +17.2
+shift, TT  +1,122.3 / +15.5    +1,090.2 / +16.7    +448.0 / +6.3       +408.9 / +12.4
+shift, FF  +1,136.6 / +7.5     +1,112.8 / +6.4     +548.7 / +6.1       +527.3 / +6.2
 =========  ==================  ==================  ==================  ==================
 
-RECOVER3_WORST
+The five worst ends of each kind over both modes and the three corners,
+from each run's ``timing/MODE/CORNER/sta.tsv`` (register suffixes dropped).
+tsch_port, recover-3:
+
+==========  ===================================  ==================================  ==============
+Slack (ps)  Startpoint                           Endpoint                            Mode, corner
+==========  ===================================  ==================================  ==============
++97.72      ``u_rx_fifo.read_select[7]``         ``u_rx_fifo.open_path[2]/D``        func SS
++98.37      ``u_rx_fifo.read_select[7]``         ``u_rx_fifo.open_path[0]/D``        func SS
++98.70      ``u_rx_fifo.read_select[7]``         ``u_rx_fifo.open_path[1]/D``        func SS
++99.36      ``u_rx_fifo.read_select[7]``         ``u_rx_fifo.open_path[3]/D``        func SS
++125.02     ``u_rx_fifo.read_select[11]``        ``u_rx_fifo.ing_pkt_bytes[8]/D``    func SS
++6.38       ``scan_in[1]`` (input)               ``u_rx_fifo.data[3165]/SI``         shift FF
++7.32       ``scan_in[2]`` (input)               ``u_rx_fifo.data[3281]/SI``         shift FF
++7.58       ``u_tx_fifo.input_data[156]``        ``u_tx_fifo.data[2457]/SI``         both FF
++8.37       ``u_rx_fifo.ing_data[86]``           ``u_rx_fifo.ing_data[63]/SI``       both FF
++8.92       ``u_rx_fifo.data[3197]``             ``u_rx_fifo.data[2766]/SI``         both FF
+==========  ===================================  ==================================  ==============
+
+cresset_tsch, recover-3:
+
+==========  ===================================  ==================================  ==============
+Slack (ps)  Startpoint                           Endpoint                            Mode, corner
+==========  ===================================  ==================================  ==============
++5.73       ``u_core_reset_sync.rst_n_out``      ``u_ring_node.u_frame``             func SS
+                                                 ``.reg_wdata[26]/D``
++22.66      ``u_buf_mgr.read_bank[0]``           ``u_egr_path.cast_data[69]/D``      func SS
++25.05      ``u_egr_path.cast_data[146]``        ``u_egr_path.egr_data[146]/D``      func SS
++25.22      ``u_egr_path.cast_data[80]``         ``u_egr_path.egr_data[80]/D``       func SS
++25.27      ``u_buf_mgr.read_bank[0]``           ``u_egr_path.cast_data[232]/D``     func SS
++6.05       ``p7_rx_data[2]`` (input)            ``u_port7/rx_data[2]``              func FF
++6.07       ``p7_rx_data[28]`` (input)           ``u_port7/rx_data[28]``             func SS
++6.08       ``p5_rx_data[10]`` (input)           ``u_port5/rx_data[10]``             func FF
++6.09       ``p1_rx_data[9]`` (input)            ``u_port1/rx_data[9]``              func FF
++6.15       ``p1_rx_data[30]`` (input)           ``u_port1/rx_data[30]``             func SS
+==========  ===================================  ==================================  ==============
+
+The first five rows of each table are setup, the last five hold. The top's
+worst setup path stands alone, 17 ps below the next. It is the core reset
+synchronizer's output through the band's synchronous reset tree to a
+ring_clk crossing register, and it ends in eight delay cells (247 ps) that
+the ECO put on that D pin for the crossing's hold::
+
+    1.2842 ^ _063201_/Y (AO32x1_ASAP7_75t_L)
+    1.3276 ^ hold67151/Y (BUFx2_ASAP7_75t_R)
+      ...   (five more, HB1xp67, BUFx4 and BUFx2)
+    1.5316 ^ crossing_hold78671/Y (HB1xp67_ASAP7_75t_R)
+    1.5317 ^ u_ring_node.u_frame.reg_wdata[26]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
+    0.0057   slack (MET)
+
+The partition's worst hold ends are now two scan inputs in shift mode,
+whose buffers stand at the pins since recover-2, 1.1 ps under closing-5's
+worst hold.
+
+Clock margins
+-------------
+
+From the clock tree check (flat at SS, both levels, sign-off's
+parasitics), in ps:
+
+==================================  =========  =========  =====
+Figure                              closing-5  recover-3  Limit
+==================================  =========  =========  =====
+core_clk insertion, block           542.4      516.9      595
+core_clk skew, block                96.2       53.1       100
+core_clk skew, top's own registers  57.1       43.0       80
+core_clk skew, partition            25.0       20.7       80
+port_clk insertion                  297.9      299.1      350
+port_clk skew                       22.0       37.4       80
+==================================  =========  =========  =====
+
+The block's core_clk skew falls from 96.2 to 53.1 ps, because the
+partitions' core clock pins are now padded to the scheduler's registers
+(run record Top hold cells at their causes). The partitions' registers
+arrive at 463.9 to 504.2 ps and the top's at 474.0 to 516.9 ps. port_clk's
+skew rose from 22.0 to 37.4 ps inside the partition, still within its 80 ps.
+On average the ``ing_`` ends now capture 15.9 ps after launch where they
+carry no hold cell and 21.6 ps where they do (cell_counts), against 51 ps
+in closing-5.
+
+Flat timing across both levels passed at +5.2 ps of setup (func, SS) and
++0.6 ps of hold (FF, both modes), against +25.3 and +4.9 ps in closing-5.
+The check reports the worst slack of each clock only, and its two worst
+ends were not traced.

@@ -94,3 +94,8 @@ cause-4,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11809.5,top_hold_causes.rst
 cause-5,cresset_tsch,sign-off slack,24.8,0,6.0,,0,11811.7,top_hold_causes.rst
 cause-6,cresset_tsch,sign-off slack,26.6,0,6.1,,0,11690.9,top_hold_causes.rst
 cause-7,cresset_tsch,sign-off slack,26.2,0,6.1,,0,11694.9,top_hold_causes.rst
+recover-1-top,cresset_tsch,sign-off slack,26.3,0,6.0,,0,12086.5,recovery_runs.rst
+recover-2-port,tsch_port,sign-off slack,97.7,0,6.4,,0,5200.8,recovery_runs.rst
+recover-2-top,cresset_tsch,sign-off slack,26.8,0,6.0,,0,12721.2,recovery_runs.rst
+recover-3-top,cresset_tsch,sign-off slack,5.7,0,6.0,,0,12665.3,recovery_runs.rst
+recover-4-top,cresset_tsch,eco (flow timing),26.0,,6.1,,0,,recovery_runs.rst

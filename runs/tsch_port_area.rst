@@ -314,6 +314,6 @@ with scan_en at 0 and the scan outputs left out). The checks that CI runs on
 the placed partition also passed on it: the equivalence of the placed
 netlist, ``make tsch_port-check-floorplan`` and the early sign-off. The whole sign-off, the
 project's own checks (idle power, flat timing, scan shift) and the top's
-timing with the new views were not run. The top must be timed again with
-them, mainly for the ``ing_`` outputs. The README's figures and pictures still
-describe closing-5.
+timing with the new views were not run on area-3 alone. The top was timed
+with them in run record Recovery runs, which found the input buffers' drift
+through the top's electrical check and put them back at their pins.
