@@ -66,6 +66,52 @@ the port was taken out, the two clock figures agreed at 1.449 and
 1.452 mW. The block's rows give the split of the partitions' power, and
 the partition-alone row gives its total and ratio.
 
+Recover-3
+---------
+
+Run power-3 took recover-3's layouts (run record Recovery runs), the
+partition's parasitics from its sign-off run so-port-rec2 and the top's from
+so-top-rec3, with the command below, and took 62 minutes on three cores
+beside other runs. The windows are the same as closing-5's, since the RTL
+and the bench are:
+
+=====================  =========  =============  =========  =======  ==============  =================
+Level                  Window     Clock network  Registers  Logic    Standard cells  Macros (estimate)
+=====================  =========  =============  =========  =======  ==============  =================
+Partition, alone       full       0.4159         1.0500     0.9152   2.3812          0.0000
+                       idle       0.1254         0.0929     0.0246   0.2430          0.0000
+                       idle/full  30.2%          8.8%       2.7%     10.2%
+Top, own cells         full       8.7630         8.2702     16.4433  33.4765         29.1284
+                       idle       1.1749         0.1977     0.1183   1.4909          2.5780
+                       idle/full  13.4%          2.4%       0.7%     4.5%            8.9%
+Partitions, all eight  full       6.9287         7.6055     4.3473   18.8815         0.0000
+                       idle       1.0148         0.7343     0.1927   1.9418          0.0000
+                       idle/full  14.6%          9.7%       4.4%     10.3%
+Block                  full       15.6916        15.8757    20.7906  52.3579         29.1284
+                       idle       2.1897         0.9320     0.3110   3.4327          2.5780
+                       idle/full  14.0%          5.9%       1.5%     6.6%            8.9%
+=====================  =========  =============  =========  =======  ==============  =================
+
+Against closing-5, in mW of standard cells:
+
+=====================  ==================  ==================  ===============
+Level                  Full load           Idle                Idle/full
+=====================  ==================  ==================  ===============
+Partition, alone       2.9466 to 2.3812    0.3172 to 0.2430    10.77% to 10.20%
+Top, own cells         32.4513 to 33.4765  1.5865 to 1.4909    4.89% to 4.45%
+Partitions, all eight  23.3935 to 18.8815  2.5365 to 1.9418    10.84% to 10.28%
+Block                  55.8448 to 52.3579  4.1230 to 3.4327    7.38% to 6.56%
+=====================  ==================  ==================  ===============
+
+The partitions save 19% at full load, most of it in their clock network
+(11.32 to 6.93 mW), where the clock gates of 16 registers and the smaller
+trees of the area pass act. The top's own cells take 3.2% more at full load.
+Its clock network rose from 8.03 to 8.76 mW with 194 more clock-tree cells,
+the delay buffers behind the partitions' gates among them, and its logic from 16.17
+to 16.44 mW with 7,821 more repair buffers, while its hold cells went from
+15,118 to 6,486. The block uses 6.2% less at full load and 16.7% less at
+idle.
+
 Repeating the measurement
 -------------------------
 
@@ -84,7 +130,13 @@ the check fails if a layout differs from the one that its parasitics came
 from. ``BUILD`` takes the bench, the activity files, the reports and the
 table, so the layouts' own build is only read. Within a whole ``make
 signoff`` the same check runs as ``make idle_power`` on the build's own
-sign-off folders.
+sign-off folders. Power-3 was::
+
+    make -j3 idle_power THREADS=3 BUILD=build/power-3 OWN_INPUTS=build \
+      PORT_SIGNOFF=build/so-port-rec2 TOP_SIGNOFF=build/so-top-rec3
+
+so-port-rec2 had run in another build of the same partition layout, which
+the check compared and found equal.
 
 Before the clock entry change
 -----------------------------
