@@ -255,5 +255,21 @@ in closing-5.
 
 Flat timing across both levels passed at +5.2 ps of setup (func, SS) and
 +0.6 ps of hold (FF, both modes), against +25.3 and +4.9 ps in closing-5.
-The check reports the worst slack of each clock only, and its two worst
-ends were not traced.
+The check reports the worst slack of each clock only. Its worst hold end,
+traced again in a scratch session of the same flat timing at FF, is a scan
+link inside ``u_port1``, from ``u_tx_fifo.commit_gray[3]`` on core_clk to
+``u_tx_fifo.g_read_sync[1].u_sync.q/SI`` on core_free_clk. The free clock
+reaches its partition pin 35.7 ps after the gated one at FF (246.4 against
+210.7 ps), since ``u_port1_gate_on``'s cell and branch are slower than
+``u_port1_gate``'s, while the ECO pads both pins alike from SS figures. The
+partition's own hold margin on that link covers the difference by
+0.6 ps::
+
+    290.8 ^ u_port1/u_tx_fifo.commit_gray[3]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    328.2 v u_port1/u_tx_fifo.commit_gray[3]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    343.5 v u_port1/u_tx_fifo.g_read_sync[1].u_sync.q$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    345.5 ^ u_port1/u_tx_fifo.g_read_sync[1].u_sync.q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    343.0   data required time
+      0.6   slack (MET)
+
+The flat setup end was not traced.
