@@ -91,19 +91,19 @@ Top cells by class
 From ``make cresset_tsch-area`` on each final DEF, taps, partitions and
 macros left out (cells / um2):
 
-====================  ================  ================  ================
-Class                 closing-5         cause-7           recover-3
-====================  ================  ================  ================
-scan flops            12,089 / 4,406.6  12,089 / 4,406.6  12,089 / 4,406.6
-other registers       4 / 1.5           4 / 1.5           4 / 1.5
-clock gates           1,037 / 433.4     1,037 / 433.4     1,037 / 438.9
-combinational logic   33,863 / 3,381.4  33,863 / 3,381.4  33,979 / 3,403.5
-port buffers          1,197 / 93.1      1,197 / 88.4      1,212 / 88.1
-clock-tree cells      675 / 157.1       707 / 160.4       869 / 198.6
-repair buffers        28,536 / 2,629.6  28,498 / 2,629.3  36,357 / 3,560.1
-hold cells            15,118 / 1,339.9  7,124 / 593.9     6,486 / 567.9
-all                   92,519 / 12,442.6 84,519 / 11,694.9 92,033 / 12,665.3
-====================  ================  ================  ================
+====================  =================  =================  =================
+Class                 closing-5          cause-7            recover-3
+====================  =================  =================  =================
+scan flops            12,089 / 4,406.6   12,089 / 4,406.6   12,089 / 4,406.6
+other registers       4 / 1.5            4 / 1.5            4 / 1.5
+clock gates           1,037 / 433.4      1,037 / 433.4      1,037 / 438.9
+combinational logic   33,863 / 3,381.4   33,863 / 3,381.4   33,979 / 3,403.5
+port buffers          1,197 / 93.1       1,197 / 88.4       1,212 / 88.1
+clock-tree cells      675 / 157.1        707 / 160.4        869 / 198.6
+repair buffers        28,536 / 2,629.6   28,498 / 2,629.3   36,357 / 3,560.1
+hold cells            15,118 / 1,339.9   7,124 / 593.9      6,486 / 567.9
+all                   92,519 / 12,442.6  84,519 / 11,694.9  92,033 / 12,665.3
+====================  =================  =================  =================
 
 The hold cells fell from 15,118 to 6,486, but the repair buffers rose by
 7,821 and took back more area than the hold cells gave. The cause is in

@@ -71,8 +71,8 @@ already frees them for its hold repair alone. From the kit's RVT Liberty, at
 ================  =========  ============  ============  =============
 Cell              Area um2   Delay FF ps   Delay SS ps   Leakage TT pW
 ================  =========  ============  ============  =============
-BUFx2_ASAP7_75t_R 0.0729     14.4          26.3          68.2
-BUFx4_ASAP7_75t_R 0.1021     19.5          35.2          119.4
+BUFx2 (R)         0.0729     14.4          26.3          68.2
+BUFx4 (R)         0.1021     19.5          35.2          119.4
 HB1xp67 (R)       0.0583     13.1          24.2          25.6
 HB2xp67 (R)       0.0729     19.8          37.6          20.8
 HB3xp67 (R)       0.0875     27.1          52.5          20.0
