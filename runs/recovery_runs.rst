@@ -231,7 +231,7 @@ Clock margins
 -------------
 
 From the clock tree check (flat at SS, both levels, sign-off's
-parasitics), in ps:
+parasitics) and, for FF, the trunk report, in ps:
 
 ==================================  =========  =========  =====
 Figure                              closing-5  recover-3  Limit
@@ -239,6 +239,8 @@ Figure                              closing-5  recover-3  Limit
 core_clk insertion, block           542.4      516.9      595
 core_clk skew, block                96.2       53.1       100
 core_clk skew, top's own registers  57.1       43.0       80
+same at FF (trunk report)           61.1       52.9       80
+core_clk skew, block at FF          62.3       53.7       100
 core_clk skew, partition            25.0       20.7       80
 port_clk insertion                  297.9      299.1      350
 port_clk skew                       22.0       37.4       80
@@ -249,6 +251,8 @@ partitions' core clock pins are now padded to the scheduler's registers
 (run record Top hold cells at their causes). The partitions' registers
 arrive at 463.9 to 504.2 ps and the top's at 474.0 to 516.9 ps. port_clk's
 skew rose from 22.0 to 37.4 ps inside the partition, still within its 80 ps.
+The trunk report keeps every one of the 26 regional gates within two buffer
+levels of the core_clk pin.
 On average the ``ing_`` ends now capture 15.9 ps after launch where they
 carry no hold cell and 21.6 ps where they do (cell_counts), against 51 ps
 in closing-5.
@@ -273,3 +277,54 @@ partition's own hold margin on that link covers the difference by
       0.6   slack (MET)
 
 The flat setup end was not traced.
+
+Release attempt (closing-6)
+---------------------------
+
+Release 1.2 was tried on recover-3 in a fresh clone of commit ``61581f5``
+with an empty build folder. ``make signoff-layouts THREADS=8`` rebuilt both
+levels in 51 minutes, and both routed DEFs came out byte for byte as
+recover-3's. The clone then took commit ``a58a4cf``, which changes no flow
+file and adds the routed pictures that this build gave and the
+partition's figures in ``runs/signoff.csv``, as recover-3's partial runs had
+recorded them. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release
+SIGNOFF_CORES_tsch_port=12`` found both layouts up to date and ran the
+sign-off of each level with the release bars. Before the top's run began,
+the clone took commit ``6c04462``, which adds only the top's figures to
+that file.
+
+The partition's release run failed on one check::
+
+    FAIL  gatesim      19 of 24 items passed, 6586 s
+            fail final/test=random: fails from ones: no verdict after 20 minutes
+            fail final/test=port_reset: fails from seed3, ones: not run, since test=random.ones had timed out
+    SIGNOFF FAIL tsch_port (not signed off): 27 passed; failed: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The final netlist's ``random`` test with every register started at one got
+no verdict within 20 minutes, and the four tests after it were not run.
+The same test on the synthesized netlist passed from all four starts, and
+on the final netlist from the three seeds, each taking 38 to 61 minutes
+of one core (97.7 ns of simulated time a second). The machine ran other
+jobs beside it at the time. Whether the all-ones run ends at all was being
+checked when this record was written (section Open). The other 27 checks
+passed, among them mutants (28 of 30 and 19 of 20), power (0.843 mW), static
+IR drop (0.116% on VDD), DRC, LVS, the outline goal, and record, which
+found all 24 figures within 2% of those recorded.
+
+The top's release run follows the partition's and cannot pass, since its
+levels check needs the partition's run to say PASS.
+
+Open
+----
+
+- Release 1.2: the partition's gatesim check, above. A release run of each
+  level on a machine with nothing else running is the next step; if the
+  all-ones run needs more than its limit, the project's ``patience``
+  setting for the partition is the place to say so, with its reason.
+- Partition utilization: 58.39%, 34.5 um2 over 58% (run record tsch_port
+  area recovery).
+- The top's repair buffers (section Top cells by class) and its setup
+  margin of +5.7 ps on one reset path.
+- Flat hold of +0.6 ps at FF, set by the spread between each partition's
+  core_clk and core_free_clk pins at FF, which the ECO pads alike from SS.
+- Lock-up latches on the top's scan links were not tried.

@@ -100,3 +100,4 @@ recover-2-top,cresset_tsch,sign-off slack,26.8,0,6.0,,0,12721.2,recovery_runs.rs
 recover-3-top,cresset_tsch,sign-off slack,5.7,0,6.0,,0,12665.3,recovery_runs.rst
 recover-4-top,cresset_tsch,eco (flow timing),26.0,,6.1,,0,,recovery_runs.rst
 power-3,cresset_tsch,idle power,,,,,,,power.rst
+closing-6-port,tsch_port,sign-off release (gatesim failed),97.7,0,6.4,0,0,5200.8,recovery_runs.rst
