@@ -305,14 +305,27 @@ no verdict within 20 minutes, and the four tests after it were not run.
 The same test on the synthesized netlist passed from all four starts, and
 on the final netlist from the three seeds, each taking 38 to 61 minutes
 of one core (97.7 ns of simulated time a second). The machine ran other
-jobs beside it at the time. Whether the all-ones run ends at all was being
-checked when this record was written (section Open). The other 27 checks
+jobs beside it at the time. The all-ones run was started again by hand
+from the check's own command line, with a limit of 75 minutes, and was
+still running without a verdict when the limit stopped it, after 60
+minutes of one core against 38.5 for seed 1. So it takes much longer
+than the seeds, or never ends. Which of the two it is, and why the final
+netlist alone behaves so from an all-ones start, was not found. The other 27 checks
 passed, among them mutants (28 of 30 and 19 of 20), power (0.843 mW), static
 IR drop (0.116% on VDD), DRC, LVS, the outline goal, and record, which
 found all 24 figures within 2% of those recorded.
 
 The top's release run follows the partition's and cannot pass, since its
-levels check needs the partition's run to say PASS.
+levels check needs the partition's run to say PASS. It was still running
+when this record was written. By then it had passed lock, size, structure,
+design, bench, coverage, equiv, rtl, crossings, placement, lvs, electrical,
+parasitics, slack (42 of 42), corners, grid, power, macros, gatesim (24 of
+24) and ir, and had not yet finished mutants, drc, the constraint checks,
+levels and record. Some own checks of the release's build ran beside the
+partition's run: scan shift (6 of 6 and 54 of 54 chains), reset (all 154
+control outputs known), the trunk report (26 gates within two levels),
+SLVT share (0%), and the floorplan check, which fails on the utilization
+alone. ``make handoff`` was not run.
 
 Open
 ----
