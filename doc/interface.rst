@@ -18,7 +18,7 @@ Paths                      16
 Buffer cells               1,024 of 32 bytes, in 4 banks of 256
 Calendar slots             64
 Largest packet             260 bytes (4-byte header, 256 payload), 9 cells
-Port FIFO depth            ``PORT_FIFO_DEPTH`` cells (rx and tx alike)
+Port FIFO depth            13 cells (``PORT_FIFO_DEPTH``), rx and tx alike
 Link credit counter        12 bits per path, one credit is one cell
 =========================  =========================================
 
@@ -82,9 +82,12 @@ transmit; the link partner's buffer is protected by link credits.
 
 A received packet that ends early (rx_end before its length is reached), runs
 past its length (no rx_end at the word that completes its length), or is cut by
-a new rx_start or a port reset, is dropped. If its first cell has already gone
-to the top, the partition ends it with an abort on ``ing_`` instead of a last
-cell. Words after an overlong packet's length are ignored up to its rx_end.
+a new rx_start or a port reset, is dropped. If its first cell has already
+gone, the partition ends it with an abort on ``ing_`` instead of a last cell,
+and otherwise it drops the packet whole. The first cell has gone when at least
+four of the packet's words came before the word that shows the fault, or, at a
+port reset, once that cell has left the rx FIFO. Words after an overlong
+packet's length are ignored up to its rx_end.
 
 Core, ring, status and scan ports
 ---------------------------------
@@ -100,7 +103,10 @@ ring_in_data      in      8      ring byte into the top's node
 ring_in_valid     in      1      ring_in_data holds a frame byte
 ring_out_data     out     8      ring byte out of partition 7's node
 ring_out_valid    out     1      ring_out_data holds a frame byte
-status_idle       out     1      buffer empty and no packet in flight (core_clk)
+status_idle       out     1      buffer empty, and no cell or abort offered
+                                 on ``ing_``, taken or granted in the last 16
+                                 cycles (core_clk). Cells in the port FIFOs
+                                 and on the links are not covered.
 status_free       out     11     free buffer cells, 0 to 1,024 (core_clk)
 scan_en           in      1      scan shift enable, 0 in functional mode
 scan_in           in      6      top's own chains
@@ -142,13 +148,15 @@ The nodes sit in the order top, partitions 0 to 3, partitions 4 to 7. A node
 handles a frame whose node byte is 0 and whose done and error bits are clear, and
 decrements a node byte that is not 0 as the frame passes. Handling a frame sets
 done; a read replaces the data bytes with the register's value. An address that
-names no register reads 0, ignores a write and sets error. A node whose core
+names no register reads 0, ignores a write and sets error. Bits outside a
+register's fields read 0, and writes to them are ignored. A node whose core
 side does not answer within 64 ring cycles (for example while core_rst_n is
 low) sends the frame on with error set and done clear. Bytes that arrive while a
 node is still busy with a frame are discarded.
 
 Registers live on core_clk, behind a handshake from the ring node, and keep
-their values through a ring reset. A core reset sets them to the values below.
+their values through a ring reset. A port reset leaves the partition's
+registers and counters unchanged. A core reset sets them to the values below.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +184,8 @@ ignored and acknowledged.
 A packet that reaches the top on a path whose PATH enable is clear is dropped
 at admission and counted in DROPS. A path whose enable is clear is not
 scheduled, and cells it already holds stay in the buffer until it is enabled
-again.
+again. A valid SLOT entry that names a bulk or disabled path leaves its slot
+unused.
 
 Partition registers (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,16 +195,25 @@ Address          Name        Reset  Fields
 ===============  ==========  =====  ==========================================
 0x000 + p        RX_MAP      0      31 enable, 10:0 HopID that maps to path p
 0x010 + p        TX_HOP      0      10:0 HopID written into path p's packets
-0x020            RX_PACKETS  0      15:0 packets received and admitted
+0x020            RX_PACKETS  0      15:0 packets received and admitted,
+                                    counted when the last word is received
 0x021            RX_DROPS    0      15:0 packets dropped on receive
 0x022            RX_ABORTS   0      15:0 packets ended by an abort
-0x023            TX_PACKETS  0      15:0 packets transmitted
+0x023            TX_PACKETS  0      15:0 packets transmitted, counted when
+                                    the last word leaves the tx FIFO, one
+                                    port cycle before it is on tx
 0x024            GRANTS      0      15:0 credit grants received
 ===============  ==========  =====  ==========================================
 
+Outside a port reset, every received packet other than a credit grant
+counts in exactly one of RX_PACKETS, RX_DROPS (dropped whole) and RX_ABORTS
+(ended by an abort). A port reset asserted in the port cycle after the last
+word of a packet leaves the tx FIFO cuts a packet that TX_PACKETS has
+counted, and a one-word packet is then counted with no word sent.
+
 When two RX_MAP entries hold the same enabled HopID, the lower path wins. A
-write to RX_MAP or TX_HOP reaches the port side at least two port cycles
-after the core side takes it.
+write to RX_MAP or TX_HOP applies on the port side at the third to fifth
+port clock edge after the core side takes it.
 Counters on port_clk reach core_clk through Gray-coded synchronizers, so a read
 can lag the port by a few cycles.
 
@@ -338,12 +356,17 @@ Reset           Effect
 ==============  ==============================================================
 port reset n    Partition n's FIFOs empty, the packet being received is dropped
                 (with an abort if its first cell has gone), the packet being sent
-                is cut, and tx_valid is low. The top clears port n's egress lock,
-                holds its tx space at 0, drops complete packets of paths leaving
-                on port n as they reach the head, clears those paths' credits and
-                ignores their returns until egr_ready rises. When egr_ready
-                rises, the space is set to PORT_FIFO_DEPTH. The first word on rx
-                after the reset is accepted if it is a start.
+                is cut, and tx_valid is low. An abort at the reset counts in
+                RX_ABORTS, also for a packet that RX_PACKETS has counted. Whole
+                packets in the rx FIFO are discarded and stay counted in
+                RX_PACKETS, and a packet dropped whole by the reset is not
+                counted. The top clears port n's egress lock, holds its tx
+                space at 0, drops complete packets of paths leaving on port n
+                as they reach the head, clears those paths' credits and ignores
+                their returns until egr_ready rises, within four p<n>_clk
+                cycles and six core_clk cycles after p<n>_rst_n rises. When
+                egr_ready rises, the space is set to PORT_FIFO_DEPTH. The first
+                word on rx after the reset is accepted if it is a start.
 core reset      The buffer, scheduler, registers and the partitions' core sides
                 are reset. The rx port sides drop packets until it ends (with no
                 abort, since the top is empty). The tx port sides cut the packet
