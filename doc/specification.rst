@@ -30,9 +30,9 @@ Whole block                 224,172 synthesized cells (about 194,000 placed
 Power layers                M8 and M9
 Buffer                      1,024 cells of 32 bytes in four banks (32 KB)
 Paths, calendar slots       16, 64
-Port FIFO depth             ``PORT_FIFO_DEPTH`` cells, 16 planned, 12 to 24
-                            allowed, set at first synthesis so that a
-                            partition comes nearest 22,000 cells
+Port FIFO depth             13 cells (``PORT_FIFO_DEPTH``), the depth from 12
+                            to 24 that brings a partition nearest 22,000
+                            cells at the first synthesis
 ==========================  ===================================================
 
 The ports, packet format, registers and the outcome of every meeting of two
