@@ -420,6 +420,11 @@ port, given by its PATH register.
 #. Write RX_MAP with its enable bit in the ingress partition of each path, last,
    so that no packet reaches a path that the top has not configured.
 
+A port takes an RX_MAP or TX_HOP write up to five cycles of its own clock
+after the core side, which with a slow port clock is after the frame has
+returned. The host therefore waits five cycles of that port's clock after the
+frame returns before it relies on the entry.
+
 Nothing else is needed for traffic to flow. The link partners grant credits
 on HopID 0, and a path without credits is simply not scheduled. A first cell
 on a path whose PATH enable is clear is dropped at admission and counted.
