@@ -777,7 +777,132 @@ module tsch_tb;
       data_queue[n].delete();
     end
     drain();
-    finish_checks(CHECK_EXACT, '1, 16'h234F);
+    iso_boundaries();
+    finish_checks(CHECK_EXACT, '1, '1);
+  endtask
+
+  // Backlogged bulk paths of one port share its bytes by quantum, each within
+  // 10% of its share
+  function automatic void check_byte_shares(input string name, input int paths[$], input int bytes[$],
+                                            input int quanta[$], input longint sent_before[PATHS]);
+    real sent_bytes[$];
+    real total_bytes;
+    real total_quanta;
+    real share;
+    real wanted;
+    total_bytes = 0.0;
+    total_quanta = 0.0;
+    foreach (paths[i]) begin
+      sent_bytes.push_back(real'(scoreboard.path_sent[paths[i]] - sent_before[paths[i]]) * bytes[i]);
+      total_bytes += sent_bytes[i];
+      total_quanta += quanta[i];
+    end
+    foreach (paths[i]) begin
+      share = total_bytes > 0.0 ? sent_bytes[i] / total_bytes : 0.0;
+      wanted = quanta[i] / total_quanta;
+      note($sformatf("%s: path %0d (%0d-byte packets, quantum %0d) sent %0.0f bytes, %0.1f%%, expected %0.1f%%",
+                     name, paths[i], bytes[i], quanta[i], sent_bytes[i], 100.0 * share, 100.0 * wanted));
+      if (share < 0.9 * wanted || share > 1.1 * wanted) begin
+        fail($sformatf("%s: path %0d got %0.1f%% of its port's bytes, expected %0.1f%% within 10%%",
+                       name, paths[i], 100.0 * share, 100.0 * wanted));
+      end
+    end
+  endfunction
+
+  // Packets enough to keep a port busy for the given time, back to back
+  task automatic send_for(input int port, input int path, input real time_ns, input int low, input int high);
+    int count;
+    count = int'(time_ns / (real'(packet_words(4 + low)) * port_period(port))) + 20;
+    for (int i = 0; i < count; i++) begin
+      send(make_data(port, path, random_range(low, high)));
+    end
+  endtask
+
+  // Packet boundaries that a path in its spacing after a grant must not lose.
+  // Window 1: two bulk paths with 36- and 260-byte packets and equal quanta
+  // share port 2 equally, three paths of 104-byte packets share port 1 by
+  // quanta of 300, 600 and 900, and an iso path of one-cell packets with two
+  // slots 21 apart gets its rate on port 5 beside two bulk paths of 9-cell
+  // packets. Window 2: four slots of one-cell packets beside 8-cell bulk
+  // packets of 225 to 232 bytes on port 7, and five slots beside 9-cell bulk
+  // packets on port 3. A one-cell grant ends its packet, so the port is free
+  // while the path still waits out its spacing.
+  task automatic iso_boundaries();
+    longint sent_before[PATHS];
+    longint cells_before[PATHS];
+    realtime since;
+    real warm_up;
+    real window;
+
+    warm_up = 4000.0;
+    window = 12000.0;
+    setup_path(5, 0, 2, 1'b0, 520, 100);
+    setup_path(7, 1, 2, 1'b0, 520, 100);
+    setup_path(8, 2, 1, 1'b0, 300, 100);
+    setup_path(9, 3, 1, 1'b0, 600, 100);
+    setup_path(10, 4, 1, 1'b0, 900, 100);
+    setup_path(1, 5, 5, 1'b1, 520, 150);
+    setup_path(2, 6, 5, 1'b0, 520, 150);
+    setup_path(3, 7, 5, 1'b0, 520, 150);
+    reg_write(NODE_TOP, REG_SLOT + 1, 32'h10 | 1);
+    reg_write(NODE_TOP, REG_SLOT + 22, 32'h10 | 1);
+    queue_grant(2, 5, 1024);
+    queue_grant(2, 7, 1024);
+    queue_grant(1, 10, 1024);
+    queue_grant(5, 1, 1024);
+    start_spacing[0] = 0;
+    start_spacing[4] = 0;
+    start_spacing[6] = 0;
+
+    send_for(0, 5, warm_up + window, 32, 32);
+    send_for(1, 7, warm_up + window, 256, 256);
+    send_for(2, 8, warm_up + window, 100, 100);
+    send_for(3, 9, warm_up + window, 100, 100);
+    send_for(4, 10, warm_up + window, 100, 100);
+    send_for(5, 1, warm_up + window, 28, 28);
+    send_for(6, 2, warm_up + window, 256, 256);
+    send_for(7, 3, warm_up + window, 256, 256);
+    wait_ns(warm_up);
+    since = $realtime;
+    sent_before = scoreboard.path_sent;
+    cells_before = scoreboard.path_cells;
+    wait_ns(window);
+    check_byte_shares("36- and 260-byte packets, equal quanta", '{5, 7}, '{36, 260}, '{520, 520}, sent_before);
+    check_byte_shares("quanta 300, 600 and 900", '{8, 9, 10}, '{104, 104, 104}, '{300, 600, 900}, sent_before);
+    check_rate("two slots beside 9-cell bulk packets", 1, cells_per_ns(1, cells_before[1], since), 2, 5, 4);
+    note($sformatf("bulk paths 2 and 3 got %0.2f and %0.2f Gb/s of cells",
+                   cells_per_ns(2, cells_before[2], since) * 256.0, cells_per_ns(3, cells_before[3], since) * 256.0));
+    for (int n = 0; n < PORTS; n++) begin
+      data_queue[n].delete();
+    end
+
+    setup_path(6, 0, 7, 1'b1, 512, 150);
+    setup_path(13, 1, 7, 1'b0, 520, 150);
+    setup_path(4, 2, 3, 1'b1, 512, 150);
+    setup_path(12, 3, 3, 1'b0, 520, 150);
+    for (int i = 0; i < 5; i++) begin
+      reg_write(NODE_TOP, REG_SLOT + 2 + 12 * i, 32'h10 | 4);
+    end
+    set_credits(3, 1024, 16, 0);
+    queue_grant(3, 4, 1024);
+    queue_grant(3, 12, 1024);
+    send_for(0, 6, warm_up + window, 28, 28);
+    send_for(1, 13, warm_up + window, 221, 228);
+    send_for(2, 4, warm_up + window, 28, 28);
+    send_for(3, 12, warm_up + window, 256, 256);
+    wait_ns(warm_up);
+    since = $realtime;
+    cells_before = scoreboard.path_cells;
+    wait_ns(window);
+    check_rate("four slots beside 8-cell bulk packets of 225 to 232 bytes", 6,
+               cells_per_ns(6, cells_before[6], since), 4, 7, 4);
+    check_rate("five slots beside 9-cell bulk packets", 4, cells_per_ns(4, cells_before[4], since), 5, 3, 4);
+    note($sformatf("bulk paths 13 and 12 got %0.2f and %0.2f Gb/s of cells",
+                   cells_per_ns(13, cells_before[13], since) * 256.0, cells_per_ns(12, cells_before[12], since) * 256.0));
+    for (int n = 0; n < PORTS; n++) begin
+      data_queue[n].delete();
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------------
@@ -950,10 +1075,44 @@ module tsch_tb;
       queue_grant(other_ports[i], 4 + i, 18);
     end
     drain();
+    moved_path();
     report_offsets();
     report_order();
     report_even_paths();
-    finish_checks(CHECK_EXACT, '1, 16'h57FF);
+    finish_checks(CHECK_EXACT, '1, 16'hD7FF);
+  endtask
+
+  // Path 15 enters on port 3 and leaves on port 6, whose partner grants it 60
+  // credits, and sends one 4-cell packet there. It then moves to port 1 by the
+  // procedure for changing a path under traffic. Port 1's partner has granted
+  // it nothing, so its three one-cell packets wait until that partner grants
+  // three credits.
+  task automatic moved_path();
+    queue_grant(6, 15, 60);
+    setup_path(15, 3, 6);
+    send(make_data(3, 15, 100));
+    wait_sent(15, 1, 3000.0);
+    if (scoreboard.path_sent[15] != 1) begin
+      fail("path 15 did not send its packet on port 6's 60 credits");
+    end
+
+    reg_write(4, REG_RX_MAP + 15, rx_hop(3, 15));
+    wait_ns(2000.0);
+    setup_path(15, 3, 1);
+    for (int i = 0; i < 3; i++) begin
+      send(make_data(3, 15, 28));
+    end
+    wait_ns(1500.0);
+    if (scoreboard.path_sent[15] != 1) begin
+      fail($sformatf("path 15 sent %0d packets on port 1 with credits granted by port 6's partner only",
+                     scoreboard.path_sent[15] - 1));
+    end
+    queue_grant(1, 15, 3);
+    wait_sent(15, 4, 3000.0);
+    if (scoreboard.path_sent[15] != 4) begin
+      fail($sformatf("path 15 sent %0d packets on port 1 after 3 credits from its partner, expected 3",
+                     scoreboard.path_sent[15] - 1));
+    end
   endtask
 
   // Partition 0 reports its paths in round robin from the last path it

@@ -69,8 +69,9 @@ module sched_smoke_tb;
   bit ready_sampled [PORTS];
   bit port_resetting [PORTS];
 
-  // Credits: what the scheduler may hold at most
+  // Credits: what the scheduler may hold at most, all from one port
   int model_credit [PATHS];
+  int model_port [PATHS];
   bit topup [PATHS];
   bit manual_valid [PORTS];
   int manual_path [PORTS];
@@ -110,6 +111,7 @@ module sched_smoke_tb;
         cell_index[p] = 0;
         last_grant[p] = -100;
         model_credit[p] = 0;
+        model_port[p] = 0;
       end
       for (int n = 0; n < PORTS; n++) begin
         owner[n] = -1;
@@ -190,13 +192,31 @@ module sched_smoke_tb;
         port_resetting[n] = !egr_ready[n] && (ready_sampled[n] || port_resetting[n]);
       end
 
-      // Credit returns count only from the path's port, or from any port
-      // while the path is disabled, and never from a port in reset
-      for (int n = 0; n < PORTS; n++) begin
-        if (crd_valid[n] && !port_resetting[n]
-            && (port_of(int'(crd_path[n])) == n || !cfg_path_enable[crd_path[n]])) begin
-          model_credit[crd_path[n]] += int'(crd_count[n]);
-          if (model_credit[crd_path[n]] > CREDIT_LIMIT) model_credit[crd_path[n]] = CREDIT_LIMIT;
+      // Credit returns count only from the path's port, or from any one port
+      // while the path is disabled, and never from a port in reset. The
+      // count holds one port's credits, so a path that is moved, or a
+      // disabled path that takes a return from another port, starts afresh.
+      for (int p = 0; p < PATHS; p++) begin
+        automatic int claims = 0;
+        automatic int from = -1;
+        for (int n = 0; n < PORTS; n++) begin
+          if (crd_valid[n] && !port_resetting[n] && int'(crd_path[n]) == p
+              && (port_of(p) == n || !cfg_path_enable[p])) begin
+            claims++;
+            from = n;
+          end
+        end
+        if (cfg_path_enable[p] && port_of(p) != model_port[p]) begin
+          model_credit[p] = 0;
+          model_port[p] = port_of(p);
+        end
+        if (claims == 1) begin
+          if (from != model_port[p]) begin
+            model_credit[p] = 0;
+            model_port[p] = from;
+          end
+          model_credit[p] += int'(crd_count[from]);
+          if (model_credit[p] > CREDIT_LIMIT) model_credit[p] = CREDIT_LIMIT;
         end
       end
 
@@ -396,6 +416,45 @@ module sched_smoke_tb;
     expect_true(granted_at >= 0 && granted_at - 1 <= 3, "credit return not seen by the third edge");
   endtask
 
+  // A moved path keeps no credit of its old port, including a return that
+  // is still on its way when the port changes
+  task automatic test_moved_credits();
+    $display("credits of a moved path");
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    step(4);
+    give_credit(0, 0, 5);
+    step(10);
+    give_credit(0, 0, 7);
+    step(1);
+    cfg_path_port[0] = PORT_W'(1);
+    push(0, 1, 20);
+    step(20);
+    expect_true(cells_granted[0] == 0, "moved path granted on credits of its old port");
+    give_credit(1, 0, 1);
+    step(20);
+    expect_true(packets_sent[0] == 1, "moved path not granted on its new port's credit");
+
+    // Returns from two ports while disabled: only the last port's count
+    // stays, and the path then leaves on that port
+    restart();
+    egr_ready[2] = 1'b1;
+    egr_ready[3] = 1'b1;
+    give_credit(2, 0, 6);
+    step(4);
+    give_credit(3, 0, 3);
+    step(4);
+    path_config(0, 1'b0, 3, 512);
+    push(0, 4, 100);
+    step(20);
+    expect_true(cells_granted[0] == 0, "credits reported by two ports added for one path");
+    give_credit(3, 0, 1);
+    step(30);
+    expect_true(packets_sent[0] == 1, "credits of the path's own port lost");
+  endtask
+
   // Balances reported after a core reset count before egr_ready rises and
   // before the path is configured
   task automatic test_core_reset_credits();
@@ -589,6 +648,7 @@ module sched_smoke_tb;
     rst_n = 1'b0;
     test_credits();
     test_core_reset_credits();
+    test_moved_credits();
     test_locks();
     test_deficit();
     test_debt();
