@@ -495,9 +495,11 @@ module sched_smoke_tb;
     step(2000);
     clear_counts();
     step(3000);
-    $display("  port 1: path 1 %0d packets, path 2 %0d packets; port 2 %0d cells", packets_sent[1], packets_sent[2], port_grants[2]);
+    $display("  port 1: path 1 %0d packets (%0d bytes), path 2 %0d packets (%0d bytes); port 2 %0d cells",
+             packets_sent[1], bytes_granted[1], packets_sent[2], bytes_granted[2], port_grants[2]);
     expect_true(packets_sent[1] > 80 && packets_sent[2] > 80, "paths sharing port 1 not both served");
-    expect_true(packets_sent[1] * 10 <= packets_sent[2] * 11 && packets_sent[2] * 10 <= packets_sent[1] * 11,
+    // Equal quanta share bytes, and the packets differ in size
+    expect_true(bytes_granted[1] * 10 <= bytes_granted[2] * 11 && bytes_granted[2] * 10 <= bytes_granted[1] * 11,
                 "equal quanta not served alike");
     expect_true(port_grants[2] == 0, "port 2 got cells beyond its FIFO depth with nothing drained");
     expect_true(outstanding[2] == PORT_FIFO_DEPTH, "port 2 FIFO not filled to its depth");
