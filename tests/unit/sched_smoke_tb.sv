@@ -57,6 +57,7 @@ module sched_smoke_tb;
   bit dropping [PATHS];
   int cell_index [PATHS];
   int last_grant [PATHS];
+  int granted_port [PATHS];
   int packet_start [PATHS];
 
   // Ports: owner of the lock, cells granted but not yet returned
@@ -132,7 +133,7 @@ module sched_smoke_tb;
         automatic int p = int'(grant_path);
         automatic int n = int'(grant_port);
         automatic int cells = queue_cells[p][queue_head[p]];
-        if (n != port_of(p)) fail($sformatf("path %0d granted on port %0d", p, n));
+        if (n != granted_port[p]) fail($sformatf("path %0d granted on port %0d", p, n));
         if (cycle - last_grant[p] < 5) fail($sformatf("path %0d granted %0d cycles after its last grant", p, cycle - last_grant[p]));
         last_grant[p] = cycle;
         if (queue_count[p] == 0) fail($sformatf("path %0d granted with no packet", p));
@@ -282,8 +283,10 @@ module sched_smoke_tb;
       end
     end
 
-    // Keep steady paths full, and present the head packets
+    // Keep steady paths full, and present the head packets. A grant
+    // registered at this edge was picked with the port seen here.
     for (int p = 0; p < PATHS; p++) begin
+      granted_port[p] = port_of(p);
       if (refill_cells[p] > 0 && queue_count[p] < 4) begin
         automatic int tail = (queue_head[p] + queue_count[p]) % QUEUE;
         queue_cells[p][tail] = refill_cells[p];
@@ -419,6 +422,7 @@ module sched_smoke_tb;
   // A moved path keeps no credit of its old port, including a return that
   // is still on its way when the port changes
   task automatic test_moved_credits();
+    int granted_at;
     $display("credits of a moved path");
     restart();
     path_config(0, 1'b0, 0, 512);
@@ -436,6 +440,59 @@ module sched_smoke_tb;
     give_credit(1, 0, 1);
     step(20);
     expect_true(packets_sent[0] == 1, "moved path not granted on its new port's credit");
+
+    // A disabled path with credits of port 0 and a packet waiting is
+    // enabled on port 1, and must not start in the first cycle either
+    restart();
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    give_credit(0, 0, 5);
+    push(0, 1, 20);
+    step(10);
+    path_config(0, 1'b0, 1, 512);
+    step(20);
+    expect_true(cells_granted[0] == 0, "path enabled on port 1 granted on credits of port 0");
+    give_credit(1, 0, 1);
+    step(20);
+    expect_true(packets_sent[0] == 1, "path enabled on port 1 not granted on that port's credit");
+
+    // A path moved with a packet waiting and its deficit still positive
+    // must not start on its new port in the cycle after the move, before
+    // its count has been cleared. Port 0 has no tx space left, so path 0
+    // waits there with credits of port 0.
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    give_credit(0, 0, 50);
+    for (int k = 0; k < PORT_FIFO_DEPTH + 2; k++) push(0, 1, 20);
+    step(150);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH, "path 0 did not fill port 0's tx FIFO");
+    cfg_path_port[0] = PORT_W'(1);
+    step(20);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH, "path moved with a packet waiting granted on its old port's credits");
+    give_credit(1, 0, 2);
+    step(30);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH + 2, "moved path not granted on its new port's credits");
+
+    // A path moved in the cycle after its grant has the grant's charge still
+    // on its way, which must not land on the cleared count
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    drain_period[0] = 1;
+    give_credit(0, 0, 20);
+    for (int k = 0; k < 4; k++) push(0, 1, 20);
+    while (!(grant_valid && grant_path == PATH_W'(0))) step(1);
+    cfg_path_port[0] = PORT_W'(1);
+    step(1);
+    granted_at = cells_granted[0];
+    step(40);
+    expect_true(cells_granted[0] == granted_at, "path moved after a grant granted again without its new port's credits");
+    give_credit(1, 0, 2);
+    step(30);
+    expect_true(cells_granted[0] == granted_at + 2, "path moved after a grant not granted on its new port's credits");
 
     // Returns from two ports while disabled: only the last port's count
     // stays, and the path then leaves on that port
