@@ -68,6 +68,7 @@ module sched
   logic [PATHS-1:0]                   dropping;
   logic [PATHS-1:0][PKT_CELLS_W-1:0]  remain;
   logic [PATHS-1:0][CREDIT_W-1:0]     credit;
+  logic [PATHS-1:0][PORT_W-1:0]       credit_port;
   logic signed [DEFICIT_W-1:0]        deficit [PATHS];
   logic signed [OWED_W-1:0]           owed [PATHS];
 
@@ -78,6 +79,7 @@ module sched
   logic [SPACE_W-1:0]      space [PORTS];
   logic [PORTS-1:0]        room1;
   logic [PORTS-1:0]        room2;
+  logic [PORTS-1:0]        debt_spacing;
 
   // Calendar
   logic [5:0]              slot_index;
@@ -124,7 +126,7 @@ module sched
 
       port_down[p] = resetting[port];
       spaced[p] = !(grant_onehot[p] || recent[p]);
-      credit_ok[p] = credit[p] >= CREDIT_W'(path_head_cells[p]);
+      credit_ok[p] = credit[p] >= CREDIT_W'(path_head_cells[p]) && credit_port[p] == port;
       deficit_positive[p] = deficit[p] > 0;
       owed_positive[p] = owed[p] > 0;
       owed_zero[p] = owed[p] == 0;
@@ -137,7 +139,8 @@ module sched
                 || spaced[p] && active[p] && dropping[p];
 
       upper[p] = cfg_path_iso[p] && (more[p] || start[p] && urgent[p]);
-      lower[p] = !cfg_path_iso[p] && (more[p] || start[p] && deficit_positive[p]) || drop[p];
+      lower[p] = !cfg_path_iso[p] && (more[p] || start[p] && deficit_positive[p] && !debt_spacing[port])
+                 || drop[p];
 
       last_cell[p] = active[p] ? remain[p] == PKT_CELLS_W'(1) : path_head_cells[p] == PKT_CELLS_W'(1);
     end
@@ -315,9 +318,20 @@ module sched
   // port selection and the grant fan-out off the counters. A return is then
   // counted four edges after the partition's synchronizer, and a charge lands
   // while its path still waits out the spacing after its grant.
+  // The count holds the credits of one port's partner, kept in credit_port,
+  // and a path may start only on that port. When an enabled path's egress
+  // port changes, or a disabled path takes a return from another port, the
+  // count starts again from zero, and a return or a charge of the old port
+  // that is still on its way to the count is dropped with it. A charge that
+  // landed on the cleared count would wrap it to the clip.
   logic [PORTS-1:0][PATHS-1:0]       crd_hit;
   logic [PATHS-1:0][7:0]             credit_add;
   logic [PATHS-1:0][PKT_CELLS_W-1:0] credit_take;
+  logic [PATHS-1:0]                  claim_single;
+  logic [PATHS-1:0][7:0]             claim_count;
+  logic [PATHS-1:0][PORT_W-1:0]      claim_port;
+  logic [PATHS-1:0][PORT_W-1:0]      credit_source;
+  logic [PATHS-1:0]                  credit_restart;
 
   always_comb begin
     for (int n = 0; n < PORTS; n++) begin
@@ -326,18 +340,27 @@ module sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       automatic logic [PORTS-1:0] claim;
-      automatic logic [7:0] count = '0;
-      automatic logic single;
-      automatic logic taken = grant_onehot[p] && grant_first && !grant_drop;
+      claim_count[p] = '0;
+      claim_port[p] = '0;
       for (int n = 0; n < PORTS; n++) begin
         claim[n] = crd_hit[n][p] && (!cfg_path_enable[p] || cfg_path_port[p] == PORT_W'(n));
-        count = count | (claim[n] ? crd_count[n] : 8'd0);
+        claim_count[p] = claim_count[p] | (claim[n] ? crd_count[n] : 8'd0);
+        claim_port[p] = claim_port[p] | (claim[n] ? PORT_W'(n) : '0);
       end
-      single = claim != '0 && (claim & (claim - PORTS'(1))) == '0;
-      credit_add[p] <= single ? count : 8'd0;
+      claim_single[p] = claim != '0 && (claim & (claim - PORTS'(1))) == '0;
+      credit_source[p] = cfg_path_enable[p] ? cfg_path_port[p]
+                       : claim_single[p] ? claim_port[p] : credit_port[p];
+      credit_restart[p] = credit_source[p] != credit_port[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PATHS; p++) begin
+      automatic logic taken = grant_onehot[p] && grant_first && !grant_drop && !credit_restart[p];
+      credit_add[p] <= claim_single[p] ? claim_count[p] : 8'd0;
       credit_take[p] <= taken ? path_head_cells[p] : '0;
     end
   end
@@ -345,12 +368,14 @@ module sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
+      credit_port <= '0;
     end else begin
+      credit_port <= credit_source;
       for (int p = 0; p < PATHS; p++) begin
         automatic logic [CREDIT_W:0] total = {1'b0, credit[p]}
                                              + (CREDIT_W + 1)'(credit_add[p])
                                              - (CREDIT_W + 1)'(credit_take[p]);
-        if (port_down[p]) begin
+        if (port_down[p] || credit_restart[p]) begin
           credit[p] <= '0;
         end else if (total[CREDIT_W]) begin
           credit[p] <= CREDIT_W'(CREDIT_MAX);
@@ -363,8 +388,9 @@ module sched
 
   // Deficit round robin
   // A port's bulk paths all get their quantum added once none of the bulk
-  // paths that could start on it has a positive deficit. Only paths at or
-  // below zero are refilled, which keeps every deficit under one quantum.
+  // paths that could start on it, or that wait out the spacing after their
+  // own grant, has a positive deficit. Only paths at or below zero are
+  // refilled, which keeps every deficit under one quantum.
   // The refill is registered to keep the request logic off the deficit
   // adders, and skips the next cycle, whose deficits do not show it yet. A
   // charged path was positive, so a charge and a refill never meet.
@@ -378,9 +404,9 @@ module sched
     bulk_positive = '0;
     for (int p = 0; p < PATHS; p++) begin
       for (int n = 0; n < PORTS; n++) begin
-        if (cfg_path_port[p] == PORT_W'(n) && start[p] && !cfg_path_iso[p]) begin
-          bulk_waiting[n] = 1'b1;
-          bulk_positive[n] = bulk_positive[n] || deficit_positive[p];
+        if (cfg_path_port[p] == PORT_W'(n) && !cfg_path_iso[p]) begin
+          bulk_waiting[n] = bulk_waiting[n] || start[p];
+          bulk_positive[n] = bulk_positive[n] || (start[p] || !spaced[p]) && deficit_positive[p];
         end
       end
     end
@@ -444,21 +470,42 @@ module sched
   // as tx space allows and drive the balance below zero, and later slots
   // repay it. A slot earns a debt only while the path has a packet waiting
   // or started, so an idle path collects none.
+  // A one-cell packet frees its port at its grant, while its path waits out
+  // the spacing. Bulk starts on the port are held back in those cycles if the
+  // path keeps a debt, so that the debt takes the boundary. The hold is
+  // registered per port from the next balances.
+  logic signed [OWED_W-1:0] owed_next [PATHS];
+
+  always_comb begin
+    for (int p = 0; p < PATHS; p++) begin
+      automatic logic charged = grant_onehot[p] && !grant_drop;
+      automatic logic waiting = path_pkt_ready[p] || active[p];
+      automatic logic earned = slot_hit[p] && (owed[p] < 0 || waiting) && (owed[p] != DEBT_CAP || charged);
+      if (!cfg_path_iso[p] || !cfg_path_enable[p] || port_down[p]) begin
+        owed_next[p] = '0;
+      end else begin
+        owed_next[p] = owed[p] + OWED_W'(earned) - OWED_W'(charged);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PATHS; p++) begin
         owed[p] <= '0;
       end
+      debt_spacing <= '0;
     end else begin
       for (int p = 0; p < PATHS; p++) begin
-        automatic logic charged = grant_onehot[p] && !grant_drop;
-        automatic logic waiting = path_pkt_ready[p] || active[p];
-        automatic logic earned = slot_hit[p] && (owed[p] < 0 || waiting) && (owed[p] != DEBT_CAP || charged);
-        if (!cfg_path_iso[p] || !cfg_path_enable[p] || port_down[p]) begin
-          owed[p] <= '0;
-        end else begin
-          owed[p] <= owed[p] + OWED_W'(earned) - OWED_W'(charged);
+        owed[p] <= owed_next[p];
+      end
+      for (int n = 0; n < PORTS; n++) begin
+        automatic logic hold = 1'b0;
+        for (int p = 0; p < PATHS; p++) begin
+          hold = hold || cfg_path_port[p] == PORT_W'(n) && (grant_onehot[p] || history1[p] || history2[p])
+                         && owed_next[p] > 0;
         end
+        debt_spacing[n] <= hold;
       end
     end
   end
@@ -508,14 +555,14 @@ module sched
   // later, and eligibility reads the count directly. With the partition's
   // output register and the top's input register that makes four edges from
   // the partition's synchronizer, within the limit of six. Cases that clip,
-  // clear or wrap the count are left out.
+  // clear or wrap the count are left out, a restart after a move among them.
   for (genvar p = 0; p < PATHS; p++) begin : g_credit_check
     credit_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
       $past(rst_n, 2) && $past(cfg_path_enable[p] && crd_valid[cfg_path_port[p]]
                                && !resetting[cfg_path_port[p]]
                                && crd_path[cfg_path_port[p]] == PATH_W'(p)
                                && crd_count[cfg_path_port[p]] != '0, 2)
-      |-> $past(port_down[p])
+      |-> $past(port_down[p]) || $past(credit_restart[p])
           || ({2'b0, $past(credit[p])} + (CREDIT_W + 2)'($past(crd_count[cfg_path_port[p]], 2))
               - (CREDIT_W + 2)'($past(credit_take[p]))) > (CREDIT_W + 2)'(CREDIT_MAX)
           || credit[p] == CREDIT_W'($past(credit[p]) + CREDIT_W'($past(crd_count[cfg_path_port[p]], 2))
