@@ -57,6 +57,7 @@ module sched_smoke_tb;
   bit dropping [PATHS];
   int cell_index [PATHS];
   int last_grant [PATHS];
+  int granted_port [PATHS];
   int packet_start [PATHS];
 
   // Ports: owner of the lock, cells granted but not yet returned
@@ -69,8 +70,9 @@ module sched_smoke_tb;
   bit ready_sampled [PORTS];
   bit port_resetting [PORTS];
 
-  // Credits: what the scheduler may hold at most
+  // Credits: what the scheduler may hold at most, all from one port
   int model_credit [PATHS];
+  int model_port [PATHS];
   bit topup [PATHS];
   bit manual_valid [PORTS];
   int manual_path [PORTS];
@@ -110,6 +112,7 @@ module sched_smoke_tb;
         cell_index[p] = 0;
         last_grant[p] = -100;
         model_credit[p] = 0;
+        model_port[p] = 0;
       end
       for (int n = 0; n < PORTS; n++) begin
         owner[n] = -1;
@@ -130,7 +133,7 @@ module sched_smoke_tb;
         automatic int p = int'(grant_path);
         automatic int n = int'(grant_port);
         automatic int cells = queue_cells[p][queue_head[p]];
-        if (n != port_of(p)) fail($sformatf("path %0d granted on port %0d", p, n));
+        if (n != granted_port[p]) fail($sformatf("path %0d granted on port %0d", p, n));
         if (cycle - last_grant[p] < 5) fail($sformatf("path %0d granted %0d cycles after its last grant", p, cycle - last_grant[p]));
         last_grant[p] = cycle;
         if (queue_count[p] == 0) fail($sformatf("path %0d granted with no packet", p));
@@ -190,13 +193,31 @@ module sched_smoke_tb;
         port_resetting[n] = !egr_ready[n] && (ready_sampled[n] || port_resetting[n]);
       end
 
-      // Credit returns count only from the path's port, or from any port
-      // while the path is disabled, and never from a port in reset
-      for (int n = 0; n < PORTS; n++) begin
-        if (crd_valid[n] && !port_resetting[n]
-            && (port_of(int'(crd_path[n])) == n || !cfg_path_enable[crd_path[n]])) begin
-          model_credit[crd_path[n]] += int'(crd_count[n]);
-          if (model_credit[crd_path[n]] > CREDIT_LIMIT) model_credit[crd_path[n]] = CREDIT_LIMIT;
+      // Credit returns count only from the path's port, or from any one port
+      // while the path is disabled, and never from a port in reset. The
+      // count holds one port's credits, so a path that is moved, or a
+      // disabled path that takes a return from another port, starts afresh.
+      for (int p = 0; p < PATHS; p++) begin
+        automatic int claims = 0;
+        automatic int from = -1;
+        for (int n = 0; n < PORTS; n++) begin
+          if (crd_valid[n] && !port_resetting[n] && int'(crd_path[n]) == p
+              && (port_of(p) == n || !cfg_path_enable[p])) begin
+            claims++;
+            from = n;
+          end
+        end
+        if (cfg_path_enable[p] && port_of(p) != model_port[p]) begin
+          model_credit[p] = 0;
+          model_port[p] = port_of(p);
+        end
+        if (claims == 1) begin
+          if (from != model_port[p]) begin
+            model_credit[p] = 0;
+            model_port[p] = from;
+          end
+          model_credit[p] += int'(crd_count[from]);
+          if (model_credit[p] > CREDIT_LIMIT) model_credit[p] = CREDIT_LIMIT;
         end
       end
 
@@ -262,8 +283,10 @@ module sched_smoke_tb;
       end
     end
 
-    // Keep steady paths full, and present the head packets
+    // Keep steady paths full, and present the head packets. A grant
+    // registered at this edge was picked with the port seen here.
     for (int p = 0; p < PATHS; p++) begin
+      granted_port[p] = port_of(p);
       if (refill_cells[p] > 0 && queue_count[p] < 4) begin
         automatic int tail = (queue_head[p] + queue_count[p]) % QUEUE;
         queue_cells[p][tail] = refill_cells[p];
@@ -396,6 +419,99 @@ module sched_smoke_tb;
     expect_true(granted_at >= 0 && granted_at - 1 <= 3, "credit return not seen by the third edge");
   endtask
 
+  // A moved path keeps no credit of its old port, including a return that
+  // is still on its way when the port changes
+  task automatic test_moved_credits();
+    int granted_at;
+    $display("credits of a moved path");
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    step(4);
+    give_credit(0, 0, 5);
+    step(10);
+    give_credit(0, 0, 7);
+    step(1);
+    cfg_path_port[0] = PORT_W'(1);
+    push(0, 1, 20);
+    step(20);
+    expect_true(cells_granted[0] == 0, "moved path granted on credits of its old port");
+    give_credit(1, 0, 1);
+    step(20);
+    expect_true(packets_sent[0] == 1, "moved path not granted on its new port's credit");
+
+    // A disabled path with credits of port 0 and a packet waiting is
+    // enabled on port 1, and must not start in the first cycle either
+    restart();
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    give_credit(0, 0, 5);
+    push(0, 1, 20);
+    step(10);
+    path_config(0, 1'b0, 1, 512);
+    step(20);
+    expect_true(cells_granted[0] == 0, "path enabled on port 1 granted on credits of port 0");
+    give_credit(1, 0, 1);
+    step(20);
+    expect_true(packets_sent[0] == 1, "path enabled on port 1 not granted on that port's credit");
+
+    // A path moved with a packet waiting and its deficit still positive
+    // must not start on its new port in the cycle after the move, before
+    // its count has been cleared. Port 0 has no tx space left, so path 0
+    // waits there with credits of port 0.
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    give_credit(0, 0, 50);
+    for (int k = 0; k < PORT_FIFO_DEPTH + 2; k++) push(0, 1, 20);
+    step(150);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH, "path 0 did not fill port 0's tx FIFO");
+    cfg_path_port[0] = PORT_W'(1);
+    step(20);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH, "path moved with a packet waiting granted on its old port's credits");
+    give_credit(1, 0, 2);
+    step(30);
+    expect_true(cells_granted[0] == PORT_FIFO_DEPTH + 2, "moved path not granted on its new port's credits");
+
+    // A path moved in the cycle after its grant has the grant's charge still
+    // on its way, which must not land on the cleared count
+    restart();
+    path_config(0, 1'b0, 0, 512);
+    egr_ready[0] = 1'b1;
+    egr_ready[1] = 1'b1;
+    drain_period[0] = 1;
+    give_credit(0, 0, 20);
+    for (int k = 0; k < 4; k++) push(0, 1, 20);
+    while (!(grant_valid && grant_path == PATH_W'(0))) step(1);
+    cfg_path_port[0] = PORT_W'(1);
+    step(1);
+    granted_at = cells_granted[0];
+    step(40);
+    expect_true(cells_granted[0] == granted_at, "path moved after a grant granted again without its new port's credits");
+    give_credit(1, 0, 2);
+    step(30);
+    expect_true(cells_granted[0] == granted_at + 2, "path moved after a grant not granted on its new port's credits");
+
+    // Returns from two ports while disabled: only the last port's count
+    // stays, and the path then leaves on that port
+    restart();
+    egr_ready[2] = 1'b1;
+    egr_ready[3] = 1'b1;
+    give_credit(2, 0, 6);
+    step(4);
+    give_credit(3, 0, 3);
+    step(4);
+    path_config(0, 1'b0, 3, 512);
+    push(0, 4, 100);
+    step(20);
+    expect_true(cells_granted[0] == 0, "credits reported by two ports added for one path");
+    give_credit(3, 0, 1);
+    step(30);
+    expect_true(packets_sent[0] == 1, "credits of the path's own port lost");
+  endtask
+
   // Balances reported after a core reset count before egr_ready rises and
   // before the path is configured
   task automatic test_core_reset_credits();
@@ -436,9 +552,11 @@ module sched_smoke_tb;
     step(2000);
     clear_counts();
     step(3000);
-    $display("  port 1: path 1 %0d packets, path 2 %0d packets; port 2 %0d cells", packets_sent[1], packets_sent[2], port_grants[2]);
+    $display("  port 1: path 1 %0d packets (%0d bytes), path 2 %0d packets (%0d bytes); port 2 %0d cells",
+             packets_sent[1], bytes_granted[1], packets_sent[2], bytes_granted[2], port_grants[2]);
     expect_true(packets_sent[1] > 80 && packets_sent[2] > 80, "paths sharing port 1 not both served");
-    expect_true(packets_sent[1] * 10 <= packets_sent[2] * 11 && packets_sent[2] * 10 <= packets_sent[1] * 11,
+    // Equal quanta share bytes, and the packets differ in size
+    expect_true(bytes_granted[1] * 10 <= bytes_granted[2] * 11 && bytes_granted[2] * 10 <= bytes_granted[1] * 11,
                 "equal quanta not served alike");
     expect_true(port_grants[2] == 0, "port 2 got cells beyond its FIFO depth with nothing drained");
     expect_true(outstanding[2] == PORT_FIFO_DEPTH, "port 2 FIFO not filled to its depth");
@@ -589,6 +707,7 @@ module sched_smoke_tb;
     rst_n = 1'b0;
     test_credits();
     test_core_reset_credits();
+    test_moved_credits();
     test_locks();
     test_deficit();
     test_debt();
