@@ -86,4 +86,23 @@ module port_counters (
     end
   end
 
+  // Counts step by one
+  // The register file synchronizes each bit on its own.
+  function automatic logic [15:0] gray_value(input logic [15:0] code);
+    logic [15:0] value;
+    for (int i = 0; i < 16; i++) begin
+      value[i] = ^(code >> i);
+    end
+    return value;
+  endfunction
+
+  logic [4:0][15:0] counts_gray;
+
+  assign counts_gray = {grants_gray, tx_packets_gray, rx_aborts_gray, rx_drops_gray, rx_packets_gray};
+
+  for (genvar c = 0; c < 5; c++) begin : g_step_check
+    counter_one_step: assert property (@(posedge clk) disable iff (reset)
+      $past(!reset) |-> gray_value(counts_gray[c]) - gray_value($past(counts_gray[c])) <= 16'd1);
+  end
+
 endmodule

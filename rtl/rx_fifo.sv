@@ -118,6 +118,10 @@ module rx_fifo #(
   // Read pointer into port_clk
   logic [POINTER_W-1:0] read_gray;
 
+  read_one_step: assert property (@(posedge core_clk) disable iff (core_side_reset)
+    $past(!core_side_reset) |-> from_gray(read_gray) == from_gray($past(read_gray))
+                                || from_gray(read_gray) == next_count(from_gray($past(read_gray))));
+
   for (genvar i = 0; i < POINTER_W; i++) begin : g_read_sync
     tsch_sync u_sync (
       .clk  (port_clk),
@@ -140,7 +144,13 @@ module rx_fifo #(
   assign free_entries = FREE_W'(POINTER_W'(DEPTH) - used);
 
   // Write pointer into core_clk
+  // Each bit is synchronized on its own, so the code may change in one bit
+  // per port cycle only.
   logic [POINTER_W-1:0] write_gray_core;
+
+  write_one_step: assert property (@(posedge port_clk) disable iff (port_reset)
+    $past(!port_reset) |-> from_gray(write_gray) == from_gray($past(write_gray))
+                           || from_gray(write_gray) == next_count(from_gray($past(write_gray))));
 
   for (genvar i = 0; i < POINTER_W; i++) begin : g_write_sync
     tsch_sync u_sync (

@@ -129,6 +129,10 @@ module tx_fifo #(
   logic [POINTER_W-1:0] read_count_core;
   logic [POINTER_W-1:0] returned_count;
 
+  read_one_step: assert property (@(posedge port_clk) disable iff (port_reset)
+    $past(!port_reset) |-> from_gray(read_gray) == from_gray($past(read_gray))
+                           || from_gray(read_gray) == next_count(from_gray($past(read_gray))));
+
   for (genvar i = 0; i < POINTER_W; i++) begin : g_read_sync
     tsch_sync u_sync (
       .clk  (core_clk),
@@ -153,7 +157,13 @@ module tx_fifo #(
   end
 
   // Commit pointer into port_clk
+  // Each bit is synchronized on its own, so the code may change in one bit
+  // per core cycle only.
   logic [POINTER_W-1:0] commit_gray_port;
+
+  commit_one_step: assert property (@(posedge core_clk) disable iff (core_side_reset)
+    $past(!core_side_reset) |-> from_gray(commit_gray) == from_gray($past(commit_gray))
+                                || from_gray(commit_gray) == next_count(from_gray($past(commit_gray))));
 
   for (genvar i = 0; i < POINTER_W; i++) begin : g_commit_sync
     tsch_sync u_sync (

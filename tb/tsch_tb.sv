@@ -49,17 +49,20 @@ module tsch_tb;
   end
 
   // Port clocks 3.2 ns, each 1 ps per half period slower than the last and
-  // offset in phase, so no two ports are in step.
+  // offset in phase, so no two ports are in step. A run may slow them down.
+  real port_half[PORTS];
+
   for (genvar n = 0; n < PORTS; n++) begin : g_clock
     initial begin
+      port_half[n] = 1.6 + 0.001 * n;
       port_clk[n] = 1'b0;
       #(0.41 * n + 0.1);
-      forever #(1.6 + 0.001 * n) port_clk[n] = ~port_clk[n];
+      forever #(port_half[n]) port_clk[n] = ~port_clk[n];
     end
   end
 
   function automatic real port_period(input int port);
-    return 2.0 * (1.6 + 0.001 * port);
+    return 2.0 * port_half[port];
   endfunction
 
   initial begin
@@ -1447,6 +1450,42 @@ module tsch_tb;
     end
   endtask
 
+  // A port reset after the first cells of a 260-byte packet have gone to the
+  // buffer ends the packet with an abort, which RX_ABORTS counts once
+  task automatic abort_at_port_reset(input int port);
+    counters_t counts_before;
+    counters_t counts_after;
+
+    drain();
+    read_counters(1 << port, '0, counts_before);
+    gap_inside_percent[port] = 10;
+    send(make_data(port, port, 256));
+    while (!rx_busy[port]) #1.0;
+    wait_port_cycles(port, 22);
+    tx_cut_allowed[port] = 1'b1;
+    scoreboard.port_reset(port);
+    egress_reset[port] = 1'b1;
+    partner_reset(port);
+    port_reset_request[port] = 1'b1;
+    wait_port_cycles(port, 20);
+    @(negedge port_clk[port]);
+    port_reset_request[port] = 1'b0;
+    while (rx_busy[port]) #1.0;
+    wait_port_cycles(port, 2);
+    partner_link_up(port);
+    wait_ns(500.0);
+    tx_cut_allowed[port] = 1'b0;
+    egress_reset[port] = 1'b0;
+
+    read_counters(1 << port, '0, counts_after);
+    expect_count($sformatf("port %0d RX_ABORTS after a port reset inside a packet", port),
+                 counts_after.rx_aborts[port], counts_before.rx_aborts[port] + 1);
+    expect_count($sformatf("port %0d RX_PACKETS after a port reset inside a packet", port),
+                 counts_after.rx_packets[port], counts_before.rx_packets[port]);
+    expect_count($sformatf("port %0d RX_DROPS after a port reset inside a packet", port),
+                 counts_after.rx_drops[port], counts_before.rx_drops[port]);
+  endtask
+
   task automatic test_port_reset();
     setup_ring_of_paths(24, 4, 20);
     link_up();
@@ -1460,6 +1499,7 @@ module tsch_tb;
       send_mixed(10);
       reset_one_port((5 + 3 * k) % PORTS);
     end
+    abort_at_port_reset(2);
     drain();
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
@@ -1486,6 +1526,77 @@ module tsch_tb;
         send(make_data(n, n + 8, 4));
       end
     end
+  endtask
+
+  // Short core resets after the links have idled, with port clocks of 78 to
+  // 312 MHz. Six paths enter on ports 0 to 5 and leave on ports 4 to 7, 0
+  // and 1. Each round sets them up, sends
+  // packets of one to nine cells on them, which must all leave whole, and
+  // drains. A core reset of 4 to 30 cycles follows, with nothing sent after
+  // it. The port sides see so short a reset late, and no cell received
+  // before it may reach the buffer afterwards, where its disabled path would
+  // count it in DROPS.
+  task automatic short_core_reset(input int cycles);
+    core_in_reset = 1'b1;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_cut_allowed[n] = 1'b1;
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    scoreboard.core_reset();
+    core_epoch++;
+    old_epoch_deadline = $realtime + 25.0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    model.core_reset();
+
+    // Grants wait until the port sides have left the FIFO reset
+    wait_port_cycles(0, 30);
+    core_in_reset = 1'b0;
+    for (int n = 0; n < PORTS; n++) begin
+      tx_cut_allowed[n] = 1'b0;
+    end
+  endtask
+
+  task automatic short_core_resets();
+    int reset_cycles[3] = '{4, 10, 30};
+    logic [31:0] value;
+
+    // Ports from 78 to 312 MHz
+    for (int n = 0; n < PORTS; n++) begin
+      port_half[n] = 6.4 - 0.6 * n + 0.001 * n;
+    end
+    wait_ns(20.0);
+
+    for (int round = 0; round <= 3; round++) begin
+      for (int p = 0; p < 6; p++) begin
+        setup_path(p, p, (p + 4) % PORTS);
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int p = 0; p < 6; p++) begin
+          send(make_data(p, p, 32 * random_range(1, 9) - 4 - random_range(0, 27)));
+        end
+      end
+      drain(20000.0);
+      if (round == 3) begin
+        break;
+      end
+
+      note($sformatf("core reset of %0d cycles with the links idle", reset_cycles[round]));
+      short_core_reset(reset_cycles[round]);
+      wait_ns(1000.0);
+      for (int p = 0; p < 6; p++) begin
+        reg_read(NODE_TOP, REG_DROPS + p, value);
+        if (value[15:0] != 16'd0) begin
+          fail($sformatf("%0d-cycle core reset with the links idle: DROPS of path %0d reads %0d, with nothing received since",
+                         reset_cycles[round], p, value[15:0]));
+        end
+      end
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      port_half[n] = 1.6 + 0.001 * n;
+    end
+    wait_ns(20.0);
   endtask
 
   task automatic test_core_reset();
@@ -1588,6 +1699,7 @@ module tsch_tb;
       end
     end
     drain();
+    short_core_resets();
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
 

@@ -1,7 +1,8 @@
 // Smoke test of one port partition. It covers ring writes and reads, packets
 // from rx through ing_ and back through egr_ to tx, credit grants, drops,
-// aborts, admission with a full FIFO, and a ring, core and port reset. The
-// partition's core clocks come through a copy of the top's two gates.
+// aborts, admission with a full FIFO, a ring, core and port reset, short core
+// resets on slow port clocks and an abort at a port reset. The partition's
+// core clocks come through a copy of the top's two gates.
 `timescale 1ns / 1ps
 
 module tsch_port_smoke_tb;
@@ -13,7 +14,10 @@ module tsch_port_smoke_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  always #1.6 port_clk = !port_clk;
+  // The last sections slow the port clock down
+  real port_half = 1.6;
+
+  always #(port_half) port_clk = !port_clk;
   always #0.588 core_clk = !core_clk;
   always #4.0 ring_clk = !ring_clk;
 
@@ -442,6 +446,183 @@ module tsch_port_smoke_tb;
   localparam logic [10:0] TX_HOP = 11'h456;
   localparam int PATH = 3;
 
+  // Short core resets on a slow port clock
+  // The port side sees a short core reset late, after the reset has ended.
+  // Every cell received before the reset must stay out of ing_ after it, and
+  // a packet on the old map sent as the reset ends must be dropped.
+  task automatic short_core_resets();
+    int lengths_before[3] = '{60, 100, 28};
+    int reset_cycles[4] = '{4, 9, 20, 42};
+    int first_index;
+    int cells;
+    bytes_t packet;
+
+    port_half = 10.0;
+    repeat (4) @(posedge port_clk);
+    foreach (reset_cycles[r]) begin
+      ring_write(16'h0000 + 16'(PATH), {1'b1, 20'd0, RX_HOP});
+      first_index = taken.size();
+      cells = 0;
+      foreach (lengths_before[i]) begin
+        packet = make_packet(RX_HOP, lengths_before[i], 50 + i);
+        send_rx(packet);
+        cells += (packet.size() + 31) / 32;
+      end
+      wait_core(200);
+      if (taken.size() != first_index + cells) begin
+        fail($sformatf("port clock 50 MHz: %0d cells taken before the core reset, expected %0d",
+                       taken.size() - first_index, cells));
+      end
+
+      first_index = taken.size();
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      wait_core(reset_cycles[r]);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      send_rx(make_packet(RX_HOP, 0, 60 + r));
+      wait_core(400);
+      if (taken.size() != first_index) begin
+        fail($sformatf("%0d-cycle core reset, port clock 50 MHz: %0d cells on ing_ after it (first: path %0d, %0d bytes, first %b, abort %b)",
+                       reset_cycles[r], taken.size() - first_index, taken[first_index].path,
+                       taken[first_index].bytes, taken[first_index].first, taken[first_index].abort));
+      end
+    end
+    port_half = 1.6;
+    repeat (4) @(posedge port_clk);
+  endtask
+
+  // egr_free after a short core reset
+  // Seven one-cell packets pass the tx FIFO at 156 MHz, then the core side is
+  // reset for 4 cycles. No entry may be returned until a cell is sent again,
+  // and packets of one to nine cells must then leave whole.
+  task automatic egress_after_core_reset();
+    cell_t cells[$];
+    bytes_t packets_out[$];
+    bytes_t packet;
+    int free_before_ready;
+    int free_after_ready;
+    int pulses;
+
+    port_half = 3.2;
+    repeat (4) @(posedge port_clk);
+    ring_write(16'h0010 + 16'(PATH), {21'd0, TX_HOP});
+    sent = {};
+    for (int i = 0; i < 7; i++) begin
+      packet = make_packet(RX_HOP, 20, 70 + i);
+      cells.push_back(packet_cell(packet, 0));
+    end
+    send_egr(cells);
+    wait_core(400);
+    if (sent.size() != 7) begin
+      fail($sformatf("%0d one-cell packets sent on tx before the core reset, expected 7", sent.size()));
+    end
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_core(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    free_before_ready = 0;
+    free_after_ready = 0;
+    while (!egr_ready) begin
+      @(posedge core_clk);
+      free_before_ready += int'(egr_free);
+    end
+    repeat (400) begin
+      @(posedge core_clk);
+      free_after_ready += int'(egr_free);
+    end
+    if (free_before_ready != 0 || free_after_ready != 0) begin
+      fail($sformatf("4-cycle core reset, port clock 156 MHz: %0d egr_free pulses before egr_ready rose and %0d after, with no cell sent",
+                     free_before_ready, free_after_ready));
+    end
+
+    ring_write(16'h0010 + 16'(PATH), {21'd0, TX_HOP});
+    sent = {};
+    cells = {};
+    packets_out = {};
+    for (int n = 1; n <= 9; n++) begin
+      packet = make_packet(RX_HOP, 32 * n - 4, 80 + n);
+      packets_out.push_back(packet);
+      for (int c = 0; c < n; c++) begin
+        cells.push_back(packet_cell(packet, c));
+      end
+    end
+    pulses = free_pulses;
+    send_egr(cells);
+    wait_core(2000);
+    if (sent.size() != packets_out.size()) begin
+      fail($sformatf("after the core reset %0d packets of one to nine cells left on tx, expected %0d",
+                     sent.size(), packets_out.size()));
+    end else begin
+      foreach (packets_out[i]) begin
+        if (!same_bytes(sent[i], rewrite(packets_out[i], TX_HOP))) begin
+          fail($sformatf("after the core reset the %0d-cell packet left changed", i + 1));
+        end
+      end
+    end
+    if (free_pulses - pulses != cells.size() || free_entries != DEPTH) begin
+      fail($sformatf("after the core reset: %0d egr_free pulses for %0d cells, %0d entries counted free",
+                     free_pulses - pulses, cells.size(), free_entries));
+    end
+    port_half = 1.6;
+    repeat (4) @(posedge port_clk);
+  endtask
+
+  // Abort at a port reset
+  // The first cells of a 260-byte packet have gone on ing_ when the port is
+  // reset, so the packet ends with an abort and counts in RX_ABORTS.
+  task automatic abort_at_port_reset();
+    logic [31:0] packets_before;
+    logic [31:0] drops_before;
+    logic [31:0] aborts_before;
+    logic [7:0]  command;
+    int          first_index;
+
+    ring_write(16'h0000 + 16'(PATH), {1'b1, 20'd0, RX_HOP});
+    ring_read(16'h0020, packets_before, command);
+    ring_read(16'h0021, drops_before, command);
+    ring_read(16'h0022, aborts_before, command);
+    first_index = taken.size();
+    send_rx(make_packet(RX_HOP, 256, 90), 20, 1'b1, 1'b1);
+    @(negedge port_clk);
+    rx_valid = 1'b0;
+    rx_start = 1'b0;
+    rx_end = 1'b0;
+    port_rst_n = 1'b0;
+    repeat (20) @(negedge port_clk);
+    port_rst_n = 1'b1;
+    wait_core(300);
+    if (taken.size() < first_index + 2 || !taken[first_index].first || !taken[$].abort
+        || taken[$].path != 4'(PATH)) begin
+      fail("the packet cut by a port reset after 20 words did not end with an abort on ing_");
+    end
+    expect_register(16'h0020, packets_before);
+    expect_register(16'h0021, drops_before);
+    expect_register(16'h0022, aborts_before + 32'd1);
+  endtask
+
+  function automatic cell_t packet_cell(input bytes_t packet, input int index);
+    cell_t entry;
+    int cells;
+    int bytes;
+    cells = (packet.size() + 31) / 32;
+    bytes = packet.size() - 32 * index > 32 ? 32 : packet.size() - 32 * index;
+    entry.data = '0;
+    for (int k = 0; k < bytes; k++) begin
+      entry.data[8*k +: 8] = packet[32*index+k];
+    end
+    entry.path = 4'(PATH);
+    entry.bytes = 6'(bytes);
+    entry.first = index == 0;
+    entry.last = index == cells - 1;
+    entry.abort = 1'b0;
+    entry.cells = 4'(cells);
+    entry.pkt_bytes = 9'(packet.size());
+    return entry;
+  endfunction
+
   bytes_t packets[$];
   int     lengths[4] = '{0, 28, 60, 256};
 
@@ -735,6 +916,10 @@ module tsch_port_smoke_tb;
     if (core_wake) begin
       fail("core_wake is high while the partition idles");
     end
+
+    abort_at_port_reset();
+    short_core_resets();
+    egress_after_core_reset();
 
     if (errors == 0) begin
       $display("PASS tsch_port_smoke_tb");
