@@ -1,14 +1,15 @@
 // Reset of the port FIFOs as one unit.
 // Each side raises its own flag while its domain reset is asserted and keeps
-// it until the other side has shown, through a synchronizer, that it has seen
-// the flag. Each side's FIFO reset covers its own flag and the other side's,
-// so both pointers are clear before either side runs again. link_ready rises
-// only after both sides have left reset.
+// it until the other side has shown, through a synchronizer, that it has
+// cleared its own state behind the flag. Each side's FIFO reset covers its
+// own flag and the other side's, so both pointers are clear before either
+// side runs again. link_ready rises only after both sides have left reset.
 module fifo_reset (
   input  logic port_clk,
   input  logic port_reset,
   input  logic core_clk,
   input  logic core_reset,
+  input  logic gate_enable,
   output logic port_side_reset,
   output logic port_core_reset,
   output logic core_side_reset,
@@ -22,7 +23,9 @@ module fifo_reset (
   logic core_flag;
   logic core_ack;
   logic core_flag_port;
+  logic core_flag_cleared;
   logic port_flag_core;
+  logic port_flag_cleared;
   logic port_held_core;
 
   // Port side
@@ -41,7 +44,7 @@ module fifo_reset (
   tsch_sync u_port_ack_sync (
     .clk  (port_clk),
     .rst_n(1'b1),
-    .d    (port_flag_core),
+    .d    (port_flag_cleared),
     .q    (port_ack)
   );
 
@@ -60,6 +63,15 @@ module fifo_reset (
     port_held <= port_side_reset;
   end
 
+  // Port side cleared
+  // The gated port clocks pass an edge only if their enables, loaded from
+  // port_side_reset at the edge before, are high, so the gated pointers and
+  // copies may clear one edge after the core flag arrives. The core side is
+  // answered from that edge, when port_held shows both gates open.
+  always_ff @(posedge port_clk) begin
+    core_flag_cleared <= core_flag_port && port_held;
+  end
+
   // Core side
   tsch_sync u_port_flag_sync (
     .clk  (core_clk),
@@ -71,7 +83,7 @@ module fifo_reset (
   tsch_sync u_core_ack_sync (
     .clk  (core_clk),
     .rst_n(!core_reset),
-    .d    (core_flag_port),
+    .d    (core_flag_cleared),
     .q    (core_ack)
   );
 
@@ -92,6 +104,13 @@ module fifo_reset (
 
   // The core side's reset one cycle ahead, for the rx FIFO's read
   assign core_reset_request = core_flag || port_flag_core;
+
+  // Core side cleared
+  // Likewise the port side is answered from an edge that the regional gate
+  // passed with the core side's reset on.
+  always_ff @(posedge core_clk) begin
+    port_flag_cleared <= port_flag_core && core_side_reset && gate_enable;
+  end
 
   // Ready after both sides run
   // core_ack falls one port cycle before port_held_core, so link_ready

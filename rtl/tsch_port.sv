@@ -106,12 +106,14 @@ module tsch_port #(
   logic core_side_reset;
   logic core_reset_request;
   logic link_ready;
+  logic gate_enable;
 
   fifo_reset u_fifo_reset (
     .port_clk       (port_clk),
     .port_reset     (port_reset),
     .core_clk       (core_free_clk),
     .core_reset     (core_reset),
+    .gate_enable    (gate_enable),
     .port_side_reset(port_side_reset),
     .port_core_reset(port_core_reset),
     .core_side_reset(core_side_reset),
@@ -128,7 +130,6 @@ module tsch_port #(
   logic egr_wake_held;
   logic read_wake;
   logic ring_wake;
-  logic gate_enable;
 
   always_ff @(posedge core_free_clk) begin
     if (core_reset) begin

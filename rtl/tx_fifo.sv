@@ -142,6 +142,8 @@ module tx_fifo #(
     );
   end
 
+  // Entries freed while the link is down are not returned, since the top
+  // counts the whole FIFO free when egr_ready rises.
   always_ff @(posedge core_clk) begin
     if (core_side_reset) begin
       read_count_core <= '0;
@@ -149,8 +151,10 @@ module tx_fifo #(
       egr_free        <= 1'b0;
     end else begin
       read_count_core <= from_gray(read_gray_core);
-      egr_free        <= returned_count != read_count_core;
-      if (returned_count != read_count_core) begin
+      egr_free        <= link_ready && returned_count != read_count_core;
+      if (!link_ready) begin
+        returned_count <= read_count_core;
+      end else if (returned_count != read_count_core) begin
         returned_count <= next_count(returned_count);
       end
     end

@@ -84,7 +84,7 @@ reason = "port counters in Gray code, read by the ring node's register file thro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_reset.core_flag", "u_fifo_reset.port_flag", "u_fifo_reset.port_held",
-        "u_fifo_reset.u_core_flag_sync.q", "u_fifo_reset.u_port_flag_sync.q"]
+        "u_fifo_reset.core_flag_cleared", "u_fifo_reset.port_flag_cleared"]
 reason = "FIFO reset handshake: each flag and acknowledge is a level that waits for the other side's answer"
 
 [[crossing]]
