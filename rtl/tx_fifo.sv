@@ -1,10 +1,11 @@
 // Transmit FIFO between core_clk and port_clk, with the egr_ input register.
 // Storage is on the regional core clock. The port side sees a commit pointer
-// that moves only when a packet's last cell is written, so it never starts a
-// packet before all of its cells are stored. Each entry freed by the port
-// side is returned to the top as one egr_free pulse. The data half of the
-// egr_ input register and the port side's read pointer run on the gated
-// clocks.
+// that starts toward a packet's end only when its last cell is written, so
+// it never starts a packet before all of its cells are stored. The pointer
+// then steps one count per core cycle, far ahead of the port side's reading.
+// Each entry freed by the port side is returned to the top as one egr_free
+// pulse. The data half of the egr_ input register and the port side's read
+// pointer run on the gated clocks.
 module tx_fifo #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
@@ -98,6 +99,7 @@ module tx_fifo #(
   logic [DEPTH-1:0][META_W-1:0] meta;
   logic [DEPTH-1:0]     write_select;
   logic [POINTER_W-1:0] write_count;
+  logic [POINTER_W-1:0] packet_end_gray;
   logic [POINTER_W-1:0] commit_gray;
 
   always_ff @(posedge core_clk_gated) begin
@@ -111,15 +113,26 @@ module tx_fifo #(
 
   always_ff @(posedge core_clk_gated) begin
     if (core_side_reset) begin
-      write_select <= DEPTH'(1);
-      write_count  <= '0;
-      commit_gray  <= to_gray('0);
+      write_select    <= DEPTH'(1);
+      write_count     <= '0;
+      packet_end_gray <= to_gray('0);
     end else if (input_valid) begin
       write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       write_count  <= next_count(write_count);
       if (input_last) begin
-        commit_gray <= to_gray(next_count(write_count));
+        packet_end_gray <= to_gray(next_count(write_count));
       end
+    end
+  end
+
+  // Commit pointer
+  // It steps at the edge that writes a last cell and then at every edge up
+  // to the packet's end, so it runs on the free clock.
+  always_ff @(posedge core_clk) begin
+    if (core_side_reset) begin
+      commit_gray <= to_gray('0);
+    end else if (commit_gray != packet_end_gray || (input_valid && input_last)) begin
+      commit_gray <= to_gray(next_count(from_gray(commit_gray)));
     end
   end
 
