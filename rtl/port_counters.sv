@@ -5,6 +5,7 @@ module port_counters (
   input  logic        rx_packet,
   input  logic [1:0]  rx_drops,
   input  logic        rx_abort,
+  input  logic        flush_toggle,
   input  logic        tx_packet,
   input  logic        grant,
   output logic [15:0] rx_packets_gray,
@@ -30,12 +31,41 @@ module port_counters (
     end
   end
 
+  // Aborts made at a FIFO reset
+  // They come from the core side as changes of flush_toggle. One can meet a
+  // parser abort, and is then counted in the next cycle.
+  logic flush_port;
+  logic flush_seen;
+  logic flush_abort;
+  logic abort_pending;
+  logic abort_step;
+
+  tsch_sync u_flush_sync (
+    .clk  (clk),
+    .rst_n(!reset),
+    .d    (flush_toggle),
+    .q    (flush_port)
+  );
+
+  assign flush_abort = flush_port != flush_seen;
+  assign abort_step = rx_abort || flush_abort || abort_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_seen    <= 1'b0;
+      abort_pending <= 1'b0;
+    end else begin
+      flush_seen    <= flush_port;
+      abort_pending <= (rx_abort && flush_abort) || (abort_pending && (rx_abort || flush_abort));
+    end
+  end
+
   // Gray counts
   // Each count is held in Gray code alone and steps only on its event, so
   // that its clock gate stays shut while the link idles.
   logic [4:0] step;
 
-  assign step = {grant, tx_packet, rx_abort, drop_step, rx_packet};
+  assign step = {grant, tx_packet, abort_step, drop_step, rx_packet};
 
   function automatic logic [15:0] gray_step(input logic [15:0] code);
     logic [15:0] value;

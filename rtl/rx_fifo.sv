@@ -34,6 +34,7 @@ module rx_fifo #(
   input  logic                       core_reset_request,
   input  logic                       gate_enable,
   output logic                       read_wake,
+  output logic                       flush_toggle,
 
   output logic                       ing_valid,
   output logic [255:0]               ing_data,
@@ -276,6 +277,17 @@ module rx_fifo #(
       flush_pending <= 1'b0;
     end else begin
       flush_pending <= flush_abort && !load_accept;
+    end
+  end
+
+  // Flush aborts to the port side's RX_ABORTS
+  // The parser counts the aborts that it makes. An abort made here at a
+  // FIFO reset toggles this flop, at most once per port reset.
+  always_ff @(posedge core_clk_gated) begin
+    if (core_reset) begin
+      flush_toggle <= 1'b0;
+    end else if (load_accept && flush_abort) begin
+      flush_toggle <= !flush_toggle;
     end
   end
 

@@ -244,6 +244,7 @@ module tsch_port #(
   logic        rx_packet_event;
   logic [1:0]  rx_drop_events;
   logic        rx_abort_event;
+  logic        flush_toggle;
   logic        grant_event;
 
   rx_parse #(
@@ -341,6 +342,7 @@ module tsch_port #(
     .core_reset_request(core_reset_request),
     .gate_enable     (gate_enable),
     .read_wake       (read_wake),
+    .flush_toggle    (flush_toggle),
     .ing_valid       (ing_valid),
     .ing_data        (ing_data),
     .ing_path        (ing_path),
@@ -461,6 +463,7 @@ module tsch_port #(
     .rx_packet      (rx_packet_event),
     .rx_drops       (rx_drop_events),
     .rx_abort       (rx_abort_event),
+    .flush_toggle   (flush_toggle),
     .tx_packet      (tx_packet_event),
     .grant          (grant_event),
     .rx_packets_gray(rx_packets_gray),

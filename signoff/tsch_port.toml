@@ -100,6 +100,12 @@ reason = "credit report request and acknowledge between port_clk and core_clk; t
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_fifo.flush_toggle"]
+gated_by = ["u_fifo_reset.u_core_flag_sync.q"]
+reason = "toggle of the rx FIFO's core side, changed once for each abort made at a FIFO reset and counted by the port side; the core flag of the FIFO reset handshake clears the stages"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring_node.update"]
 gated_by = ["u_fifo_reset.port_flag", "u_fifo_reset.core_side_reset", "u_fifo_reset.u_core_flag_sync.q", "u_fifo_reset.u_port_ack_sync.q"]
 reason = "configuration update toggle, raised after each write to the map or the rewrite table; the FIFO reset handshake clears the stages"
