@@ -218,9 +218,9 @@ core_wake          out  1     the core side needs the next edge of core_clk
 Both pins carry the same clock, one from each of the two gates that the top
 places beside them at the end of the partition's clock branch. The two edges
 must reach the pins within 10 ps of each other at every corner. The registers
-behind core_free_clk are the wake flops, the synchronizers and the handshake
-registers of the ``egr_`` and ``crd_`` returns, and everything else on the
-core side runs on core_clk.
+behind core_free_clk are the wake flops, the synchronizers, the tx FIFO's
+commit pointer and the handshake registers of the ``egr_`` and ``crd_``
+returns, and everything else on the core side runs on core_clk.
 
 ``core_wake`` is registered on core_free_clk. It is 1 while the core side is
 in reset, while its FIFOs are reset, while the rx FIFO holds a cell, while a
@@ -346,8 +346,10 @@ port reset n    Partition n's FIFOs empty, the packet being received is dropped
                 after the reset is accepted if it is a start.
 core reset      The buffer, scheduler, registers and the partitions' core sides
                 are reset. The rx port sides drop packets until it ends (with no
-                abort, since the top is empty). The tx port sides cut the packet
-                being sent. After it, every partition reports its balances again.
+                abort, since the top is empty). They take packets again from
+                the seventh port cycle after it ends, by a packet's first word.
+                The tx port sides cut the packet being sent. After it, every
+                partition reports its balances again.
 ring reset      Only the ring nodes are reset. Registers keep their values, and a
                 frame in flight is lost.
 ==============  ==============================================================

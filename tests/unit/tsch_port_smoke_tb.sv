@@ -16,8 +16,13 @@ module tsch_port_smoke_tb;
 
   // The last sections slow the port clock down
   real port_half = 1.6;
+  int  port_edges = 0;
 
   always #(port_half) port_clk = !port_clk;
+
+  always @(posedge port_clk) begin
+    port_edges++;
+  end
   always #0.588 core_clk = !core_clk;
   always #4.0 ring_clk = !ring_clk;
 
@@ -448,14 +453,18 @@ module tsch_port_smoke_tb;
 
   // Short core resets on a slow port clock
   // The port side sees a short core reset late, after the reset has ended.
-  // Every cell received before the reset must stay out of ing_ after it, and
-  // a packet on the old map sent as the reset ends must be dropped.
+  // Every cell received before the reset must stay out of ing_ after it, a
+  // packet on the old map sent as the reset ends must be dropped, and a
+  // grant whose first word comes at the seventh port edge after the end
+  // must count.
   task automatic short_core_resets();
     int lengths_before[3] = '{60, 100, 28};
     int reset_cycles[4] = '{4, 9, 20, 42};
     int first_index;
     int cells;
     bytes_t packet;
+    bytes_t grant;
+    int release_edge;
 
     port_half = 10.0;
     repeat (4) @(posedge port_clk);
@@ -480,8 +489,24 @@ module tsch_port_smoke_tb;
       wait_core(reset_cycles[r]);
       @(negedge core_clk);
       core_rst_n = 1'b1;
+      repeat (2) @(posedge core_clk);
+      release_edge = port_edges;
       send_rx(make_packet(RX_HOP, 0, 60 + r));
+
+      // A grant from the seventh port cycle after the reset ends is taken
+      if (r == 0) begin
+        while (port_edges < release_edge + 6) begin
+          @(posedge port_clk);
+        end
+        grant = make_packet(11'd0, 4, 0);
+        grant[4] = 8'h05;
+        grant[5] = 8'd1;
+        send_rx(grant);
+      end
       wait_core(400);
+      if (r == 0) begin
+        expect_register(16'h0024, 32'd1);
+      end
       if (taken.size() != first_index) begin
         fail($sformatf("%0d-cycle core reset, port clock 50 MHz: %0d cells on ing_ after it (first: path %0d, %0d bytes, first %b, abort %b)",
                        reset_cycles[r], taken.size() - first_index, taken[first_index].path,
