@@ -106,12 +106,14 @@ module tsch_port #(
   logic core_side_reset;
   logic core_reset_request;
   logic link_ready;
+  logic gate_enable;
 
   fifo_reset u_fifo_reset (
     .port_clk       (port_clk),
     .port_reset     (port_reset),
     .core_clk       (core_free_clk),
     .core_reset     (core_reset),
+    .gate_enable    (gate_enable),
     .port_side_reset(port_side_reset),
     .port_core_reset(port_core_reset),
     .core_side_reset(core_side_reset),
@@ -128,7 +130,6 @@ module tsch_port #(
   logic egr_wake_held;
   logic read_wake;
   logic ring_wake;
-  logic gate_enable;
 
   always_ff @(posedge core_free_clk) begin
     if (core_reset) begin
@@ -243,6 +244,7 @@ module tsch_port #(
   logic        rx_packet_event;
   logic [1:0]  rx_drop_events;
   logic        rx_abort_event;
+  logic        flush_toggle;
   logic        grant_event;
 
   rx_parse #(
@@ -340,6 +342,7 @@ module tsch_port #(
     .core_reset_request(core_reset_request),
     .gate_enable     (gate_enable),
     .read_wake       (read_wake),
+    .flush_toggle    (flush_toggle),
     .ing_valid       (ing_valid),
     .ing_data        (ing_data),
     .ing_path        (ing_path),
@@ -460,6 +463,7 @@ module tsch_port #(
     .rx_packet      (rx_packet_event),
     .rx_drops       (rx_drop_events),
     .rx_abort       (rx_abort_event),
+    .flush_toggle   (flush_toggle),
     .tx_packet      (tx_packet_event),
     .grant          (grant_event),
     .rx_packets_gray(rx_packets_gray),

@@ -1,10 +1,11 @@
 // Transmit FIFO between core_clk and port_clk, with the egr_ input register.
 // Storage is on the regional core clock. The port side sees a commit pointer
-// that moves only when a packet's last cell is written, so it never starts a
-// packet before all of its cells are stored. Each entry freed by the port
-// side is returned to the top as one egr_free pulse. The data half of the
-// egr_ input register and the port side's read pointer run on the gated
-// clocks.
+// that starts toward a packet's end only when its last cell is written, so
+// it never starts a packet before all of its cells are stored. The pointer
+// then steps one count per core cycle, far ahead of the port side's reading.
+// Each entry freed by the port side is returned to the top as one egr_free
+// pulse. The data half of the egr_ input register and the port side's read
+// pointer run on the gated clocks.
 module tx_fifo #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
@@ -98,6 +99,7 @@ module tx_fifo #(
   logic [DEPTH-1:0][META_W-1:0] meta;
   logic [DEPTH-1:0]     write_select;
   logic [POINTER_W-1:0] write_count;
+  logic [POINTER_W-1:0] packet_end_gray;
   logic [POINTER_W-1:0] commit_gray;
 
   always_ff @(posedge core_clk_gated) begin
@@ -111,15 +113,26 @@ module tx_fifo #(
 
   always_ff @(posedge core_clk_gated) begin
     if (core_side_reset) begin
-      write_select <= DEPTH'(1);
-      write_count  <= '0;
-      commit_gray  <= to_gray('0);
+      write_select    <= DEPTH'(1);
+      write_count     <= '0;
+      packet_end_gray <= to_gray('0);
     end else if (input_valid) begin
       write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       write_count  <= next_count(write_count);
       if (input_last) begin
-        commit_gray <= to_gray(next_count(write_count));
+        packet_end_gray <= to_gray(next_count(write_count));
       end
+    end
+  end
+
+  // Commit pointer
+  // It steps at the edge that writes a last cell and then at every edge up
+  // to the packet's end, so it runs on the free clock.
+  always_ff @(posedge core_clk) begin
+    if (core_side_reset) begin
+      commit_gray <= to_gray('0);
+    end else if (commit_gray != packet_end_gray || (input_valid && input_last)) begin
+      commit_gray <= to_gray(next_count(from_gray(commit_gray)));
     end
   end
 
@@ -128,6 +141,10 @@ module tx_fifo #(
   logic [POINTER_W-1:0] read_gray_core;
   logic [POINTER_W-1:0] read_count_core;
   logic [POINTER_W-1:0] returned_count;
+
+  read_one_step: assert property (@(posedge port_clk) disable iff (port_reset)
+    $past(!port_reset) |-> from_gray(read_gray) == from_gray($past(read_gray))
+                           || from_gray(read_gray) == next_count(from_gray($past(read_gray))));
 
   for (genvar i = 0; i < POINTER_W; i++) begin : g_read_sync
     tsch_sync u_sync (
@@ -138,6 +155,8 @@ module tx_fifo #(
     );
   end
 
+  // Entries freed while the link is down are not returned, since the top
+  // counts the whole FIFO free when egr_ready rises.
   always_ff @(posedge core_clk) begin
     if (core_side_reset) begin
       read_count_core <= '0;
@@ -145,15 +164,23 @@ module tx_fifo #(
       egr_free        <= 1'b0;
     end else begin
       read_count_core <= from_gray(read_gray_core);
-      egr_free        <= returned_count != read_count_core;
-      if (returned_count != read_count_core) begin
+      egr_free        <= link_ready && returned_count != read_count_core;
+      if (!link_ready) begin
+        returned_count <= read_count_core;
+      end else if (returned_count != read_count_core) begin
         returned_count <= next_count(returned_count);
       end
     end
   end
 
   // Commit pointer into port_clk
+  // Each bit is synchronized on its own, so the code may change in one bit
+  // per core cycle only.
   logic [POINTER_W-1:0] commit_gray_port;
+
+  commit_one_step: assert property (@(posedge core_clk) disable iff (core_side_reset)
+    $past(!core_side_reset) |-> from_gray(commit_gray) == from_gray($past(commit_gray))
+                                || from_gray(commit_gray) == next_count(from_gray($past(commit_gray))));
 
   for (genvar i = 0; i < POINTER_W; i++) begin : g_commit_sync
     tsch_sync u_sync (

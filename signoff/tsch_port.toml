@@ -84,7 +84,7 @@ reason = "port counters in Gray code, read by the ring node's register file thro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo_reset.core_flag", "u_fifo_reset.port_flag", "u_fifo_reset.port_held",
-        "u_fifo_reset.u_core_flag_sync.q", "u_fifo_reset.u_port_flag_sync.q"]
+        "u_fifo_reset.core_flag_cleared", "u_fifo_reset.port_flag_cleared"]
 reason = "FIFO reset handshake: each flag and acknowledge is a level that waits for the other side's answer"
 
 [[crossing]]
@@ -97,6 +97,12 @@ scheme = "synchroniser"
 from = ["u_credit_return.request", "u_credit_return.acknowledge"]
 gated_by = ["u_fifo_reset.port_flag", "u_fifo_reset.core_side_reset", "u_fifo_reset.u_core_flag_sync.q", "u_fifo_reset.u_port_ack_sync.q"]
 reason = "credit report request and acknowledge between port_clk and core_clk; the FIFO reset handshake clears the stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.flush_toggle"]
+gated_by = ["u_fifo_reset.u_core_flag_sync.q"]
+reason = "toggle of the rx FIFO's core side, changed once for each abort made at a FIFO reset and counted by the port side; the core flag of the FIFO reset handshake clears the stages"
 
 [[crossing]]
 scheme = "synchroniser"
