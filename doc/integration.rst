@@ -433,7 +433,8 @@ To change a path while traffic runs, clear its RX_MAP enable first, wait
 until its packets have left (its SENT count stops and FREE is back where it
 was), and only then rewrite its PATH, SLOT and TX_HOP entries. A path whose
 enable is cleared while it still holds cells keeps them until it is enabled
-again.
+again. A path moved to another egress port starts there with no credits, and
+leaves only once the new port's link partner has granted them.
 
 Estimates and open items
 ------------------------

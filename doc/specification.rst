@@ -341,7 +341,9 @@ must be at least five apart.
 
 A slot whose path has a packet waiting but cannot be granted becomes a debt
 of that path. A path with a debt ranks above bulk paths at its port's next
-packet boundary and next free tx FIFO entry. The cap on debts must cover
+packet boundary and next free tx FIFO entry. A path may not request in the
+four cycles after its own grant, so bulk starts on its port are held back
+while a path with a debt waits them out. The cap on debts must cover
 every slot a path can miss while another packet holds its port. For
 example, a 9-cell bulk packet granted into a full tx FIFO holds the port for
 about 98 cycles (nine cells at one per 10.9 cycles, since a full cell takes
@@ -364,7 +366,9 @@ Weighted deficit round robin
 Bulk paths share what is left of each port by deficit round robin in bytes.
 When a bulk path's turn comes at its port, its quantum is added to its
 deficit, and the path may start its head packet if the packet's bytes
-(header included) fit the deficit, which is then reduced by them. A path
+(header included) fit the deficit, which is then reduced by them. The next
+turn comes once no bulk path of the port holds a positive deficit, counting
+paths in the four cycles of spacing after their own grant. A path
 with nothing waiting keeps no deficit. A quantum of at least 260 bytes lets
 every path send a packet in each round.
 
@@ -386,11 +390,17 @@ Each path has a 12-bit credit counter in ``sched``, so the credits granted
 to a path and not yet used must never exceed 4,095.
 
 A return counts only for a path whose egress port is the port that reported
-it. After a port reset the link partner grants its credits afresh. The
-scheduler therefore clears the credits of every path that leaves on that
-port and ignores their returns until the port is ready again (``egr_ready``
-high), and the partition clears its balances and holds its reports while
-``egr_ready`` is low.
+it. The count holds the credits of one port's link partner, and a path is
+eligible only on that port. When PATH gives an enabled path another egress
+port, its count starts again from zero, and returns and charges of the old
+port that are still on their way are dropped, so the path waits for grants
+from its new partner.
+
+After a port reset the link partner grants its credits afresh. The scheduler
+therefore clears the credits of every path that leaves on that port and
+ignores their returns until the port is ready again (``egr_ready`` high), and
+the partition clears its balances and holds its reports while ``egr_ready``
+is low.
 
 
 Pipelines
