@@ -1082,6 +1082,7 @@ module tsch_tb;
     report_offsets();
     report_order();
     report_even_paths();
+    report_saturation();
     finish_checks(CHECK_EXACT, '1, 16'hD7FF);
   endtask
 
@@ -1222,6 +1223,35 @@ module tsch_tb;
         fail($sformatf("path %0d sent %0d packets on one credit reported by partition %0d",
                        paths[i], scoreboard.path_sent[paths[i]] - sent_before[i], ports[i]));
       end
+    end
+  endtask
+
+  // Partition 5 reports at most 255 credits at a time. Path 15 moves to port
+  // 5 and is granted 4080 credits there, so its balance stays above 255
+  // while the round robin also reports path 14's two credits. Path 14's
+  // three one-cell packets must take exactly those two, and the third waits
+  // for one more.
+  task automatic report_saturation();
+    longint sent_before;
+
+    setup_path(15, 3, 5);
+    queue_grant(5, 15, 4080);
+    queue_grant(5, 14, 2);
+    sent_before = scoreboard.path_sent[14];
+    for (int i = 0; i < 3; i++) begin
+      send(make_data(7, 14, 28));
+    end
+    wait_sent(14, sent_before + 2, 2000.0);
+    wait_ns(2000.0);
+    if (scoreboard.path_sent[14] != sent_before + 2) begin
+      fail($sformatf("path 14 sent %0d packets on the 2 credits that partition 5 reported beside path 15's 4080",
+                     scoreboard.path_sent[14] - sent_before));
+    end
+
+    queue_grant(5, 14, 1);
+    wait_sent(14, sent_before + 3, 2000.0);
+    if (scoreboard.path_sent[14] != sent_before + 3) begin
+      fail("path 14 did not send its third packet after one more credit");
     end
   endtask
 
@@ -1658,7 +1688,9 @@ module tsch_tb;
       send_mixed(10);
       reset_one_port((5 + 3 * k) % PORTS);
     end
-    abort_at_port_reset(2);
+    for (int n = 0; n < PORTS; n++) begin
+      abort_at_port_reset((2 + n) % PORTS);
+    end
     drain();
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
