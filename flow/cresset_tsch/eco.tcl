@@ -200,20 +200,9 @@ proc latest_below {gate} {
     tcl::mathfunc::max {*}[lmap pin [registers_below $net] { get_property [get_pins $pin] arrival_max_rise }]
 }
 
-proc earliest_below {gate} {
-    set net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
-    tcl::mathfunc::min {*}[lmap pin [registers_below $net] { get_property [get_pins $pin] arrival_max_rise }]
-}
-
-# A gate's registers can spread more widely than the scheduler's. Taken out
-# for the latest alone, a pad of the always-on gate left its earliest
-# registers 50 ps before the scheduler's and the top's skew at 81.6 ps, so
-# no pad comes out that would move the earliest register before the
-# scheduler tree's earliest.
 proc pads_to_remove {} {
     set block [ord::get_db_block]
     set reference [latest_below u_sched_gate.u_icg]
-    set floor [earliest_below u_sched_gate.u_icg]
     set removed {}
     foreach inst [$block getInsts] {
         set gate [$inst getName]
@@ -233,21 +222,17 @@ proc pads_to_remove {} {
         }
         if {![llength $chain]} continue
         set latest [latest_below $gate]
-        set earliest [earliest_below $gate]
         set excess [expr {$latest - $reference}]
         set count 0
         foreach buffer $chain {
             if {$excess <= $::env(PAD_TOLERANCE)} break
             set name [$buffer getName]
             set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-            if {$earliest - $delay < $floor} break
             lappend removed $name
             set excess [expr {$excess - $delay}]
-            set earliest [expr {$earliest - $delay}]
             incr count
         }
-        puts [format "eco: %s %.1f to %.1f ps against %.1f to %.1f, %d of %d pad buffers out" \
-            $gate [earliest_below $gate] $latest $floor $reference $count [llength $chain]]
+        puts [format "eco: %s latest %.1f ps against %.1f, %d of %d pad buffers out" $gate $latest $reference $count [llength $chain]]
     }
     return $removed
 }
