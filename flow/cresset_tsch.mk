@@ -245,8 +245,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco
 # Fill and the final database
 cresset_tsch-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl flow/cresset_tsch/session.tcl \
-  scripts/via_corner_pairs.py flow/common/checks.tcl FORCE
+$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_FILL_CELLS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/keys/final
