@@ -316,8 +316,10 @@ from such gates and take ``core_wake`` into the regional gate's enable
 (:doc:`interface`, section Clock entry). Both gates must be the same cell,
 fed from one branch buffer, so that the two pins see the clock within
 10 ps of each other at every corner: the partition's ECO pads the paths
-between its two trees for that window. Our top uses ICGx2 in LVT for both and keeps them from
-resizing.
+between its two trees for that window. Our top uses ICGx2 in LVT for both
+and keeps them from resizing, and its layout holds each pair of pins
+within 2.4 ps at SS and 1.2 ps at FF (trunk report), where flat timing
+checks the paths between the two trees.
 
 The Liberty views are written from the functional constraints without their
 driving cells, and carry the partition's clock tree latency in their clock

@@ -235,7 +235,9 @@ core_wake          out  1     the core side needs the next edge of core_clk
 
 Both pins carry the same clock, one from each of the two gates that the top
 places beside them at the end of the partition's clock branch. The two edges
-must reach the pins within 10 ps of each other at every corner. The registers
+must reach the pins within 10 ps of each other at every corner, and the
+block's own layout holds them within 2.4 ps at SS and 1.2 ps at FF, where
+flat timing of the block checks the paths between the two trees. The registers
 behind core_free_clk are the wake flops, the synchronizers, the tx FIFO's
 commit pointer and the handshake registers of the ``egr_`` and ``crd_``
 returns, and everything else on the core side runs on core_clk.
