@@ -101,3 +101,9 @@ recover-3-top,cresset_tsch,sign-off slack,5.7,0,6.0,,0,12665.3,recovery_runs.rst
 recover-4-top,cresset_tsch,eco (flow timing),26.0,,6.1,,0,,recovery_runs.rst
 power-3,cresset_tsch,idle power,,,,,,,power.rst
 closing-6-port,tsch_port,sign-off release (gatesim failed),97.7,0,6.4,0,0,5200.8,recovery_runs.rst
+mend-1-port,tsch_port,sign-off,69.3,0,7.4,0,0,5225.4,mend_runs.rst
+mend-1-top,cresset_tsch,sign-off (drc and mutants failed),14.4,0,5.5,,1,12978.8,mend_runs.rst
+mend-2-top,cresset_tsch,eco (flow timing; 483 router markers; not kept),21.8,,6.0,,483,,mend_runs.rst
+mend-3-top,cresset_tsch,sign-off partial (lvs open; not kept),,,,,,,mend_runs.rst
+mend-4-port,tsch_port,sign-off,69.3,0,7.4,0,0,5225.4,mend_runs.rst
+mend-4-top,cresset_tsch,sign-off (drc failed),14.4,0,5.5,,1,12978.8,mend_runs.rst
