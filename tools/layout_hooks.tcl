@@ -15,3 +15,10 @@ proc route_clock_trunk {layers trunk_nets matched_nets slack} {
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Design rules that the technology LEF leaves out (flow/common/router_rules.lef),
+# for the detailed router and its checker. They are kept in the database, so
+# the floorplan stage reads them once for every later stage.
+proc read_router_rules {path} {
+    read_rule_lef $path
+}
