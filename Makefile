@@ -12,6 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
+# Design rules that the router reads beside the technology LEF
+ROUTER_RULES := flow/common/router_rules.lef
+
 include tools/tools.mk
 -include tb/bench.mk
 -include tb/model_bench.mk

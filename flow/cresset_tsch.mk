@@ -23,6 +23,7 @@ TOP_MAX_CHANNEL := 12
 # Layout settings, by stage
 TOP_FLOORPLAN_SETTINGS := \
   CORE_MARGIN=1.08 \
+  ROUTER_RULES=$(ROUTER_RULES) \
   PORT_CHANNEL=10 \
   MAX_CHANNEL=$(TOP_MAX_CHANNEL) \
   EDGE_STRIP=5.4 \
@@ -138,7 +139,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/keys/synth
 cresset_tsch-floorplan: $(TOP_BUILD)/1_floorplan.odb
 
 $(TOP_BUILD)/keys/floorplan: $(TOP_NETLIST) FORCE
-	$(call stage-key,$@,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_PORT_LEF) flow/cresset_tsch/floorplan.tcl flow/cresset_tsch/read.tcl,$(TOP_FLOORPLAN_SETTINGS) $(CELL_LEFS) $(LIBS_SS))
+	$(call stage-key,$@,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_PORT_LEF) flow/cresset_tsch/floorplan.tcl flow/cresset_tsch/read.tcl tools/layout_hooks.tcl $(ROUTER_RULES),$(TOP_FLOORPLAN_SETTINGS) $(CELL_LEFS) $(LIBS_SS))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/keys/floorplan
 	$(call run-layout,$(TOP_ENV) NETLIST=$(TOP_NETLIST),flow/cresset_tsch/floorplan.tcl,$(TOP_BUILD)/logs/1_floorplan.log)

@@ -22,6 +22,7 @@ PORT_FLOORPLAN_SETTINGS := \
   CORE_WIDTH=133.866 \
   CORE_HEIGHT=66.960 \
   CORE_MARGIN=1.08 \
+  ROUTER_RULES=$(ROUTER_RULES) \
   TAP_CELL_NAME=TAPCELL_ASAP7_75t_R \
   TAP_DISTANCE=25 \
   PIN_LAYER_HORIZONTAL=M4 \
@@ -131,7 +132,8 @@ $(PORT_NETLIST): $(PORT_BUILD)/keys/synth
 tsch_port-floorplan: $(PORT_BUILD)/1_floorplan.odb
 
 $(PORT_BUILD)/keys/floorplan: $(PORT_NETLIST) $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/floorplan.tcl \
-  flow/common/checks.tcl flow/common/check_sdc.tcl flow/common/scan.tcl tools/strict.tcl FORCE
+  flow/common/checks.tcl flow/common/check_sdc.tcl flow/common/scan.tcl tools/strict.tcl \
+  tools/layout_hooks.tcl $(ROUTER_RULES) FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_FLOORPLAN_SETTINGS) $(CELL_LEFS) $(LIBS_SS))
 
 # Both modes' constraints are checked against the netlist first.

@@ -4,6 +4,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
+source tools/layout_hooks.tcl
+read_router_rules $::env(ROUTER_RULES)
 source flow/cresset_tsch/read.tcl
 read_verilog $::env(NETLIST)
 link_design cresset_tsch

@@ -8,6 +8,8 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
+source tools/layout_hooks.tcl
+read_router_rules $::env(ROUTER_RULES)
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
