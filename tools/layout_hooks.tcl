@@ -22,3 +22,10 @@ proc repair_hold_missed {margin} {
 proc read_router_rules {path} {
     read_rule_lef $path
 }
+
+# Local mending of the markers that a routed design still has, window by
+# window around each marker, leaving the rest of the wiring as it is.
+# Returns the count of markers left.
+proc mend_router_markers {} {
+    finish_route
+}
