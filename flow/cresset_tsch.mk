@@ -76,9 +76,9 @@ TOP_CTS_SETTINGS := \
   SETUP_MARGIN=0 \
   HOLD_MARGIN=6
 
-# ECO: up to five rounds of repair and rerouting on the extracted wires,
+# ECO: up to six rounds of repair and rerouting on the extracted wires,
 # setup aimed 25 ps past zero, since rerouting the repaired nets took back
-# up to 28 ps, and the resets 280 ps in the first three, the scan inputs padded
+# up to 28 ps, and the resets 280 ps in the first four, the scan inputs padded
 # to 100 ps of hold and the ring_clk crossings into core_clk to 20 ps. The
 # scan inputs count from the mean arrival of scan_clk, which the flat run
 # takes over the partitions' registers too: 85 ps earlier at FF than the top
@@ -88,13 +88,20 @@ TOP_CTS_SETTINGS := \
 # scheduler tree's registers less the partition's latency, in steps of one
 # PAD_BUFFER behind the gates, 24.5 ps at SS as routed in cause-4.
 TOP_ECO_SETTINGS := \
-  ECO_ROUNDS=5 \
+  ECO_ROUNDS=6 \
   ECO_SETUP_MARGIN=25 \
   RESET_MARGIN=280 \
   SCAN_INPUT_HOLD=100 \
   CROSSING_HOLD=20 \
   PARTITION_PAD_STEP=24 \
   HOLD_PAD_CELLS="HB1xp67_ASAP7_75t_R:12 HB2xp67_ASAP7_75t_R:18 HB3xp67_ASAP7_75t_R:25 HB4xp67_ASAP7_75t_R:32"
+
+# Closing: up to three steps, setup aimed 10 ps past zero at SS, since
+# threshold swaps move no wire; sign-off read mend-1's setup 5 ps better
+# than the flow.
+TOP_CLOSE_SETTINGS := \
+  CLOSE_STEPS=3 \
+  CLOSE_SETUP_MARGIN=10
 
 # Routing: clock trees from M4 up, trunk and branches on M6 and M7, the
 # partition branches matched to 5 um. Hold repair on the routes and in the
@@ -120,7 +127,7 @@ TOP_ENV = \
 
 .PHONY: place-top cresset_tsch-synth cresset_tsch-floorplan cresset_tsch-pdn cresset_tsch-scan \
   cresset_tsch-place cresset_tsch-early cresset_tsch-check cresset_tsch-image cresset_tsch-clean \
-  gds-top cresset_tsch-cts cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final \
+  gds-top cresset_tsch-cts cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-close cresset_tsch-final \
   cresset_tsch-route cresset_tsch-gds cresset_tsch-routed-image cresset_tsch-area cresset_tsch-hold-ends cresset_tsch-hold-ends-bad
 
 place-top: cresset_tsch-early cresset_tsch-check cresset_tsch-image
@@ -243,17 +250,28 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/keys/eco
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/eco.tcl,$(TOP_BUILD)/logs/5_3_eco.log)
 	@grep "^eco:" $(TOP_BUILD)/logs/5_3_eco.log
 
+# Closing on the ECO's routes: setup by threshold swaps, hold at the ends
+# that miss, limits
+cresset_tsch-close: $(TOP_BUILD)/5_4_close.odb
+
+$(TOP_BUILD)/keys/close: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/close.tcl flow/cresset_tsch/session.tcl flow/common/extract_spef.tcl flow/common/checks.tcl tools/layout_hooks.tcl FORCE
+	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_CLOSE_SETTINGS) $(LIBS_FF))
+
+$(TOP_BUILD)/5_4_close.odb: $(TOP_BUILD)/keys/close
+	$(call run-layout,$(TOP_ENV) $(TOP_CLOSE_SETTINGS),flow/cresset_tsch/close.tcl,$(TOP_BUILD)/logs/5_4_close.log)
+	@grep "^close:" $(TOP_BUILD)/logs/5_4_close.log
+
 # Fill and the final database
 cresset_tsch-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_3_eco.odb flow/cresset_tsch/final.tcl flow/common/checks.tcl FORCE
+$(TOP_BUILD)/keys/final: $(TOP_BUILD)/5_4_close.odb flow/cresset_tsch/final.tcl flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(TOP_FILL_CELLS))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/keys/final
 	$(call run-layout,$(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)",flow/cresset_tsch/final.tcl,$(TOP_BUILD)/logs/6_final.log)
 	@grep "^final:" $(TOP_BUILD)/logs/6_final.log
 
-cresset_tsch-route: cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-final
+cresset_tsch-route: cresset_tsch-grt cresset_tsch-detail-route cresset_tsch-eco cresset_tsch-close cresset_tsch-final
 
 # GDS: the final DEF streamed by KLayout, the kit's cells and the partition's
 # GDS as instances, each copy in the orientation that the DEF gives it

@@ -24,7 +24,7 @@ OWN_PORT_LEF ?= $(OWN_INPUTS)/tsch_port/views/tsch_port.lef
 # The flat run takes the top's newest layout, so it also runs before the
 # top is routed. It then fails on the missing parasitics, and its figure
 # file names the layout that it read.
-OWN_TOP_STAGES := 5_3_eco 5_2_route 5_1_grt 5_cts 4_place
+OWN_TOP_STAGES := 5_4_close 5_3_eco 5_2_route 5_1_grt 5_cts 4_place
 OWN_TOP_LAYOUT ?= $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.def $(TOP_FINAL_DEF) \
   $(foreach stage,$(OWN_TOP_STAGES),$(OWN_INPUTS)/cresset_tsch/$(stage).def)))
 

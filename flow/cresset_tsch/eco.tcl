@@ -200,9 +200,20 @@ proc latest_below {gate} {
     tcl::mathfunc::max {*}[lmap pin [registers_below $net] { get_property [get_pins $pin] arrival_max_rise }]
 }
 
+proc earliest_below {gate} {
+    set net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+    tcl::mathfunc::min {*}[lmap pin [registers_below $net] { get_property [get_pins $pin] arrival_max_rise }]
+}
+
+# A gate's registers can spread more widely than the scheduler's. Taken out
+# for the latest alone, a pad of the always-on gate left its earliest
+# registers 50 ps before the scheduler's and the top's skew at 81.6 ps, so
+# no pad comes out that would move the earliest register before the
+# scheduler tree's earliest.
 proc pads_to_remove {} {
     set block [ord::get_db_block]
     set reference [latest_below u_sched_gate.u_icg]
+    set floor [earliest_below u_sched_gate.u_icg]
     set removed {}
     foreach inst [$block getInsts] {
         set gate [$inst getName]
@@ -222,17 +233,21 @@ proc pads_to_remove {} {
         }
         if {![llength $chain]} continue
         set latest [latest_below $gate]
+        set earliest [earliest_below $gate]
         set excess [expr {$latest - $reference}]
         set count 0
         foreach buffer $chain {
             if {$excess <= $::env(PAD_TOLERANCE)} break
             set name [$buffer getName]
             set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+            if {$earliest - $delay < $floor} break
             lappend removed $name
             set excess [expr {$excess - $delay}]
+            set earliest [expr {$earliest - $delay}]
             incr count
         }
-        puts [format "eco: %s latest %.1f ps against %.1f, %d of %d pad buffers out" $gate $latest $reference $count [llength $chain]]
+        puts [format "eco: %s %.1f to %.1f ps against %.1f to %.1f, %d of %d pad buffers out" \
+            $gate [earliest_below $gate] $latest $floor $reference $count [llength $chain]]
     }
     return $removed
 }
@@ -301,6 +316,59 @@ proc ing_hold_cells {} {
         }
     }
     return [lsort -unique $found]
+}
+
+# Every signal net routed again
+#
+# An incremental route works inside the room that the other nets leave. In
+# run mend-5 the second round's changes (1,022 hold cells taken out before the
+# w1 registers, pads behind seven partition gates, their repairs) crowded
+# the rows above bank 2's macros: the incremental route stopped with 1,193
+# markers there ("more nets than tracks"), and each later round and
+# clean-up pass left more (2,321 at the end). Where a round's route leaves
+# markers, they are first mended in place, window by window (the router's
+# hook in tools/). Where some remain, every signal net loses its wires and
+# the design is routed again, globally and in detail, with the layers and
+# trunk requests of the route stages, which took under a minute each here.
+# Clock nets keep their wires: routed again with the rest (mend-6 to
+# mend-8), the trunk net core_clk_trunk_1 came out longer and five of its
+# loads went 2.7 to 5.9 ps over the 320 ps slew limit, and hold moved by up
+# to 30 ps from round to round.
+proc router_markers {} {
+    set markers $::env(OUT)/reports/eco_markers.rpt
+    drt::check_drc -output_file $markers
+    llength [regexp -all -inline {(?m)^\s*violation type} [read [open $markers]]]
+}
+
+proc route_again {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    set trunk_nets [lmap net [get_nets core_clk_trunk*] { get_full_name $net }]
+    set partition_branches [lmap n {0 1 2 3 4 5 6 7} { get_full_name [get_nets -of_objects [get_pins u_port${n}_gate.u_icg/CLK]] }]
+    set other_branches [lmap name {bank0 bank1 bank2 bank3 sched west} { get_full_name [get_nets core_clk_${name}*] }]
+    route_clock_trunk $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        [concat $trunk_nets $other_branches] $partition_branches $::env(BRANCH_MATCH)
+    global_route -congestion_report_file $::env(OUT)/reports/eco_congestion.rpt
+    detailed_route \
+        -output_drc $::env(OUT)/reports/eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    global_connect
+    # Back to the layers of the ECO's own incremental routes
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set markers [router_markers]
+    puts "eco: $count nets routed again, $markers router markers"
+    return $markers
 }
 
 # Rounds of repair on the routed wires
@@ -385,19 +453,36 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -verbose 1
     global_connect
+    set count [router_markers]
+    if {$count > 0} {
+        puts "eco: round $round left $count router markers"
+        mend_router_markers
+        set count [router_markers]
+        puts "eco: $count router markers after mending them in place"
+        if {$count > 0} {
+            route_again
+        }
+    }
 }
 
-# Router markers left anywhere are routed again
-set markers $::env(OUT)/reports/eco_markers.rpt
-drt::check_drc -output_file $markers
-set count [llength [regexp -all -inline {(?m)^\s*violation type} [read [open $markers]]]]
+# Router markers left anywhere are routed again, pass by pass while their
+# count falls. One pass was not always enough: a layout with the always-on
+# gate's pad kept came out of it with 483 markers.
+set count [router_markers]
 puts "eco: $count router markers"
-if {$count > 0} {
+for {set pass 1} {$count > 0 && $pass <= 3} {incr pass} {
     detailed_route \
         -output_drc $::env(OUT)/reports/eco_drc.rpt \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -verbose 1
+    set before $count
+    set count [router_markers]
+    puts "eco: clean-up pass $pass, $count router markers"
+    if {$count >= $before} break
+}
+if {$count > 0} {
+    set count [route_again]
 }
 
 set antennas [check_antennas -report_file $::env(OUT)/reports/antennas_eco.rpt]

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_COMMON)/checks.tcl
 
-read_db $::env(OUT)/5_3_eco.odb
+read_db $::env(OUT)/5_4_close.odb
 
 # Fill cells alone: decap cells added after routing can break spacing to
 # the wires beside them
