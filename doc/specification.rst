@@ -984,9 +984,11 @@ to 128 x 64 um (57% utilization).
 At RTL freeze the outline comes from the measured areas instead. The frozen
 partition synthesizes to 22,224 cells and 4,461.8 um2, of which 10,106 are
 registers. Counted as their scan flops, the cells take 5,198.1 um2, and at
-58% that gives a core of 133.866 x 66.960 um inside a die of 136.026 x
-69.120 um (the core margin is 1.08 um). The die is 8 um longer than planned,
-so a row of four partitions with 10 um channels is 574 um long.
+58% that gives a core of 133.866 x 66.960 um, and with a core margin of
+1.08 um a die of 136.026 x 69.120 um. The die is 8 um longer than planned,
+so a row of four partitions with 10 um channels is 574 um long. The die is
+fixed from then on. The layout keeps a core margin of 0.54 um (two rows),
+which holds only pins, so the core is 134.946 x 68.040 um (9,181.7 um2).
 
 ============  =====================================================  ==========
 Edge          Pins                                                   Count

@@ -107,3 +107,9 @@ mend-2-top,cresset_tsch,eco (flow timing; 483 router markers; not kept),21.8,,6.
 mend-3-top,cresset_tsch,sign-off partial (lvs open; not kept),,,,,,,mend_runs.rst
 mend-4-port,tsch_port,sign-off,69.3,0,7.4,0,0,5225.4,mend_runs.rst
 mend-4-top,cresset_tsch,sign-off (drc failed),14.4,0,5.5,,1,12978.8,mend_runs.rst
+mend-5-port,tsch_port,sign-off (record failed on the old core area only),68.8,0,4.2,0,0,5222.7,mend_runs.rst
+mend-5-top,cresset_tsch,eco (flow timing; 2321 router markers; not kept),-11.1,,,,2321,,mend_runs.rst
+mend-6-top,cresset_tsch,eco (flow timing; full routes; not kept),-71.8,,5.6,,0,,mend_runs.rst
+mend-7-top,cresset_tsch,eco (flow timing; six rounds; not kept),-26.1,,-24.7,,0,,mend_runs.rst
+mend-8-top,cresset_tsch,closing stage (698 router markers; not kept),-31.4,,0.8,,698,,mend_runs.rst
+mend-9-top,cresset_tsch,sign-off (clocks failed: clock slew at TT),10.7,0,3.4,,0,12856.4,mend_runs.rst

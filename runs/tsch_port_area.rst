@@ -276,6 +276,12 @@ hold cells           27.7     rx and core input hold from the constraints
 clock-tree cells     27.4     60 ps slew at the registers
 ===================  =======  ========================================================
 
+Later, the core margin (run record Mend runs, mend-5): the mends' 12
+registers a partition took the routed area to 5,258.0 um2 (58.66%). The
+ring between core and die, which holds only pins, then went from 1.08 to
+0.54 um inside the same die, and the core grew to 9,181.7 um2; the routed
+partition came to 5,256.0 um2 of cells and taps there, 57.24%.
+
 Output registers at their pins (not kept)
 -----------------------------------------
 
