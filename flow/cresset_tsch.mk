@@ -54,6 +54,9 @@ TOP_PLACE_SETTINGS := \
 # per branch, LVT buffers below the taps, wires estimated on M5. The skew
 # bound of 20 ps keeps the builder from spending skew on data paths, and the
 # larger buffers keep the scheduler's tree, which sets the target, shallow.
+# The leaves aim at 48 ps (CTS_MAX_SINK_SLEW less a fifth) at SS: with
+# CTS_MAX_SLEW alone a 30-register leaf spanned 50 um, reached 77 ps at SS
+# before routing and 68.9 ps at TT routed, against sign-off's 60 ps at TT.
 TOP_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   TRUNK_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
@@ -68,6 +71,7 @@ TOP_CTS_SETTINGS := \
   CTS_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
   CTS_MAX_SKEW=20 \
   CTS_MAX_SLEW=60 \
+  CTS_MAX_SINK_SLEW=60 \
   MEMORY_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
   PARTITION_LATENCY=$(PORT_CORE_LATENCY) \
   PAD_BUFFER=BUFx4_ASAP7_75t_L \
@@ -214,11 +218,14 @@ cresset_tsch-cts: $(TOP_BUILD)/5_cts.odb
 # The partition's views are read, never made, from here on: they enter the
 # keys by content only, so that make leaves the partition's own stages alone.
 $(TOP_BUILD)/keys/cts: $(TOP_BUILD)/4_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
-  flow/cresset_tsch/cts.tcl flow/cresset_tsch/repair.tcl flow/cresset_tsch/session.tcl flow/common/checks.tcl FORCE
+  flow/cresset_tsch/cts.tcl flow/cresset_tsch/cts_pad.tcl flow/cresset_tsch/repair.tcl flow/cresset_tsch/session.tcl \
+  flow/common/checks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^) $(TOP_PORT_LIB) $(TOP_PORT_LIB_FF),$(TOP_CTS_SETTINGS) $(LIBS_FF))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/keys/cts
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/cts.tcl,$(TOP_BUILD)/logs/5_cts_tree.log)
+	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/cts_pad.tcl,$(TOP_BUILD)/logs/5_cts_pad.log)
+	@grep "^padding:" $(TOP_BUILD)/logs/5_cts_pad.log
 	$(call run-layout,$(TOP_ENV),flow/cresset_tsch/repair.tcl,$(TOP_BUILD)/logs/5_cts_repair.log)
 
 # Global route and repair on the routes

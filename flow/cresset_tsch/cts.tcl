@@ -98,7 +98,8 @@ clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW)
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
 proc buffers_above {net} {
     set found {}
@@ -303,63 +304,6 @@ for {set n 0} {$n < 8} {incr n} {
     }
 }
 
-# Padding below the top's gates
-#
-# The trunk reaches every gate and partition pin at about the same time, but
-# the trees below the top's gates were balanced against the builder's own
-# buffers above them, which are gone. Each gate's registers are brought to
-# the same target by delay buffers right behind the gate.
-estimate_parasitics -placement
-proc registers_below {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match ICG* $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[registers_below [$output getNet]]
-                }
-            }
-        } elseif {![[$inst getMaster] isBlock]} {
-            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-    return $found
-}
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-
-# The target is the later of the partitions' registers and the scheduler
-# gate's, whose tree is the deepest and gets no padding.
-set partition_pin [get_pins u_port0/core_clk]
-set target [expr {[get_property $partition_pin arrival_max_rise] + $::env(PARTITION_LATENCY)}]
-set sched_pins [registers_below [[[$block findInst u_sched_gate.u_icg] findITerm GCLK] getNet]]
-set target [expr {max($target, [mean_arrival [lrange $sched_pins 0 399]])}]
-foreach name $gates {
-    set inst [$block findInst $name]
-    set pins [registers_below [[$inst findITerm GCLK] getNet]]
-    set sample [lrange $pins 0 [expr {min([llength $pins], 400) - 1}]]
-    set box [$inst getBBox]
-    set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
-    set before [mean_arrival $sample]
-    set added 0
-    while {[mean_arrival $sample] < $target - $::env(PAD_TOLERANCE) && $added < 12} {
-        insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell $::env(PAD_BUFFER) \
-            -location $location -buffer_name ${name}_pad -net_name ${name}_pad
-        estimate_parasitics -placement
-        incr added
-    }
-    puts [format "padding: %s %d registers, %.1f to %.1f ps against %.1f, %d buffers" \
-        $name [llength $pins] $before [mean_arrival $sample] $target $added]
-}
-
 # The trunk stays as built through the repairs that follow
 set_dont_touch [concat [lmap inst $roots { $inst getName }] [lmap net [dict values $taps] { get_name [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]] }]]
 set_dont_touch [lmap net $trunk_nets { $net getName }]
@@ -369,4 +313,4 @@ check_placement
 global_connect
 check_supplies VDD VSS
 
-write_db $::env(OUT)/5_cts_tree.odb
+write_db $::env(OUT)/5_cts_trunk.odb
