@@ -28,10 +28,11 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 #
 # The top drives core_clk and core_free_clk from two gates of one cell, each
 # on its own wire from the branch buffer, and the flat run cannot take back
-# the variation on those two wires. A path from a core_clk register into a
-# core_free_clk register that met hold by 8.1 ps here read -0.1 ps flat.
-# The ends of paths between the two trees are padded to CORE_PIN_WINDOW past
-# the ECO's hold target. Sign-off's constraint check takes a source latency
+# the variation on those two wires (derated, about 100 ps of gate and wire
+# each). A path from a core_clk register into a core_free_clk register that
+# met hold by 13.3 ps at sign-off read -1.7 ps flat. The ends of paths
+# between the two trees are padded to CORE_PIN_WINDOW past the ECO's hold
+# target. Sign-off's constraint check takes a source latency
 # only on a clock, so the window cannot stand in the constraints.
 proc clock_pins_below {net} {
     set found {}
