@@ -4,6 +4,9 @@
 // core_clk through a four-phase request and acknowledge, and leave on crd_ as
 // a one-cycle pulse. A core reset makes the whole balance unreported again,
 // and a port reset clears both, because the partner grants afresh after it.
+// After a core reset a path is reported only once its TX_HOP has been written
+// here, since the top takes a disabled path's return from any port and would
+// otherwise take a balance of the path's old egress port.
 module credit_return (
   input  logic       port_clk,
   input  logic       port_reset,
@@ -13,6 +16,7 @@ module credit_return (
   input  logic [7:0] grant_count,
   input  logic       cell_sent,
   input  logic [3:0] cell_path,
+  input  logic [tsch_pkg::PATHS-1:0] tx_hop_written,
 
   input  logic       core_clk,
   input  logic       core_side_reset,
@@ -50,7 +54,7 @@ module credit_return (
     pick_valid = 1'b0;
     pick_path = '0;
     for (int i = PATHS; i >= 1; i--) begin
-      if (unreported[4'(last_path + 4'(i))] != '0) begin
+      if (tx_hop_written[4'(last_path + 4'(i))] && unreported[4'(last_path + 4'(i))] != '0) begin
         pick_valid = 1'b1;
         pick_path = 4'(last_path + 4'(i));
       end

@@ -1,6 +1,7 @@
 // Register file of the partition on core_clk, behind its ring node.
 // The HopID map and rewrite table are held here and copied to the port side
-// after every write. The port-side counters arrive in Gray code and are
+// after every write, with a flag per path that its TX_HOP has been written
+// since the core reset. The port-side counters arrive in Gray code and are
 // converted to binary in the cycle after the read. The node's core side and
 // the counter synchronizers run behind the partition's regional gate, which
 // the frame node's wake opens for each frame.
@@ -26,6 +27,7 @@ module port_ring_node (
   output logic [tsch_pkg::PATHS-1:0] map_enable,
   output logic [10:0] map_hop [tsch_pkg::PATHS],
   output logic [10:0] tx_hop [tsch_pkg::PATHS],
+  output logic [tsch_pkg::PATHS-1:0] tx_hop_written,
   output logic        update
 );
 
@@ -96,8 +98,9 @@ module port_ring_node (
   // Writes
   always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
-      map_enable <= '0;
-      update     <= 1'b0;
+      map_enable     <= '0;
+      tx_hop_written <= '0;
+      update         <= 1'b0;
       for (int p = 0; p < PATHS; p++) begin
         map_hop[p] <= '0;
         tx_hop[p]  <= '0;
@@ -108,7 +111,8 @@ module port_ring_node (
         map_enable[path] <= reg_wdata[31];
         map_hop[path]    <= reg_wdata[10:0];
       end else begin
-        tx_hop[path] <= reg_wdata[10:0];
+        tx_hop[path]         <= reg_wdata[10:0];
+        tx_hop_written[path] <= 1'b1;
       end
     end
   end

@@ -311,8 +311,8 @@ module sched
   // Only returns from the path's own egress port count. While the port is in
   // reset the credits stay at 0 and returns are ignored, because the link
   // partner grants its credits afresh after a link reset. A disabled path
-  // takes a return from any one port, because after a core reset the
-  // partitions report their balances before the paths are configured again;
+  // takes a return from any one port, so that the balance reported after a
+  // core reset counts also where the host writes TX_HOP before PATH;
   // returns from two ports in one cycle for one disabled path are ignored.
   // Returns and charges are registered per path before the add, to keep the
   // port selection and the grant fan-out off the counters. A return is then

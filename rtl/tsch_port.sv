@@ -180,10 +180,12 @@ module tsch_port #(
   logic [PATHS-1:0] map_enable_core;
   logic [10:0]      map_hop_core [PATHS];
   logic [10:0]      tx_hop_core [PATHS];
+  logic [PATHS-1:0] tx_hop_written_core;
   logic             config_update;
   logic [PATHS-1:0] map_enable;
   logic [10:0]      map_hop [PATHS];
   logic [10:0]      tx_hop [PATHS];
+  logic [PATHS-1:0] tx_hop_written;
 
   logic [15:0] rx_packets_gray;
   logic [15:0] rx_drops_gray;
@@ -210,6 +212,7 @@ module tsch_port #(
     .map_enable     (map_enable_core),
     .map_hop        (map_hop_core),
     .tx_hop         (tx_hop_core),
+    .tx_hop_written (tx_hop_written_core),
     .update         (config_update)
   );
 
@@ -222,9 +225,11 @@ module tsch_port #(
     .map_enable_core(map_enable_core),
     .map_hop_core   (map_hop_core),
     .tx_hop_core    (tx_hop_core),
+    .tx_hop_written_core(tx_hop_written_core),
     .map_enable     (map_enable),
     .map_hop        (map_hop),
-    .tx_hop         (tx_hop)
+    .tx_hop         (tx_hop),
+    .tx_hop_written (tx_hop_written)
   );
 
   // Receive
@@ -449,6 +454,7 @@ module tsch_port #(
     .grant_count    (grant_count),
     .cell_sent      (cell_sent),
     .cell_path      (cell_path),
+    .tx_hop_written (tx_hop_written),
     .core_clk       (core_free_clk),
     .core_side_reset(core_side_reset),
     .link_ready     (egr_ready),

@@ -1130,6 +1130,13 @@ module tsch_tb;
     longint sent;
     int cells;
 
+    // A partition reports a path only once its TX_HOP has been written
+    // there, so partition 0 takes every path's entry, although only path 4
+    // leaves there
+    for (int p = 0; p < PATHS; p++) begin
+      reg_write(1, REG_TX_HOP + p, tx_hop(p, 0));
+    end
+
     // Path 4 spends the credits it still holds
     left = credit_granted[0][4] - credit_received[0][4];
     sent = scoreboard.path_sent[4];
@@ -1790,6 +1797,94 @@ module tsch_tb;
     wait_ns(20.0);
   endtask
 
+  // A path moved before a core reset must send after it on the balance of
+  // its new egress port alone. Path 12 enters on port 6 and leaves on port 3,
+  // slowed to 25 MHz, then moves to port 2. After the reset partition 3
+  // still holds 56 credits of the path and would report them after
+  // partition 2's 37. The partners grant nothing new, so exactly 37 cells
+  // may leave on port 2 before its partner grants again.
+  task automatic moved_path_core_reset();
+    int path = 12;
+    int ingress = 6;
+    int old_port = 3;
+    int new_port = 2;
+    longint sent_before;
+
+    port_half[old_port] = 20.0 + 0.001 * old_port;
+    set_credits(old_port, 0, 1, 0, 1'b0);
+    set_credits(new_port, 0, 1, 0, 1'b0);
+    wait_ns(100.0);
+
+    // 60 credits on the old port, one 4-cell packet
+    setup_path(path, ingress, old_port);
+    wait_port_cycles(old_port, 5);
+    queue_grant(old_port, path, 60);
+    sent_before = scoreboard.path_sent[path];
+    send(make_data(ingress, path, 100));
+    wait_sent(path, sent_before + 1, 5000.0);
+    if (scoreboard.path_sent[path] != sent_before + 1) begin
+      fail("path 12 did not send its packet on port 3 before the move");
+    end
+
+    // Move, 40 credits on the new port, three one-cell packets
+    reg_write(ingress + 1, REG_RX_MAP + path, rx_hop(ingress, path));
+    wait_ns(2000.0);
+    setup_path(path, ingress, new_port);
+    wait_port_cycles(old_port, 5);
+    queue_grant(new_port, path, 40);
+    for (int i = 0; i < 3; i++) begin
+      send(make_data(ingress, path, 28));
+    end
+    wait_sent(path, sent_before + 4, 3000.0);
+    if (scoreboard.path_sent[path] != sent_before + 4) begin
+      fail($sformatf("path 12 sent %0d of three packets on port 2 before the core reset",
+                     scoreboard.path_sent[path] - sent_before - 1));
+    end
+
+    // Core reset, then the same set-up again
+    wait_ns(3000.0);
+    note("core reset of 40 cycles with path 12 moved from port 3 to port 2");
+    short_core_reset(40);
+    wait_ns(5000.0);
+    setup_path(path, ingress, new_port);
+    wait_port_cycles(old_port, 5);
+
+    // Six one-cell packets, then the other 31 credits in 9, 9, 9 and 4 cells
+    sent_before = scoreboard.path_sent[path];
+    for (int i = 0; i < 6; i++) begin
+      send(make_data(ingress, path, 28));
+    end
+    wait_sent(path, sent_before + 6, 40000.0);
+    if (scoreboard.path_sent[path] != sent_before + 6) begin
+      fail($sformatf("path 12 sent %0d of six packets on port 2 within 40 us after the core reset",
+                     scoreboard.path_sent[path] - sent_before));
+    end
+    for (int i = 0; i < 3; i++) begin
+      send(make_data(ingress, path, 256));
+    end
+    send(make_data(ingress, path, 100));
+    wait_sent(path, sent_before + 10, 5000.0);
+    if (scoreboard.path_sent[path] != sent_before + 10) begin
+      fail($sformatf("path 12 sent %0d packets on the 37 credits of port 2, expected 10",
+                     scoreboard.path_sent[path] - sent_before));
+    end
+
+    // One cell more waits for a new grant
+    send(make_data(ingress, path, 28));
+    wait_ns(2000.0);
+    if (scoreboard.path_sent[path] > sent_before + 10) begin
+      fail("path 12 sent more cells on port 2 than the 37 credits its partition held");
+    end
+    queue_grant(new_port, path, 1);
+    wait_sent(path, sent_before + 11, 3000.0);
+    if (scoreboard.path_sent[path] != sent_before + 11) begin
+      fail("path 12 did not send its last packet after one more credit on port 2");
+    end
+
+    port_half[old_port] = 1.6 + 0.001 * old_port;
+    wait_ns(20.0);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit done;
@@ -1891,6 +1986,7 @@ module tsch_tb;
     end
     drain();
     short_core_resets();
+    moved_path_core_reset();
     finish_checks(CHECK_RECOVER, '1, '1);
   endtask
 

@@ -449,6 +449,7 @@ module tsch_port_smoke_tb;
   // Test sequence
   localparam logic [10:0] RX_HOP = 11'h123;
   localparam logic [10:0] TX_HOP = 11'h456;
+  localparam logic [10:0] TX_HOP_OTHER = 11'h457;
   localparam int PATH = 3;
 
   // Short core resets on a slow port clock
@@ -700,7 +701,8 @@ module tsch_port_smoke_tb;
     repeat (2) @(negedge ring_clk);
     expect_register(16'h0000 + 16'(PATH), {1'b1, 20'd0, RX_HOP});
 
-    // Credit grants for the test path and for path 5
+    // Credit grants for the test path and for path 5. Path 5's credits are
+    // held until its TX_HOP is written.
     grant = make_packet(11'd0, 4, 0);
     grant[4] = 8'h03;
     grant[5] = 8'd40;
@@ -709,6 +711,12 @@ module tsch_port_smoke_tb;
     grant[4] = 8'h05;
     grant[5] = 8'd17;
     send_rx(grant);
+    wait_core(200);
+    if (credits[PATH] != 40 || credits[5] != 0) begin
+      fail($sformatf("credits returned before path 5's TX_HOP was written: path 3 %0d, path 5 %0d",
+                     credits[PATH], credits[5]));
+    end
+    ring_write(16'h0010 + 16'd5, {21'd0, TX_HOP_OTHER});
     wait_core(200);
     if (credits[PATH] != 40 || credits[5] != 17) begin
       fail($sformatf("credits returned: path 3 %0d, path 5 %0d", credits[PATH], credits[5]));
@@ -873,16 +881,25 @@ module tsch_port_smoke_tb;
     end
     expect_register(16'h0021, 32'(5 - small_cells));
 
-    // Core reset: a ring access times out while it lasts, then balances are
-    // reported again and registers are back at 0
+    // Core reset: a ring access times out while it lasts, registers are back
+    // at 0, and each path's balance is reported again once its TX_HOP is
+    // written
     core_rst_n = 1'b0;
     wait_core(4);
     credits = '{default: 0};
+    reports_before = credit_reports;
     ring_read(16'h0000 + 16'(PATH), value, command);
     if (command != 8'h40) begin
       fail($sformatf("ring read during a core reset returned command %h, expected 40", command));
     end
     core_rst_n = 1'b1;
+    wait_core(400);
+    if (credit_reports != reports_before) begin
+      fail($sformatf("%0d credit reports after a core reset before any TX_HOP was written",
+                     credit_reports - reports_before));
+    end
+    ring_write(16'h0010 + 16'(PATH), {21'd0, TX_HOP});
+    ring_write(16'h0010 + 16'd5, {21'd0, TX_HOP_OTHER});
     wait_core(400);
     if (credits[PATH] != 40 + 255 - cell_total - burst_cells || credits[5] != 17) begin
       fail($sformatf("after a core reset: path 3 %0d (expected %0d), path 5 %0d (expected 17)",
@@ -932,6 +949,9 @@ module tsch_port_smoke_tb;
     core_rst_n = 1'b0;
     wait_core(4);
     core_rst_n = 1'b1;
+    wait_core(20);
+    ring_write(16'h0010 + 16'(PATH), {21'd0, TX_HOP});
+    ring_write(16'h0010 + 16'd5, {21'd0, TX_HOP_OTHER});
     wait_core(400);
     if (credit_reports != reports_before) begin
       fail("credits were reported after a port reset");
