@@ -319,9 +319,11 @@ less cells sent) and the part of it not yet reported to the top. Reports cross
 to core_clk through a request and acknowledge handshake and leave on
 ``crd_`` as a one-cycle pulse. While ``egr_ready`` is low the partition holds
 its reports. The top counts a return only for a path whose egress port is the
-reporting partition's port. After a core reset, the whole balance of every
-path is reported again. A port reset clears the port side's balances, because
-the link partner grants its credits afresh after a link reset.
+reporting partition's port. After a core reset, a partition reports a path's
+whole balance again once the path's TX_HOP has been written, and until then
+it also holds the credits of new grants for that path. A port reset clears
+the port side's balances, because the link partner grants its credits afresh
+after a link reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -373,8 +375,9 @@ core reset      The buffer, scheduler, registers and the partitions' core sides
                 are reset. The rx port sides drop packets until it ends (with no
                 abort, since the top is empty). They take packets again from
                 the seventh port cycle after it ends, by a packet's first word.
-                The tx port sides cut the packet being sent. After it, every
-                partition reports its balances again.
+                The tx port sides cut the packet being sent. The partitions
+                keep their credit balances and report them again as described
+                under Credits.
 ring reset      Only the ring nodes are reset. Registers keep their values, and a
                 frame in flight is lost.
 ==============  ==============================================================

@@ -631,9 +631,15 @@ A core reset alone empties the buffer, the scheduler and the partitions'
 core sides, and sets every register to its reset value, so the host must
 configure the block again afterwards. The rx port sides drop packets until
 it ends, with no abort, since the top is empty. The tx port sides cut the
-packet being sent. When it ends, every partition reports each path's whole
-balance again on ``crd_``, because the scheduler's counts were cleared while
-the link partners still hold their grants.
+packet being sent. The partitions keep their credit balances, because the
+scheduler's counts were cleared while the link partners still hold their
+grants. A partition reports a path's whole balance again on ``crd_`` once the
+path's TX_HOP has been written after the reset. Every path is disabled until
+the host writes its PATH, and a disabled path takes a return from any port,
+so a report from the path's old egress partition would otherwise replace the
+balance of its new one. Because the host writes TX_HOP only in the path's
+egress partition, the path's count becomes exactly the balance that this
+partition holds.
 
 A ring reset alone resets only the ring nodes. Registers keep their values,
 and a frame in flight is lost. A core side left holding an acknowledge drops
@@ -1229,7 +1235,7 @@ port_reset      each port's reset alone in mid-traffic, in turn, the first rx
                 port sends
 core_reset      the core reset in mid-traffic, a frame during it, a frame and
                 rx word in the first cycle after it, and every path's balance
-                reported again
+                reported again, also for a path moved before the reset
 ring_reset      the ring reset during a frame, a frame at its last edge (lost)
                 and one at the first edge after it (handled)
 workload        sustained full load, a saturated window and an idle window
