@@ -133,5 +133,5 @@ reason = "credit report, held stable while the synchronized request is up"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.tx_hop", "u_ring_node.map_hop", "u_ring_node.map_enable"]
-reason = "HopID map and rewrite table, copied two port cycles after the synchronized update toggle changes"
+from = ["u_ring_node.tx_hop", "u_ring_node.map_hop", "u_ring_node.map_enable", "u_ring_node.tx_hop_written"]
+reason = "HopID map, rewrite table and the flags of rewrite entries written since the core reset, copied two port cycles after the synchronized update toggle changes"
