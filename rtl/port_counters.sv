@@ -1,18 +1,19 @@
 // Event counters of the port side, kept in Gray code for the register file
-module port_counters (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        rx_packet,
-  input  logic [1:0]  rx_drops,
-  input  logic        rx_abort,
-  input  logic        flush_toggle,
-  input  logic        tx_packet,
-  input  logic        grant,
-  output logic [15:0] rx_packets_gray,
-  output logic [15:0] rx_drops_gray,
-  output logic [15:0] rx_aborts_gray,
-  output logic [15:0] tx_packets_gray,
-  output logic [15:0] grants_gray
+module port_counters #(
+  parameter int ABORT_W = $clog2(2 * tsch_pkg::PORT_FIFO_DEPTH)
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               rx_packet,
+  input  logic [1:0]         rx_drops,
+  input  logic [ABORT_W-1:0] abort_gray,
+  input  logic               tx_packet,
+  input  logic               grant,
+  output logic [15:0]        rx_packets_gray,
+  output logic [15:0]        rx_drops_gray,
+  output logic [15:0]        rx_aborts_gray,
+  output logic [15:0]        tx_packets_gray,
+  output logic [15:0]        grants_gray
 );
 
   // Two drops in one cycle
@@ -31,34 +32,32 @@ module port_counters (
     end
   end
 
-  // Aborts made at a FIFO reset
-  // They come from the core side as changes of flush_toggle. One can meet a
-  // parser abort, and is then counted in the next cycle.
-  logic flush_port;
-  logic flush_seen;
-  logic flush_abort;
-  logic abort_pending;
-  logic abort_step;
+  // Aborts counted on the core side
+  // RX_ABORTS follows the rx FIFO's count of aborts loaded for ing_, one
+  // step per cycle while its low bits lag the synchronized count. Both are
+  // cleared by the core reset alone.
+  logic [ABORT_W-1:0] abort_gray_port;
+  logic [ABORT_W-1:0] abort_count_port;
+  logic [ABORT_W-1:0] aborts_counted;
+  logic               abort_step;
 
-  tsch_sync u_flush_sync (
-    .clk  (clk),
-    .rst_n(!reset),
-    .d    (flush_toggle),
-    .q    (flush_port)
-  );
+  for (genvar i = 0; i < ABORT_W; i++) begin : g_abort_sync
+    tsch_sync u_sync (
+      .clk  (clk),
+      .rst_n(!reset),
+      .d    (abort_gray[i]),
+      .q    (abort_gray_port[i])
+    );
+  end
 
-  assign flush_abort = flush_port != flush_seen;
-  assign abort_step = rx_abort || flush_abort || abort_pending;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flush_seen    <= 1'b0;
-      abort_pending <= 1'b0;
-    end else begin
-      flush_seen    <= flush_port;
-      abort_pending <= (rx_abort && flush_abort) || (abort_pending && (rx_abort || flush_abort));
+  always_comb begin
+    for (int i = 0; i < ABORT_W; i++) begin
+      abort_count_port[i] = ^(abort_gray_port >> i);
     end
   end
+
+  assign aborts_counted = ABORT_W'(gray_value(rx_aborts_gray));
+  assign abort_step = abort_count_port != aborts_counted;
 
   // Gray counts
   // Each count is held in Gray code alone and steps only on its event, so

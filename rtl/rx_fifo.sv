@@ -6,7 +6,7 @@
 // The core side presents cells and aborts on ing_ from two registers, so a
 // new cell can follow a take in the next cycle. It also tracks the packet
 // open on ing_ and closes it with an abort when the FIFO is reset by the
-// port side.
+// port side, and counts every abort that it loads for RX_ABORTS.
 module rx_fifo #(
   parameter int DEPTH = tsch_pkg::PORT_FIFO_DEPTH
 ) (
@@ -34,7 +34,7 @@ module rx_fifo #(
   input  logic                       core_reset_request,
   input  logic                       gate_enable,
   output logic                       read_wake,
-  output logic                       flush_toggle,
+  output logic [$clog2(2*DEPTH)-1:0] abort_gray,
 
   output logic                       ing_valid,
   output logic [255:0]               ing_data,
@@ -53,6 +53,7 @@ module rx_fifo #(
   localparam logic [POINTER_W-1:0] BASE = POINTER_W'(OFFSET ^ (OFFSET >> 1));
   localparam int FREE_W = $clog2(DEPTH + 1);
   localparam int META_W = 27;
+  localparam int ABORT_W = $clog2(2 * DEPTH);
 
   // Pointer code
   // Counts run over 2 * DEPTH values. They are coded with the middle run of a
@@ -280,16 +281,30 @@ module rx_fifo #(
     end
   end
 
-  // Flush aborts to the port side's RX_ABORTS
-  // The parser counts the aborts that it makes. An abort made here at a
-  // FIFO reset toggles this flop, at most once per port reset.
+  // Abort count for RX_ABORTS
+  // Aborts are counted as they load, not at the parser, because a port
+  // reset can discard a parser abort that the flush abort then replaces.
+  // The port side reads the Gray code through a synchronizer per bit, and
+  // only the core reset clears it.
+  function automatic logic [ABORT_W-1:0] abort_next(input logic [ABORT_W-1:0] code);
+    logic [ABORT_W-1:0] count;
+    for (int i = 0; i < ABORT_W; i++) begin
+      count[i] = ^(code >> i);
+    end
+    count = count + 1'b1;
+    return count ^ (count >> 1);
+  endfunction
+
   always_ff @(posedge core_clk_gated) begin
     if (core_reset) begin
-      flush_toggle <= 1'b0;
-    end else if (load_accept && flush_abort) begin
-      flush_toggle <= !flush_toggle;
+      abort_gray <= '0;
+    end else if (load_accept && load_abort) begin
+      abort_gray <= abort_next(abort_gray);
     end
   end
+
+  abort_one_step: assert property (@(posedge core_clk) disable iff (core_reset)
+    $past(!core_reset) |-> abort_gray == $past(abort_gray) || abort_gray == abort_next($past(abort_gray)));
 
   always_ff @(posedge core_clk_gated) begin
     if (core_side_reset) begin

@@ -40,7 +40,6 @@ module rx_parse #(
 
   output logic                       event_packet,
   output logic [1:0]                 event_drops,
-  output logic                       event_abort,
   output logic                       event_grant
 );
 
@@ -162,7 +161,6 @@ module rx_parse #(
       grant_count  <= '0;
       event_packet <= 1'b0;
       event_drops  <= '0;
-      event_abort  <= 1'b0;
       event_grant  <= 1'b0;
     end else begin
       word_valid   <= 1'b0;
@@ -172,16 +170,12 @@ module rx_parse #(
       grant_valid  <= 1'b0;
       event_packet <= 1'b0;
       event_drops  <= '0;
-      event_abort  <= 1'b0;
       event_grant  <= 1'b0;
 
       if (start) begin
         // Packet in progress cut by this start
         if (cut) begin
           word_cancel <= 1'b1;
-          if (gone) begin
-            event_abort <= 1'b1;
-          end
         end
 
         slot <= 2'd1;
@@ -225,7 +219,6 @@ module rx_parse #(
             end else if (length_done || in_end) begin
               // Short or overlong
               word_cancel <= 1'b1;
-              event_abort <= gone;
               event_drops <= {1'b0, !gone};
               mode        <= in_end ? IDLE : DISCARD;
             end else begin

@@ -243,8 +243,7 @@ module tsch_port #(
   logic [7:0]  grant_count;
   logic        rx_packet_event;
   logic [1:0]  rx_drop_events;
-  logic        rx_abort_event;
-  logic        flush_toggle;
+  logic [$clog2(2*DEPTH)-1:0] abort_gray;
   logic        grant_event;
 
   rx_parse #(
@@ -275,7 +274,6 @@ module tsch_port #(
     .grant_count (grant_count),
     .event_packet(rx_packet_event),
     .event_drops (rx_drop_events),
-    .event_abort (rx_abort_event),
     .event_grant (grant_event)
   );
 
@@ -342,7 +340,7 @@ module tsch_port #(
     .core_reset_request(core_reset_request),
     .gate_enable     (gate_enable),
     .read_wake       (read_wake),
-    .flush_toggle    (flush_toggle),
+    .abort_gray      (abort_gray),
     .ing_valid       (ing_valid),
     .ing_data        (ing_data),
     .ing_path        (ing_path),
@@ -457,13 +455,14 @@ module tsch_port #(
     .crd_count      (crd_count)
   );
 
-  port_counters u_counters (
+  port_counters #(
+    .ABORT_W($clog2(2*DEPTH))
+  ) u_counters (
     .clk            (port_clk),
     .reset          (port_core_reset),
     .rx_packet      (rx_packet_event),
     .rx_drops       (rx_drop_events),
-    .rx_abort       (rx_abort_event),
-    .flush_toggle   (flush_toggle),
+    .abort_gray     (abort_gray),
     .tx_packet      (tx_packet_event),
     .grant          (grant_event),
     .rx_packets_gray(rx_packets_gray),

@@ -1,8 +1,9 @@
 // Smoke test of one port partition. It covers ring writes and reads, packets
 // from rx through ing_ and back through egr_ to tx, credit grants, drops,
 // aborts, admission with a full FIFO, a ring, core and port reset, short core
-// resets on slow port clocks and an abort at a port reset. The partition's
-// core clocks come through a copy of the top's two gates.
+// resets on slow port clocks and aborts at a port reset, also just after a
+// packet's early end. The partition's core clocks come through a copy of the
+// top's two gates.
 `timescale 1ns / 1ps
 
 module tsch_port_smoke_tb;
@@ -628,6 +629,101 @@ module tsch_port_smoke_tb;
     expect_register(16'h0022, aborts_before + 32'd1);
   endtask
 
+  // Aborts just before a port reset
+  // A 260-byte packet ends early on its 9th to 20th word, after its first
+  // cells have gone, and the port is reset 0 to 7 cycles after that word for
+  // 10 cycles. Or a new start follows its 5th to 12th word, and the reset
+  // comes after 1 to 4 words of the new packet, while the abort waits in the
+  // gearbox for the new packet's first cell. The top takes each cell at once,
+  // or holds ing_take low from the packet's first word until egr_ready rises
+  // again. Wherever the reset finds the abort, ing_ must carry one for the
+  // packet and RX_ABORTS must step by one.
+  task automatic reset_after_abort(input int delay);
+    @(negedge port_clk);
+    rx_valid = 1'b0;
+    rx_start = 1'b0;
+    rx_end = 1'b0;
+    repeat (delay) @(negedge port_clk);
+    port_rst_n = 1'b0;
+    repeat (10) @(negedge port_clk);
+    port_rst_n = 1'b1;
+    while (!egr_ready) begin
+      @(posedge core_clk);
+    end
+    take_enable = 1'b1;
+    wait_core(60);
+  endtask
+
+  task automatic check_one_abort(input string round, input int first_index,
+                                 inout logic [31:0] aborts_before, inout int misses);
+    logic [31:0] aborts_after;
+    logic [7:0]  command;
+    int          aborts;
+    bit          malformed;
+
+    // One first cell, then cells, then one abort on the path
+    aborts = 0;
+    malformed = 1'b0;
+    for (int i = first_index; i < taken.size(); i++) begin
+      aborts += int'(taken[i].abort);
+      if (taken[i].path != 4'(PATH) || taken[i].last || taken[i].first != (i == first_index)
+          || taken[i].abort != (i == taken.size() - 1)) begin
+        malformed = 1'b1;
+      end
+    end
+    ring_read(16'h0022, aborts_after, command);
+    if (taken.size() < first_index + 2 || malformed || aborts != 1
+        || aborts_after != aborts_before + 32'd1) begin
+      misses++;
+      fail($sformatf("%s: %0d transfers on ing_ with %0d aborts, RX_ABORTS stepped by %0d", round,
+                     taken.size() - first_index, aborts, aborts_after - aborts_before));
+    end
+    aborts_before = aborts_after;
+  endtask
+
+  task automatic aborts_at_port_reset();
+    logic [31:0] aborts_before;
+    logic [7:0]  command;
+    int          first_index;
+    int          rounds;
+    int          misses;
+    string       top;
+
+    ring_write(16'h0000 + 16'(PATH), {1'b1, 20'd0, RX_HOP});
+    ring_read(16'h0022, aborts_before, command);
+    rounds = 0;
+    misses = 0;
+    for (int hold = 0; hold < 2; hold++) begin
+      top = hold ? "holding ing_take low" : "taking at once";
+      for (int last_word = 9; last_word <= 20; last_word++) begin
+        for (int delay = 0; delay < 8; delay++) begin
+          first_index = taken.size();
+          take_enable = hold == 0;
+          send_rx(make_packet(RX_HOP, 256, rounds), last_word, 1'b0, 1'b0, 1'b1);
+          reset_after_abort(delay);
+          check_one_abort($sformatf("end on word %0d, port reset %0d cycles later, top %s", last_word,
+                                    delay, top), first_index, aborts_before, misses);
+          rounds++;
+        end
+      end
+      for (int cut_word = 5; cut_word <= 12; cut_word++) begin
+        for (int words = 1; words <= 4; words++) begin
+          first_index = taken.size();
+          take_enable = hold == 0;
+          send_rx(make_packet(RX_HOP, 256, rounds), cut_word, 1'b0, 1'b1);
+          send_rx(make_packet(RX_HOP, 256, rounds + 1), words, 1'b0, 1'b1);
+          reset_after_abort(0);
+          check_one_abort($sformatf("new start after word %0d, port reset after %0d words of it, top %s",
+                                    cut_word, words, top), first_index, aborts_before, misses);
+          rounds++;
+        end
+      end
+    end
+    if (misses != 0) begin
+      $display("aborts at a port reset: %0d of %0d rounds missed", misses, rounds);
+    end
+  endtask
+
   function automatic cell_t packet_cell(input bytes_t packet, input int index);
     cell_t entry;
     int cells;
@@ -943,6 +1039,7 @@ module tsch_port_smoke_tb;
     end
 
     abort_at_port_reset();
+    aborts_at_port_reset();
     short_core_resets();
     egress_after_core_reset();
 
