@@ -1639,18 +1639,8 @@ module tsch_tb;
     end
   endtask
 
-  // A port reset after the first cells of a 260-byte packet have gone to the
-  // buffer ends the packet with an abort, which RX_ABORTS counts once
-  task automatic abort_at_port_reset(input int port);
-    counters_t counts_before;
-    counters_t counts_after;
-
-    drain();
-    read_counters(1 << port, '0, counts_before);
-    gap_inside_percent[port] = 10;
-    send(make_data(port, port, 256));
-    while (!rx_busy[port]) #1.0;
-    wait_port_cycles(port, 22);
+  // Port reset of 20 cycles while the port's partner is reset too
+  task automatic port_reset_for_abort(input int port);
     tx_cut_allowed[port] = 1'b1;
     scoreboard.port_reset(port);
     egress_reset[port] = 1'b1;
@@ -1665,6 +1655,21 @@ module tsch_tb;
     wait_ns(500.0);
     tx_cut_allowed[port] = 1'b0;
     egress_reset[port] = 1'b0;
+  endtask
+
+  // A port reset after the first cells of a 260-byte packet have gone to the
+  // buffer ends the packet with an abort, which RX_ABORTS counts once
+  task automatic abort_at_port_reset(input int port);
+    counters_t counts_before;
+    counters_t counts_after;
+
+    drain();
+    read_counters(1 << port, '0, counts_before);
+    gap_inside_percent[port] = 10;
+    send(make_data(port, port, 256));
+    while (!rx_busy[port]) #1.0;
+    wait_port_cycles(port, 22);
+    port_reset_for_abort(port);
 
     read_counters(1 << port, '0, counts_after);
     expect_count($sformatf("port %0d RX_ABORTS after a port reset inside a packet", port),
@@ -1673,6 +1678,27 @@ module tsch_tb;
                  counts_after.rx_packets[port], counts_before.rx_packets[port]);
     expect_count($sformatf("port %0d RX_DROPS after a port reset inside a packet", port),
                  counts_after.rx_drops[port], counts_before.rx_drops[port]);
+  endtask
+
+  // A 260-byte packet ends early on its 9th to 16th word, after its first
+  // cells have gone, and the port is reset one cycle later, while the
+  // parser's abort still waits in the rx FIFO. The packet ends with one
+  // abort, from the FIFO or made at its reset, and RX_ABORTS counts it once.
+  task automatic early_end_at_port_reset(input int port);
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+
+    drain();
+    reg_read(port + 1, REG_RX_ABORTS, aborts_before);
+    gap_inside_percent[port] = 0;
+    send(make_packet(port, rx_hop(port, port), 256, port, FRAME_SHORT_END, 9 + port));
+    while (!rx_busy[port]) #1.0;
+    while (rx_busy[port]) #1.0;
+    wait_port_cycles(port, 1);
+    port_reset_for_abort(port);
+    reg_read(port + 1, REG_RX_ABORTS, aborts_after);
+    expect_count($sformatf("port %0d RX_ABORTS after an early end on word %0d and a port reset one cycle later",
+                           port, 9 + port), aborts_after[15:0], aborts_before[15:0] + 1);
   endtask
 
   task automatic test_port_reset();
@@ -1690,6 +1716,9 @@ module tsch_tb;
     end
     for (int n = 0; n < PORTS; n++) begin
       abort_at_port_reset((2 + n) % PORTS);
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      early_end_at_port_reset(n);
     end
     drain();
     finish_checks(CHECK_RECOVER, '1, '1);
