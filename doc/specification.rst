@@ -166,6 +166,17 @@ A packet that is cut (by a port reset or a new start), that ends before its
 header length, or that runs past it, ends with an abort on ``ing_`` instead
 of a last cell when its first cell has already left.
 
+RX_ABORTS counts an abort when ``rx_fifo`` loads it into its ``ing_``
+registers, whichever side made it. A port reset can discard the parser's
+abort before the core side reads it, and the core side then ends the open
+packet with its own abort, so a count at the parser would count that packet
+twice. The count is kept on core_clk in Gray code and reset only by the core
+reset. Each bit crosses to the port side's counters through a ``tsch_sync``,
+and RX_ABORTS steps once per port cycle until its low bits match. The count
+can run ahead by at most the aborts that the rx FIFO holds (one per entry,
+13) and the few written while they cross, so 5 bits, from twice
+``PORT_FIFO_DEPTH``, cannot wrap.
+
 Transmit
 ~~~~~~~~
 
