@@ -100,9 +100,9 @@ reason = "credit report request and acknowledge between port_clk and core_clk; t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.flush_toggle"]
+from = ["u_rx_fifo.abort_gray"]
 gated_by = ["u_fifo_reset.u_core_flag_sync.q"]
-reason = "toggle of the rx FIFO's core side, changed once for each abort made at a FIFO reset and counted by the port side; the core flag of the FIFO reset handshake clears the stages"
+reason = "count of the aborts that the rx FIFO's core side loads for ing_, in Gray code with one bit changing per step, each bit through a tsch_sync; the core flag of the FIFO reset handshake clears the stages"
 
 [[crossing]]
 scheme = "synchroniser"
