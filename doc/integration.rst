@@ -436,7 +436,9 @@ until its packets have left (its SENT count stops and FREE is back where it
 was), and only then rewrite its PATH, SLOT and TX_HOP entries. A path whose
 enable is cleared while it still holds cells keeps them until it is enabled
 again. A path moved to another egress port starts there with no credits, and
-leaves only once the new port's link partner has granted them.
+leaves only once the new port's link partner has granted them. The one
+exception follows a core reset: a partition holds what its partner granted
+before the reset, and reports it once the path's TX_HOP is written there.
 
 Estimates and open items
 ------------------------

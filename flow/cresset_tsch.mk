@@ -54,9 +54,9 @@ TOP_PLACE_SETTINGS := \
 # per branch, LVT buffers below the taps, wires estimated on M5. The skew
 # bound of 20 ps keeps the builder from spending skew on data paths, and the
 # larger buffers keep the scheduler's tree, which sets the target, shallow.
-# The leaves aim at 48 ps (CTS_MAX_SINK_SLEW less a fifth) at SS: with
-# CTS_MAX_SLEW alone a 30-register leaf spanned 50 um, reached 77 ps at SS
-# before routing and 68.9 ps at TT routed, against sign-off's 60 ps at TT.
+# The leaves aim at 48 ps (CTS_MAX_SINK_SLEW less a fifth) at SS. With
+# CTS_MAX_SLEW alone, a leaf of 29 registers spread over 46 um reached 77 ps
+# at SS before routing and 68.9 ps at TT routed, against sign-off's 60 ps.
 TOP_CTS_SETTINGS := \
   CTS_WIRE_LAYER=M5 \
   TRUNK_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
