@@ -29,3 +29,13 @@ proc read_router_rules {path} {
 proc mend_router_markers {} {
     finish_route
 }
+
+# Clock trees with the tree builder's own aims: skew, slew at every clock
+# pin, and where given, slew at the register pins alone.
+proc build_clock_trees {buffers root_buffer max_skew max_slew {max_sink_slew ""}} {
+    set options [list -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew]
+    if {$max_sink_slew ne ""} {
+        lappend options -max_sink_slew $max_sink_slew
+    }
+    clock_tree_synthesis {*}$options
+}
