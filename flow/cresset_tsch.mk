@@ -219,7 +219,7 @@ cresset_tsch-cts: $(TOP_BUILD)/5_cts.odb
 # keys by content only, so that make leaves the partition's own stages alone.
 $(TOP_BUILD)/keys/cts: $(TOP_BUILD)/4_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) \
   flow/cresset_tsch/cts.tcl flow/cresset_tsch/cts_pad.tcl flow/cresset_tsch/repair.tcl flow/cresset_tsch/session.tcl \
-  flow/common/checks.tcl FORCE
+  flow/common/checks.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^) $(TOP_PORT_LIB) $(TOP_PORT_LIB_FF),$(TOP_CTS_SETTINGS) $(LIBS_FF))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/keys/cts

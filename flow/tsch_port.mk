@@ -186,7 +186,7 @@ tsch_port-cts: $(PORT_BUILD)/5_cts.odb
 
 $(PORT_BUILD)/keys/cts: $(PORT_PLACED).odb $(PORT_SDC_FUNC) $(PORT_SDC_SHIFT) flow/tsch_port/cts.tcl flow/tsch_port/cts_shift.tcl \
   flow/tsch_port/session.tcl flow/tsch_port/report_stage.tcl flow/common/checks.tcl flow/common/report.tcl \
-  flow/common/scan.tcl FORCE
+  flow/common/scan.tcl tools/layout_hooks.tcl FORCE
 	$(call stage-key,$@,$(filter-out FORCE,$^),$(PORT_CTS_SETTINGS) $(LIBS_FF))
 
 $(PORT_BUILD)/5_cts.odb: $(PORT_BUILD)/keys/cts

@@ -3,6 +3,7 @@
 
 source $::env(FLOW_COMMON)/checks.tcl
 source flow/cresset_tsch/session.tcl
+source tools/layout_hooks.tcl
 
 read_corners
 read_db $::env(OUT)/4_place.odb
@@ -94,12 +95,8 @@ puts "memories: [dict size $memory_clocks] clock pins taken off"
 # would each be balanced alone: that left 400 ps of skew between registers
 # beside an inferred gate and those behind it. Its buffers above the gates
 # then come out, and the trunk takes their place.
-clock_tree_synthesis \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW) \
-    -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+build_clock_trees $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) \
+    $::env(CTS_MAX_SINK_SLEW)
 
 proc buffers_above {net} {
     set found {}

@@ -3,6 +3,7 @@
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_DIR)/session.tcl
+source tools/layout_hooks.tcl
 
 read_corners
 read_db $::env(OUT)/4_place.odb
@@ -21,11 +22,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # keeps the builder from spending skew on data paths.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
-clock_tree_synthesis \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW)
+build_clock_trees $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER) $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 
 # The port budgets count from the registers' mean clock arrival once the
 # trees stand, so the constraints are read again.
