@@ -14,7 +14,7 @@ Port names, widths and meanings are given in :doc:`interface`. Each port
 group ``p<n>_`` sits over partition ``n``'s outer long edge. Partitions 0 to
 3 run west to east along the north edge and partitions 4 to 7 along the south
 edge, so ports ``n`` and ``n+4`` are at the same x. The table gives the pins
-of the routed top (top-route-6) along each edge, measured from the
+of the delivered top (mend-11) along each edge, measured from the
 south-west corner. Each signal pin is 0.4 um long and 0.024 um wide (the M6
 ``core_clk`` pin 0.032 um).
 
@@ -77,8 +77,8 @@ buffer on each of the two pins. The chip sees only the block's core_clk pin.
 No two of these clocks are related, and every crossing between them is
 synchronized inside the block. The chip balances its core_clk tree to the
 block's pin using the pin-to-flop latency in the block's Liberty view, which
-the clock tree runs set (at most 595 ps at SS). The latencies measured so far
-are given under Clock latency below.
+the clock tree runs set (at most 595 ps at SS). The latencies of the delivered
+layouts are given under Clock latency below.
 
 Resets
 ------
@@ -122,17 +122,16 @@ The block has 54 scan chains: six of the top's own on the west edge and six
 for each partition on its port group. Each chain stays in one clock domain,
 so no chain needs a lockup latch, and the reset synchronizers are not
 scanned. Each chain leaves on the ``scan_out`` bit of its ``scan_in``. The
-lengths below are those of the routed layouts (own check scan_shift on
-top-route-6 and port-route-5, in which every chain shifted its pattern
-through).
+lengths below are those of the delivered layouts (own check scan_shift on
+mend-11, in which all 54 chains shifted their pattern through).
 
 =================  ============  ==============  =====================
 Chains             Clock pin     Flops each      Scan input
 =================  ============  ==============  =====================
-top 0 to 4         ``core_clk``  2,398 to 2,399  ``scan_in[4:0]``
+top 0 to 4         ``core_clk``  2,411 to 2,412  ``scan_in[4:0]``
 top 5              ``ring_clk``  89              ``scan_in[5]``
-partition 0 to 2   ``p<n>_clk``  1,654           ``p<n>_scan_in[2:0]``
-partition 3 and 4  ``core_clk``  2,524 to 2,525  ``p<n>_scan_in[4:3]``
+partition 0 to 2   ``p<n>_clk``  1,664           ``p<n>_scan_in[2:0]``
+partition 3 and 4  ``core_clk``  2,540 to 2,541  ``p<n>_scan_in[4:3]``
 partition 5        ``ring_clk``  89              ``p<n>_scan_in[5]``
 =================  ============  ==============  =====================
 
@@ -140,7 +139,7 @@ In shift mode the chip holds ``scan_en`` at 1, drives scan_clk (100 MHz)
 onto ``core_clk``, ``ring_clk`` and every ``p<n>_clk``, and holds every
 reset high. ``scan_en`` opens every clock gate through its test enable, so
 the shift clock reaches each chain through the functional trees. The
-longest chain has 2,525 flops, so a load takes 25.3 us. The shift-mode
+longest chain has 2,541 flops, so a load takes 25.4 us. The shift-mode
 constraints take scan_clk as one clock that reaches every clock pin at the
 same time, so the chip delivers it to those pins without skew between them.
 Capture cycles, with ``scan_en`` at 0, are timed as the functional mode.
@@ -178,18 +177,21 @@ with points 43.2 um apart along each row and alternate rows shifted by
 all of its M6 supply pins. The chip must feed the block's straps at least
 that densely for these figures to hold.
 
-================  =====  ========================  ============
-Level             Share  Measured drop             Run
-================  =====  ========================  ============
-top's grid        2%     1.46% (VDD), 1.31% (VSS)  top-route-6
-partition's grid  1%     0.144%                    port-route-5
-================  =====  ========================  ============
+================  =====  ==========================  =======
+Level             Share  Measured drop               Run
+================  =====  ==========================  =======
+top's grid        2%     1.48% (VDD), 1.33% (VSS)    mend-11
+partition's grid  1%     0.133% (VDD), 0.111% (VSS)  mend-11
+================  =====  ==========================  =======
 
-Standard-cell power from the workload at TT (run record Idle and full-load
-power by level) is 56.6 mW at full load and 4.2 mW at idle (7.4%). The top's
-own cells take 32.0 and 1.2 mW of it, and each partition about 3.1 and
-0.37 mW. The macros add 29.1 mW at full load and 2.6 mW at idle, as
-estimates from their typical-only model.
+Standard-cell power from the workload at TT (own check idle_power on
+mend-11) is 51.9 mW at full load and 3.4 mW at idle (6.5%). The top's own
+cells take 32.5 and 1.3 mW of it, and each partition about 2.4 and
+0.26 mW. The macros add 29.1 mW at full load and 2.6 mW at idle, as
+estimates from their typical-only model. Sign-off's power check gives
+53.3 mW for the block averaged over the whole workload run at TT, with
+each partition counted at the 0.889 mW of its own run and the macros'
+share taken as an estimate.
 
 Timing views and modes
 ----------------------
@@ -213,34 +215,32 @@ Clock latency
 
 The table gives the latency in ps from each clock pin to the flip-flops, as
 the chip's tree sees it. The ranges are the latest rising edge at each flop
-at SS with derates, from the flat run of top-route-6 with port-route-5 (own
-check clock_tree), which times SS only. The means are sign-off's mean
-clock arrival at the top's registers, which the core_clk and ring_clk port
-budgets count from. Sign-off takes them in its own timing session, not from
-the edges of the ranges, and they lie below the ranges.
+at SS with derates, from the flat run of mend-11 (own check clock_tree),
+which times SS only. The means are sign-off's mean clock arrival at the
+top's registers, which the core_clk and ring_clk port budgets count from.
+Sign-off takes them in its own timing session, not from the edges of the
+ranges, and the core_clk mean lies below its range.
 
 ============  ===================================  ==================  ======================
 Clock pin     Flops at SS                          Mean at SS, TT, FF  Skew at SS
 ============  ===================================  ==================  ======================
-``core_clk``  435.0 to 528.2 (top 435.0 to 504.0,  420, 337, 292       93.2 (69.0 in the top,
-              partitions 479.7 to 528.2)                               21.5 in a partition)
-``p<n>_clk``  303.4 to 322.7                                           12.9
-``ring_clk``  485.8 to 516.1                       482, 370, 308       30.3
+``core_clk``  444.2 to 505.4 (top 446.0 to 505.4,  424, 340, 294       61.2 (59.3 in the top,
+              partitions 444.2 to 493.3)                               27.4 in a partition)
+``p<n>_clk``  257.1 to 291.9                                           31.7
+``ring_clk``  359.0 to 396.9                       369, 288, 242       37.9
 ============  ===================================  ==================  ======================
 
 The ``p<n>_`` budgets count from the pin, so port_clk has no mean at the
-top. Inside the partition its port_clk registers see the clock 225, 166 and
-132 ps after the partition's own pin at SS, TT and FF (sign-off of
-port-route-5).
+top. Inside the partition its port_clk registers see the clock 193, 142 and
+115 ps after the partition's own pin at SS, TT and FF (sign-off of
+mend-11).
 
-These layouts predate the change of the partitions' core clock entry. In
-them each partition's two core_clk gates still sat inside it, behind its
-core_clk pin, with delay buffers that brought its registers to a mean of
-250 ps after the pin. With the change the gates stand in the top at the end
-of the partition's branch, at about 235 ps, and the partition's registers
-behind its core_clk and core_free_clk pins are balanced to about 165 ps
-after the pins, about 470 to 530 ps from the block's pin at SS. The core_clk
-figures will be taken again on the first layouts built with it.
+Each partition's two core_clk gates stand in the top at the end of the
+partition's branch. In mend-11 the clock reaches the partition's core_clk
+and core_free_clk pins 290.1 to 314.9 ps after the block's pin at SS
+(trunk report). The partition's registers behind those pins see it a mean
+of 158 ps later at SS, 118 ps at TT and 96 ps at FF (the partition's
+sign-off).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -262,8 +262,8 @@ every signal port, shift       scan_clk     4,000     0         mean scan_clk ar
 =============================  ===========  ========  ========  =========================
 
 The top has no port_clk register of its own, so the ``p<n>_`` budgets count
-from the clock at the block's pin, and the partition's port_clk tree (303 to
-323 ps at SS) falls inside them. The other budgets count from the mean
+from the clock at the block's pin, and the partition's port_clk tree (257 to
+292 ps at SS) falls inside them. The other budgets count from the mean
 arrival of their clock at the top's registers, given in the latency table,
 so the chip's registers on those interfaces should see their clock at that
 latency. The scan ports carry no data in functional mode, and their budgets
@@ -299,9 +299,9 @@ west   M4     ``ring_clk``, ``ring_rst_n``, ``ring_in_*``     11    y = 5.0 to 6
 east   M4     ``ring_out_*``                                  9     y = 5.6 to 63.5
 =====  =====  ==============================================  ====  ================
 
-The positions are those of port-route-5's abstract. The 256 ``ing_data``
+The positions are those of mend-11's abstract. The 256 ``ing_data``
 and 256 ``egr_data`` bits alternate along the inner edge, and its control
-pins gather at its middle (x = 61.2 to 74.8 um), with ``core_wake``,
+pins gather at its middle (x = 61.0 to 75.0 um), with ``core_wake``,
 ``core_clk`` and ``core_free_clk`` side by side there since the change of
 the core clock entry.
 
@@ -315,11 +315,14 @@ inside the partition. A top that places the abstract must drive both pins
 from such gates and take ``core_wake`` into the regional gate's enable
 (:doc:`interface`, section Clock entry). Both gates must be the same cell,
 fed from one branch buffer, so that the two pins see the clock within
-10 ps of each other at every corner: the partition's ECO pads the paths
-between its two trees for that window. Our top uses ICGx2 in LVT for both
-and keeps them from resizing, and its layout holds each pair of pins
-within 2.4 ps at SS and 1.2 ps at FF (trunk report), where flat timing
-checks the paths between the two trees.
+10 ps of each other at every corner. The partition's ECO pads the paths
+between its two trees to 20 ps past its own hold target of 8 ps. Besides
+the 10 ps window, this leaves room for the derates at FF, which part the
+two gates' paths from the branch buffer by about 15 ps that the partition
+alone cannot see. Our top uses ICGx2 in LVT for both and keeps them from
+resizing, and in mend-11 each pair of pins sees the clock within 3.4 ps at
+SS and 1.8 ps at FF (trunk report), where flat timing checks the paths
+between the two trees.
 
 The Liberty views are written from the functional constraints without their
 driving cells, and carry the partition's clock tree latency in their clock
@@ -443,24 +446,27 @@ before the reset, and reports it once the path's TX_HOP is written there.
 Estimates and open items
 ------------------------
 
-The figures above were measured on port-route-5 and top-route-6 unless
-another run is named. These parts rest on estimates or are still open:
+The figures above were measured on the delivered layouts of mend-11 unless
+another run is named. Both levels of these layouts sign off, with SIGNOFF
+PASS for ``tsch_port`` and for ``cresset_tsch``, and none of the project's
+own checks reports a miss on them. The partition's utilization is 57.66%
+against the 58% target (own check floorplan_targets), and the channels
+between partitions are 9.99 um wide. These parts rest on estimates or are
+still open:
 
 * The SRAMs' timing and power come from the kit's typical-only model. Their
-  timing carries 10% of derate at every corner, and their power figures are
-  estimates.
-* The clock latency ranges are measured at SS only, and the other corners
-  give only sign-off's means.
-* The layouts predate the change of the partitions' core clock entry, so
-  the core_clk latencies, the abstract's pin positions and the power split
-  between the top and the partitions will change with the next layouts.
-* The block is not signed off. In the layouts above the partition's
-  core_clk pin drove its gates with no buffer, and the core_clk pins of the
-  two outer partitions saw 0.3065 ns edges against the 0.2983 ns that the
-  partition's view allows. The clock entry change answers both, and they
-  stay open until its layouts pass sign-off. The partition's utilization is
-  64.1% against 58%.
-* The placed block holds 276,128 cells against the requirements' estimate
-  of about 194,000, because the top's own logic is 2.6 times its estimate
-  and placement adds repair buffers along the band's buses (run record Cell
-  counts at the first synthesis).
+  timing carries 10% of derate at every corner, and their power figures and
+  their share of the IR drop are estimates.
+* The clock latency ranges above are measured at SS only. At FF the trunk
+  report gives 293.5 to 355.1 ps for core_clk and 146.8 to 173.1 ps for
+  port_clk, and ring_clk and the TT corner have only sign-off's means.
+* The kit limits the physical checks. Sign-off's DRC ran on 284 of the
+  top's 1,416 windows and 36 of the partition's 98, and because the kit has
+  no LVS deck, LVS traced the GDS's metal and vias to the cells' pins
+  without extracting devices. The SRAMs are black boxes taken as their LEF
+  pins in both checks.
+* The delivered block holds 275,809 cells (sign-off's placement figures,
+  85,561 in the top and 23,781 in each partition) against the requirements'
+  estimate of about 194,000. The top's own logic synthesizes to 47,681 cells
+  against its estimate of about 18,000, and placement adds repair buffers
+  along the band's buses (run record Cell counts at the first synthesis).

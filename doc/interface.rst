@@ -200,7 +200,7 @@ Address          Name        Reset  Fields
 0x021            RX_DROPS    0      15:0 packets dropped on receive
 0x022            RX_ABORTS   0      15:0 packets ended by an abort,
                                     counted when the abort enters the
-                                    ing_ output registers
+                                    ``ing_`` output registers
 0x023            TX_PACKETS  0      15:0 packets transmitted, counted when
                                     the last word leaves the tx FIFO, one
                                     port cycle before it is on tx
@@ -218,7 +218,7 @@ write to RX_MAP or TX_HOP applies on the port side at the third to fifth
 port clock edge after the core side takes it.
 Counters on port_clk reach core_clk through Gray-coded synchronizers, so a read
 can lag the port by a few cycles. RX_ABORTS follows a count kept on the core
-side, so it lags the abort on ing_ by a few port cycles more.
+side, so it lags the abort on ``ing_`` by a few port cycles more.
 
 Partition to top (core_clk)
 ---------------------------
@@ -239,7 +239,7 @@ core_wake          out  1     the core side needs the next edge of core_clk
 Both pins carry the same clock, one from each of the two gates that the top
 places beside them at the end of the partition's clock branch. The two edges
 must reach the pins within 10 ps of each other at every corner, and the
-block's own layout holds them within 2.4 ps at SS and 1.2 ps at FF, where
+block's own layout holds them within 3.4 ps at SS and 1.8 ps at FF, where
 flat timing of the block checks the paths between the two trees. The registers
 behind core_free_clk are the wake flops, the synchronizers, the tx FIFO's
 commit pointer and the handshake registers of the ``egr_`` and ``crd_``
@@ -363,17 +363,17 @@ Reset           Effect
 ==============  ==============================================================
 port reset n    Partition n's FIFOs empty, the packet being received is dropped
                 (with an abort if its first cell has gone), the packet being sent
-                is cut, and tx_valid is low. A packet left open on ing_ ends with
-                one abort, which RX_ABORTS counts once, also for a packet that
-                RX_PACKETS has counted. Whole packets in the rx FIFO are
+                is cut, and tx_valid is low. A packet left open on ``ing_`` ends
+                with one abort, which RX_ABORTS counts once, also for a packet
+                that RX_PACKETS has counted. Whole packets in the rx FIFO are
                 discarded and stay counted in RX_PACKETS. A packet dropped whole
                 by the reset is not counted, nor is an abort that the reset
-                discards before it reaches ing_. The top clears port n's egress
-                lock, holds its tx space at 0, drops complete packets of paths
-                leaving on port n as they reach the head, clears those paths'
-                credits and ignores their returns until egr_ready rises, within
-                four p<n>_clk cycles and six core_clk cycles after p<n>_rst_n
-                rises. When egr_ready rises, the space is set to
+                discards before it reaches ``ing_``. The top clears port n's
+                egress lock, holds its tx space at 0, drops complete packets of
+                paths leaving on port n as they reach the head, clears those
+                paths' credits and ignores their returns until egr_ready rises,
+                within four p<n>_clk cycles and six core_clk cycles after
+                p<n>_rst_n rises. When egr_ready rises, the space is set to
                 PORT_FIFO_DEPTH. The first word on rx after the reset is
                 accepted if it is a start.
 core reset      The buffer, scheduler, registers and the partitions' core sides

@@ -725,8 +725,10 @@ at equal wire length.
 
 The two levels meet in one skew window. The top's trees below its gates are
 the deeper ones (the scheduler gate's registers sit about 250 ps below it),
-and they set the target: its other gates' registers are padded to the
-scheduler's. A partition's gates see the clock at about 235 ps like the
+and they set the target: its other gates' registers are padded to the mean
+of the scheduler's, or to the partitions' registers where those come later.
+The pads are sized at SS in a session of their own, on a fresh read of the
+database that holds the trunk. A partition's gates see the clock at about 235 ps like the
 other regional gates, and its registers are balanced to about 165 ps after
 its pins, so they land at about 470 to 530 ps, inside the top's window. In
 the frozen design the gates stood inside the partition, behind its pin, and

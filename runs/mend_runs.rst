@@ -22,7 +22,7 @@ Fault  Mend                                                  Test that failed be
        whose partner granted it (``credit_port``) and         to port 1, sent three packets on port 1
        starts from zero when PATH moves the path              with no grant from port 1's partner;
                                                               ``unit-sched`` (13 errors)
-4      ``fifo_reset``: each side answers the other's flag     ``unit-port``: 26 stale cells on ing_
+4      ``fifo_reset``: each side answers the other's flag     ``unit-port``: 26 stale cells on ``ing_``
        from a flop loaded at an edge that its gated clocks    after core resets of 4 to 42 cycles at
        passed with its reset on; ``tx_fifo`` returns no       50 MHz, 13 egr_free pulses after
        entry while ``link_ready`` is low                      egr_ready at 156 MHz; ``core_reset``:
@@ -359,6 +359,10 @@ to +5.4 ps.
 
 Open
 ----
+
+As left by mend-9. The first three items, the ECO's convergence and the two
+faults of RX_ABORTS and of a moved path's credits are taken up in run record
+Mend runs 2.
 
 - The top's clock slew at TT, nine register clock pins at up to 68.86 ps
   against 60 (mend-9); cause not found.

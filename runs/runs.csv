@@ -113,3 +113,6 @@ mend-6-top,cresset_tsch,eco (flow timing; full routes; not kept),-71.8,,5.6,,0,,
 mend-7-top,cresset_tsch,eco (flow timing; six rounds; not kept),-26.1,,-24.7,,0,,mend_runs.rst
 mend-8-top,cresset_tsch,closing stage (698 router markers; not kept),-31.4,,0.8,,698,,mend_runs.rst
 mend-9-top,cresset_tsch,sign-off (clocks failed: clock slew at TT),10.7,0,3.4,,0,12856.4,mend_runs.rst
+mend-10-port,tsch_port,downsize (flow timing; trial on mend-5; not kept),54.4,,7.9,,0,,mend_runs_2.rst
+mend-10-top,cresset_tsch,closing stage (flow timing; trial on mend-9's placement; not kept),25.2,,6.0,,0,,mend_runs_2.rst
+mend-11-port,tsch_port,sign-off,146.1,0,8.2,0,0,5260.7,mend_runs_2.rst
