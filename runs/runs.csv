@@ -116,3 +116,4 @@ mend-9-top,cresset_tsch,sign-off (clocks failed: clock slew at TT),10.7,0,3.4,,0
 mend-10-port,tsch_port,downsize (flow timing; trial on mend-5; not kept),54.4,,7.9,,0,,mend_runs_2.rst
 mend-10-top,cresset_tsch,closing stage (flow timing; trial on mend-9's placement; not kept),25.2,,6.0,,0,,mend_runs_2.rst
 mend-11-port,tsch_port,sign-off,146.1,0,8.2,0,0,5260.7,mend_runs_2.rst
+mend-11-top,cresset_tsch,sign-off,29.0,0,5.9,,0,11858.9,mend_runs_2.rst
