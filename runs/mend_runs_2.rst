@@ -195,6 +195,14 @@ the top's sign-off had written its parasitics) all passed::
     top        FF       12058    293.5    318.0    351.3    243.7     57.8     80     22.2
     scan_shift: 54 of 54 chains pass
 
+Commit ``873a62c`` then passed the tree builder's skew and slew aims
+through a tools hook, which changed the keys of both levels' floorplan and
+clock tree stages and of the top's routing, ECO and closing stages. Built
+again (``make gds-port`` and ``make gds-top`` with ``THREADS=8``, in a copy
+of mend-11's build), every stage that ran wrote the same database as
+before, down to the top's closing stage (SHA-256 ``9101b5fad647...`` of
+``5_4_close.odb`` in both), so the final stages were not run again.
+
 Figures
 -------
 
